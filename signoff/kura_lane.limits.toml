@@ -1,0 +1,46 @@
+# Kura-TES evaluation lane, the partition placed four times.
+# Port budgets of the partition follow the top's plan and are kept in the project's own configuration.
+
+kind = "block"
+kit = "asap7"
+cells = 54000                  # twice the planned 27,000, since synthesis settings alone move the count by half
+
+# Setup at SS (0.63 V, 100 C); hold at SS and FF.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 1.5              # the lane's share of the 2.5% static drop per rail
+clock_slew_ps = 50             # clock nets at most 50 ps
+
+[timing]
+max_slew_ns = 0.090
+max_fanout = 24
+
+[[timing.clock]]
+name = "gclk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.033]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.033]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x64 = 1.5
