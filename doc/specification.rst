@@ -159,6 +159,10 @@ from the configured domain. A culled patch gets no storage and no header
 entry. Its control-point beats are counted, read and dropped, and it emits no
 point.
 
+A denormal factor counts as a zero of its sign, as in every other
+floating-point operation of the block. A denormal outer factor therefore culls
+the patch, and a denormal inner factor takes the range's minimum.
+
 Domain points
 -------------
 

@@ -1,0 +1,1 @@
+# Kura-TES reference model
