@@ -1,0 +1,143 @@
+Design review record
+====================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan later added three cases (S1 to S3). Every finding below changed the
+plan, and each names the test or run that covers it. The bench runs are the
+``+test=`` runs of ``tb/kura_tes_tb.sv``; the model tests are in
+``model/test_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two quads share an edge in opposite orientations. At t = 1/8 the edge
+       weights are 343, 147, 21 and 1 over 512, and with x components 0.1,
+       0.1, 0.1 and 0.7 one patch summing in one unit gets 0x3DCF3333 while
+       the other, splitting the sum over two units, gets 0x3DCF3332.
+     - high
+     - An edge point accumulates only its edge's four control points, all
+       in unit 0, from the canonical end. Zero-weight terms are never
+       accumulated.
+     - model test of the R1 values; bench run ``shared_edges``, which checks
+       the shared points bit for bit; sustained figure from run ``workload``
+   * - R2
+     - Storage freed only after all four lanes report a patch's last point
+       never frees a culled patch or a three-point triangle, and the
+       circular buffer sticks.
+     - high
+     - Culling at the header with no allocation. Storage is freed in patch
+       order when the points sent and the points done agree. An abandoned
+       patch returns its storage at once.
+     - bench run ``culled`` (every cull cause, 40 quads, 60 triangles at
+       factor 1 in each mode, five culled patches at A = 8); bench run
+       ``reset_sclk`` for the abandoned patch
+   * - R3
+     - After a reset in mid-patch, control-point bits decode as packet
+       kinds and framing never recovers. A header whose domain disagrees
+       with the configuration misreads the beat count.
+     - high
+     - The beat count follows the configured domain and A, and a
+       disagreeing header is culled. After either reset the first accepted
+       beat starts a packet, and the sender restarts at a packet boundary
+       (integration notes).
+     - bench runs ``reset_sclk``, ``reset_gclk``, ``reset_both`` and
+       ``culled`` (domain mismatch)
+   * - R4
+     - Entry-valid flags behind a clock gate keep stale values through a
+       synchronous reset, so ``out_valid`` shows beats that were never made,
+       and from power-up they stay unknown.
+     - high
+     - ``tes_clock_gate`` ORs its domain's reset into the gate enable.
+     - Icarus four-state run ``tb/four_state/run.sh``; bench reset runs
+   * - R5
+     - ``gclk_rst_n`` falls with ``in_valid`` high, and two or three beats
+       are accepted while the parser is already in reset.
+     - high
+     - Each pin is synchronized into both domains. The ``sclk`` side closes
+       ``in_ready`` first and the ``gclk`` reset waits for its
+       acknowledgement. Release runs backwards.
+     - bench run ``reset_sweep`` (about 50 phase offsets, with assertions
+       on ``in_ready`` from the ports)
+   * - R6
+     - One 64-bit bank read a cycle feeds only two units, so a third unit
+       gives no speed, and a small lane would pick three units by the
+       sizing rule.
+     - high
+     - The operand supply is defined for each unit count, with three units
+       one cycle apart in phase. The count is chosen by measured cells and
+       the real size is reported.
+     - trial synthesis of the lane at NUM_FMA 1, 2 and 3 (runs/); bench run
+       ``workload``
+   * - R7
+     - Every macro has its signal pins on one edge. Four FIFO macros in one
+       column do not fit under the north strip, and two output macros
+       facing the same way block each other's pins.
+     - high
+     - FIFO macros as two mirrored pairs around a shared pin channel;
+       output macros mirrored about a central logic channel; every pin edge
+       faces a channel.
+     - the CI floorplan check; top global route
+   * - R8
+     - The hops between levels are flop to flop with one wire, and at the
+       block skew of a stock tree the fast corner misses hold by about
+       68 ps on each of about 520 bits.
+     - medium
+     - The top delivers the lanes' clock pins within 10 ps of one target.
+       The lane keeps its port registers in a narrow window, and its SDC
+       gives ``spine_in`` and ``result_in`` a minimum input delay that
+       covers the rest of the skew limit.
+     - flat timing across the hierarchy at SS and FF (open, see README)
+   * - R9
+     - At 54% of a 108 x 104 um lane there is too little room for the hold
+       buffers on every SRAM input and the growth from scan to routing.
+     - medium
+     - The lane outline is derived from the synthesized netlist with scan,
+       with hold padding counted.
+     - lane synthesis and floorplan runs (runs/)
+   * - R10
+     - A two-stage FP32 multiply leaves too little time at SS; the bank
+       read budget left out the OCV; the pre-route gate left out the aging
+       derate; OpenSTA replaces a global derate with an instance one.
+     - medium
+     - Three-stage multiply. The derate script writes the products
+       (1.1235 late on cells, 1.236 on SRAMs at SS). The placement gate
+       counts every derate.
+     - lane placement at SS with the derate script (runs/)
+   * - S1
+     - Two quads share an edge whose corner positions are equal. A fixed
+       tie-break takes each patch's own first corner, the patches step from
+       opposite ends (21,845 against 21,846 at factor 3 with 16 fraction
+       bits) and accumulate in opposite orders, so the shared points differ.
+     - high
+     - Step positions are symmetric about the middle by construction. A
+       corner tie is broken by the inner control points, then by the later
+       attributes. An edge that reads the same both ways is evaluated from
+       each point's nearer end.
+     - model tests of the tie and the palindromic edge; bench run
+       ``shared_edges``
+   * - S2
+     - A reset drops an accepted configuration packet. The sender restarts
+       with a header, the parser still counts beats for the old A, and the
+       stream is misparsed from then on.
+     - high
+     - Either reset clears the configuration. The parser drops beats until
+       a configuration packet arrives, and the sender must restart with one.
+     - bench run ``reset_sclk`` (configuration changed just before the reset)
+   * - S3
+     - A ``gclk`` reset between the two beats of a point leaves the
+       receiver expecting a second beat, and every later point is shifted.
+     - high
+     - The output stream carries no framing, so no change inside Kura-TES
+       can fix it. The integration notes require the SoC to reset the
+       setup unit's input stage with every Kura-TES ``gclk`` reset, before
+       ``out_valid`` can rise. The bench checks that the first beat after
+       the reset is a point's first beat.
+     - bench run ``reset_gclk`` (A = 3, reset between the beats of a point)
