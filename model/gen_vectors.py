@@ -237,12 +237,20 @@ def reset_stream_b(builder, rng, mode, quad, attributes, patches):
         builder.patch(quad, random_factors(rng, 1, 4), random_control_points(rng, quad, attributes))
 
 
+# FP32 one, whose top bits read as a reserved beat kind
+ONE = 0x3F800000
+
+
 def case_reset_sclk(builder_a, builder_b):
     rng = random.Random(505)
     reset_stream_a(builder_a, rng, 2, 24, MODE_FRAC_ODD)
 
     # End with a configuration that the reset must discard
     builder_a.config(MODE_FRAC_EVEN, True, 5)
+
+    # Send a patch before any configuration, which the block must drop
+    ones = (ONE, ONE, ONE, ONE)
+    builder_b.patch(True, [factor_value(4)] * 6, [[ones] * 16])
     reset_stream_b(builder_b, rng, MODE_FRAC_ODD, False, 3, 10)
 
 
