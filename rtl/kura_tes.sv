@@ -215,9 +215,7 @@ module kura_tes
   assign result_high[0] = 1'b0;
   assign result_data[0] = 128'd0;
 
-  kura_lane #(
-    .NUM_FMA(NUM_FMA)
-  ) u_lane0 (
+  kura_lane u_lane0 (
     .gclk(gclk),
     .rst_n(gclk_rst_int_n),
     .lane_id(2'd0),
@@ -247,9 +245,7 @@ module kura_tes
     .credit_point(lane_credit_point[0])
   );
 
-  kura_lane #(
-    .NUM_FMA(NUM_FMA)
-  ) u_lane1 (
+  kura_lane u_lane1 (
     .gclk(gclk),
     .rst_n(gclk_rst_int_n),
     .lane_id(2'd1),
@@ -279,9 +275,7 @@ module kura_tes
     .credit_point(lane_credit_point[1])
   );
 
-  kura_lane #(
-    .NUM_FMA(NUM_FMA)
-  ) u_lane2 (
+  kura_lane u_lane2 (
     .gclk(gclk),
     .rst_n(gclk_rst_int_n),
     .lane_id(2'd2),
@@ -311,9 +305,7 @@ module kura_tes
     .credit_point(lane_credit_point[2])
   );
 
-  kura_lane #(
-    .NUM_FMA(NUM_FMA)
-  ) u_lane3 (
+  kura_lane u_lane3 (
     .gclk(gclk),
     .rst_n(gclk_rst_int_n),
     .lane_id(2'd3),
