@@ -327,7 +327,7 @@ def write_pairs(folder, pairs, points, first_beat):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Regenerate the testbench vectors")
-    parser.add_argument("--num-fma", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("--num-fma", type=int, default=None, choices=(1, 2, 3))
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     arguments = parser.parse_args(argv)
     model = KuraTesModel(arguments.num_fma)

@@ -1,6 +1,7 @@
 # Kura-TES reference model
 
 import argparse
+import re
 import sys
 from dataclasses import dataclass, field
 from math import factorial
@@ -289,8 +290,19 @@ def accumulate(weights, components, orders):
     return result
 
 
+def design_num_fma():
+    """Read the multiply-add count that rtl/tes_pkg.sv sets for the design."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "tes_pkg.sv"
+    found = re.search(r"parameter\s+int\s+NUM_FMA\s*=\s*(\d+)", package.read_text())
+    if not found:
+        raise RuntimeError("no NUM_FMA in {}".format(package))
+    return int(found.group(1))
+
+
 class KuraTesModel:
-    def __init__(self, num_fma=2):
+    def __init__(self, num_fma=None):
+        if num_fma is None:
+            num_fma = design_num_fma()
         if num_fma not in (1, 2, 3):
             raise ValueError("NUM_FMA must be 1, 2 or 3")
         self.num_fma = num_fma
@@ -421,7 +433,7 @@ def point_beats(point):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Kura-TES reference model")
-    parser.add_argument("--num-fma", type=int, default=2, choices=(1, 2, 3))
+    parser.add_argument("--num-fma", type=int, default=None, choices=(1, 2, 3))
     parser.add_argument("input", help="input beats, one 256-bit hex word a line")
     parser.add_argument("output", help="expected output beats")
     arguments = parser.parse_args(argv)

@@ -3,7 +3,7 @@
 package tes_pkg;
 
   // Sizing
-  parameter int NUM_FMA = 2;
+  parameter int NUM_FMA = 1;
   parameter int LANES = 4;
   parameter int LANE_SCAN_CHAINS = 12;
   parameter int TOP_GCLK_CHAINS = 8;

@@ -16,7 +16,8 @@ module kura_tes_tb;
   localparam int IDLE_TAIL_GCLK_CYCLES = 300;
   localparam int PROGRESS_BEATS = 1000;
   localparam int PROGRESS_PATCHES = 10;
-  localparam real CYCLES_PER_POINT_LIMIT = 8.2;
+  // Scale the sustained bound with an inner quad point's lane cycles: 64, 32 or 24
+  localparam real CYCLES_PER_POINT_LIMIT = tes_pkg::NUM_FMA == 1 ? 16.4 : tes_pkg::NUM_FMA == 3 ? 6.15 : 8.2;
 
   localparam int CUT_NONE = 0;
   localparam int CUT_ANY_BEAT = 1;
