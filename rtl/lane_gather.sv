@@ -219,12 +219,23 @@ module lane_gather
   // sum keeps its place in the four-stage accumulation loop
   assign decide = (phase == 2'd3);
 
+  // Register the weight set's state, which lane_weights forms in logic
+  logic weights_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weights_ready <= 1'b0;
+    end else begin
+      weights_ready <= front_valid && !front_release;
+    end
+  end
+
   // Issue a rotation, stalling at an attribute start while results lack room
   always_comb begin
     if (busy) begin
       issue = (slot != 4'd0) || space_ok;
     end else begin
-      issue = head_loaded && fill_ok && front_valid && space_ok;
+      issue = head_loaded && fill_ok && weights_ready && space_ok;
     end
   end
 

@@ -79,25 +79,24 @@ module lane_result
     end
   end
 
+  // Capture the allocation's fields every cycle, since they are used only in the cycle after it
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      two_entries <= alloc_header || alloc_zero;
-      attribute_entry <= alloc_header ? alloc_second[2:0] : tail[2:0];
-      point_slot <= alloc_cmd.slot;
+    two_entries <= alloc_header || alloc_zero;
+    attribute_entry <= alloc_header ? alloc_second[2:0] : tail[2:0];
+    point_slot <= alloc_cmd.slot;
 
-      // Place attribute a in beat (a + 1) / 2, in the high half for even a above zero
-      attribute_slot <= alloc_cmd.slot + {5'd0, 3'((4'(alloc_attribute) + 4'd1) >> 1)};
-      attribute_high <= (alloc_attribute != 3'd0) && !alloc_attribute[0];
+    // Place attribute a in beat (a + 1) / 2, in the high half for even a above zero
+    attribute_slot <= alloc_cmd.slot + {5'd0, 3'((4'(alloc_attribute) + 4'd1) >> 1)};
+    attribute_high <= (alloc_attribute != 3'd0) && !alloc_attribute[0];
 
-      header_data <= {43'd0,
-                      alloc_cmd.point.last,
-                      alloc_cmd.point.quad,
-                      alloc_cmd.point.on_edge,
-                      alloc_cmd.point.v,
-                      alloc_cmd.point.u,
-                      alloc_cmd.point.point_index,
-                      alloc_cmd.point.patch_id};
-    end
+    header_data <= {43'd0,
+                    alloc_cmd.point.last,
+                    alloc_cmd.point.quad,
+                    alloc_cmd.point.on_edge,
+                    alloc_cmd.point.v,
+                    alloc_cmd.point.u,
+                    alloc_cmd.point.point_index,
+                    alloc_cmd.point.patch_id};
   end
 
   // Attribute entries waiting for their sums
