@@ -38,7 +38,7 @@ icarus: vectors
 
 # Run the lane test with this module
 lane:
-	$(REPO)/tb/unit/lane/run.sh
+	BUILD=$(BUILD)/lane $(REPO)/tb/unit/lane/run.sh
 
 clean:
 	rm -rf $(BUILD)/obj* $(BUILD)/vectors-*.hex $(BUILD)/*.log $(BUILD)/*.vvp

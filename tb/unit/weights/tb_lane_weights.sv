@@ -83,6 +83,9 @@ module tb_lane_weights;
   // Check the front set every cycle
   always @(negedge clk) begin
     if (rst_n) begin
+      if ((load_ready ^ front_valid) === 1'bx) begin
+        report_error("load ready or front valid unknown");
+      end
       if (front_valid) begin
         if (load_cycle.size() == 0) begin
           report_error("front valid with no set loaded");
