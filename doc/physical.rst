@@ -1,0 +1,330 @@
+Kura-TES physical design
+========================
+
+Kura-TES is laid out in two levels on ASAP7. The lane (``kura_lane``) is
+hardened once and placed four times in a row at the top (``kura_tes``), which
+adds the input FIFO, the front end, the distributor and the output buffer in
+two caps at the ends of the die and in a strip along its north edge. This page
+derives the sizes and margins of that floorplan and tells you how to run the
+flow through placement.
+
+Running the flow
+----------------
+
+The flow runs the stock ORFS makefile for synthesis and the project's own Tcl
+stages after it. Every stage writes its database into ``build/<design>/``, so
+you can restart from any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Writes
+   * - ``make lane-synth``
+     - Yosys through slang, at the slow corner
+     - ``build/kura_lane/1_synth.odb``, ``1_2_yosys.v``
+   * - ``make lane-floorplan``
+     - scan flop swap, outline, banks, pins, rows, tracks and taps
+     - ``2_floorplan.odb``, ``reports/outline.txt``
+   * - ``make lane-pdn``
+     - power grid
+     - ``3_pdn.odb``
+   * - ``make lane-place``
+     - tie cells, timing-driven global placement, port buffers, repair and
+       detailed placement
+     - ``4_place.odb``, ``reports/4_place_timing.txt``
+   * - ``make lane-views``
+     - abstract LEF and one Liberty view for each corner (SS, TT, FF)
+     - ``build/kura_lane/views/``
+   * - ``make top-synth`` to ``make top-place``
+     - the same stages for the top, with the lanes as hardened blocks
+     - ``build/kura_tes/``
+   * - ``make lane-sizes``
+     - synthesis of the lane at one, two and three multiply-add units
+     - ``build/kura_lane/fma1`` to ``fma3`` and a table of cells and area
+   * - ``make flow-check``, ``make floorplan-check``
+     - the checks below, on the lane or, with ``CHECK_DESIGN=kura_tes``, on
+       the top
+     - logs under ``build/<design>/logs/``
+
+Each stage runs with eight threads. A stage reads the SDC of its level, so
+the timing it reports carries the mode, the derates and the uncertainty of
+sign-off at the slow corner.
+
+Synthesis
+---------
+
+Synthesis reads the SystemVerilog through slang, maps at the slow corner with
+LVT, RVT and SLVT cells (LVT first, so flops and clock buffers are LVT) and
+uses no adder map. ``DFFHQx4`` is barred on the make command line, so every
+flop maps to a ``DFFHQN`` cell, which has a scan twin (``SDFH``). The SRAM
+macros and, at the top, the lanes are black boxes read from their Liberty
+views. The behavioural models in ``rtl/macros/`` only give slang the ports.
+
+The lane's size was measured at each count of multiply-add units
+(``make -j3 lane-sizes``, a Yosys parameter override of ``NUM_FMA``). Cells
+and area leave out the four banks and are counted before the scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_FMA
+     - Cells
+     - Cell area (um2)
+     - Flops
+   * - 1
+     - 41,023
+     - 5,414.0
+     - 6,317
+   * - 2
+     - 49,290
+     - 6,408.9
+     - 7,011
+   * - 3
+     - 59,588
+     - 7,630.6
+     - 8,010
+
+Every count is well above the planned 27,000 cells, so the package's setting
+of one unit is the one nearest the plan. The lane below is built at that
+setting.
+
+Lane outline
+------------
+
+The outline is sized from the synthesized netlist after the scan swap, so the
+scan flops' extra area is in it. The core must hold the cells, the taps, the
+four banks and the hold padding of the banks at 54% utilization. Every SRAM
+input needs about 50 ps of hold at every corner, which takes about five
+buffers, so 5 x 74 inputs x 4 banks of ``BUFx2`` are counted in. The height
+is chosen so that four lanes, three channels and two caps give a die of
+exactly 5:1, and both sizes are kept on a grid that lets every copy of the
+lane keep the site, row and track grids of the top (0.432 um across, 2.16 um
+up).
+
+.. list-table:: Lane outline (``make lane-floorplan``, ``reports/outline.txt``)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - cells after the scan swap
+     - 5,872.6 um2
+   * - hold padding, 1,480 buffers
+     - 107.9 um2
+   * - four banks
+     - 2,808.96 um2
+   * - taps and end caps
+     - 2,857 cells
+   * - core
+     - 133.488 x 123.120 um
+   * - lane, with a margin of 0.864 um across and 1.08 um up
+     - 135.216 x 125.280 um
+   * - utilization at the floorplan
+     - 54.0%
+
+The banks stand in two columns of two on the south edge of the core, with a
+gather column of 21.6 um between them. The west column is mirrored, so the pin
+edges of all four banks face the gather column, where the operand multiplexer
+and the hold buffers sit. Bank k holds component k. Rows are cut 2 um across
+and 2.16 um up around every bank.
+
+The spine and result chain inputs are placed on the west edge in the order
+they are declared, highest bit first, on M4. Each output is placed on the east
+edge at exactly the height of its input, so the top joins lane k to lane k + 1
+with straight wires across the channel. The clock enters at the centre of the
+north edge, and the reset, lane number, scan and credit pins take the rest of
+that edge.
+
+The lane grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um over
+the whole lane, banks included, and its supply pins on M6. The banks' M4
+supply pins connect to the M5 straps.
+
+Die
+---
+
+The die follows from the lanes. With lanes of width W and height H, the die is
+H + 12.96 + 2.16 um tall, where 12.96 um is the north strip and 2.16 um the
+south margin, and 5 times as wide. The lanes and their three channels of
+10.8 um (the limit is 12 um) take 4 W + 32.4 um of that width, and the two
+caps share the rest equally. The lane's height is chosen for caps of 60.48 um,
+so the caps come out a few micrometres wider, because the lane's height moves
+in steps of 2.16 um.
+
+.. list-table:: Die (``make top-floorplan``, ``build/kura_tes/reports/outline.txt``)
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - die
+     - 702.00 x 140.40 um
+     - 5:1
+   * - west cap
+     - 64.37 um
+     - input pins below the FIFO, FIFO macros as two mirrored columns of two
+       around a 5.04 um pin channel (21.76 x 56.03 um), the header queue macro
+       in the south-east corner with its pins facing the cap's logic
+   * - lanes
+     - 4 x 135.216 um, channels of 10.8 um
+     - all R0, 2.16 um above the south edge of the die
+   * - east cap
+     - 64.37 um
+     - the two output macros side by side, mirrored about a 10.8 um logic
+       channel, and the output pins
+   * - north strip
+     - 12.96 um, full length
+     - clock roots, reset synchronizers, scan ports and credit returns; no
+       macro enters it
+
+The header queue sits beside the FIFO block, not below it, and the FIFO block
+starts at the queue's top edge. The two then fit under the north strip for any
+lane at least 103 um tall (56 + 46.8 um of macros), and the queue's pins face
+the logic below the FIFO block. Clocks, resets and
+scan pins sit within 20 um of the die's centre on the north edge, above the
+middle channel.
+
+The top grid has rails and M5 and M6 straps over its own rows, M7 straps at a
+pitch of 10.8 um and M8 and M9 straps of 1.6 um at 21.6 um over the whole die,
+and its supply pins on M9. Over a lane the M7 straps drop onto the lane's M6
+pins. Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and
+M9 of 0.114 um, which ASAP7's via spacing rules need.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``), as sign-off measures them. The top's budgets are the
+specification's: 455 ps input delay on ``in_*`` against ``sclk``, 444 ps
+output delay on ``out_*`` against ``gclk``, and 455 ps on ``in_ready`` and
+``out_ready``, the stricter of the two readings.
+
+The lane's ports join lane k to lane k + 1 register to register, so each side
+of a hop gets half of the period: 555 ps input delay on ``spine_in_*`` and
+``result_in_*`` and 555 ps output delay on ``spine_out_*`` and
+``result_out_*``. That leaves each lane 523 ps after the 33 ps of uncertainty
+for its wire between the port and its register. The hop is held on hold, not
+setup. The earliest input delay is -15 ps: a neighbour's register launches 27
+ps after its clock at FF, its clock may arrive up to 30 ps before the mean (the
+window that sign-off allows port registers on ASAP7) and the top spreads the
+four lanes' clock pins by 10 ps. The same entries are kept in
+``flow/constraints/lane_ports.toml.txt`` for the lane's sign-off
+configuration.
+
+Derates
+-------
+
+``flow/constraints/derate.tcl`` sets the derates of the corner named by
+``SIGNOFF_CORNER`` (SS by default). OpenSTA lets a library cell's derate
+replace the global one, so each figure is the full product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells, early and late
+     - Clock cells, late
+     - SRAMs, early and late
+     - Nets
+   * - SS
+     - 0.95, 1.1235
+     - 1.1235
+     - 0.855, 1.236
+     - 0.95, 1.05
+   * - TT
+     - 0.95, 1.05
+     - 1.05
+     - 0.855, 1.155
+     - 0.95, 1.05
+   * - FF
+     - 0.95, 1.05
+     - 1.092
+     - 0.855, 1.155
+     - 0.95, 1.05
+
+The lane's timing views are written without derates and without input
+drivers, so the top derates them once and times the nets into their pins
+itself.
+
+Checks
+------
+
+``make flow-check`` fails on a warning while the SDC is read (a name that
+matches nothing), on an unconstrained endpoint or unclocked register, on an
+illegal placement or macro, and on a supply pin off its net or a broken grid.
+Scan outputs are left out of the endpoint check until the chains are
+stitched. ``make floorplan-check`` holds the placed database and the flow's
+settings to the floorplan and scan targets: utilization, the 2 um keep-out
+around every macro, the pin edges, the routing and supply layers, macro
+orientation and pin edges facing a free channel, macros clear of the north
+strip, the channels between lanes, the 5:1 aspect, and scan flops in place of
+every plain flop. ``CHECK_DB`` points it at another database.
+
+Placed timing
+-------------
+
+The figures below come from ``make top``, which rebuilds the lane, its views
+and the top, and are read from ``reports/4_place_timing.txt`` and
+``reports/4_place_design.txt`` of each level. They are setup slack at SS in
+func mode with every derate and the uncertainty, on placement parasitics
+with ideal clocks. SRAM paths rest on the typical-only SRAM views and the top
+on the lane's Liberty view, so they are estimates. The target before the
+clock tree is no worse than -56 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Lane WNS (ps)
+     - Lane TNS (ps)
+     - Top WNS (ps)
+     - Top TNS (ps)
+   * - inputs
+     - 76.6
+     - 0
+     - 92.0
+     - 0
+   * - outputs
+     - 187.5
+     - 0
+     - 200.0
+     - 0
+   * - macros (SRAMs, and lanes at the top)
+     - 525.2
+     - 0
+     - 187.6
+     - 0
+   * - registers
+     - 41.6
+     - 0
+     - 162.9
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed cells
+     - Utilization
+     - SLVT share
+   * - lane
+     - 45,425
+     - 57.0%
+     - 10.9%
+   * - top, lanes as macros
+     - 28,766
+     - 79.8%
+     - 14.3%
+
+The lane's worst path runs inside the multiply-add unit's multiplier (``lane_fp_mul``),
+from the guard bit of its second stage to the product register. The top's
+worst runs from ``out_ready`` to the output data register.
+
+What is not done
+----------------
+
+The scan inputs of the swapped flops take their own flop's output until the
+chains are stitched. In ``shift`` mode the clock gates' test enable is held at
+1, which OpenSTA reads as a gate that passes no edge, so the flow leaves the
+gated registers untimed in that mode. The clock tree, routing and the
+hand-off views of the routed lane are later stages.

@@ -1,0 +1,88 @@
+# Kura-TES lane constraints
+
+# Pick the mode
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+
+# gclk
+if {$mode eq "shift"} {
+  create_clock -name gclk -period 10000 [get_ports gclk]
+} else {
+  create_clock -name gclk -period 1111 [get_ports gclk]
+}
+set_clock_uncertainty -setup 33 [get_clocks gclk]
+set_clock_uncertainty -hold 8 [get_clocks gclk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# scan_en and test_mode are static in each mode: both low in func, both high in shift.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Design rules
+set_max_transition 90 [current_design]
+set_max_transition -clock_path 50 [all_clocks]
+set_max_fanout 24 [current_design]
+
+# Drivers and loads
+# Timing views are written without a driver, because the top already times the net into each pin.
+set data_inputs [all_inputs -no_clocks]
+if {![info exists ::env(WRITE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival gclk]
+set chain_inputs [get_ports {spine_in_* result_in_*}]
+set chain_outputs [get_ports {spine_out_* result_out_*}]
+set north_inputs [get_ports {rst_n lane_id* scan_en test_mode scan_in*}]
+set north_outputs [get_ports {credit_* scan_out*}]
+
+if {$mode eq "shift"} {
+  # Tester strobes at 30% of the shift period on both sides
+  set_input_delay {*}$outside -max 3000 $data_inputs
+  set_input_delay {*}$outside -min 0 $data_inputs
+  set_output_delay {*}$outside -max 3000 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+} else {
+  # Spine and result hops
+  # Each lane gets half of the hop between two lanes' registers. The early bound lets the data
+  # change 15 ps before the mean clock edge: the clock-to-output of the neighbouring lane's register
+  # (27 ps at FF) less its place in the port-register window (30 ps) and the spread of the lanes'
+  # clock pins at the top (10 ps).
+  set_input_delay {*}$outside -max 555 $chain_inputs
+  set_input_delay {*}$outside -min -15 $chain_inputs
+  set_output_delay {*}$outside -max 555 $chain_outputs
+  set_output_delay {*}$outside -min 0 $chain_outputs
+
+  # North edge: reset, straps, test and credit returns
+  set_input_delay {*}$outside -max 555 $north_inputs
+  set_input_delay {*}$outside -min 0 $north_inputs
+  set_output_delay {*}$outside -max 555 $north_outputs
+  set_output_delay {*}$outside -min 0 $north_outputs
+}
+
+# Derates for the corner
+# The SDC is read from the repository root, or from the flow with REPO_DIR set. Timing views
+# leave the derates to the level that reads them.
+set constraints_dir flow/constraints
+if {[info exists ::env(REPO_DIR)]} {
+  set constraints_dir $::env(REPO_DIR)/flow/constraints
+}
+if {![info exists ::env(WRITE_VIEWS)]} {
+  source $constraints_dir/derate.tcl
+}

@@ -1,0 +1,131 @@
+# Kura-TES top constraints
+
+# Pick the mode
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+
+# gclk and sclk
+# Scan shift runs both clocks at 100 MHz.
+if {$mode eq "shift"} {
+  create_clock -name gclk -period 10000 [get_ports gclk]
+  create_clock -name sclk -period 10000 [get_ports sclk]
+  set_clock_uncertainty -setup 33 [get_clocks {gclk sclk}]
+} else {
+  create_clock -name gclk -period 1111 [get_ports gclk]
+  create_clock -name sclk -period 909 [get_ports sclk]
+  set_clock_uncertainty -setup 33 [get_clocks gclk]
+  set_clock_uncertainty -setup 27 [get_clocks sclk]
+}
+set_clock_uncertainty -hold 8 [get_clocks {gclk sclk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test controls
+# scan_en and test_mode are static in each mode: both low in func, both high in shift.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Design rules
+set_max_transition 90 [current_design]
+set_max_transition -clock_path 50 [all_clocks]
+set_max_fanout 24 [current_design]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port groups
+set reset_pins [get_ports {gclk_rst_n sclk_rst_n}]
+set input_stream [get_ports {in_valid in_data*}]
+set output_stream [get_ports {out_valid out_data*}]
+
+# Scan bits 0 to 55 are gclk chains and bit 56 the sclk chain.
+set sclk_scan_in [get_ports {scan_in[56]}]
+set sclk_scan_out [get_ports {scan_out[56]}]
+set gclk_scan_in {}
+set gclk_scan_out {}
+for {set bit 0} {$bit < 56} {incr bit} {
+  lappend gclk_scan_in [get_ports "scan_in\[$bit\]"]
+  lappend gclk_scan_out [get_ports "scan_out\[$bit\]"]
+}
+
+# Port budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set gclk_outside [at_mean_arrival gclk]
+set sclk_outside [at_mean_arrival sclk]
+
+if {$mode eq "shift"} {
+  # Tester strobes at 30% of the shift period on both sides
+  set sclk_inputs [get_ports {in_valid in_data* scan_in[56]}]
+  set gclk_inputs [concat [get_ports {out_ready scan_en test_mode gclk_rst_n sclk_rst_n}] $gclk_scan_in]
+  set_input_delay {*}$sclk_outside -max 3000 $sclk_inputs
+  set_input_delay {*}$sclk_outside -min 0 $sclk_inputs
+  set_input_delay {*}$gclk_outside -max 3000 $gclk_inputs
+  set_input_delay {*}$gclk_outside -min 0 $gclk_inputs
+  set_output_delay {*}$sclk_outside -max 3000 [get_ports {in_ready scan_out[56]}]
+  set_output_delay {*}$sclk_outside -min 0 [get_ports {in_ready scan_out[56]}]
+  set_output_delay {*}$gclk_outside -max 3000 [concat $output_stream $gclk_scan_out]
+  set_output_delay {*}$gclk_outside -min 0 [concat $output_stream $gclk_scan_out]
+} else {
+  # Input stream from the far crossbar on sclk
+  # in_ready takes the stricter of the two stated budgets, 455 ps.
+  set_input_delay {*}$sclk_outside -max 455 $input_stream
+  set_input_delay {*}$sclk_outside -min 0 $input_stream
+  set_output_delay {*}$sclk_outside -max 455 [get_ports in_ready]
+  set_output_delay {*}$sclk_outside -min 0 [get_ports in_ready]
+
+  # Output stream to the adjacent setup unit on gclk
+  set_output_delay {*}$gclk_outside -max 444 $output_stream
+  set_output_delay {*}$gclk_outside -min 0 $output_stream
+  set_input_delay {*}$gclk_outside -max 455 [get_ports out_ready]
+  set_input_delay {*}$gclk_outside -min 0 [get_ports out_ready]
+
+  # Test ports, each on its chain's clock
+  set_input_delay {*}$gclk_outside -max 455 [concat [get_ports {scan_en test_mode}] $gclk_scan_in]
+  set_input_delay {*}$gclk_outside -min 0 [concat [get_ports {scan_en test_mode}] $gclk_scan_in]
+  set_input_delay {*}$sclk_outside -max 455 $sclk_scan_in
+  set_input_delay {*}$sclk_outside -min 0 $sclk_scan_in
+  set_output_delay {*}$gclk_outside -max 444 $gclk_scan_out
+  set_output_delay {*}$gclk_outside -min 0 $gclk_scan_out
+  set_output_delay {*}$sclk_outside -max 444 $sclk_scan_out
+  set_output_delay {*}$sclk_outside -min 0 $sclk_scan_out
+}
+
+# Crossings between gclk and sclk
+# Every crossing ends on the first flop of a two-flop synchronizer: the FIFO's Gray pointers and
+# the reset handshake. The bound of one sclk period keeps the bits of a Gray pointer within one
+# write cycle of each other, so the synchronized pointer is never more than one step off. The
+# clocks are asynchronous, so there is no hold relation across.
+set crossing_ends [get_pins -of_objects [get_cells *.meta*] -filter "direction == input && name == D"]
+set_max_delay 909 -ignore_clock_latency -to $crossing_ends
+set_false_path -hold -to $crossing_ends
+
+# Reset pins
+# Both reset pins are asynchronous and go only into synchronizers in func mode. They carry the
+# port budget against gclk like every input, and the same bound as the crossings replaces the
+# setup check into either domain. There is no hold relation to either clock.
+if {$mode ne "shift"} {
+  set_input_delay {*}$gclk_outside -max 455 $reset_pins
+  set_input_delay {*}$gclk_outside -min 0 $reset_pins
+}
+set_max_delay 909 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
+
+# Derates for the corner
+# The SDC is read from the repository root, or from the flow with REPO_DIR set.
+set constraints_dir flow/constraints
+if {[info exists ::env(REPO_DIR)]} {
+  set constraints_dir $::env(REPO_DIR)/flow/constraints
+}
+source $constraints_dir/derate.tcl

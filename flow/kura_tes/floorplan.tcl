@@ -1,0 +1,173 @@
+# Top die, lanes, macros and pins
+
+source $::env(REPO_DIR)/flow/scripts/die_plan.tcl
+set dbu [$block getDbUnitsPerMicron]
+
+# Sort the macros by their place in the data flow
+set lanes {}
+set fifo_macros {}
+set queue_macros {}
+set output_macros {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  switch -glob $master_name {
+    kura_lane { lappend lanes $inst }
+    fakeregfile_64x64 { lappend fifo_macros $inst }
+    fakeram7_64x256 { lappend queue_macros $inst }
+    fakeram_256x128 { lappend output_macros $inst }
+  }
+}
+set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+set lanes [lsort -command $by_name $lanes]
+set fifo_macros [lsort -command $by_name $fifo_macros]
+set output_macros [lsort -command $by_name $output_macros]
+
+# Size the die from the lanes at 5:1
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+set lanes_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $channel_width}]
+set needed_height [expr {$lane_height + $strip_height + $south_margin}]
+set die_height [expr {ceil(max($needed_height, ($lanes_width + 2 * $cap_width) / $die_aspect) / 0.27) * 0.27}]
+set die_width [expr {$die_aspect * $die_height}]
+
+# Let the caps take up the rounding, the west one on the 0.432 um grid
+set cap_width [expr {floor(($die_width - $lanes_width) / 2 / 0.432) * 0.432}]
+set margin_x 0.864
+set margin_y 1.08
+
+# Rows and tracks
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $::env(MAKE_TRACKS)
+
+# Place the lanes in a row, all R0, on the south margin
+set x $cap_width
+foreach lane $lanes {
+  place_macro -macro_name [$lane getName] -location [list $x $south_margin] -orientation R0
+  set x [expr {$x + $lane_width + $channel_width}]
+}
+set strip_y [expr {$south_margin + $lane_height}]
+
+# Keep the channels between lanes plain
+# Top logic placed there would drive long wires over the lanes, where no buffer can stand, so
+# every net across the die runs through the north strip instead.
+set channels {}
+set x [expr {$cap_width + $lane_width}]
+for {set k 1} {$k < $lane_count} {incr k} {
+  set channel [list [expr {round($x * $dbu)}] [expr {round($margin_y * $dbu)}] \
+    [expr {round(($x + $channel_width) * $dbu)}] [expr {round($strip_y * $dbu)}]]
+  odb::dbBlockage_create $block {*}$channel
+  lappend channels $channel
+  set x [expr {$x + $lane_width + $channel_width}]
+}
+
+# Place the header queue in the south-east of the west cap, its pins facing the cap's logic
+set queue [lindex $queue_macros 0]
+set queue_width [expr {double([[$queue getMaster] getWidth]) / $dbu}]
+set queue_height [expr {double([[$queue getMaster] getHeight]) / $dbu}]
+set queue_x [expr {$cap_width - 2.16 - $queue_width}]
+place_macro -macro_name [$queue getName] -location [list $queue_x $margin_y] -orientation R0
+
+# Place the FIFO macros above the queue's logic, as two mirrored columns around a shared pin channel
+# The west column is mirrored so that all sixteen pin edges face the channel. The block clears the
+# queue sideways, so it starts at the queue's top and ends under the north strip. Macro pins sit
+# on M4 tracks only when the macro's origin is on the 0.048 um grid.
+set fifo_master [[lindex $fifo_macros 0] getMaster]
+set fifo_width [expr {double([$fifo_master getWidth]) / $dbu}]
+set fifo_height [expr {double([$fifo_master getHeight]) / $dbu}]
+set pin_channel 5.04
+set fifo_x [expr {$margin_x + 2.16}]
+set fifo_lower_y [expr {ceil(($margin_y + $queue_height) / 0.048) * 0.048}]
+set fifo_upper_y [expr {ceil(($fifo_lower_y + $fifo_height) / 0.048) * 0.048}]
+if {$fifo_upper_y + $fifo_height > $strip_y || $fifo_x + 2 * $fifo_width + $pin_channel > $queue_x} {
+  error "floorplan: the FIFO macros do not fit in the west cap"
+}
+set fifo_sites [list \
+  [list $fifo_x $fifo_upper_y MY] \
+  [list $fifo_x $fifo_lower_y MY] \
+  [list [expr {$fifo_x + $fifo_width + $pin_channel}] $fifo_upper_y R0] \
+  [list [expr {$fifo_x + $fifo_width + $pin_channel}] $fifo_lower_y R0]]
+foreach macro $fifo_macros site $fifo_sites {
+  lassign $site x y orientation
+  place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
+}
+
+# Place the output macros in the east cap, mirrored about a central logic channel
+set output_master [[lindex $output_macros 0] getMaster]
+set output_width [expr {double([$output_master getWidth]) / $dbu}]
+set logic_channel 10.8
+set east_cap_x [expr {$cap_width + $lanes_width}]
+set output_x [expr {$east_cap_x + 2.16}]
+place_macro -macro_name [[lindex $output_macros 0] getName] -location [list $output_x $margin_y] -orientation MY
+place_macro -macro_name [[lindex $output_macros 1] getName] \
+  -location [list [expr {$output_x + $output_width + $logic_channel}] $margin_y] -orientation R0
+
+# Place the stream pins in bit order, inputs on the west edge and outputs on the east edge
+suppress_message PPL 70
+set track_pitch 0.048
+set track_offset 0.012
+# The input pins stay below the FIFO block, beside the write-side logic.
+set edge_ranges [list west [list [expr {$margin_y + 1.0}] [expr {$fifo_lower_y - 1.0}]] east [list [expr {$margin_y + 1.0}] [expr {$die_height - $margin_y - 1.0}]]]
+foreach {edge names} {west {in_valid in_ready in_data} east {out_valid out_ready out_data}} {
+  set pins {}
+  foreach base $names {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+      if {[regexp "^${base}(\\\[(\[0-9\]+)\\\])?\$" [$bterm getName] -> bracket index]} {
+        lappend bits [list [expr {$index eq "" ? 0 : $index}] [$bterm getName]]
+      }
+    }
+    foreach bit [lsort -integer -decreasing -index 0 $bits] {
+      lappend pins [lindex $bit 1]
+    }
+  }
+  set edge_x [expr {$edge eq "west" ? 0 : $die_width}]
+  lassign [dict get $edge_ranges $edge] first_y last_y
+  set step [expr {floor(($last_y - $first_y) / [llength $pins] / $track_pitch) * $track_pitch}]
+  set y $last_y
+  foreach name $pins {
+    set y_track [expr {round(($y - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+    place_pin -pin_name $name -layer M4 -location [list $edge_x $y_track] -pin_size {0.192 0.024} -force_to_die_boundary
+    set y [expr {$y - $step}]
+  }
+}
+
+# Put clocks, resets and scan at the north centre, above the middle channel
+set centre [expr {$die_width / 2}]
+set_io_pin_constraint -region "top:[expr {$centre - 20}]-[expr {$centre + 20}]" \
+  -pin_names {gclk sclk gclk_rst_n sclk_rst_n scan_en test_mode scan_in* scan_out*}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
+
+# Rows cut around the lanes and macros, and taps
+set halo_x 2.0
+set halo_y 2.16
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $halo_x \
+  -halo_width_y $halo_y
+
+# Take the taps out of the plain channels, where no cell will stand
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+
+# Report the die
+set report [open $::env(REPORTS_DIR)/outline.txt w]
+puts $report "lane_um [format %.3f $lane_width] x [format %.3f $lane_height]"
+puts $report "die_um [format %.3f $die_width] x [format %.3f $die_height]"
+puts $report "north_strip_um [format %.3f [expr {$die_height - $strip_y}]]"
+close $report
+puts "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um with lanes of [format %.2f $lane_width] x [format %.2f $lane_height] um"
