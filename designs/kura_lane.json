@@ -61,7 +61,10 @@
       "+test=reset_gclk +seed=6",
       "+test=reset_both +seed=7",
       "+test=reset_sweep +seed=8",
-      "+test=workload +seed=9"
+      "+test=workload +seed=9",
+      "+test=fill_pressure +seed=10",
+      "+test=contention +seed=11",
+      "+test=spread +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

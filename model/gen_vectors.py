@@ -273,6 +273,104 @@ def case_workload(builder):
         builder.patch(True, [factor_value(8)] * 6, random_control_points(rng, True, 1))
 
 
+def case_fill_pressure(builder):
+    rng = random.Random(909)
+
+    # Send eight-attribute quads back to back, so that fill beats meet gathers in every lane
+    builder.config(MODE_INTEGER, True, 8)
+    for patch in range(24):
+        high = 2 if patch % 3 else 3
+        builder.patch(True, random_factors(rng, 1, high), random_control_points(rng, True, 8))
+
+    # Follow with eight-attribute triangles in another mode
+    builder.config(MODE_FRAC_ODD, False, 8)
+    for _ in range(8):
+        builder.patch(False, random_factors(rng, 1, 3), random_control_points(rng, False, 8))
+
+
+def case_contention(builder):
+    rng = random.Random(1010)
+
+    # Alternate runs of corner-only triangles with small quads, mostly at one attribute
+    for block in range(12):
+        attributes = 1 if block % 3 else rng.randint(2, 3)
+        builder.config(rng.choice(MODES[:3]), False, attributes)
+        for _ in range(rng.randint(10, 16)):
+            factors = [factor_value(1)] * 3 + random_factors(rng, 1, 2)[3:]
+            builder.patch(False, factors, random_control_points(rng, False, attributes))
+        builder.config(MODE_INTEGER, True, attributes)
+        for _ in range(rng.randint(2, 4)):
+            builder.patch(True, random_factors(rng, 1, 2), random_control_points(rng, True, attributes))
+
+
+def spread_float(rng):
+    """Draw a component between 2^-6 and 2^22 with a random mantissa, so sums align across wide gaps."""
+    sign = rng.getrandbits(1)
+    if rng.random() < 0.5:
+        exponent = rng.choice((127 - 5, 127 - 4, 127 + 19, 127 + 20))
+    else:
+        exponent = rng.randint(127 - 6, 127 + 22)
+    return (sign << 31) | (exponent << 23) | rng.getrandbits(23)
+
+
+def dyadic(numerator, exponent):
+    """Return numerator x 2^exponent as FP32, exactly."""
+    if exponent >= 0:
+        return factor_value(numerator << exponent)
+    return factor_value(numerator, 1 << -exponent)
+
+
+def alignment_pairs(rng):
+    """List (big, small) pairs whose products at an edge midpoint differ in exponent by 18 to 26.
+
+    At t = 1/2 the edge weights are 1/8, 3/8, 3/8 and 1/8. A small control point k x 2^(e-3) with
+    k odd gives the product 3k x 2^(e-6), whose lowest set bit lies six below its leading one, so a
+    long alignment shift drops exactly that bit into the sticky bit. A big corner with an eight-bit
+    mantissa keeps the sum's last bit even, so the sticky bit decides a tie.
+    """
+    pairs = []
+    for k in range(23, 42, 2):
+        for difference in range(18, 27):
+            for opposite in (False, True):
+                exponent = rng.randint(-6, -1)
+                sign = rng.getrandbits(1)
+                small = dyadic(k, exponent - 3) | (sign << 31)
+                big = dyadic(rng.randrange(128, 256), exponent + difference - 4)
+                big |= (sign ^ opposite) << 31
+                pairs.append((big, small))
+    rng.shuffle(pairs)
+    return pairs
+
+
+def case_spread(builder):
+    rng = random.Random(1111)
+
+    # Mix large and small components in every mode, both domains, one to three attributes
+    for mode in MODES:
+        for quad in (True, False):
+            attributes = rng.randint(1, 3)
+            builder.config(mode, quad, attributes)
+            for _ in range(rng.randint(3, 5)):
+                count = 16 if quad else 10
+                control_points = [[tuple(spread_float(rng) for _ in range(4)) for _ in range(count)]
+                                  for _ in range(attributes)]
+                builder.patch(quad, random_factors(rng, 2, 5), control_points)
+
+    # Put one big corner and one small neighbour on edges 0 and 2 of quads at factor 2, the rest zero
+    pairs = alignment_pairs(rng)
+    builder.config(MODE_INTEGER, True, 1)
+    for start in range(0, len(pairs), 8):
+        control_points = [[tuple(spread_float(rng) for _ in range(4)) for _ in range(16)]]
+        for edge, (big_index, small_index, zero_indices) in enumerate(((0, 1, (2, 3)), (15, 14, (13, 12)))):
+            group = pairs[start + 4 * edge:start + 4 * edge + 4]
+            group += [(0, 0)] * (4 - len(group))
+            control_points[0][big_index] = tuple(big for big, _ in group)
+            control_points[0][small_index] = tuple(small for _, small in group)
+            for index in zero_indices:
+                control_points[0][index] = (0, 0, 0, 0)
+        builder.patch(True, [factor_value(2)] * 6, control_points)
+
+
 # Output
 
 def estimate_cycles(points, input_beats):
@@ -338,6 +436,9 @@ def main(argv=None):
         "culled": case_culled,
         "backpressure": case_backpressure,
         "workload": case_workload,
+        "fill_pressure": case_fill_pressure,
+        "contention": case_contention,
+        "spread": case_spread,
     }
     resets = {
         "reset_sclk": case_reset_sclk,

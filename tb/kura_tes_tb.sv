@@ -67,6 +67,7 @@ module kura_tes_tb;
   int gap_percent = 0;
   int ready_percent = 100;
   bit ready_long_stalls = 1'b0;
+  bit ready_bursts = 1'b0;
   int sweep_offsets = 50;
 
   // Random numbers
@@ -139,6 +140,7 @@ module kura_tes_tb;
   beat_t hold_data = '0;
   bit force_ready_low = 1'b0;
   int stall_remaining = 0;
+  int release_remaining = 0;
   bit arm_point_cut = 1'b0;
   bit point_cut_ready = 1'b0;
   int resets_applied = 0;
@@ -665,6 +667,15 @@ module kura_tes_tb;
     end else if (stall_remaining > 0) begin
       stall_remaining--;
       out_ready <= 1'b0;
+    end else if (ready_bursts && release_remaining > 0) begin
+      release_remaining--;
+      out_ready <= 1'b1;
+
+    // Stall long enough to fill the output buffer, then drain it at full rate
+    end else if (ready_bursts) begin
+      stall_remaining = 400 + random_below(600);
+      release_remaining = 300 + random_below(300);
+      out_ready <= 1'b0;
     end else if (ready_long_stalls && random_percent(1)) begin
       stall_remaining = 50 + random_below(400);
       out_ready <= 1'b0;
@@ -920,6 +931,22 @@ module kura_tes_tb;
         ready_percent = 100;
         load_case_stream("workload", "a");
       end
+      "fill_pressure": begin
+        gap_percent = 0;
+        ready_percent = 100;
+        load_case_stream("fill_pressure", "a");
+      end
+      "contention": begin
+        gap_percent = 0;
+        ready_percent = 100;
+        ready_bursts = 1'b1;
+        load_case_stream("contention", "a");
+      end
+      "spread": begin
+        gap_percent = 20;
+        ready_percent = 85;
+        load_case_stream("spread", "a");
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -950,6 +977,7 @@ module kura_tes_tb;
 
     // Check that nothing more comes out
     ready_long_stalls = 1'b0;
+    ready_bursts = 1'b0;
     ready_percent = 100;
     repeat (IDLE_TAIL_GCLK_CYCLES) begin
       @(posedge gclk);
