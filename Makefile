@@ -113,3 +113,29 @@ ci-flow: lane-place flow-check floorplan-check
 
 clean-flow:
 	rm -rf $(BUILD)/kura_lane $(BUILD)/kura_tes
+
+# Continuous integration
+# The function checks run beside the flow, which takes both levels through placement.
+.PHONY: ci ci-function ci-layout ci-early
+
+ci: ci-model
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory ci-early
+
+.PHONY: ci-model
+ci-model:
+	python3 model/test_model.py
+	tb/four_state/run.sh
+
+ci-function:
+	signoff run signoff/kura_tes.toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci_kura_tes
+	signoff run signoff/kura_lane.toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci_kura_lane
+
+ci-layout:
+	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory flow-check floorplan-check
+	$(MAKE) --no-print-directory flow-check floorplan-check CHECK_DESIGN=kura_tes
+
+ci-early:
+	signoff run signoff/kura_lane.toml --early $(BUILD)/kura_lane/4_place.odb --out $(BUILD)/signoff/ci_early_kura_lane
+	signoff run signoff/kura_tes.toml --early $(BUILD)/kura_tes/4_place.odb --out $(BUILD)/signoff/ci_early_kura_tes

@@ -207,9 +207,8 @@ for its wire between the port and its register. The hop is held on hold, not
 setup. The earliest input delay is -15 ps: a neighbour's register launches 27
 ps after its clock at FF, its clock may arrive up to 30 ps before the mean (the
 window that sign-off allows port registers on ASAP7) and the top spreads the
-four lanes' clock pins by 10 ps. The same entries are kept in
-``flow/constraints/lane_ports.toml.txt`` for the lane's sign-off
-configuration.
+four lanes' clock pins by 10 ps. The lane's sign-off configuration holds the
+same entries.
 
 Derates
 -------

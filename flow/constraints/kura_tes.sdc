@@ -107,9 +107,27 @@ if {$mode eq "shift"} {
 # the reset handshake. The bound of one sclk period keeps the bits of a Gray pointer within one
 # write cycle of each other, so the synchronized pointer is never more than one step off. The
 # clocks are asynchronous, so there is no hold relation across.
-set crossing_ends [get_pins -of_objects [get_cells *.meta*] -filter "direction == input && name == D"]
-set_max_delay 909 -ignore_clock_latency -to $crossing_ends
-set_false_path -hold -to $crossing_ends
+# Only paths from the other clock are bounded, since a first stage's synchronous reset is a path
+# inside its own clock that keeps its ordinary checks.
+proc crossing_ends {clock} {
+  set ends {}
+  foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
+    if {[string match *meta* [get_full_name $pin]]} {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
+set gclk_crossing_ends [crossing_ends gclk]
+set sclk_crossing_ends [crossing_ends sclk]
+
+# Bound sclk to gclk crossings by one sclk period, with no hold relation
+set_max_delay 909 -ignore_clock_latency -from [get_clocks sclk] -to $gclk_crossing_ends
+set_false_path -hold -from [get_clocks sclk] -to $gclk_crossing_ends
+
+# Bound gclk to sclk crossings by one sclk period, with no hold relation
+set_max_delay 909 -ignore_clock_latency -from [get_clocks gclk] -to $sclk_crossing_ends
+set_false_path -hold -from [get_clocks gclk] -to $sclk_crossing_ends
 
 # Reset pins
 # Both reset pins are asynchronous and go only into synchronizers in func mode. They carry the

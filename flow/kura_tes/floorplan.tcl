@@ -149,7 +149,9 @@ tapcell -distance 25 \
   -halo_width_x $halo_x \
   -halo_width_y $halo_y
 
-# Take the taps out of the plain channels, where no cell will stand
+# Take the taps and rows out of the plain channels, where no cell will stand
+# A channel row keeps no tap once its taps are gone, and sign-off counts such rows against the tap
+# rule, so the rows go too.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
     continue
@@ -159,6 +161,17 @@ foreach inst [$block getInsts] {
     lassign $channel x0 y0 x1 y1
     if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
       odb::dbInst_destroy $inst
+      break
+    }
+  }
+}
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      odb::dbRow_destroy $row
       break
     }
   }
