@@ -103,13 +103,13 @@ exactly 5:1, and both sizes are kept on a grid that lets every copy of the
 lane keep the site, row and track grids of the top (0.432 um across, 2.16 um
 up).
 
-.. list-table:: Lane outline (``make lane-floorplan``, ``reports/outline.txt``)
+.. list-table:: Lane outline (run P3, ``make lane-floorplan``, ``reports/outline.txt``)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - cells after the scan swap
-     - 5,872.6 um2
+     - 5,904.6 um2
    * - hold padding, 1,480 buffers
      - 107.9 um2
    * - four banks
@@ -117,9 +117,9 @@ up).
    * - taps and end caps
      - 2,857 cells
    * - core
-     - 133.488 x 123.120 um
+     - 133.920 x 123.120 um
    * - lane, with a margin of 0.864 um across and 1.08 um up
-     - 135.216 x 125.280 um
+     - 135.648 x 125.280 um
    * - utilization at the floorplan
      - 54.0%
 
@@ -151,7 +151,7 @@ caps share the rest equally. The lane's height is chosen for caps of 60.48 um,
 so the caps come out a few micrometres wider, because the lane's height moves
 in steps of 2.16 um.
 
-.. list-table:: Die (``make top-floorplan``, ``build/kura_tes/reports/outline.txt``)
+.. list-table:: Die (run P4, ``make top-floorplan``, ``build/kura_tes/reports/outline.txt``)
    :header-rows: 1
 
    * - Region
@@ -161,15 +161,15 @@ in steps of 2.16 um.
      - 702.00 x 140.40 um
      - 5:1
    * - west cap
-     - 64.37 um
+     - 63.50 um
      - input pins below the FIFO, FIFO macros as two mirrored columns of two
        around a 5.04 um pin channel (21.76 x 56.03 um), the header queue macro
        in the south-east corner with its pins facing the cap's logic
    * - lanes
-     - 4 x 135.216 um, channels of 10.8 um
+     - 4 x 135.648 um, channels of 10.8 um
      - all R0, 2.16 um above the south edge of the die
    * - east cap
-     - 64.37 um
+     - 63.50 um
      - the two output macros side by side, mirrored about a 10.8 um logic
        channel, and the output pins
    * - north strip
@@ -262,62 +262,38 @@ every plain flop. ``CHECK_DB`` points it at another database.
 Placed timing
 -------------
 
-The figures below come from ``make top``, which rebuilds the lane, its views
-and the top, and are read from ``reports/4_place_timing.txt`` and
-``reports/4_place_design.txt`` of each level. They are setup slack at SS in
-func mode with every derate and the uncertainty, on placement parasitics
-with ideal clocks. SRAM paths rest on the typical-only SRAM views and the top
-on the lane's Liberty view, so they are estimates. The target before the
-clock tree is no worse than -56 ps.
+``make top`` rebuilds the lane, its views and the top, and each level's
+``reports/4_place_timing.txt`` and ``reports/4_place_design.txt`` give setup
+slack at SS in func mode with every derate and the uncertainty, on placement
+parasitics with ideal clocks. SRAM paths rest on the typical-only SRAM views
+and the top on the lane's Liberty view, so they are estimates. The target
+before the clock tree is no worse than -56 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Path group
-     - Lane WNS (ps)
-     - Lane TNS (ps)
-     - Top WNS (ps)
-     - Top TNS (ps)
-   * - inputs
-     - 76.6
-     - 0
-     - 92.0
-     - 0
-   * - outputs
-     - 187.5
-     - 0
-     - 200.0
-     - 0
-   * - macros (SRAMs, and lanes at the top)
-     - 525.2
-     - 0
-     - 187.6
-     - 0
-   * - registers
-     - 41.6
-     - 0
-     - 162.9
-     - 0
-
-.. list-table::
+.. list-table:: Placed timing (runs P3 and P4 of the run table)
    :header-rows: 1
 
    * - Level
+     - WNS (ps)
+     - TNS (ps)
      - Placed cells
      - Utilization
      - SLVT share
    * - lane
-     - 45,425
+     - +65.3
+     - 0
+     - 45,516
      - 57.0%
-     - 10.9%
+     - 11.2%
    * - top, lanes as macros
-     - 28,766
-     - 79.8%
+     - +85.3
+     - 0
+     - 28,777
+     - 80.1%
      - 14.3%
 
-The lane's worst path runs inside the multiply-add unit's multiplier (``lane_fp_mul``),
-from the guard bit of its second stage to the product register. The top's
-worst runs from ``out_ready`` to the output data register.
+The lane's worst paths run from the ``result_in_valid`` port through the
+result chain's insertion multiplexer. The top's worst run from ``out_ready``
+to the output data register.
 
 What is not done
 ----------------

@@ -1,0 +1,7 @@
+run,date,commit,level,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC count,area um2,note
+S1,2026-12-22,working tree before 70ce9d9,kura_lane,synthesis,,,,,,9018.6 / 9897.4 / 11201.4,NUM_FMA 1 / 2 / 3: 47988 / 54906 / 66222 cells; one unit chosen
+P1,2026-12-22,working tree before 529d1f0,kura_lane,placement,-69.1,-1168.0,not timed,not routed,not routed,19182,NUM_FMA 2; 40 endpoints failing in lane_fp_mul and lane_weights
+P2,2026-12-22,working tree after 7661e1b,kura_lane,placement,-44.9,-788.9,not timed,not routed,not routed,16940,NUM_FMA 1; 51 endpoints failing in lane_fp_mul and lane_weights
+S2,2026-12-22,9cc2f82,kura_lane,synthesis,,,,,,5414.0 / 6408.9 / 7630.6,NUM_FMA 1 / 2 / 3: 41023 / 49290 / 59588 cells after the weight unit's rework
+P3,2026-12-22,b98a493,kura_lane,placement,65.3,0.0,not timed,not routed,not routed,16994,45516 cells; utilization 57.0%; SLVT 11.2%; early sign-off PARTIAL with no failure
+P4,2026-12-22,b98a493,kura_tes,placement,85.3,0.0,not timed,not routed,not routed,98561,28777 cells besides the lanes; utilization 80.1%; SLVT 14.3%; early sign-off PARTIAL with no failure
