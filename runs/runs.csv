@@ -5,3 +5,4 @@ P2,2026-12-22,working tree after 7661e1b,kura_lane,placement,-44.9,-788.9,not ti
 S2,2026-12-22,9cc2f82,kura_lane,synthesis,,,,,,5414.0 / 6408.9 / 7630.6,NUM_FMA 1 / 2 / 3: 41023 / 49290 / 59588 cells after the weight unit's rework
 P3,2026-12-22,b98a493,kura_lane,placement,65.3,0.0,not timed,not routed,not routed,16994,45516 cells; utilization 57.0%; SLVT 11.2%; early sign-off PARTIAL with no failure
 P4,2026-12-22,b98a493,kura_tes,placement,85.3,0.0,not timed,not routed,not routed,98561,28777 cells besides the lanes; utilization 80.1%; SLVT 14.3%; early sign-off PARTIAL with no failure
+F1,2026-12-22,714c1f9,both,function checks,,,,,,,bench 12 of 12; mutants 27/30 and 18/20 (top) 29/30 and 18/20 (lane); lines 99.1% branches 98.1% (top)

@@ -1,0 +1,93 @@
+# Kura-TES
+
+Kura-TES is the tessellation domain and attribute evaluator of an automotive
+cockpit GPU. It takes patches from the shader cluster on one 256-bit stream
+(`sclk`, 1.1 GHz), generates their domain points in fixed point for triangles
+and quads in four partitioning modes, evaluates every point's attributes as
+cubic Bézier sums in FP32 on four evaluation lanes, and sends the points in
+order to primitive setup on a second 256-bit stream (`gclk`, 0.9 GHz). Points
+on an edge shared by two patches come out bit-identical from both. The block
+is built for ASAP7 under long-life derates as a top level (`kura_tes`) with
+four copies of one hardened lane partition (`kura_lane`).
+
+![Placement of kura_tes, run P4](runs/kura_tes_place.png)
+
+The placement above (run P4) shows the input FIFO and front end in the west
+cap, the four lanes, and the output buffer in the east cap.
+
+## Targets and measured figures
+
+Figures name the run in `runs/runs.csv` or the check that made them. Nothing
+is routed yet, so no figure below is a sign-off figure.
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| gclk period | 1,111 ps | placed setup WNS +65.3 ps (lane), +85.3 ps (top), SS, all derates, ideal clocks | P3, P4 at b98a493 |
+| Placed slack before routing | no worse than -56 ps | met at both levels | P3, P4 at b98a493 |
+| Sustained workload | 8.2 cycles a point at two units; 16.4 at one | 11.42 cycles a point at one unit | F1 at 714c1f9 |
+| Lane cells | planned 27,000 | 41,023 after synthesis, 45,516 placed (NUM_FMA 1) | S2, P3 |
+| Top cells (own logic) | planned 15,000 | 24,968 after synthesis, 28,777 placed | P4 |
+| SLVT share | at most 25% | 11.2% (lane), 14.3% (top) | P3, P4 |
+| Lane utilization | 54% at the floorplan | 54.0% at the floorplan, 57.0% placed | P3 |
+| Die aspect | 5:1 | 702.00 x 140.40 um | P4 |
+| Channels between lanes | at most 12 um | 10.8 um | P4 |
+| Bench | every run passes | 12 of 12 runs pass | F1 at 714c1f9 |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (top), 29 of 30 and 18 of 20 (lane) | F1 at 714c1f9 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (top) | F1 at 714c1f9 |
+| Clock tree, skew, insertion, clock layers | 100 ps, 600 ps, 90% on M5-M6 / M6-M7 | not built yet | |
+| Hold, routing, IR drop, DRC, LVS | | not run yet | |
+
+## What is closed and what is open
+
+Closed: the specification and interface description, the bit-exact reference
+model, the full RTL at its chosen size, the testbench with its twelve runs,
+mutants and coverage, the constraints by mode and corner with the derate
+script, and the flow through placement at both levels on the designed
+floorplan, with the early sign-off runs passing.
+
+Open:
+- `NUM_FMA` is 1 by the sizing rule, so the sustained figure is 11.42, above
+  the locked goal of 8.2, which is the figure for two units. It stands in
+  `signoff/pending`.
+- Both levels are larger than planned; the lane's weight unit alone is about
+  20,000 cells.
+- The top's utilization is 80.1% with the lanes counted, and its west cap is
+  dense. Routing has not been tried on it.
+- Scan chains are not stitched yet, and the scan shift simulation has not run
+  on the design.
+- Clock trees, routing, GDS, hand-off views and the full sign-off run are the
+  next stage. The design is not signed off.
+- Surviving mutants that no port-level test reaches are listed in
+  `runs/function_checks.rst`.
+
+## Running it
+
+The project needs the installed `signoff` command (the project's sign-off),
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout and Python 3. The test command is:
+
+    make ci
+
+It runs the model's self-tests, the four-state reset run, the function checks
+of `signoff` (lock, design, bench, mutants and coverage) at both levels, the
+flow through placement of the lane and the top with the flow and floorplan
+checks, and the early sign-off runs of both levels. Other targets:
+
+| Target | What it does |
+|---|---|
+| `make lane`, `make top` | synthesis, floorplan, power grid and placement of a level (`lane-synth` and so on for one stage) |
+| `make lane-sizes` | lane synthesis at one, two and three multiply-add units |
+| `make flow-check floorplan-check` | checks of a placed database (`CHECK_DESIGN=kura_tes` for the top) |
+| `python3 model/gen_vectors.py` | regenerates the bench vectors in `tests/cases/` |
+
+## Where things are
+
+| Folder | Content |
+|---|---|
+| `doc/` | specification, interface description, integration notes, physical design, review record |
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the SRAM models |
+| `model/` | bit-exact reference model and vector generator |
+| `tb/` | top-level bench, four-state run, unit tests |
+| `flow/` | constraints, ORFS settings, own Tcl stages, checks, pictures |
+| `signoff/` | sign-off configurations, locked limits, pending items |
+| `runs/` | run table, run records, layout pictures |
