@@ -26,6 +26,10 @@ stage = $(call orfs,$(1)) run \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
   RUN_LOG_NAME_STEM=$(3)
 
+
+# Clock tree, routing, finishing and scan simulation, on copies under build/route
+include flow/make_stages.mk
+
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-views lane-sizes
 .PHONY: top top-synth top-floorplan top-pdn top-place
 .PHONY: flow-check floorplan-check ci-flow clean-flow

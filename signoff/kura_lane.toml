@@ -5,8 +5,8 @@ design = "designs/kura_lane.json"
 
 [files]
 synth = "build/kura_lane/1_synth.v"
-odb = "build/kura_lane/6_final.odb"
-gds = "build/kura_lane/6_final.gds"
+odb = "build/route/kura_lane/6_final.odb"
+gds = "build/route/kura_lane/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -5,8 +5,8 @@ design = "designs/kura_tes.json"
 
 [files]
 synth = "build/kura_tes/1_synth.v"
-odb = "build/kura_tes/6_final.odb"
-gds = "build/kura_tes/6_final.gds"
+odb = "build/route/kura_tes/6_final.odb"
+gds = "build/route/kura_tes/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -27,7 +27,7 @@ model = ["rtl/macros/fakeram_256x64.sv"]
 [[macro]]
 name = "kura_lane"
 lef = "build/kura_lane/views/kura_lane.lef"
-gds = "build/kura_lane/6_final.gds"
+gds = "build/route/kura_lane/6_final.gds"
 lib = { slow = "build/kura_lane/views/kura_lane_SS.lib", typical = "build/kura_lane/views/kura_lane_TT.lib", fast = "build/kura_lane/views/kura_lane_FF.lib" }
 
 [[mode]]

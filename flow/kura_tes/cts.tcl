@@ -1,0 +1,331 @@
+# Top clock plan
+
+# Take the SRAM and lane clock pins off the tree
+# The tree builder puts macros on a macro tree of their own. The SRAMs join the register tree
+# once it is built, and the lanes get a balanced tree of their own below.
+set macro_clock_pins {}
+set lane_clock_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$master getName] eq "kura_lane"} {
+      lappend lane_clock_pins $iterm
+    } else {
+      lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    }
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clock_pins] SRAM and [llength $lane_clock_pins] lane clock pins taken off the tree"
+
+# Find the caps from the lanes' outline
+set west_edge 1e18
+set east_edge 0
+foreach iterm $lane_clock_pins {
+  set box [[$iterm getInst] getBBox]
+  set west_edge [expr {min($west_edge, [$box xMin])}]
+  set east_edge [expr {max($east_edge, [$box xMax])}]
+}
+
+# Run a buffered trunk along the north strip from each clock pin to a tap in each region
+# A stock tree over the 5:1 die comes out about nine buffers deep. Each region (west cap, east
+# cap, and each 80 um of the north strip) gets a tap at the centre of its sinks instead, and a
+# tree of its own below it. Clock gates get taps of their own, so that their registers, a gate
+# and a tree further down, are not also behind a register tree.
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set repeater_distance [expr {round(80.0 * $dbu)}]
+set segment_length [expr {round(80.0 * $dbu)}]
+set trunk_y [expr {[[$block getCoreArea] yMax] - round(4.0 * $dbu)}]
+set tap_nets {}
+foreach clock {gclk sclk} {
+  set port_net [[$block findBTerm $clock] getNet]
+  set regions [dict create]
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set region [expr {$x < $west_edge ? "west" : ($x > $east_edge ? "east" : "strip_[expr {($x - $west_edge) / $segment_length}]")}]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      append region _gates
+    }
+    dict lappend regions $region $iterm
+  }
+
+  # Root buffer under the clock pin
+  set pin_box [[$block findBTerm $clock] getBBox]
+  set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set trunk_root [odb::dbInst_create $block $trunk_master ${clock}_trunk_root]
+  $trunk_root setLocation $root_x $trunk_y
+  $trunk_root setPlacementStatus PLACED
+  set root_net [odb::dbNet_create $block ${clock}_trunk]
+  $root_net setSigType CLOCK
+  [$trunk_root findITerm A] connect $port_net
+  [$trunk_root findITerm Y] connect $root_net
+
+  dict for {region loads} $regions {
+    # Tap at the centre of the region's sinks
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set tap_x [expr {$sum_x / [llength $loads]}]
+    set tap_y [expr {$sum_y / [llength $loads]}]
+
+    # Repeaters every 80 um from the root towards the tap
+    set previous $root_net
+    set step [expr {$tap_x > $root_x ? $repeater_distance : -$repeater_distance}]
+    set count [expr {abs($tap_x - $root_x) / $repeater_distance}]
+    for {set k 1} {$k <= $count} {incr k} {
+      set repeater [odb::dbInst_create $block $trunk_master ${clock}_${region}_repeater_$k]
+      $repeater setLocation [expr {$root_x + $k * $step}] $trunk_y
+      $repeater setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${clock}_${region}_trunk_$k]
+      $net setSigType CLOCK
+      [$repeater findITerm A] connect $previous
+      [$repeater findITerm Y] connect $net
+      set previous $net
+    }
+
+    # Move the region's sinks onto the tap
+    set tap [odb::dbInst_create $block $trunk_master ${clock}_${region}_tap]
+    $tap setLocation $tap_x $tap_y
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block ${clock}_${region}_tap_net]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $previous
+    [$tap findITerm Y] connect $tap_net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    lappend tap_nets $tap_net
+    puts "cts: $clock $region tap at ([expr {$tap_x / $dbu}], [expr {$tap_y / $dbu}]) um with [llength $loads] sinks, $count repeaters"
+  }
+}
+
+# Build a tree under each tap and each clock gate
+# The tree builder looks the names up one by one, so they go in as plain text, not as a Tcl list.
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 25 \
+  -dont_use_dummy_load \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# Find the registers below a tree root, through buffers and inverters only
+proc tree_registers {net} {
+  set registers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[string match SDFH* $master_name]} {
+        lappend registers [$iterm getName]
+      }
+    }
+  }
+  return $registers
+}
+
+# Put a delay buffer ahead of one clock input pin
+proc delay_pin {block input master name} {
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation {*}[[$input getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+}
+
+# Balance the taps and clock gates by delay buffers ahead of the early ones
+# Trees built under separate roots are not balanced against each other. Register taps are
+# delayed before any early clock gate. A gate tap has no registers of its own and is never delayed.
+set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach clock {gclk sclk} {
+  for {set round 0} {$round < 40} {incr round} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set times [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+      dict set times [string map {\\ ""} [get_full_name $pin]] [expr {[dict get $corners SS] * 1e12}]
+    }
+
+    # Mean arrival below each tap and each clock gate
+    set groups {}
+    foreach inst [$block getInsts] {
+      if {[string match "${clock}_*_tap" [$inst getName]]} {
+        set kind tap
+        set input [$inst findITerm A]
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        set kind gate
+        set input [$inst findITerm CLK]
+      } else {
+        continue
+      }
+      set values {}
+      foreach name [tree_registers [[$inst getFirstOutput] getNet]] {
+        set name [string map {\\ ""} $name]
+        if {[dict exists $times $name]} {
+          lappend values [dict get $times $name]
+        }
+      }
+      if {[llength $values]} {
+        lappend groups [list $kind $input [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+      }
+    }
+
+    # Delay the early taps, or else the early gates, to the latest group at the start
+    # The target stays fixed, so a group that overshoots by one buffer sets off no chase.
+    if {$round == 0} {
+      set target [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 2}]]
+    }
+    set early {}
+    foreach kind {tap gate} {
+      foreach group $groups {
+        if {[lindex $group 0] eq $kind && $target - [lindex $group 2] > 8.0} {
+          lappend early [lindex $group 1]
+        }
+      }
+      if {[llength $early]} {
+        break
+      }
+    }
+    puts [format "cts: %s balance round %d, target %.1f ps, %d of %d groups early" $clock $round $target [llength $early] [llength $groups]]
+    if {![llength $early]} {
+      break
+    }
+    foreach input $early {
+      set name [regsub -all {[^A-Za-z0-9_]} [[$input getInst] getName] _]
+      delay_pin $block $input $balance_master ${name}_balance_$round
+    }
+  }
+}
+
+# Hang each SRAM clock pin on the nearest leaf of its own tree
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root_net
+  set leaf [nearest_leaf $root_net $iterm]
+  $iterm connect $leaf
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]"
+}
+
+# Build the lane tree in the north strip
+# One root buffer feeds one branch buffer midway between each pair of lanes, so all four clock
+# pins sit at the same wire distance from the root.
+set lane_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set lane_clock_pins [lsort -command {apply {{a b} {
+  expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+}}} $lane_clock_pins]
+set strip_y [expr {[lindex [[lindex $lane_clock_pins 0] getAvgXY] 2] + round(3.0 * $dbu)}]
+set port_net [[$block findBTerm gclk] getNet]
+set trunk [odb::dbNet_create $block lane_clock_trunk]
+set branch_xs {}
+foreach {first second} $lane_clock_pins {
+  set branch_x [expr {([lindex [$first getAvgXY] 1] + [lindex [$second getAvgXY] 1]) / 2}]
+  lappend branch_xs $branch_x
+  set index [llength $branch_xs]
+  set branch [odb::dbInst_create $block $lane_buffer lane_clock_branch_$index]
+  $branch setLocation $branch_x $strip_y
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block lane_clock_pair_$index]
+  [$branch findITerm A] connect $trunk
+  [$branch findITerm Y] connect $branch_net
+  $first connect $branch_net
+  $second connect $branch_net
+}
+set lane_root [odb::dbInst_create $block $lane_buffer lane_clock_root]
+$lane_root setLocation [expr {([lindex $branch_xs 0] + [lindex $branch_xs end]) / 2}] $strip_y
+$lane_root setPlacementStatus PLACED
+[$lane_root findITerm A] connect $port_net
+[$lane_root findITerm Y] connect $trunk
+foreach net [list $trunk {*}[lmap index {1 2} {$block findNet lane_clock_pair_$index}]] {
+  $net setSigType CLOCK
+}
+
+# Read the lane's own mean insertion delay at SS from its clock tree report
+set lane_insertion ""
+set report [open $::env(LANE_CLOCK_REPORT)]
+while {[gets $report line] >= 0} {
+  if {[lindex $line 0] eq "gclk" && [lindex $line 1] eq "SS"} {
+    set lane_insertion [lindex $line 5]
+  }
+}
+close $report
+if {$lane_insertion eq ""} {
+  error "cts: no gclk SS line in $::env(LANE_CLOCK_REPORT)"
+}
+
+# Measure the lane pins and the top's gclk registers at SS, in ps
+proc lane_and_register_arrivals {lane_pins} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set register_times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] gclk] {
+    lappend register_times [expr {[dict get $corners SS] * 1e12}]
+  }
+  set lane_times {}
+  foreach iterm $lane_pins {
+    set pin [get_pins [$iterm getName]]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend lane_times [expr {[dict get $found gclk SS] * 1e12}]
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+  return [list $lane_times $register_mean]
+}
+
+# Delay the register tree or the lane tree until the lanes' registers meet the top's
+# The lane pins must lead the top's registers by the lane's insertion delay. Each step puts one
+# buffer (about 25 ps at SS) ahead of whichever tree is early, so half a step is the tolerance.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set register_root [[$block findInst gclk_trunk_root] findITerm A]
+for {set step 0} {$step < 24} {incr step} {
+  lassign [lane_and_register_arrivals $lane_clock_pins] lane_times register_mean
+  set lane_mean [expr {[tcl::mathop::+ {*}$lane_times] / [llength $lane_times]}]
+  set lead [expr {$register_mean - $lane_mean}]
+  puts [format "cts: lane pins %s ps, top registers %.1f ps, lead %.1f ps against %.1f ps" \
+    [join [lmap time $lane_times {format %.1f $time}] " "] $register_mean $lead $lane_insertion]
+  if {abs($lead - $lane_insertion) <= 13.0} {
+    break
+  }
+  if {$lead < $lane_insertion} {
+    delay_pin $block $register_root $delay_master register_clock_delay_$step
+  } else {
+    delay_pin $block [$lane_root findITerm A] $delay_master lane_clock_delay_$step
+  }
+}

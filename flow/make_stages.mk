@@ -1,0 +1,93 @@
+# Clock tree, routing and finishing stages
+
+# Stage folders and threads
+# Each level works on its own copy of the placed database, so the stages can be rerun alone.
+STAGE_HOME ?= $(BUILD)/route
+STAGE_THREADS ?= 4
+
+# Run one of these stages for one design in its stage folder
+route_stage = $(call orfs,$(1)) run \
+  RESULTS_DIR=$(STAGE_HOME)/$(1) \
+  LOG_DIR=$(STAGE_HOME)/$(1)/logs \
+  REPORTS_DIR=$(STAGE_HOME)/$(1)/reports \
+  OBJECTS_DIR=$(STAGE_HOME)/$(1)/objects \
+  STAGE_THREADS=$(STAGE_THREADS) \
+  RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
+  RUN_LOG_NAME_STEM=$(3) $(4)
+
+# Stream the final DEF with the stock flow's KLayout script and the kit's layer map
+# Macros without a layout (the fake SRAMs) stay as empty cells.
+route_gds = $(call orfs,$(1)) do-gds \
+  RESULTS_DIR=$(STAGE_HOME)/$(1) \
+  LOG_DIR=$(STAGE_HOME)/$(1)/logs \
+  REPORTS_DIR=$(STAGE_HOME)/$(1)/reports \
+  OBJECTS_DIR=$(STAGE_HOME)/$(1)/objects \
+  GDS_ALLOW_EMPTY='fake.*'
+
+.PHONY: lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final
+.PHONY: lane-clock-layers top-clock-layers scan-sim
+
+# Copy the placed database into the stage folder
+$(STAGE_HOME)/%/4_place.odb: $(BUILD)/%/4_place.odb
+	mkdir -p $(dir $@)/logs $(dir $@)/reports $(dir $@)/objects
+	cp $< $@
+
+# Clock tree, with scan stitching if placement left it out
+# The top's lane tree leads its registers by the lane's insertion delay after global routing.
+LANE_CLOCK_REPORT ?= $(STAGE_HOME)/kura_lane/reports/5_1_grt_clock.txt
+$(STAGE_HOME)/kura_tes/4_cts.odb: $(STAGE_HOME)/kura_lane/5_1_grt.odb
+
+$(STAGE_HOME)/%/4_cts.odb: $(STAGE_HOME)/%/4_place.odb flow/scripts/cts.tcl flow/scripts/scan_stitch.tcl flow/%/cts.tcl
+	$(call route_stage,$*,cts,4_cts,LANE_CLOCK_REPORT=$(LANE_CLOCK_REPORT))
+
+# Global route, judged before the detailed route starts
+$(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/route.tcl
+	$(call route_stage,$*,route,5_1_grt,ROUTE_STEP=global)
+
+# Detailed route and antenna repair
+$(STAGE_HOME)/%/5_2_route.odb: $(STAGE_HOME)/%/5_1_grt.odb flow/scripts/route.tcl
+	$(call route_stage,$*,route,5_2_route,ROUTE_STEP=detailed)
+
+# Fill, final database and DEF, then the GDS
+$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_2_route.odb flow/scripts/finish.tcl
+	$(call route_stage,$*,finish,6_final)
+	$(call route_gds,$*)
+
+# Clock wire by layer
+clock_layers = $(call orfs,$(1)) run \
+  CLOCK_PORTS='$(3)' \
+  RESULTS_DIR=$(STAGE_HOME)/$(1) \
+  LOG_DIR=$(STAGE_HOME)/$(1)/logs \
+  REPORTS_DIR=$(STAGE_HOME)/$(1)/reports \
+  CLOCK_LAYERS_DB=$(2) \
+  RUN_SCRIPT=$(CURDIR)/flow/checks/clock_layers.tcl \
+  RUN_LOG_NAME_STEM=clock_layers
+
+lane-cts: $(STAGE_HOME)/kura_lane/4_cts.odb
+lane-grt: $(STAGE_HOME)/kura_lane/5_1_grt.odb
+lane-route: $(STAGE_HOME)/kura_lane/5_2_route.odb
+lane-final: $(STAGE_HOME)/kura_lane/6_final.gds
+lane-clock-layers: $(STAGE_HOME)/kura_lane/5_2_route.odb
+	$(call clock_layers,kura_lane,5_2_route.odb,gclk)
+
+top-cts: $(STAGE_HOME)/kura_tes/4_cts.odb
+top-grt: $(STAGE_HOME)/kura_tes/5_1_grt.odb
+top-route: $(STAGE_HOME)/kura_tes/5_2_route.odb
+top-final: $(STAGE_HOME)/kura_tes/6_final.gds
+top-clock-layers: $(STAGE_HOME)/kura_tes/5_2_route.odb
+	$(call clock_layers,kura_tes,5_2_route.odb,gclk sclk)
+
+# Scan shift through every chain of both levels, on the final netlists
+scan_reports = $(STAGE_HOME)/$(1)/reports/scan_chains.txt
+
+scan-sim: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.gds
+	python3 tb/scan/run_scan.py --design kura_lane \
+	  --netlist $(STAGE_HOME)/kura_lane/6_final.v \
+	  --chains $(call scan_reports,kura_lane) \
+	  --build $(STAGE_HOME)/scan/kura_lane
+	python3 tb/scan/run_scan.py --design kura_tes \
+	  --netlist $(STAGE_HOME)/kura_tes/6_final.v \
+	  --chains $(call scan_reports,kura_tes) \
+	  --lane-netlist $(STAGE_HOME)/kura_lane/6_final.v \
+	  --lane-chains $(call scan_reports,kura_lane) \
+	  --build $(STAGE_HOME)/scan/kura_tes

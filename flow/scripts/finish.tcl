@@ -1,0 +1,67 @@
+# Finishing stage
+
+# Libraries of both corners
+source $::env(PLATFORM_TCL)
+define_corners SS FF
+foreach lib_file [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner SS $lib_file
+}
+foreach lib_file $::env(BC_NLDM_LIB_FILES) {
+  read_liberty -corner FF $lib_file
+}
+
+# Take a hardened block's fast view where it has one
+foreach lib_file $::env(ADDITIONAL_LIBS) {
+  set fast_file [string map {_SS.lib _FF.lib} $lib_file]
+  if {![file exists $fast_file]} {
+    set fast_file $lib_file
+  }
+  read_liberty -corner FF $fast_file
+}
+set_thread_count $::env(STAGE_THREADS)
+
+# Open the detailed route
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set block [ord::get_db_block]
+
+# Fill every row gap with filler cells
+# Decap cells are left out: placed after routing, their M1 can break spacing to the wires.
+set fillers {}
+foreach cell $::env(FILL_CELLS) {
+  if {[string match FILLER* $cell]} {
+    lappend fillers $cell
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# Save the final database, netlist, constraints and DEF
+# Both are written ahead of extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/6_final.odb
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
+
+# Extract each corner and time it
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner SS $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner FF $::env(RESULTS_DIR)/6_final.spef
+set report [open $::env(REPORTS_DIR)/6_final_timing.txt w]
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+  set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+  set line [format "%-3s worst setup slack %8.1f ps  tns %10.1f ps  worst hold slack %8.1f ps" $corner $setup $tns $hold]
+  puts $report $line
+  puts "finish: $line"
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  -scenes SS > $::env(REPORTS_DIR)/6_final_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  -scenes FF > $::env(REPORTS_DIR)/6_final_hold.txt

@@ -1,0 +1,263 @@
+# Scan chains by location
+
+# Chain ports of each level, by clock
+# Lane k of the top owns its scan ports 12 k to 12 k + 11, which the lane stitches itself.
+set chain_ports [dict get {
+  kura_lane {gclk {0 11}}
+  kura_tes {gclk {48 55} sclk {56 56}}
+} $::env(DESIGN_NAME)]
+set max_chain_length 500
+set band_height 20.0
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
+
+# Trace a clock pin back through clock gates and buffers to its port
+proc clock_root {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Find the flop whose data input a net reaches through at most three gates
+# The second stage of a synchronizer takes the first stage's QN through its reset gate.
+proc next_stage {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next_nets {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match SDFH* $master_name]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            return $inst
+          }
+          continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next_nets [$output getNet]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return ""
+}
+
+# Sort the scan flops by clock
+set flops_by_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {![dict exists $chain_ports $root]} {
+    error "scan_stitch: flop [$inst getName] is clocked from '$root', which has no chain"
+  }
+  dict lappend flops_by_clock $root $inst
+}
+
+# Keep each synchronizer's first stage just ahead of its second
+# A first stage must drive nothing but its second stage, so no chain ends on it and the chain
+# link out of it shares the net that already feeds the second stage.
+set follower [dict create]
+set followed [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {(^|\.)meta(\$|\[|$)} [$inst getName]]} {
+    continue
+  }
+  set stage [next_stage [[$inst findITerm QN] getNet]]
+  if {$stage eq ""} {
+    error "scan_stitch: no second stage found after [$inst getName]"
+  }
+  dict set follower [$inst getName] $stage
+  dict set followed [$stage getName] 1
+}
+
+# Make a unit of each flop, or of a first stage and its second
+proc unit_place {unit} {
+  set box [[lindex $unit 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Build the chains of each clock
+set chains {}
+dict for {clock flops} $flops_by_clock {
+  lassign [dict get $chain_ports $clock] first_port last_port
+  set chain_count [expr {$last_port - $first_port + 1}]
+  set units {}
+  foreach inst $flops {
+    if {[dict exists $followed [$inst getName]]} {
+      continue
+    }
+    if {[dict exists $follower [$inst getName]]} {
+      set unit [list $inst [dict get $follower [$inst getName]]]
+    } else {
+      set unit [list $inst]
+    }
+    set clock_net [[[lindex $unit 0] findITerm CLK] getNet]
+    lappend units [concat [unit_place $unit] [list [$clock_net getName] $unit]]
+  }
+  set length [expr {int(ceil(double([llength $flops]) / $chain_count))}]
+  # The chain ports are fixed in the interface, so a domain that outgrows them is stitched anyway
+  # and reported.
+  if {$length > $max_chain_length} {
+    puts "scan_stitch: warning: $clock has [llength $flops] flops, so its $chain_count chains hold up to $length, over $max_chain_length"
+  }
+
+  # Cut the design into one column a chain, west to east, with equal flop counts
+  set units [lsort -integer -index 0 $units]
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set target [expr {int(round(double([llength $flops]) * ($chain + 1) / $chain_count))}]
+    set column {}
+    set count $start
+    while {[llength $units] && ($count < $target || $chain == $chain_count - 1)} {
+      set unit [lindex $units 0]
+      set units [lrange $units 1 end]
+      lappend column $unit
+      incr count [llength [lindex $unit 3]]
+    }
+    set start $count
+
+    # Run down the west half of the column and back up the east half, so both ends are north
+    # Within each band of the column, flops of one clock branch follow each other. Neighbours in
+    # the chain then tend to share a leaf of the tree, which spares hold buffers on the shift paths.
+    set half [expr {[llength $column] / 2}]
+    set order {}
+    foreach part [list [lrange $column 0 [expr {$half - 1}]] [lrange $column $half end]] direction {-decreasing -increasing} {
+      set bands [dict create]
+      foreach unit $part {
+        dict lappend bands [expr {int([lindex $unit 1] / ($band_height * $dbu))}] $unit
+      }
+      foreach band [lsort -integer $direction [dict keys $bands]] {
+        set sorted [lsort -integer $direction -index 1 [dict get $bands $band]]
+        foreach unit [lsort -index 2 $sorted] {
+          lappend order {*}[lindex $unit 3]
+        }
+      }
+    }
+    lappend chains [list [expr {$first_port + $chain}] $clock $order]
+  }
+}
+
+# Return the net that a flop's QN drives, making one if the output is unused
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_link_[$inst getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Stitch each chain, port to port, and list it for the shift simulation
+set chain_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain port clock order
+  set in_port [$block findBTerm "scan_in\[$port\]"]
+  set out_port [$block findBTerm "scan_out\[$port\]"]
+  set in_net [$in_port getNet]
+  set first [lindex $order 0]
+
+  # Buffer the scan input at its pin
+  set pin_box [$in_port getBBox]
+  set core [$block getCoreArea]
+  set pin_x [expr {max([$core xMin], min([$core xMax], [$pin_box xMin]))}]
+  set pin_y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_input_$port"]
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set link [odb::dbNet_create $block "scan_input_net_$port"]
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $link
+  [$first findITerm SI] disconnect
+  [$first findITerm SI] connect $link
+
+  # Link each flop's QN to the next flop's SI
+  set previous $first
+  foreach inst [lrange $order 1 end] {
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect [output_net $block $previous]
+    set previous $inst
+  }
+
+  # Drive the scan output from the last flop, through the port's own buffer
+  # Synthesis leaves the unused outputs tied low behind an output buffer, or on a tie cell alone.
+  set out_net [$out_port getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set last_net [output_net $block $previous]
+  if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set tie_net [[$driver findITerm A] getNet]
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $last_net
+  } else {
+    set tie_net ""
+    set location [$previous getLocation]
+    if {$driver ne ""} {
+      set location [$driver getLocation]
+      odb::dbInst_destroy $driver
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_output_$port"]
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $last_net
+    [$buffer findITerm Y] connect $out_net
+  }
+
+  # Remove a tie cell that now drives nothing
+  if {$tie_net ne ""} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  puts $chain_report "$port $clock [llength $order]"
+  puts [format "scan_stitch: chain %2d on %s, %3d flops, from %s to %s" $port $clock [llength $order] \
+    [[lindex $order 0] getName] [$previous getName]]
+}
+close $chain_report
+puts "scan_stitch: [llength $chains] chains stitched"
