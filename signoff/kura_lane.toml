@@ -4,7 +4,7 @@ include = "signoff/kura_lane.limits.toml"
 design = "designs/kura_lane.json"
 
 [files]
-synth = "build/kura_lane/1_synth.v"
+synth = "build/kura_lane/1_2_yosys.v"
 odb = "build/route/kura_lane/6_final.odb"
 gds = "build/route/kura_lane/6_final.gds"
 

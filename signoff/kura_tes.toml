@@ -4,7 +4,7 @@ include = "signoff/kura_tes.limits.toml"
 design = "designs/kura_tes.json"
 
 [files]
-synth = "build/kura_tes/1_synth.v"
+synth = "build/kura_tes/1_2_yosys.v"
 odb = "build/route/kura_tes/6_final.odb"
 gds = "build/route/kura_tes/6_final.gds"
 
