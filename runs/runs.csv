@@ -6,3 +6,6 @@ S2,2026-12-22,9cc2f82,kura_lane,synthesis,,,,,,5414.0 / 6408.9 / 7630.6,NUM_FMA 
 P3,2026-12-22,b98a493,kura_lane,placement,65.3,0.0,not timed,not routed,not routed,16994,45516 cells; utilization 57.0%; SLVT 11.2%; early sign-off PARTIAL with no failure
 P4,2026-12-22,b98a493,kura_tes,placement,85.3,0.0,not timed,not routed,not routed,98561,28777 cells besides the lanes; utilization 80.1%; SLVT 14.3%; early sign-off PARTIAL with no failure
 F1,2026-12-22,714c1f9,both,function checks,,,,,,,bench 12 of 12; mutants 27/30 and 18/20 (top) 29/30 and 18/20 (lane); lines 99.1% branches 98.1% (top)
+P2b,2026-12-22,working tree after 7661e1b,kura_lane,placement,41.6,0.0,not timed,not routed,not routed,16940,placement of 22:16 used by run R1
+R1,2026-12-22,22de2e9 stages on the P2b placement,kura_lane,GDS,-1.6,-1.6,-0.6 (SS) / +0.6 (FF),0,2,16940,extracted after fill; 2501 hold buffers; skew 78 ps (SS); insertion 381 ps; 90.6% of clock wire on M5-M6; 97 slew misses
+R2,2026-12-22,22de2e9 stages on a placement of 21:33,kura_tes,global route (failed),-127.7,-863,-12.4 (SS) / -0.3 (FF),7028,not routed,98561,GRT-0116 at the west edge; setup misses are reset-pin max-delay paths; 5710 hold buffers
