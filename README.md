@@ -17,8 +17,8 @@ cap, the four lanes, and the output buffer in the east cap.
 
 ## Targets and measured figures
 
-Figures name the run in `runs/runs.csv` or the check that made them. Nothing
-is routed yet, so no figure below is a sign-off figure.
+Figures name the run in `runs/runs.csv` or the check that made them. No
+figure below comes from a full sign-off run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -34,8 +34,11 @@ is routed yet, so no figure below is a sign-off figure.
 | Bench | every run passes | 12 of 12 runs pass | F1 at 714c1f9 |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 (top), 29 of 30 and 18 of 20 (lane) | F1 at 714c1f9 |
 | Coverage | 90% lines and branches | 99.1% lines, 98.1% branches (top) | F1 at 714c1f9 |
-| Clock tree, skew, insertion, clock layers | 100 ps, 600 ps, 90% on M5-M6 / M6-M7 | not built yet | |
-| Hold, routing, IR drop, DRC, LVS | | not run yet | |
+| Lane clock tree | skew 100 ps, insertion 600 ps, 90% of clock wire on M5-M6 | 78 ps, 381 ps, 90.6% | R1 |
+| Lane after routing | no setup, hold or DRC miss | setup -1.6 ps, hold -0.6 ps (SS), 2 DRC markers, 97 slew misses | R1 |
+| Top after its clock tree | lane clock pins within 10 ps | 154.1 to 155.9 ps | R2 |
+| Top global route | no overflow | 7,028 overflows at the west edge | R2 |
+| IR drop, LVS, flat timing, full sign-off | | not run yet | |
 
 ## What is closed and what is open
 
@@ -43,7 +46,9 @@ Closed: the specification and interface description, the bit-exact reference
 model, the full RTL at its chosen size, the testbench with its twelve runs,
 mutants and coverage, the constraints by mode and corner with the derate
 script, and the flow through placement at both levels on the designed
-floorplan, with the early sign-off runs passing.
+floorplan, with the early sign-off runs passing. Scan chains are stitched by
+location in the clock-tree stage, and the scan shift simulation passes
+through every chain at both levels.
 
 Open:
 - `NUM_FMA` is 1 by the sizing rule, so the sustained figure is 11.42, above
@@ -53,10 +58,18 @@ Open:
   20,000 cells.
 - The top's utilization is 80.1% with the lanes counted, and its west cap is
   dense. Routing has not been tried on it.
-- Scan chains are not stitched yet, and the scan shift simulation has not run
-  on the design.
-- Clock trees, routing, GDS, hand-off views and the full sign-off run are the
-  next stage. The design is not signed off.
+- The reset pins' constraint at the top (a 909 ps bound that ignores clock
+  latency against an input delay counted from the mean clock arrival) cannot
+  be met after the clock tree and must change.
+- The lane has been routed to GDS once (run R1) with two DRC markers at a
+  bank seam, 1.6 ps of setup and 0.6 ps of hold left, and 97 slew misses. The
+  top's global route overflows at the west edge, where its input pins are
+  crowded (run R2). Hand-off views from the routed lane, the top's detailed
+  route and the full sign-off run are the next stage. The design is not
+  signed off.
+- Scan chains hold up to 527 flops in the lane and 575 at the top, above the
+  500 limit: the interface needs more chain ports (14 for each lane and 10
+  for the top's gclk logic).
 - Surviving mutants that no port-level test reaches are listed in
   `runs/function_checks.rst`.
 
