@@ -51,12 +51,12 @@ Ports
      - north centre
    * - ``scan_in``
      - in
-     - 57
-     - ``gclk`` chains, then one ``sclk`` chain (bit 56)
+     - 67
+     - ``gclk`` chains, then one ``sclk`` chain (bit 66)
      - north centre
    * - ``scan_out``
      - out
-     - 57
+     - 67
      - as ``scan_in``
      - north centre
    * - ``in_valid``
@@ -295,7 +295,7 @@ Test
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz. Chains hold at most 500 flops, each in one clock domain.
-``scan_in`` bits 0 to 47 feed the four lanes' twelve chains each (lane k
-owns bits 12 k to 12 k + 11), bits 48 to 55 the top's ``gclk`` chains and
-bit 56 its ``sclk`` chain. In ``func`` mode ``scan_en`` and ``test_mode``
+``scan_in`` bits 0 to 55 feed the four lanes' fourteen chains each (lane k
+owns bits 14 k to 14 k + 13), bits 56 to 65 the top's ``gclk`` chains and
+bit 66 its ``sclk`` chain. In ``func`` mode ``scan_en`` and ``test_mode``
 must be 0.

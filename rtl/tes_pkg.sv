@@ -5,8 +5,8 @@ package tes_pkg;
   // Sizing
   parameter int NUM_FMA = 1;
   parameter int LANES = 4;
-  parameter int LANE_SCAN_CHAINS = 12;
-  parameter int TOP_GCLK_CHAINS = 8;
+  parameter int LANE_SCAN_CHAINS = 14;
+  parameter int TOP_GCLK_CHAINS = 10;
   parameter int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_GCLK_CHAINS + 1;
 
   // Beat kinds, bits 255:254 of a packet's first beat

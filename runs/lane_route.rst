@@ -60,5 +60,6 @@ scan input tied low (chain 7, 196 wrong bits).
 
 Open from this run: the two bank-seam markers, the slew misses, the last
 1.6 ps of setup and 0.6 ps of hold, the chains' length (526 to 527 flops,
-above the 500 limit, because the interface gives the lane only 12 chains),
+above the 500 limit, because the interface then gave the lane only 12
+chains; it now gives 14),
 and the lane views, which are still written from the placed database.

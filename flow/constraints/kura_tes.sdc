@@ -50,12 +50,12 @@ set reset_pins [get_ports {gclk_rst_n sclk_rst_n}]
 set input_stream [get_ports {in_valid in_data*}]
 set output_stream [get_ports {out_valid out_data*}]
 
-# Scan bits 0 to 55 are gclk chains and bit 56 the sclk chain.
-set sclk_scan_in [get_ports {scan_in[56]}]
-set sclk_scan_out [get_ports {scan_out[56]}]
+# Scan bits 0 to 65 are gclk chains and bit 66 the sclk chain.
+set sclk_scan_in [get_ports {scan_in[66]}]
+set sclk_scan_out [get_ports {scan_out[66]}]
 set gclk_scan_in {}
 set gclk_scan_out {}
-for {set bit 0} {$bit < 56} {incr bit} {
+for {set bit 0} {$bit < 66} {incr bit} {
   lappend gclk_scan_in [get_ports "scan_in\[$bit\]"]
   lappend gclk_scan_out [get_ports "scan_out\[$bit\]"]
 }
@@ -67,14 +67,14 @@ set sclk_outside [at_mean_arrival sclk]
 
 if {$mode eq "shift"} {
   # Tester strobes at 30% of the shift period on both sides
-  set sclk_inputs [get_ports {in_valid in_data* scan_in[56]}]
+  set sclk_inputs [get_ports {in_valid in_data* scan_in[66]}]
   set gclk_inputs [concat [get_ports {out_ready scan_en test_mode gclk_rst_n sclk_rst_n}] $gclk_scan_in]
   set_input_delay {*}$sclk_outside -max 3000 $sclk_inputs
   set_input_delay {*}$sclk_outside -min 0 $sclk_inputs
   set_input_delay {*}$gclk_outside -max 3000 $gclk_inputs
   set_input_delay {*}$gclk_outside -min 0 $gclk_inputs
-  set_output_delay {*}$sclk_outside -max 3000 [get_ports {in_ready scan_out[56]}]
-  set_output_delay {*}$sclk_outside -min 0 [get_ports {in_ready scan_out[56]}]
+  set_output_delay {*}$sclk_outside -max 3000 [get_ports {in_ready scan_out[66]}]
+  set_output_delay {*}$sclk_outside -min 0 [get_ports {in_ready scan_out[66]}]
   set_output_delay {*}$gclk_outside -max 3000 [concat $output_stream $gclk_scan_out]
   set_output_delay {*}$gclk_outside -min 0 [concat $output_stream $gclk_scan_out]
 } else {

@@ -1,10 +1,10 @@
 # Scan chains by location
 
 # Chain ports of each level, by clock
-# Lane k of the top owns its scan ports 12 k to 12 k + 11, which the lane stitches itself.
+# Lane k of the top owns its scan ports 14 k to 14 k + 13, which the lane stitches itself.
 set chain_ports [dict get {
-  kura_lane {gclk {0 11}}
-  kura_tes {gclk {48 55} sclk {56 56}}
+  kura_lane {gclk {0 13}}
+  kura_tes {gclk {56 65} sclk {66 66}}
 } $::env(DESIGN_NAME)]
 set max_chain_length 500
 set band_height 20.0

@@ -106,16 +106,16 @@ def main():
     chains = read_chains(arguments.chains)
     sources = [netlist]
     if arguments.design == "kura_tes":
-        ports = 57
+        ports = 67
         if not (arguments.lane_netlist and arguments.lane_chains):
             sys.exit("scan: the top needs --lane-netlist and --lane-chains")
         lane_chains = read_chains(arguments.lane_chains)
         for lane in range(4):
             for port, length in lane_chains.items():
-                chains[12 * lane + port] = length
+                chains[14 * lane + port] = length
         sources.append(Path(arguments.lane_netlist).resolve())
     else:
-        ports = 12
+        ports = 14
     missing = [port for port in range(ports) if port not in chains]
     if missing:
         sys.exit(f"scan: no chain listed on ports {missing}")

@@ -67,9 +67,9 @@ Open:
   crowded (run R2). Hand-off views from the routed lane, the top's detailed
   route and the full sign-off run are the next stage. The design is not
   signed off.
-- Scan chains hold up to 527 flops in the lane and 575 at the top, above the
-  500 limit: the interface needs more chain ports (14 for each lane and 10
-  for the top's gclk logic).
+- Run R1 stitched 527 flops a chain in the lane and 575 at the top, above the
+  500 limit. The interface now gives each lane 14 chains and the top's gclk
+  logic 10, but no run has stitched or shifted the wider chains yet.
 - Surviving mutants that no port-level test reaches are listed in
   `runs/function_checks.rst`.
 
