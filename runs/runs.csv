@@ -9,3 +9,6 @@ F1,2026-12-22,714c1f9,both,function checks,,,,,,,bench 12 of 12; mutants 27/30 a
 P2b,2026-12-22,working tree after 7661e1b,kura_lane,placement,41.6,0.0,not timed,not routed,not routed,16940,placement of 22:16 used by run R1
 R1,2026-12-22,22de2e9 stages on the P2b placement,kura_lane,GDS,-1.6,-1.6,-0.6 (SS) / +0.6 (FF),0,2,16940,extracted after fill; 2501 hold buffers; skew 78 ps (SS); insertion 381 ps; 90.6% of clock wire on M5-M6; 97 slew misses
 R2,2026-12-22,22de2e9 stages on a placement of 21:33,kura_tes,global route (failed),-127.7,-863,-12.4 (SS) / -0.3 (FF),7028,not routed,98561,GRT-0116 at the west edge; setup misses are reset-pin max-delay paths; 5710 hold buffers
+SO1,2026-12-22,22de2e9 stages on the P2b placement,kura_lane,sign-off (timing and layout),-13.3,-14.7,-0.6,0,2,16940,FAIL: slack; clocks (7 clock pins at 72 ps); electrical (97 slew pins); routing (2 markers); IR 0.48%; power 26.6 mW
+P5,2026-12-22,fe7962b,kura_lane,placement,46.1,0.0,not timed,not routed,not routed,16994,CI run on a clean clone; 14 scan chains; register-to-register paths are the worst
+P6,2026-12-22,fe7962b,kura_tes,placement,132.6,0.0,not timed,not routed,not routed,98561,CI run on a clean clone; 28871 cells besides the lanes; utilization 80.1%; SLVT 14.3%

@@ -22,11 +22,11 @@ figure below comes from a full sign-off run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| gclk period | 1,111 ps | placed setup WNS +65.3 ps (lane), +85.3 ps (top), SS, all derates, ideal clocks | P3, P4 at b98a493 |
-| Placed slack before routing | no worse than -56 ps | met at both levels | P3, P4 at b98a493 |
+| gclk period | 1,111 ps | placed setup WNS +46.1 ps (lane), +132.6 ps (top), SS, all derates, ideal clocks | P5, P6 at fe7962b |
+| Placed slack before routing | no worse than -56 ps | met at both levels | P5, P6 at fe7962b |
 | Sustained workload | 8.2 cycles a point at two units; 16.4 at one | 11.42 cycles a point at one unit | F1 at 714c1f9 |
 | Lane cells | planned 27,000 | 41,023 after synthesis, 45,516 placed (NUM_FMA 1) | S2, P3 |
-| Top cells (own logic) | planned 15,000 | 24,968 after synthesis, 28,777 placed | P4 |
+| Top cells (own logic) | planned 15,000 | 24,968 after synthesis, 28,871 placed | P4, P6 |
 | SLVT share | at most 25% | 11.2% (lane), 14.3% (top) | P3, P4 |
 | Lane utilization | 54% at the floorplan | 54.0% at the floorplan, 57.0% placed | P3 |
 | Die aspect | 5:1 | 702.00 x 140.40 um | P4 |
@@ -38,7 +38,9 @@ figure below comes from a full sign-off run.
 | Lane after routing | no setup, hold or DRC miss | setup -1.6 ps, hold -0.6 ps (SS), 2 DRC markers, 97 slew misses | R1 |
 | Top after its clock tree | lane clock pins within 10 ps | 154.1 to 155.9 ps | R2 |
 | Top global route | no overflow | 7,028 overflows at the west edge | R2 |
-| IR drop, LVS, flat timing, full sign-off | | not run yet | |
+| Lane static IR drop | 1.5% | 0.48% | SO1 |
+| Lane sign-off, timing and layout | SIGNOFF PASS | FAIL: setup -13.3 ps, clock-pin slew 72 ps on 7 pins, 97 slew pins, 2 routing markers | SO1 |
+| LVS, DRC deck, flat timing, full sign-off of the top | | not run yet | |
 
 ## What is closed and what is open
 
