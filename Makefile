@@ -57,12 +57,27 @@ lane-place: $(BUILD)/kura_lane/4_place.odb
 $(BUILD)/kura_lane/4_place.odb: $(BUILD)/kura_lane/3_pdn.odb flow/scripts/place.tcl
 	$(call stage,kura_lane,place,4_place)
 
+# Timing views and abstract of the lane, one corner a session
+# The top is built on the routed lane's views. LANE_VIEWS_FROM=place writes early views from the
+# placed lane instead, so that the top can be placed without routing the lane (as CI does).
+LANE_VIEWS_FROM ?= route
+ifeq ($(LANE_VIEWS_FROM),place)
+lane_views_input := $(BUILD)/kura_lane/4_place.odb
+lane_views_db := $(BUILD)/kura_lane/4_place.odb
+lane_views_spef :=
+else
+lane_views_input := $(STAGE_HOME)/kura_lane/6_final.gds
+lane_views_db := $(STAGE_HOME)/kura_lane/6_final.odb
+lane_views_spef := $(STAGE_HOME)/kura_lane/6_final.spef
+endif
+
 lane-views: $(BUILD)/kura_lane/views/kura_lane.lef
 
-$(BUILD)/kura_lane/views/kura_lane.lef: $(BUILD)/kura_lane/4_place.odb flow/scripts/views.tcl
+$(BUILD)/kura_lane/views/kura_lane.lef: $(lane_views_input) flow/scripts/views.tcl
 	for corner in SS TT FF; do \
-	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call stage,kura_lane,views,5_views_$$corner) || exit 1; \
+	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_lane,views,7_views_$$corner,VIEWS_DIR=$(BUILD)/kura_lane/views VIEWS_DB=$(lane_views_db) VIEWS_SPEF=$(lane_views_spef)) || exit 1; \
 	done
+	echo "$(LANE_VIEWS_FROM)" > $(BUILD)/kura_lane/views/source.txt
 
 # Lane size at one, two and three multiply-add units (make -j3 lane-sizes runs them together)
 lane-sizes: $(BUILD)/kura_lane/fma1/1_synth.odb $(BUILD)/kura_lane/fma2/1_synth.odb $(BUILD)/kura_lane/fma3/1_synth.odb
@@ -136,10 +151,74 @@ ci-function:
 	signoff run signoff/kura_lane.toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci_kura_lane
 
 ci-layout:
-	$(MAKE) --no-print-directory top
+	$(MAKE) --no-print-directory top LANE_VIEWS_FROM=place
 	$(MAKE) --no-print-directory flow-check floorplan-check
 	$(MAKE) --no-print-directory flow-check floorplan-check CHECK_DESIGN=kura_tes
 
 ci-early:
 	signoff run signoff/kura_lane.toml --early $(BUILD)/kura_lane/4_place.odb --out $(BUILD)/signoff/ci_early_kura_lane
 	signoff run signoff/kura_tes.toml --early $(BUILD)/kura_tes/4_place.odb --out $(BUILD)/signoff/ci_early_kura_tes
+
+# Sign-off
+# Each level is built to GDS, then judged by the sign-off command and by the project's own
+# scripts. Every step runs even when an earlier one fails; signoff-summary prints each verdict and
+# fails if any step did.
+SIGNOFF_JOBS ?= 8
+STATUS := $(BUILD)/status
+.PHONY: signoff signoff-lane signoff-top own-checks signoff-summary handoff
+
+signoff:
+	-$(MAKE) --no-print-directory signoff-lane
+	-$(MAKE) --no-print-directory signoff-top
+	-$(MAKE) --no-print-directory -k own-checks
+	$(MAKE) --no-print-directory signoff-summary
+
+# Run one step and keep its exit status
+status = mkdir -p $(STATUS) && { $(2); echo $$? > $(STATUS)/$(1); }
+
+signoff-lane: $(STAGE_HOME)/kura_lane/6_final.gds
+	$(call status,signoff_kura_lane,signoff run signoff/kura_lane.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/kura_lane)
+
+signoff-top: $(STAGE_HOME)/kura_tes/6_final.gds
+	$(call status,signoff_kura_tes,signoff run signoff/kura_tes.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/kura_tes)
+
+own-checks: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.gds
+	$(call status,four_state,tb/four_state/run.sh)
+	$(call status,scan_sim,$(MAKE) --no-print-directory scan-sim)
+	$(call status,clock_layers_kura_lane,$(MAKE) --no-print-directory lane-clock-layers)
+	$(call status,clock_layers_kura_tes,$(MAKE) --no-print-directory top-clock-layers)
+	$(call status,flow_check_kura_lane,$(MAKE) --no-print-directory flow-check)
+	$(call status,flow_check_kura_tes,$(MAKE) --no-print-directory flow-check CHECK_DESIGN=kura_tes)
+	$(call status,floorplan_check_kura_lane,$(MAKE) --no-print-directory floorplan-check)
+	$(call status,floorplan_check_kura_tes,$(MAKE) --no-print-directory floorplan-check CHECK_DESIGN=kura_tes)
+
+signoff-summary:
+	@failed=0; \
+	for file in $(STATUS)/*; do \
+	  name=$$(basename $$file); code=$$(cat $$file); \
+	  if [ "$$code" = 0 ]; then echo "signoff: $$name PASS"; else echo "signoff: $$name FAIL ($$code)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# Hand-off views of each level: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+HANDOFF := $(BUILD)/handoff
+
+handoff: $(HANDOFF)/kura_lane/kura_lane.gds $(HANDOFF)/kura_tes/kura_tes.gds
+
+$(HANDOFF)/kura_lane/kura_lane.gds: $(BUILD)/kura_lane/views/kura_lane.lef
+	mkdir -p $(dir $@)
+	cp $(BUILD)/kura_lane/views/kura_lane.lef $(BUILD)/kura_lane/views/kura_lane_*.lib $(dir $@)
+	cp $(STAGE_HOME)/kura_lane/6_final.v $(dir $@)/kura_lane.v
+	cp $(STAGE_HOME)/kura_lane/6_final.spef $(dir $@)/kura_lane.spef
+	cp $(STAGE_HOME)/kura_lane/6_final.sdc $(dir $@)/kura_lane.sdc
+	cp $(STAGE_HOME)/kura_lane/6_final.gds $@
+
+$(HANDOFF)/kura_tes/kura_tes.gds: $(STAGE_HOME)/kura_tes/6_final.gds flow/scripts/views.tcl
+	mkdir -p $(dir $@)
+	for corner in SS TT FF; do \
+	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_tes,views,7_views_$$corner,VIEWS_DIR=$(dir $@) VIEWS_DB=$(STAGE_HOME)/kura_tes/6_final.odb VIEWS_SPEF=$(STAGE_HOME)/kura_tes/6_final.spef) || exit 1; \
+	done
+	cp $(STAGE_HOME)/kura_tes/6_final.v $(dir $@)/kura_tes.v
+	cp $(STAGE_HOME)/kura_tes/6_final.spef $(dir $@)/kura_tes.spef
+	cp $(STAGE_HOME)/kura_tes/6_final.sdc $(dir $@)/kura_tes.sdc
+	cp $(STAGE_HOME)/kura_tes/6_final.gds $@

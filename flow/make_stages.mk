@@ -24,7 +24,7 @@ route_gds = $(call orfs,$(1)) do-gds \
   OBJECTS_DIR=$(STAGE_HOME)/$(1)/objects \
   GDS_ALLOW_EMPTY='fake.*'
 
-.PHONY: lane-cts lane-grt lane-route lane-final top-cts top-grt top-route top-final
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final
 .PHONY: lane-clock-layers top-clock-layers scan-sim
 
 # Copy the placed database into the stage folder
@@ -48,8 +48,12 @@ $(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/route.tcl
 $(STAGE_HOME)/%/5_2_route.odb: $(STAGE_HOME)/%/5_1_grt.odb flow/scripts/route.tcl
 	$(call route_stage,$*,route,5_2_route,ROUTE_STEP=detailed)
 
+# Timing ECO on the extracted route, where the route breaks a limit
+$(STAGE_HOME)/%/5_3_eco.odb: $(STAGE_HOME)/%/5_2_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/routing_layers.tcl
+	$(call route_stage,$*,eco,5_3_eco)
+
 # Fill, final database and DEF, then the GDS
-$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_2_route.odb flow/scripts/finish.tcl
+$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_3_eco.odb flow/scripts/finish.tcl
 	$(call route_stage,$*,finish,6_final)
 	$(call route_gds,$*)
 
@@ -66,6 +70,7 @@ clock_layers = $(call orfs,$(1)) run \
 lane-cts: $(STAGE_HOME)/kura_lane/4_cts.odb
 lane-grt: $(STAGE_HOME)/kura_lane/5_1_grt.odb
 lane-route: $(STAGE_HOME)/kura_lane/5_2_route.odb
+lane-eco: $(STAGE_HOME)/kura_lane/5_3_eco.odb
 lane-final: $(STAGE_HOME)/kura_lane/6_final.gds
 lane-clock-layers: $(STAGE_HOME)/kura_lane/5_2_route.odb
 	$(call clock_layers,kura_lane,5_2_route.odb,gclk)
@@ -73,6 +78,7 @@ lane-clock-layers: $(STAGE_HOME)/kura_lane/5_2_route.odb
 top-cts: $(STAGE_HOME)/kura_tes/4_cts.odb
 top-grt: $(STAGE_HOME)/kura_tes/5_1_grt.odb
 top-route: $(STAGE_HOME)/kura_tes/5_2_route.odb
+top-eco: $(STAGE_HOME)/kura_tes/5_3_eco.odb
 top-final: $(STAGE_HOME)/kura_tes/6_final.gds
 top-clock-layers: $(STAGE_HOME)/kura_tes/5_2_route.odb
 	$(call clock_layers,kura_tes,5_2_route.odb,gclk sclk)

@@ -42,7 +42,10 @@ set_max_transition -clock_path 50 [all_clocks]
 set_max_fanout 24 [current_design]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without a driver, as the level that reads them times the nets.
+if {![info exists ::env(WRITE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port groups
@@ -133,17 +136,22 @@ set_false_path -hold -from [get_clocks gclk] -to $sclk_crossing_ends
 # Both reset pins are asynchronous and go only into synchronizers in func mode. They carry the
 # port budget against gclk like every input, and the same bound as the crossings replaces the
 # setup check into either domain. There is no hold relation to either clock.
+# The bound keeps the clock latencies: the input delay counts from the registers' mean clock
+# arrival, so a bound that ignored the capture latency lost the whole tree (-127.7 ps in run R2).
 if {$mode ne "shift"} {
   set_input_delay {*}$gclk_outside -max 455 $reset_pins
   set_input_delay {*}$gclk_outside -min 0 $reset_pins
 }
-set_max_delay 909 -ignore_clock_latency -from $reset_pins
+set_max_delay 909 -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # Derates for the corner
-# The SDC is read from the repository root, or from the flow with REPO_DIR set.
+# The SDC is read from the repository root, or from the flow with REPO_DIR set. Timing views
+# leave the derates to the level that reads them.
 set constraints_dir flow/constraints
 if {[info exists ::env(REPO_DIR)]} {
   set constraints_dir $::env(REPO_DIR)/flow/constraints
 }
-source $constraints_dir/derate.tcl
+if {![info exists ::env(WRITE_VIEWS)]} {
+  source $constraints_dir/derate.tcl
+}

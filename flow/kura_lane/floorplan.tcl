@@ -41,7 +41,12 @@ set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set halo_x 2.0
 set halo_y 2.16
-set min_core_height [expr {2 * $bank_height + $halo_y + 10 * $row_height}]
+set min_core_height [expr {2 * $bank_height + 2 * $halo_y + 10 * $row_height}]
+
+# Leave two halos between stacked banks
+# Abutted banks put the north bank's lowest pin beside the south bank's obstruction, which the
+# router cannot clear (two M4 spacing markers at the seams in run R1).
+set bank_gap [expr {2 * $halo_y}]
 
 # Pick the core height at which four lanes, channels and caps give the die its 5:1 aspect
 set best ""
@@ -74,7 +79,7 @@ set center_x [expr {$lane_margin_x + $core_width / 2}]
 set west_x [expr {$center_x - $gather_width / 2 - $bank_width}]
 set east_x [expr {$center_x + $gather_width / 2}]
 set south_y $lane_margin_y
-set north_y [expr {$lane_margin_y + $bank_height}]
+set north_y [expr {$lane_margin_y + $bank_height + $bank_gap}]
 set banks [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
 set sites [list \
   [list $west_x $south_y MY] \

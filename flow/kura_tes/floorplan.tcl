@@ -105,11 +105,23 @@ place_macro -macro_name [[lindex $output_macros 1] getName] \
   -location [list [expr {$output_x + $output_width + $logic_channel}] $margin_y] -orientation R0
 
 # Place the stream pins in bit order, inputs on the west edge and outputs on the east edge
+# Both edges are used over their full height. The input pins beside the FIFO block go on M6,
+# which crosses the macros to the block's pin channel; the rest stay on M4. Packed below the
+# block, all 257 inputs overflowed global routing 7,028 times at the west edge (run R2).
 suppress_message PPL 70
 set track_pitch 0.048
 set track_offset 0.012
-# The input pins stay below the FIFO block, beside the write-side logic.
-set edge_ranges [list west [list [expr {$margin_y + 1.0}] [expr {$fifo_lower_y - 1.0}]] east [list [expr {$margin_y + 1.0}] [expr {$die_height - $margin_y - 1.0}]]]
+set m6_pitch 0.064
+set m6_offset 0.016
+set fifo_top_y [expr {$fifo_upper_y + $fifo_height}]
+
+# Tell whether an M6 track runs on or beside a supply strap
+# The grid's M6 pairs start 0.513 um above the core and take 0.672 um of every 5.4 um.
+proc on_m6_strap {y core_y} {
+  set position [expr {fmod($y - $core_y - 0.513 + 5.4, 5.4)}]
+  return [expr {$position > 5.4 - 0.1 || $position < 0.672 + 0.1}]
+}
+set edge_ranges [list west [list [expr {$margin_y + 1.0}] [expr {$die_height - $margin_y - 1.0}]] east [list [expr {$margin_y + 1.0}] [expr {$die_height - $margin_y - 1.0}]]]
 foreach {edge names} {west {in_valid in_ready in_data} east {out_valid out_ready out_data}} {
   set pins {}
   foreach base $names {
@@ -128,8 +140,16 @@ foreach {edge names} {west {in_valid in_ready in_data} east {out_valid out_ready
   set step [expr {floor(($last_y - $first_y) / [llength $pins] / $track_pitch) * $track_pitch}]
   set y $last_y
   foreach name $pins {
-    set y_track [expr {round(($y - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
-    place_pin -pin_name $name -layer M4 -location [list $edge_x $y_track] -pin_size {0.192 0.024} -force_to_die_boundary
+    if {$edge eq "west" && $y > $fifo_lower_y - 1.0 && $y < $fifo_top_y + 1.0} {
+      set y_track [expr {round(($y - $m6_offset) / $m6_pitch) * $m6_pitch + $m6_offset}]
+      while {[on_m6_strap $y_track $margin_y]} {
+        set y_track [expr {$y_track + $m6_pitch}]
+      }
+      place_pin -pin_name $name -layer M6 -location [list $edge_x $y_track] -pin_size {0.256 0.032} -force_to_die_boundary
+    } else {
+      set y_track [expr {round(($y - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+      place_pin -pin_name $name -layer M4 -location [list $edge_x $y_track] -pin_size {0.192 0.024} -force_to_die_boundary
+    }
     set y [expr {$y - $step}]
   }
 }

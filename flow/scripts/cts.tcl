@@ -145,6 +145,9 @@ proc report_corners {stage} {
 set ::clock_tree_built 1
 read_sdc $constraints
 estimate_parasitics -placement
+source $::env(REPO_DIR)/flow/scripts/clock_upsize.tcl
+upsize_clock_drivers 35
+estimate_parasitics -placement
 report_clock_arrivals 4_cts_tree
 report_corners 4_cts_tree
 
@@ -155,9 +158,11 @@ report_corners 4_cts_tree
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_design
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
+# Margins cover what routing adds: the routed lane of run R1 lost up to 15 ps of setup on port
+# paths, broke the slew limit on 97 pins and missed hold by 0.6 ps.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize

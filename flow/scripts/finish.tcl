@@ -20,8 +20,8 @@ foreach lib_file $::env(ADDITIONAL_LIBS) {
 }
 set_thread_count $::env(STAGE_THREADS)
 
-# Open the detailed route
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+# Open the repaired route
+read_db $::env(RESULTS_DIR)/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]

@@ -106,13 +106,13 @@ if {$step eq "global"} {
   # paths stay untimed.
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  repair_timing -setup -setup_margin 20 -repair_tns 100
+  repair_timing -hold -hold_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt

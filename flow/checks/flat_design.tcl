@@ -1,0 +1,158 @@
+# Flat design of both levels
+
+# Name the check and the corner
+# The caller sets check_name. SIGNOFF_CORNER also picks the derates in the SDC.
+set corner $::env(SIGNOFF_CORNER)
+if {$corner ni {SS FF}} {
+  error "$check_name: SIGNOFF_CORNER is $corner, not SS or FF"
+}
+set ::SIGNOFF_MODE func
+sta::set_thread_count 4
+set start_time [clock seconds]
+
+# Print a line and keep it for the report
+set report_lines {}
+proc say {text} {
+  global check_name report_lines
+  puts "$check_name: $text"
+  lappend report_lines $text
+}
+
+# Write the report and the verdict, and end the session
+proc finish {failures} {
+  global check_name corner report_lines
+  set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+  foreach failure $failures {
+    say "failed: $failure"
+  }
+  say "$corner $verdict"
+  file mkdir $::env(REPORTS_DIR)
+  set report [open $::env(REPORTS_DIR)/${check_name}_$corner.txt w]
+  puts $report [join $report_lines "\n"]
+  close $report
+  exit [expr {$verdict eq "PASS" ? 0 : 1}]
+}
+
+# Check the inputs
+foreach variable {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF TOP_SDC} {
+  set path $::env($variable)
+  if {![file readable $path] || [file size $path] == 0} {
+    error "$check_name: $variable $path is missing or empty"
+  }
+  say "[string tolower $variable] $path ([clock format [file mtime $path] -format {%Y-%m-%d %H:%M}])"
+}
+
+# Read the cells of the corner and the SRAM views
+# The SRAMs have a typical view only, so their paths are estimates at either corner.
+set corner_libs [dict get [list SS $::env(WC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]
+foreach lib_file $corner_libs {
+  read_liberty $lib_file
+}
+foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
+}
+say "[llength $corner_libs] cell libraries at $corner and 4 SRAM views read"
+
+# Link the top with the lane's netlist in place of its view
+# Fillers, decaps and taps have no timing view and become black boxes. Any other missing
+# module or pin leaves the check without a sound netlist.
+sta::redirect_string_begin
+read_verilog $::env(LANE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+set linked [link_design kura_tes]
+set link_log [sta::redirect_string_end]
+set link_problems 0
+set physical_only 0
+foreach line [split $link_log "\n"] {
+  if {![string match *Warning* $line] && ![string match *Error* $line]} {
+    continue
+  }
+  if {[regexp {module (TAPCELL|FILLER|DECAP)\S* not found} $line]} {
+    incr physical_only
+    continue
+  }
+  puts "$check_name: $line"
+  incr link_problems
+}
+if {!$linked || $link_problems} {
+  error "$check_name: linking kura_tes raised $link_problems problems"
+}
+set lanes {}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set instance [get_cells -quiet $lane]
+  if {![llength $instance] || [get_property $instance ref_name] ne "kura_lane"} {
+    error "$check_name: no kura_lane instance $lane in the top"
+  }
+  lappend lanes $lane
+}
+say "linked kura_tes with 4 lanes, $physical_only physical-only masters left as black boxes"
+
+# Read the top's constraints after the tree, in func mode
+sta::redirect_string_begin
+set ::clock_tree_built 1
+set sdc_failed [catch {read_sdc $::env(TOP_SDC)} sdc_message]
+set sdc_log [sta::redirect_string_end]
+set sdc_warnings [regexp -all -inline -line {^.*(Warning|Error).*$} $sdc_log]
+foreach {line kind} $sdc_warnings {
+  puts "$check_name: $line"
+}
+if {$sdc_failed || [llength $sdc_warnings]} {
+  error "$check_name: the SDC raised [expr {[llength $sdc_warnings] / 2}] warnings[expr {$sdc_failed ? " and stopped: $sdc_message" : ""}]"
+}
+foreach clock {gclk sclk} {
+  if {![get_property [get_clocks $clock] is_propagated]} {
+    error "$check_name: $clock is not propagated"
+  }
+}
+say "constraints read in func mode at $corner, clocks propagated"
+
+# Read the top's parasitics, then the lane's once for each copy
+# The lane's outputs that the top leaves open (the last lane's spine) have no net outside, and
+# the SPEF reader says so for each. Every other warning is a mismatch between netlist and SPEF.
+sta::redirect_string_begin
+read_spef $::env(TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path $lane $::env(LANE_SPEF)
+}
+report_parasitic_annotation -report_unannotated
+set spef_log [sta::redirect_string_end]
+set open_ports 0
+set spef_problems 0
+set unannotated {}
+set section ""
+foreach line [split $spef_log "\n"] {
+  if {[regexp {(\S+) not connected to net (u_lane[0-3])/(\S+)\.$} $line -> pin lane net] && $pin eq $net} {
+    incr open_ports
+  } elseif {[string match *Warning* $line] || [string match *Error* $line]} {
+    puts "$check_name: $line"
+    incr spef_problems
+  } elseif {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+    set section [expr {$partial eq "" ? "unannotated" : "partial"}]
+  } elseif {$section eq "unannotated" && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+    lappend unannotated $pin_name
+  } elseif {$section eq "partial" && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+    puts "$check_name: partly annotated net at $pin_name"
+    incr spef_problems
+  }
+}
+if {$spef_problems} {
+  error "$check_name: reading the parasitics raised $spef_problems warnings"
+}
+
+# Allow only drivers whose net has no load
+set loaded_unannotated 0
+foreach pin_name $unannotated {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    puts "$check_name: no parasitics on the loaded net of $pin_name"
+    incr loaded_unannotated
+  }
+}
+if {$loaded_unannotated} {
+  error "$check_name: $loaded_unannotated loaded nets without parasitics"
+}
+say "parasitics read: top once, lane 4 times; $open_ports open lane ports, [llength $unannotated] unannotated drivers without a load"

@@ -1,0 +1,42 @@
+# Libraries of both corners
+
+# Read the slow and fast libraries
+# The typical-only SRAM views serve both corners, under the derate script's SRAM margin.
+source $::env(PLATFORM_TCL)
+define_corners SS FF
+foreach lib_file [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner SS $lib_file
+}
+foreach lib_file $::env(BC_NLDM_LIB_FILES) {
+  read_liberty -corner FF $lib_file
+}
+
+# Take a hardened block's fast view where it has one
+foreach lib_file $::env(ADDITIONAL_LIBS) {
+  set fast_file [string map {_SS.lib _FF.lib} $lib_file]
+  if {![file exists $fast_file]} {
+    set fast_file $lib_file
+  }
+  read_liberty -corner FF $fast_file
+}
+set_thread_count $::env(STAGE_THREADS)
+
+# Report slack and design rules at each corner
+proc report_corners {stage} {
+  set file [open $::env(REPORTS_DIR)/${stage}_timing.txt w]
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]
+    set line [format "%-3s setup wns %8.1f ps  tns %10.1f ps  hold wns %8.1f ps" $corner \
+      [expr {min(0.0, $setup)}] $tns [expr {min(0.0, $hold)}]]
+    puts $file "$line  (worst setup slack [format %.1f $setup], worst hold slack [format %.1f $hold])"
+    puts "$stage: $line"
+  }
+  set line [format "slew violations %d  capacitance violations %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $file $line
+  puts "$stage: $line"
+  close $file
+}

@@ -1,0 +1,109 @@
+# Timing ECO on the routed database
+
+# Libraries of both corners
+source $::env(REPO_DIR)/flow/scripts/corners.tcl
+
+# Open the detailed route with the built tree's constraints
+read_db $::env(RESULTS_DIR)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(REPO_DIR)/flow/scripts/clock_upsize.tcl
+
+# Extract the routed wires and time them
+proc extract_and_read {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef -corner SS $::env(RESULTS_DIR)/$name.spef
+  read_spef -corner FF $::env(RESULTS_DIR)/$name.spef
+}
+extract_and_read 5_3_eco_before
+report_corners 5_3_eco_before
+
+# Decide whether a round is needed
+# The ECO runs on extracted wires only where the routed design breaks a limit at either corner.
+proc violations {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+if {[violations] == 0} {
+  puts "eco: nothing to repair"
+  write_db $::env(RESULTS_DIR)/5_3_eco.odb
+  exit
+}
+
+# Repair on the extracted wires
+# Unchanged cells are locked so that legalization moves only new and resized ones.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+upsize_clock_drivers 40
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Route again from the repaired placement
+# An incremental global route on the routed database kept no guides for the untouched nets, and
+# the detailed router then stopped on them (a trial on run R1's lane), so every signal wire is
+# taken off and the level is routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets rerouted"
+source $::env(REPO_DIR)/flow/scripts/routing_layers.tcl
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+detailed_route \
+  -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+if {[repair_antennas]} {
+  detailed_route \
+    -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.txt
+
+# Save
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
+
+# Time the repaired route
+extract_and_read 5_3_eco_after
+report_corners 5_3_eco_after
