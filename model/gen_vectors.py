@@ -19,6 +19,7 @@ from model.stimulus import (
     StreamBuilder,
     add_shared_pair,
     factor_value,
+    point_count,
     random_control_points,
     random_factors,
     random_vec4,
@@ -371,6 +372,73 @@ def case_spread(builder):
         builder.patch(True, [factor_value(2)] * 6, control_points)
 
 
+# Fractional-even inner factors (F8) of the smallest triangles with an inner point at
+# w = 2^k / 65,536, for k = 3 to 9 (513 gives both 6 and 7)
+SMALL_W_FACTORS = (4097, 2049, 1025, 513, 514, 1032)
+LANE_COPIES = 4
+
+
+def power_targets(low, high):
+    return {1 << k for k in range(low, high + 1)}
+
+
+def domain_values(point):
+    """Return the normalizer inputs of a point's weights: u, v, then w or 1 - u and 1 - v."""
+    if point.patch.quad:
+        return {"u": point.u, "v": point.v, "1 - u": 65536 - point.u, "1 - v": 65536 - point.v}
+    return {"u": point.u, "v": point.v, "w": 65536 - point.u - point.v}
+
+
+def add_lane_copies(builder, rng, mode, quad, factors, attributes=1):
+    """Send a patch four times, each copy one lane further on, with corner triangles between."""
+    count = point_count(quad, factors, mode)
+
+    # Pick k three-point spacers with count + 3 k = 1 (mod 4), since the lanes take points in turn
+    spacers = 3 * (1 - count) % 4
+    for copy in range(LANE_COPIES):
+        builder.config(mode, quad, attributes)
+        builder.patch(quad, factors, random_control_points(rng, quad, attributes))
+        builder.config(MODE_INTEGER, False, 1)
+        for _ in range(spacers):
+            builder.patch(False, [factor_value(1)] * 6, random_control_points(rng, False, 1))
+
+
+def case_weight_shifts(builder, model):
+    rng = random.Random(1212)
+
+    # Put u, v and their complements at 2^-9 and 2^-6 to 1 on the outer edges, with no inner points
+    for quad in (True, False):
+        edges = 4 if quad else 3
+        for mode, outer in ((MODE_INTEGER, factor_value(64)), (MODE_FRAC_ODD, factor_value(257, 256))):
+            factors = [outer] * edges + [factor_value(1)] * (6 - edges)
+            add_lane_copies(builder, rng, mode, quad, factors)
+
+    # Put w at 2^-13 to 2^-7 on inner triangle points, with short outer edges
+    for inner in SMALL_W_FACTORS:
+        factors = [factor_value(2)] * 3 + [factor_value(inner, 256)] * 3
+        add_lane_copies(builder, rng, MODE_FRAC_EVEN, False, factors, rng.randint(1, 2))
+
+    # Check that every target value reaches every lane, whatever lane the stream starts on
+    targets = {
+        (True, "u"): {128} | power_targets(10, 16),
+        (True, "v"): {128} | power_targets(10, 16),
+        (True, "1 - u"): {128} | power_targets(10, 16),
+        (True, "1 - v"): {128} | power_targets(10, 16),
+        (False, "u"): {128} | power_targets(10, 16),
+        (False, "v"): {128} | power_targets(10, 16),
+        (False, "w"): power_targets(3, 16),
+    }
+    lanes = {}
+    for position, point in enumerate(model.points(builder.beats)):
+        for name, value in domain_values(point).items():
+            lanes.setdefault((point.patch.quad, name, value), set()).add(position % 4)
+    for (quad, name), values in targets.items():
+        for value in sorted(values):
+            if lanes.get((quad, name, value)) != {0, 1, 2, 3}:
+                raise AssertionError("{} {} = {} does not reach every lane".format(
+                    "quad" if quad else "triangle", name, value))
+
+
 # Output
 
 def estimate_cycles(points, input_beats):
@@ -454,6 +522,14 @@ def main(argv=None):
         builder = StreamBuilder(first_id=0x80000001 if name == "random" else 1)
         build(builder)
         write_stream(folder, "a", builder.beats, model)
+
+    # Write the weight-shift case, which checks its own coverage against the model
+    print("case weight_shifts")
+    folder = root / "weight_shifts"
+    folder.mkdir(parents=True, exist_ok=True)
+    builder = StreamBuilder(first_id=0x2001)
+    case_weight_shifts(builder, model)
+    write_stream(folder, "a", builder.beats, model)
 
     # Write the shared-edge case and its pairs
     print("case shared_edges")

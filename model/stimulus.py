@@ -71,6 +71,18 @@ def edge_point_index(quad, factors, mode, edge, step):
     return sum(counts[:edge]) + step
 
 
+def point_count(quad, factors, mode):
+    """Count the points that the generator emits for one patch."""
+    edges = 4 if quad else 3
+    total = sum(len(factor_steps(factors[e], mode)) - 1 for e in range(edges))
+    if quad:
+        inner_u = len(factor_steps(factors[4], mode)) - 1
+        inner_v = len(factor_steps(factors[5], mode)) - 1
+        return total + (inner_u - 1) * (inner_v - 1)
+    inner = len(factor_steps(factors[3], mode)) - 1
+    return total + (inner - 1) * (inner - 2) // 2
+
+
 def edge_matches(quad_x, factors_x, edge_x, quad_y, factors_y, edge_y, mode, same_direction):
     """List (index in X, index in Y) of every point of an edge shared by X and Y."""
     count = len(factor_steps(factors_x[edge_x], mode)) - 1

@@ -737,6 +737,17 @@ module kura_tes_tb;
     end
   endtask
 
+  // Send the loaded streams one after another, with no reset between them
+  task automatic run_streams();
+    for (int segment = 1; segment < send_segment_start.size(); segment++) begin
+      while (restart_pending || start_pending || send_segment + 1 < segment || send_index < send_limit) begin
+        @(posedge sclk);
+      end
+      $display("[%0.3f ns] starting stream %s after %0d beats", $realtime, segment_name[segment], beats_sent);
+      start_pending = 1'b1;
+    end
+  endtask
+
   // Hold a reset pin mid-traffic, then restart with stream b
   task automatic run_reset_case(input bit reset_sclk, input bit reset_gclk);
     int in_count;
@@ -946,6 +957,7 @@ module kura_tes_tb;
         gap_percent = 20;
         ready_percent = 85;
         load_case_stream("spread", "a");
+        load_case_stream("weight_shifts", "a");
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -971,7 +983,7 @@ module kura_tes_tb;
       "reset_gclk": run_reset_case(1'b0, 1'b1);
       "reset_both": run_reset_case(1'b1, 1'b1);
       "reset_sweep": run_reset_sweep();
-      default: wait_done();
+      default: run_streams();
     endcase
     wait_done();
 
