@@ -27,6 +27,9 @@ route_gds = $(call orfs,$(1)) do-gds \
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final
 .PHONY: lane-clock-layers top-clock-layers scan-sim
 
+# Keep every stage's database, which make would otherwise delete as an intermediate file
+.SECONDARY:
+
 # Copy the placed database into the stage folder
 $(STAGE_HOME)/%/4_place.odb: $(BUILD)/%/4_place.odb
 	mkdir -p $(dir $@)/logs $(dir $@)/reports $(dir $@)/objects
@@ -48,12 +51,20 @@ $(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/route.tcl
 $(STAGE_HOME)/%/5_2_route.odb: $(STAGE_HOME)/%/5_1_grt.odb flow/scripts/route.tcl
 	$(call route_stage,$*,route,5_2_route,ROUTE_STEP=detailed)
 
-# Timing ECO on the extracted route, where the route breaks a limit
-$(STAGE_HOME)/%/5_3_eco.odb: $(STAGE_HOME)/%/5_2_route.odb flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/routing_layers.tcl
-	$(call route_stage,$*,eco,5_3_eco)
+# Three rounds of timing ECO on the extracted route, each only where the route breaks a limit
+# A round routes the level again, which can leave a few small slew misses for the next one.
+eco_scripts = flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/routing_layers.tcl
+$(STAGE_HOME)/%/5_3_eco.odb: $(STAGE_HOME)/%/5_2_route.odb $(eco_scripts)
+	$(call route_stage,$*,eco,5_3_eco,ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco)
+
+$(STAGE_HOME)/%/5_4_eco.odb: $(STAGE_HOME)/%/5_3_eco.odb $(eco_scripts)
+	$(call route_stage,$*,eco,5_4_eco,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco)
+
+$(STAGE_HOME)/%/5_5_eco.odb: $(STAGE_HOME)/%/5_4_eco.odb $(eco_scripts)
+	$(call route_stage,$*,eco,5_5_eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco)
 
 # Fill, final database and DEF, then the GDS
-$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_3_eco.odb flow/scripts/finish.tcl
+$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/finish.tcl flow/scripts/corners.tcl
 	$(call route_stage,$*,finish,6_final)
 	$(call route_gds,$*)
 
@@ -70,7 +81,7 @@ clock_layers = $(call orfs,$(1)) run \
 lane-cts: $(STAGE_HOME)/kura_lane/4_cts.odb
 lane-grt: $(STAGE_HOME)/kura_lane/5_1_grt.odb
 lane-route: $(STAGE_HOME)/kura_lane/5_2_route.odb
-lane-eco: $(STAGE_HOME)/kura_lane/5_3_eco.odb
+lane-eco: $(STAGE_HOME)/kura_lane/5_5_eco.odb
 lane-final: $(STAGE_HOME)/kura_lane/6_final.gds
 lane-clock-layers: $(STAGE_HOME)/kura_lane/5_2_route.odb
 	$(call clock_layers,kura_lane,5_2_route.odb,gclk)
@@ -78,7 +89,7 @@ lane-clock-layers: $(STAGE_HOME)/kura_lane/5_2_route.odb
 top-cts: $(STAGE_HOME)/kura_tes/4_cts.odb
 top-grt: $(STAGE_HOME)/kura_tes/5_1_grt.odb
 top-route: $(STAGE_HOME)/kura_tes/5_2_route.odb
-top-eco: $(STAGE_HOME)/kura_tes/5_3_eco.odb
+top-eco: $(STAGE_HOME)/kura_tes/5_5_eco.odb
 top-final: $(STAGE_HOME)/kura_tes/6_final.gds
 top-clock-layers: $(STAGE_HOME)/kura_tes/5_2_route.odb
 	$(call clock_layers,kura_tes,5_2_route.odb,gclk sclk)
@@ -97,3 +108,17 @@ scan-sim: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.gds
 	  --lane-netlist $(STAGE_HOME)/kura_lane/6_final.v \
 	  --lane-chains $(call scan_reports,kura_lane) \
 	  --build $(STAGE_HOME)/scan/kura_tes
+
+# Layout pictures of the routed levels, committed under runs/
+# Each shows cell and macro outlines, pins and the wiring of the upper layers.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(subst $(eval) ,$(comma),$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BUILD)/kura_lane/views/kura_lane.lef)
+comma := ,
+.PHONY: pictures
+pictures: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.gds
+	klayout -zz -r flow/pictures/layout_picture.py -rd def=$(STAGE_HOME)/kura_lane/6_final.def \
+	  -rd lefs=$(picture_lefs) -rd show=OUTLINE,M6 -rd width=1000 -rd height=924 \
+	  -rd out=runs/kura_lane_route.png
+	klayout -zz -r flow/pictures/layout_picture.py -rd def=$(STAGE_HOME)/kura_tes/6_final.def \
+	  -rd lefs=$(picture_lefs) -rd show=OUTLINE,M7 -rd width=1600 -rd height=320 \
+	  -rd out=runs/kura_tes_route.png

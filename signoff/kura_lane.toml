@@ -38,7 +38,7 @@ load_ff = 10.0
 [[timing.port]]
 name = "result_in_*"
 modes = ["func"]
-input_ns = [-0.015, 0.555]
+input_ns = [-0.015, 0.455]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -52,7 +52,7 @@ load_ff = 10.0
 [[timing.port]]
 name = "result_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.555]
+output_ns = [0.0, 0.655]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -19,7 +19,7 @@ proc say {text} {
 }
 
 # Write the report and the verdict, and end the session
-proc finish {failures} {
+proc end_check {failures} {
   global check_name corner report_lines
   set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
   foreach failure $failures {
@@ -88,6 +88,8 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 say "linked kura_tes with 4 lanes, $physical_only physical-only masters left as black boxes"
 
 # Read the top's constraints after the tree, in func mode
+# WRITE_VIEWS would leave the input drivers and the derates out, as for a timing view.
+unset -nocomplain ::env(WRITE_VIEWS)
 sta::redirect_string_begin
 set ::clock_tree_built 1
 set sdc_failed [catch {read_sdc $::env(TOP_SDC)} sdc_message]
@@ -107,8 +109,8 @@ foreach clock {gclk sclk} {
 say "constraints read in func mode at $corner, clocks propagated"
 
 # Read the top's parasitics, then the lane's once for each copy
-# The lane's outputs that the top leaves open (the last lane's spine) have no net outside, and
-# the SPEF reader says so for each. Every other warning is a mismatch between netlist and SPEF.
+# The last lane's spine outputs are left open at the top, so they have no net outside, and the
+# SPEF reader says so for each. Every other warning is a mismatch between netlist and SPEF.
 sta::redirect_string_begin
 read_spef $::env(TOP_SPEF)
 foreach lane $lanes {
@@ -121,7 +123,7 @@ set spef_problems 0
 set unannotated {}
 set section ""
 foreach line [split $spef_log "\n"] {
-  if {[regexp {(\S+) not connected to net (u_lane[0-3])/(\S+)\.$} $line -> pin lane net] && $pin eq $net} {
+  if {[regexp {(spine_out_\S+) not connected to net u_lane3/(\S+)\.$} $line -> pin net] && $pin eq $net} {
     incr open_ports
   } elseif {[string match *Warning* $line] || [string match *Error* $line]} {
     puts "$check_name: $line"
@@ -146,6 +148,11 @@ foreach pin_name $unannotated {
   if {![llength $pin]} {
     set pin [get_ports -quiet $pin_name]
   }
+  if {![llength $pin]} {
+    puts "$check_name: no pin $pin_name"
+    incr loaded_unannotated
+    continue
+  }
   set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     puts "$check_name: no parasitics on the loaded net of $pin_name"
@@ -155,4 +162,4 @@ foreach pin_name $unannotated {
 if {$loaded_unannotated} {
   error "$check_name: $loaded_unannotated loaded nets without parasitics"
 }
-say "parasitics read: top once, lane 4 times; $open_ports open lane ports, [llength $unannotated] unannotated drivers without a load"
+say "parasitics read: top once, lane 4 times; $open_ports open spine outputs of u_lane3, [llength $unannotated] unannotated drivers without a load"

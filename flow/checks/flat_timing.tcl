@@ -23,6 +23,15 @@ if {$hold < 0} {
   lappend failures [format "hold slack %.1f ps" $hold]
 }
 
+# Name the worst endpoints
+foreach side {max min} {
+  set end [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$end ne ""} {
+    say [format "worst %s endpoint %s (%.1f ps)" [dict get {max setup min hold} $side] \
+      [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]]
+  }
+}
+
 # Sort the registers and SRAMs by level
 set levels [concat top $lanes]
 set registers [dict create]
@@ -147,4 +156,4 @@ set paths_file $::env(REPORTS_DIR)/flat_timing_${corner}_paths.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $paths_file
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths_file
 say "worst paths in $paths_file, timed in [expr {[clock seconds] - $start_time}] s"
-finish $failures
+end_check $failures

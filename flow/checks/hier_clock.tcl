@@ -57,4 +57,4 @@ foreach clock {gclk sclk} {
 }
 
 say "measured in [expr {[clock seconds] - $start_time}] s"
-finish $failures
+end_check $failures

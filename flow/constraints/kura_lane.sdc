@@ -47,8 +47,10 @@ set_load 10 [all_outputs]
 # Port budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival gclk]
-set chain_inputs [get_ports {spine_in_* result_in_*}]
-set chain_outputs [get_ports {spine_out_* result_out_*}]
+set spine_inputs [get_ports {spine_in_*}]
+set spine_outputs [get_ports {spine_out_*}]
+set result_inputs [get_ports {result_in_*}]
+set result_outputs [get_ports {result_out_*}]
 set north_inputs [get_ports {rst_n lane_id* scan_en test_mode scan_in*}]
 set north_outputs [get_ports {credit_* scan_out*}]
 
@@ -64,10 +66,17 @@ if {$mode eq "shift"} {
   # change 15 ps before the mean clock edge: the clock-to-output of the neighbouring lane's register
   # (27 ps at FF) less its place in the port-register window (30 ps) and the spread of the lanes'
   # clock pins at the top (10 ps).
-  set_input_delay {*}$outside -max 555 $chain_inputs
-  set_input_delay {*}$outside -min -15 $chain_inputs
-  set_output_delay {*}$outside -max 555 $chain_outputs
-  set_output_delay {*}$outside -min 0 $chain_outputs
+  # The result hop is split 455 to 655 ps instead: result_in_valid selects all 138 bits of the
+  # result register's multiplexer, so its fanout tree crosses the lane, while result_out leaves a
+  # register at the east edge (setup -13.5 ps at sign-off with 555, run R3).
+  set_input_delay {*}$outside -max 555 $spine_inputs
+  set_input_delay {*}$outside -min -15 $spine_inputs
+  set_output_delay {*}$outside -max 555 $spine_outputs
+  set_output_delay {*}$outside -min 0 $spine_outputs
+  set_input_delay {*}$outside -max 455 $result_inputs
+  set_input_delay {*}$outside -min -15 $result_inputs
+  set_output_delay {*}$outside -max 655 $result_outputs
+  set_output_delay {*}$outside -min 0 $result_outputs
 
   # North edge: reset, straps, test and credit returns
   set_input_delay {*}$outside -max 555 $north_inputs

@@ -138,11 +138,14 @@ set_false_path -hold -from [get_clocks gclk] -to $sclk_crossing_ends
 # setup check into either domain. There is no hold relation to either clock.
 # The bound keeps the clock latencies: the input delay counts from the registers' mean clock
 # arrival, so a bound that ignored the capture latency lost the whole tree (-127.7 ps in run R2).
+# It ends on the synchronizers' first stages, where a reset pin's paths end in func mode; without
+# an end it also stopped at the test-mode bypass gates, which case analysis holds, and those ends
+# have no capture clock to keep.
 if {$mode ne "shift"} {
   set_input_delay {*}$gclk_outside -max 455 $reset_pins
   set_input_delay {*}$gclk_outside -min 0 $reset_pins
 }
-set_max_delay 909 -from $reset_pins
+set_max_delay 909 -from $reset_pins -to [concat $gclk_crossing_ends $sclk_crossing_ends]
 set_false_path -hold -from $reset_pins
 
 # Derates for the corner

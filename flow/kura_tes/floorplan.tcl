@@ -71,6 +71,9 @@ set queue_x [expr {$cap_width - 2.16 - $queue_width}]
 place_macro -macro_name [$queue getName] -location [list $queue_x $margin_y] -orientation R0
 
 # Place the FIFO macros above the queue's logic, as two mirrored columns around a shared pin channel
+# Two halos part the block from the queue's corner and its two rows from each other: where they
+# abutted, global routing overflowed at the corner (a trial after run R2), and stacked macros
+# leave the router a pin beside an obstruction, as at the lane's bank seams.
 # The west column is mirrored so that all sixteen pin edges face the channel. The block clears the
 # queue sideways, so it starts at the queue's top and ends under the north strip. Macro pins sit
 # on M4 tracks only when the macro's origin is on the 0.048 um grid.
@@ -79,8 +82,9 @@ set fifo_width [expr {double([$fifo_master getWidth]) / $dbu}]
 set fifo_height [expr {double([$fifo_master getHeight]) / $dbu}]
 set pin_channel 5.04
 set fifo_x [expr {$margin_x + 2.16}]
-set fifo_lower_y [expr {ceil(($margin_y + $queue_height) / 0.048) * 0.048}]
-set fifo_upper_y [expr {ceil(($fifo_lower_y + $fifo_height) / 0.048) * 0.048}]
+set fifo_gap 4.32
+set fifo_lower_y [expr {ceil(($margin_y + $queue_height + $fifo_gap) / 0.048) * 0.048}]
+set fifo_upper_y [expr {ceil(($fifo_lower_y + $fifo_height + $fifo_gap) / 0.048) * 0.048}]
 if {$fifo_upper_y + $fifo_height > $strip_y || $fifo_x + 2 * $fifo_width + $pin_channel > $queue_x} {
   error "floorplan: the FIFO macros do not fit in the west cap"
 }

@@ -38,3 +38,91 @@ proc upsize_clock_drivers {limit_ps} {
   puts "clock_upsize: $upsized drivers upsized for sinks over $limit_ps ps"
   return $upsized
 }
+
+# Buffer the far loads of each clock port
+# The tree builder hung one root buffer 90 um from the lane's gclk pin, whose slew then broke the
+# limit after routing (91 ps in the ECO of run R3). A strong buffer halfway shortens the wire.
+proc buffer_far_port_loads {distance_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inserted 0
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$bterm getNet]
+      set pin_box [$bterm getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {double($x) / $dbu}]
+        set y [expr {double($y) / $dbu}]
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= $distance_um} {
+          continue
+        }
+        set name "[$net getName]_far_$inserted"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+        $buffer setLocation [expr {round(($x + $pin_x) / 2 * $dbu)}] [expr {round(($y + $pin_y) / 2 * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set far_net [odb::dbNet_create $block ${name}_net]
+        $far_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $far_net
+        $iterm disconnect
+        $iterm connect $far_net
+        incr inserted
+      }
+    }
+  }
+  puts "clock_upsize: $inserted far clock port loads buffered"
+  return $inserted
+}
+
+# Give each macro clock pin a buffer of its own
+# A bank clock pin hung on a register leaf brings a long wire onto that leaf, whose registers
+# then saw 70 ps of slew at SS after extraction even behind a BUFx24 (run R3). A buffer beside
+# the leaf's driver takes the wire, and the leaf keeps its registers only.
+proc split_macro_clock_pins {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match *clk [[$iterm getMTerm] getName]] || $net eq "NULL" || [llength [$net getITerms]] <= 2} {
+        continue
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set name "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock_buffer"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      set macro_net [odb::dbNet_create $block ${name}_net]
+      $macro_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $macro_net
+      $iterm disconnect
+      $iterm connect $macro_net
+      incr split
+    }
+  }
+  puts "clock_upsize: $split macro clock pins given a buffer of their own"
+  return $split
+}

@@ -4,7 +4,7 @@
 source $::env(REPO_DIR)/flow/scripts/corners.tcl
 
 # Open the detailed route with the built tree's constraints
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -19,11 +19,12 @@ proc extract_and_read {name} {
   read_spef -corner SS $::env(RESULTS_DIR)/$name.spef
   read_spef -corner FF $::env(RESULTS_DIR)/$name.spef
 }
-extract_and_read 5_3_eco_before
-report_corners 5_3_eco_before
+extract_and_read $::env(ECO_OUTPUT)_before
+report_corners $::env(ECO_OUTPUT)_before
 
 # Decide whether a round is needed
-# The ECO runs on extracted wires only where the routed design breaks a limit at either corner.
+# The ECO runs on extracted wires only where the routed design breaks a limit at either corner,
+# or a register's clock pin passes 45 ps, 5 ps inside the limit.
 proc violations {} {
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   foreach corner {SS FF} {
@@ -32,27 +33,35 @@ proc violations {} {
       incr count
     }
   }
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 45.0} {
+      incr count
+    }
+  }
   return $count
 }
 
 if {[violations] == 0} {
   puts "eco: nothing to repair"
-  write_db $::env(RESULTS_DIR)/5_3_eco.odb
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   exit
 }
 
 # Repair on the extracted wires
 # Unchanged cells are locked so that legalization moves only new and resized ones.
+remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-upsize_clock_drivers 40
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
+split_macro_clock_pins
+upsize_clock_drivers 35
+buffer_far_port_loads 40
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -88,22 +97,22 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets rerouted"
 source $::env(REPO_DIR)/flow/scripts/routing_layers.tcl
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_3_eco_congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
 detailed_route \
-  -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+  -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
 if {[repair_antennas]} {
   detailed_route \
-    -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt \
+    -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_3_eco_antennas.txt
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_antennas.txt
 
 # Save
-write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
 
 # Time the repaired route
-extract_and_read 5_3_eco_after
-report_corners 5_3_eco_after
+extract_and_read $::env(ECO_OUTPUT)_after
+report_corners $::env(ECO_OUTPUT)_after

@@ -1,27 +1,10 @@
 # Finishing stage
 
 # Libraries of both corners
-source $::env(PLATFORM_TCL)
-define_corners SS FF
-foreach lib_file [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner SS $lib_file
-}
-foreach lib_file $::env(BC_NLDM_LIB_FILES) {
-  read_liberty -corner FF $lib_file
-}
-
-# Take a hardened block's fast view where it has one
-foreach lib_file $::env(ADDITIONAL_LIBS) {
-  set fast_file [string map {_SS.lib _FF.lib} $lib_file]
-  if {![file exists $fast_file]} {
-    set fast_file $lib_file
-  }
-  read_liberty -corner FF $fast_file
-}
-set_thread_count $::env(STAGE_THREADS)
+source $::env(REPO_DIR)/flow/scripts/corners.tcl
 
 # Open the repaired route
-read_db $::env(RESULTS_DIR)/5_3_eco.odb
+read_db $::env(RESULTS_DIR)/5_5_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]

@@ -7,6 +7,7 @@ set chain_ports [dict get {
   kura_tes {gclk {56 65} sclk {66 66}}
 } $::env(DESIGN_NAME)]
 set max_chain_length 500
+set end_stages [dict get {kura_lane 0 kura_tes 1} $::env(DESIGN_NAME)]
 set band_height 20.0
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -210,6 +211,25 @@ foreach chain $chains {
     [$inst findITerm SI] disconnect
     [$inst findITerm SI] connect [output_net $block $previous]
     set previous $inst
+  }
+
+  # End a top chain on a stage flop at the scan pins
+  # A top chain ends as far as 350 um from the north-centre pins, beyond the port budget at gclk
+  # and sclk (263 ps short after a trial tree). The stage takes the last flop's state through both
+  # D and SI, so it is one more bit of the chain in either mode, and drives the port from beside it.
+  if {$end_stages} {
+    set stage [odb::dbInst_create $block [$previous getMaster] "scan_out_stage_$port"]
+    set out_box [$out_port getBBox]
+    set stage_x [expr {max([$core xMin], min([$core xMax] - [[$previous getMaster] getWidth], [$out_box xMin]))}]
+    $stage setLocation $stage_x [expr {[$core yMax] - round(1.08 * $dbu)}]
+    $stage setPlacementStatus PLACED
+    [$stage findITerm CLK] connect [[$block findBTerm $clock] getNet]
+    [$stage findITerm SE] connect [[$previous findITerm SE] getNet]
+    set last_net [output_net $block $previous]
+    [$stage findITerm SI] connect $last_net
+    [$stage findITerm D] connect $last_net
+    lappend order $stage
+    set previous $stage
   }
 
   # Drive the scan output from the last flop, through the port's own buffer
