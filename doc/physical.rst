@@ -34,12 +34,37 @@ you can restart from any of them.
      - tie cells, timing-driven global placement, port buffers, repair and
        detailed placement
      - ``4_place.odb``, ``reports/4_place_timing.txt``
+   * - ``make lane-cts``
+     - scan stitching by location, the clock tree, repair at both corners
+     - ``build/route/kura_lane/4_cts.odb``, ``reports/4_cts_*.txt``
+   * - ``make lane-grt``, ``make lane-route``
+     - global route with repair, then detailed route and antenna repair
+     - ``5_1_grt.odb``, ``5_2_route.odb``
+   * - ``make lane-eco``
+     - up to three ECO rounds on extracted wires, each only where a limit
+       is broken
+     - ``5_3_eco.odb`` to ``5_5_eco.odb``
+   * - ``make lane-final``
+     - fill, extraction, final timing, DEF, netlist, SPEF, SDC and GDS
+     - ``6_final.*``
    * - ``make lane-views``
-     - abstract LEF and one Liberty view for each corner (SS, TT, FF)
+     - abstract LEF and one Liberty view for each corner (SS, TT, FF), from
+       the routed lane, one corner a session
      - ``build/kura_lane/views/``
-   * - ``make top-synth`` to ``make top-place``
+   * - ``make top-synth`` to ``make top-final``
      - the same stages for the top, with the lanes as hardened blocks
-     - ``build/kura_tes/``
+     - ``build/kura_tes/``, ``build/route/kura_tes/``
+   * - ``make signoff``
+     - both levels to GDS, ``signoff run`` on the lane and then the top, and
+       the project's own checks; ``signoff-summary`` lists each verdict
+     - ``build/signoff/``, ``build/status/``, ``runs/signoff.csv``
+   * - ``make handoff``
+     - GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
+       each level
+     - ``build/handoff/``
+   * - ``make pictures``
+     - the layout pictures of the routed levels
+     - ``runs/kura_lane_route.png``, ``runs/kura_tes_route.png``
    * - ``make lane-sizes``
      - synthesis of the lane at one, two and three multiply-add units
      - ``build/kura_lane/fma1`` to ``fma3`` and a table of cells and area
@@ -48,7 +73,10 @@ you can restart from any of them.
        the top
      - logs under ``build/<design>/logs/``
 
-Each stage runs with eight threads. A stage reads the SDC of its level, so
+Placement runs with eight threads and the later stages with
+``STAGE_THREADS`` (four unless given). ``LANE_VIEWS_FROM=place`` writes early
+lane views from the placed lane, so that the top can be placed without
+routing the lane, as CI does. A stage reads the SDC of its level, so
 the timing it reports carries the mode, the derates and the uncertainty of
 sign-off at the slow corner.
 
@@ -162,9 +190,10 @@ in steps of 2.16 um.
      - 5:1
    * - west cap
      - 63.50 um
-     - input pins below the FIFO, FIFO macros as two mirrored columns of two
-       around a 5.04 um pin channel (21.76 x 56.03 um), the header queue macro
-       in the south-east corner with its pins facing the cap's logic
+     - input pins over the whole west edge, FIFO macros as two mirrored
+       columns of two around a 5.04 um pin channel (21.76 x 64.7 um, rows
+       4.32 um apart), 4.32 um above the header queue macro, which sits in the
+       south-east corner with its pins facing the cap's logic
    * - lanes
      - 4 x 135.648 um, channels of 10.8 um
      - all R0, 2.16 um above the south edge of the die
@@ -178,9 +207,14 @@ in steps of 2.16 um.
        macro enters it
 
 The header queue sits beside the FIFO block, not below it, and the FIFO block
-starts at the queue's top edge. The two then fit under the north strip for any
-lane at least 103 um tall (56 + 46.8 um of macros), and the queue's pins face
-the logic below the FIFO block. Clocks, resets and
+starts two halos (4.32 um) above the queue's top edge, with its two rows as far
+apart. The two then fit under the north strip for any lane at least 112 um
+tall, and the queue's pins face the logic below the FIFO block. Where the
+block abutted the queue's corner, the top's global route overflowed there (119
+overflows in a trial after run R2). The 257 input pins use the whole west edge,
+on M6 beside the FIFO block, which that layer crosses, and on M4 elsewhere,
+clear of the M6 supply straps; packed below the block they overflowed 7,028
+times (run R2). Clocks, resets and
 scan pins sit within 20 um of the die's centre on the north edge, above the
 middle channel.
 
@@ -200,10 +234,13 @@ output delay on ``out_*`` against ``gclk``, and 455 ps on ``in_ready`` and
 ``out_ready``, the stricter of the two readings.
 
 The lane's ports join lane k to lane k + 1 register to register, so each side
-of a hop gets half of the period: 555 ps input delay on ``spine_in_*`` and
-``result_in_*`` and 555 ps output delay on ``spine_out_*`` and
-``result_out_*``. That leaves each lane 523 ps after the 33 ps of uncertainty
-for its wire between the port and its register. The hop is held on hold, not
+of a spine hop gets half of the period: 555 ps input delay on ``spine_in_*``
+and 555 ps output delay on ``spine_out_*``. That leaves each lane 523 ps after
+the 33 ps of uncertainty for its wire between the port and its register. The
+result hop is split 455 ps to 655 ps instead: ``result_in_valid`` selects all
+138 bits of the result register's multiplexer, so its fanout tree crosses the
+lane, while ``result_out_*`` leave registers at the east edge. With 555 ps on
+both sides, sign-off read -13.5 ps on that select (run R3). The hop is held on hold, not
 setup. The earliest input delay is -15 ps: a neighbour's register launches 27
 ps after its clock at FF, its clock may arrive up to 30 ps before the mean (the
 window that sign-off allows port registers on ASAP7) and the top spreads the
@@ -295,11 +332,57 @@ The lane's worst paths run from the ``result_in_valid`` port through the
 result chain's insertion multiplexer. The top's worst run from ``out_ready``
 to the output data register.
 
+Clock trees
+-----------
+
+The lane's tree is built by the tree builder from BUFx16f and BUFx12f
+buffers, in clusters of 16 sinks at most 25 um across, with the wire estimate
+set to M5's resistance. The four bank clock pins are taken off before the
+tree is built and hung on the nearest register leaf after it, so that they
+are clocked with the registers that feed them; the first ECO round gives each
+its own buffer beside that leaf's driver, which keeps the bank's wire off the
+registers' leaf. Drivers of clock pins over 35 ps at SS are upsized.
+
+The top's tree is planned. Each clock has a root buffer under its pin at the
+north centre and a buffered trunk along the north strip to a tap at the
+centre of each region's sinks (west cap, east cap, each 80 um of strip, and
+the clock gates separately); the tree builder builds below each tap. Delay
+buffers then balance the taps, and the four lanes' clock pins hang on their
+own trunk: one root and one branch buffer midway between each pair of lanes,
+so all four pins sit at one wire distance. That trunk or the register tree is
+then delayed until the lanes' pins lead the top's registers by the lane's
+own mean insertion delay at SS, read from the lane's global-route report.
+The SRAM clock pins join the register tree as in the lane.
+
+Routing and ECO
+---------------
+
+Signals route on M2 to M6 in the lane and M2 to M7 at the top, and clock nets
+above the leaf buffers on the level's two highest layers. The tree and
+global-route repairs keep 20 ps of setup, 10 ps of hold and 20% of slew and
+capacitance margin, since routing took those away in run R1. After the
+detailed route, each ECO round extracts the wires, and where a setup, hold,
+slew or capacitance limit is broken, or a register's clock pin passes 45 ps,
+it repairs on the extracted parasitics, legalizes only new and resized cells,
+takes every signal wire off and routes the level again. An incremental route
+on the routed database kept no guides for the nets it had not touched, and
+the detailed router then stopped on them, so each round costs a full route.
+
+Scan
+----
+
+Chains are stitched by location in the clock-tree stage, one clock a chain
+and at most 500 flops, with each synchronizer's first stage kept just ahead
+of its second, so that no chain ends on it. The lane has 14 chains on its
+north-edge ports. At the top, each chain ends on a stage flop beside its scan
+pin at the north centre, which takes the last flop's state through both its
+data and scan inputs and drives the pin: the chains' far ends lie up to 350
+um away, and the port budget at gclk could not be met from there (263 ps
+short after a trial tree). The shift simulation (``make scan-sim``) flushes
+every chain of both levels on the final netlists.
+
 What is not done
 ----------------
 
-The scan inputs of the swapped flops take their own flop's output until the
-chains are stitched. In ``shift`` mode the clock gates' test enable is held at
-1, which OpenSTA reads as a gate that passes no edge, so the flow leaves the
-gated registers untimed in that mode. The clock tree, routing and the
-hand-off views of the routed lane are later stages.
+See the README's table of targets and measured figures for what each run
+reached and what stays open.

@@ -40,15 +40,15 @@ $(STAGE_HOME)/%/4_place.odb: $(BUILD)/%/4_place.odb
 LANE_CLOCK_REPORT ?= $(STAGE_HOME)/kura_lane/reports/5_1_grt_clock.txt
 $(STAGE_HOME)/kura_tes/4_cts.odb: $(STAGE_HOME)/kura_lane/5_1_grt.odb
 
-$(STAGE_HOME)/%/4_cts.odb: $(STAGE_HOME)/%/4_place.odb flow/scripts/cts.tcl flow/scripts/scan_stitch.tcl flow/%/cts.tcl
+$(STAGE_HOME)/%/4_cts.odb: $(STAGE_HOME)/%/4_place.odb flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/cts.tcl flow/scripts/scan_stitch.tcl flow/%/cts.tcl
 	$(call route_stage,$*,cts,4_cts,LANE_CLOCK_REPORT=$(LANE_CLOCK_REPORT))
 
 # Global route, judged before the detailed route starts
-$(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/route.tcl
+$(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl
 	$(call route_stage,$*,route,5_1_grt,ROUTE_STEP=global)
 
 # Detailed route and antenna repair
-$(STAGE_HOME)/%/5_2_route.odb: $(STAGE_HOME)/%/5_1_grt.odb flow/scripts/route.tcl
+$(STAGE_HOME)/%/5_2_route.odb: $(STAGE_HOME)/%/5_1_grt.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl
 	$(call route_stage,$*,route,5_2_route,ROUTE_STEP=detailed)
 
 # Three rounds of timing ECO on the extracted route, each only where the route breaks a limit
@@ -83,16 +83,16 @@ lane-grt: $(STAGE_HOME)/kura_lane/5_1_grt.odb
 lane-route: $(STAGE_HOME)/kura_lane/5_2_route.odb
 lane-eco: $(STAGE_HOME)/kura_lane/5_5_eco.odb
 lane-final: $(STAGE_HOME)/kura_lane/6_final.gds
-lane-clock-layers: $(STAGE_HOME)/kura_lane/5_2_route.odb
-	$(call clock_layers,kura_lane,5_2_route.odb,gclk)
+lane-clock-layers: $(STAGE_HOME)/kura_lane/6_final.gds
+	$(call clock_layers,kura_lane,6_final.odb,gclk)
 
 top-cts: $(STAGE_HOME)/kura_tes/4_cts.odb
 top-grt: $(STAGE_HOME)/kura_tes/5_1_grt.odb
 top-route: $(STAGE_HOME)/kura_tes/5_2_route.odb
 top-eco: $(STAGE_HOME)/kura_tes/5_5_eco.odb
 top-final: $(STAGE_HOME)/kura_tes/6_final.gds
-top-clock-layers: $(STAGE_HOME)/kura_tes/5_2_route.odb
-	$(call clock_layers,kura_tes,5_2_route.odb,gclk sclk)
+top-clock-layers: $(STAGE_HOME)/kura_tes/6_final.gds
+	$(call clock_layers,kura_tes,6_final.odb,gclk sclk)
 
 # Scan shift through every chain of both levels, on the final netlists
 scan_reports = $(STAGE_HOME)/$(1)/reports/scan_chains.txt

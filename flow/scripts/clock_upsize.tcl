@@ -66,7 +66,11 @@ proc buffer_far_port_loads {distance_um} {
         if {abs($x - $pin_x) + abs($y - $pin_y) <= $distance_um} {
           continue
         }
-        set name "[$net getName]_far_$inserted"
+        set index 0
+        while {[$block findInst "[$net getName]_far_$index"] ne "NULL"} {
+          incr index
+        }
+        set name "[$net getName]_far_$index"
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
         $buffer setLocation [expr {round(($x + $pin_x) / 2 * $dbu)}] [expr {round(($y + $pin_y) / 2 * $dbu)}]
         $buffer setPlacementStatus PLACED
@@ -84,8 +88,8 @@ proc buffer_far_port_loads {distance_um} {
   return $inserted
 }
 
-# Give each macro clock pin a buffer of its own
-# A bank clock pin hung on a register leaf brings a long wire onto that leaf, whose registers
+# Give each SRAM clock pin a buffer of its own
+# The lanes' clock pins keep their planned trunk. A bank clock pin hung on a register leaf brings a long wire onto that leaf, whose registers
 # then saw 70 ps of slew at SS after extraction even behind a BUFx24 (run R3). A buffer beside
 # the leaf's driver takes the wire, and the leaf keeps its registers only.
 proc split_macro_clock_pins {} {
@@ -93,7 +97,7 @@ proc split_macro_clock_pins {} {
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   set split 0
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] || ![string match fake* [[$inst getMaster] getName]]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -110,7 +114,7 @@ proc split_macro_clock_pins {} {
       if {$driver eq ""} {
         continue
       }
-      set name "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_clock_buffer"
+      set name "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_[[$iterm getMTerm] getName]_buffer"
       set buffer [odb::dbInst_create $block $master $name]
       $buffer setLocation {*}[$driver getLocation]
       $buffer setPlacementStatus PLACED

@@ -40,3 +40,26 @@ proc report_corners {stage} {
   puts "$stage: $line"
   close $file
 }
+
+# Report the clock arrival at every register, at each corner
+proc report_clock_arrivals {stage} {
+  set file [open $::env(REPORTS_DIR)/${stage}_clock.txt w]
+  puts $file [format "%-6s %-4s %8s %8s %8s %8s %8s" clock corner sinks min_ps max_ps mean_ps skew_ps]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set by_corner [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner seconds} $corners {
+        dict lappend by_corner $corner [expr {$seconds * 1e12}]
+      }
+    }
+    dict for {corner values} $by_corner {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set line [format "%-6s %-4s %8d %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] $low $high $mean [expr {$high - $low}]]
+      puts $file $line
+      puts "$stage: $line"
+    }
+  }
+  close $file
+}

@@ -58,7 +58,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 split_macro_clock_pins
 upsize_clock_drivers 35
-buffer_far_port_loads 40
+buffer_far_port_loads 60
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10

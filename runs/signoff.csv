@@ -1,0 +1,17 @@
+name,figure,value
+kura_lane,bench_cycles,37456
+kura_lane,bench_cycles_per_point,11.422
+kura_lane,bench_steady_end_ns,36139
+kura_lane,bench_steady_start_ns,4286.6
+kura_lane,cell_area_um2,7379.59
+kura_lane,core_area_um2,16488.2
+kura_lane,die_area_um2,16994
+kura_lane,excepted_endpoints,0
+kura_lane,exceptions,4
+kura_lane,hold_slack_ns,0.00872
+kura_lane,period_ns,1.111
+kura_lane,power_mw,26.9593
+kura_lane,setup_slack_ns,0.009237
+kura_lane,synth_cells,41022
+kura_lane,timed_endpoints,27234
+kura_lane,wire_length_um,326790
