@@ -25,7 +25,11 @@ route_gds = $(call orfs,$(1)) do-gds \
   GDS_ALLOW_EMPTY='fake.*'
 
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final
-.PHONY: lane-clock-layers top-clock-layers scan-sim
+.PHONY: lane-clock-layers top-clock-layers scan-sim top-gds
+
+# Stream the top again from its final DEF, as the last step of top-final does
+top-gds:
+	$(call route_gds,kura_tes)
 
 # Keep every stage's database, which make would otherwise delete as an intermediate file
 .SECONDARY:

@@ -32,5 +32,15 @@ and are not kept.
        inverted)
      - every fault reported as a mismatch
 
+   * - ``tb/scan/run_scan.py`` (``make scan-sim``)
+     - the lane's chain list of run R3 with chain 3 one flop too long
+     - ``scan: FAIL, 1 of 14 chains`` and an assertion failure in
+       ``scan_shift_tb``; exit 1 (the true list passes: ``scan: PASS, 14
+       chains``)
+   * - ``make lane-clock-layers``
+     - none needed: the routed lane of run R3 itself
+     - ``trunk wire on M5-M6: 87.5% of 5198.5 um, required 90%: FAIL``;
+       exit 1. This is a real miss, listed as open.
+
 The top-level bench is judged by ``signoff``'s mutant check, which plants
 faults in the RTL itself (``runs/function_checks.rst``).

@@ -32,3 +32,6 @@ export PLACE_DENSITY = 0.65
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Timing ECO rounds after the detailed route
+export ECO_ROUNDS = 3

@@ -28,6 +28,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(LANE_VIEWS)/kura_lane_SS.lib
 export SYNTH_BLACKBOXES = kura_lane fakeregfile_64x64 fakeram7_64x256 fakeram_256x128
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(REPO_DIR)/build/route/kura_lane/6_final.gds
 
 # Map for speed at the slow corner
 export CORNER = WC
@@ -41,3 +42,7 @@ export PLACE_DENSITY = 0.65
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Timing ECO rounds after the detailed route
+# None: a round routes the whole top again, which cost its input paths 136 ps in run R4.
+export ECO_ROUNDS = 0

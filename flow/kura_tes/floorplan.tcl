@@ -109,9 +109,10 @@ place_macro -macro_name [[lindex $output_macros 1] getName] \
   -location [list [expr {$output_x + $output_width + $logic_channel}] $margin_y] -orientation R0
 
 # Place the stream pins in bit order, inputs on the west edge and outputs on the east edge
-# Both edges are used over their full height. The input pins beside the FIFO block go on M6,
-# which crosses the macros to the block's pin channel; the rest stay on M4. Packed below the
-# block, all 257 inputs overflowed global routing 7,028 times at the west edge (run R2).
+# The inputs take the west edge below and above the FIFO block, alternately on M4 and M6, so that
+# each pin meets its input register without crossing the macros. Packed below the block on M4 only,
+# they overflowed global routing 7,028 times (run R2); spread beside the block, their registers
+# still gathered below it and the input paths missed setup by up to 143.6 ps (run R4).
 suppress_message PPL 70
 set track_pitch 0.048
 set track_offset 0.012
@@ -125,7 +126,8 @@ proc on_m6_strap {y core_y} {
   set position [expr {fmod($y - $core_y - 0.513 + 5.4, 5.4)}]
   return [expr {$position > 5.4 - 0.1 || $position < 0.672 + 0.1}]
 }
-set edge_ranges [list west [list [expr {$margin_y + 1.0}] [expr {$die_height - $margin_y - 1.0}]] east [list [expr {$margin_y + 1.0}] [expr {$die_height - $margin_y - 1.0}]]]
+set west_ranges [list [list [expr {$margin_y + 1.0}] [expr {$fifo_lower_y - 1.0}]] [list [expr {$fifo_top_y + 1.0}] [expr {$die_height - $margin_y - 1.0}]]]
+set east_ranges [list [list [expr {$margin_y + 1.0}] [expr {$die_height - $margin_y - 1.0}]]]
 foreach {edge names} {west {in_valid in_ready in_data} east {out_valid out_ready out_data}} {
   set pins {}
   foreach base $names {
@@ -139,22 +141,36 @@ foreach {edge names} {west {in_valid in_ready in_data} east {out_valid out_ready
       lappend pins [lindex $bit 1]
     }
   }
+
+  # Spread the pins evenly over the edge's free ranges, from the top down
   set edge_x [expr {$edge eq "west" ? 0 : $die_width}]
-  lassign [dict get $edge_ranges $edge] first_y last_y
-  set step [expr {floor(($last_y - $first_y) / [llength $pins] / $track_pitch) * $track_pitch}]
-  set y $last_y
+  set ranges [expr {$edge eq "west" ? $west_ranges : $east_ranges}]
+  set free 0.0
+  foreach range $ranges {
+    set free [expr {$free + [lindex $range 1] - [lindex $range 0]}]
+  }
+  set step [expr {$free / [llength $pins]}]
+  set ranges [lreverse $ranges]
+  set index 0
   foreach name $pins {
-    if {$edge eq "west" && $y > $fifo_lower_y - 1.0 && $y < $fifo_top_y + 1.0} {
-      set y_track [expr {round(($y - $m6_offset) / $m6_pitch) * $m6_pitch + $m6_offset}]
-      while {[on_m6_strap $y_track $margin_y]} {
-        set y_track [expr {$y_track + $m6_pitch}]
+    set offset [expr {$index * $step}]
+    foreach range $ranges {
+      lassign $range low high
+      if {$offset <= $high - $low} {
+        set y [expr {$high - $offset}]
+        break
       }
+      set offset [expr {$offset - ($high - $low)}]
+    }
+    set m6_track [expr {round(($y - $m6_offset) / $m6_pitch) * $m6_pitch + $m6_offset}]
+    if {$edge eq "west" && $index % 2 == 1 && ![on_m6_strap $m6_track $margin_y]} {
+      set y_track $m6_track
       place_pin -pin_name $name -layer M6 -location [list $edge_x $y_track] -pin_size {0.256 0.032} -force_to_die_boundary
     } else {
       set y_track [expr {round(($y - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
       place_pin -pin_name $name -layer M4 -location [list $edge_x $y_track] -pin_size {0.192 0.024} -force_to_die_boundary
     }
-    set y [expr {$y - $step}]
+    incr index
   }
 }
 

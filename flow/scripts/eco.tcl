@@ -5,6 +5,16 @@ source $::env(REPO_DIR)/flow/scripts/corners.tcl
 
 # Open the detailed route with the built tree's constraints
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
+
+# Pass the route on unchanged beyond the level's number of rounds
+# A round routes the whole level again. At the top that moved the input paths from -7.7 ps to
+# -143.6 ps (run R4), so the top takes none.
+set round [dict get {5_3_eco 1 5_4_eco 2 5_5_eco 3} $::env(ECO_OUTPUT)]
+if {$round > $::env(ECO_ROUNDS)} {
+  puts "eco: round $round skipped, the level takes $::env(ECO_ROUNDS)"
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  exit
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
