@@ -47,21 +47,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
-# The FIFO's Gray pointers cross between the clocks through two-flop synchronizers
+# The FIFO's Gray pointers cross between the clocks through two-flop synchronizers, which the
+# FIFO's open history (sclk side) or the gclk reset and flush (gclk side) clear; synthesis merges the read pointer's top bit with its Gray bit
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input_fifo.*gray*"]
+from = ["u_input_fifo.*gray*", "u_input_fifo.read_pointer[6]"]
+gated_by = ["u_input_fifo.open_history*", "u_reset_ctrl.gclk_flush_reg", "u_reset_ctrl.gclk_reset_reg_n"]
 reason = "Gray-coded FIFO pointers"
 
-# FIFO words are read only after the synchronized write pointer has passed them
+# The write side's open flag is a level, synchronized into gclk, whose synchronizer the gclk
+# reset and flush clear
 [[crossing]]
-scheme = "qualified"
-from = ["u_input_fifo.*"]
-reason = "FIFO data behind the synchronized write pointer"
+scheme = "synchroniser"
+from = ["u_input_fifo.write_open"]
+gated_by = ["u_reset_ctrl.gclk_flush_reg", "u_reset_ctrl.gclk_reset_reg_n"]
+reason = "level flag, held for many cycles"
 
-# Both reset pins are asynchronous and reach only the reset synchronizers
+# The reset sequencer's handshake levels, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.gclk_busy", "u_reset_ctrl.sclk_ack"]
+reason = "handshake levels of the reset sequence, each held until acknowledged"
+
+# Both reset pins are asynchronous and reach only the reset synchronizers; the sclk side's
+# synchronizer is also held by the sequencer
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["gclk_rst_n", "sclk_rst_n"]
+gated_by = ["u_reset_ctrl.sclk_hold_n"]
 reason = "asynchronous reset pins"
