@@ -191,6 +191,58 @@ own-checks: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.g
 	$(call status,flow_check_kura_tes,$(MAKE) --no-print-directory flow-check CHECK_DESIGN=kura_tes)
 	$(call status,floorplan_check_kura_lane,$(MAKE) --no-print-directory floorplan-check)
 	$(call status,floorplan_check_kura_tes,$(MAKE) --no-print-directory floorplan-check CHECK_DESIGN=kura_tes)
+	$(call status,flat_timing,$(MAKE) --no-print-directory flat-timing)
+	$(call status,hier_clock,$(MAKE) --no-print-directory hier-clock)
+	$(call status,slvt_share,$(MAKE) --no-print-directory slvt-share)
+	$(call status,utilization_check,$(MAKE) --no-print-directory utilization-check)
+
+# Hierarchy checks on the final databases of both levels
+# They run in the top's flow environment. Flat timing and the clock figures run in OpenSTA, one
+# session a corner, and each file they read is a prerequisite, so a missing one stops make.
+HIER_HOME ?= $(BUILD)/hier
+HIER_LANE ?= $(STAGE_HOME)/kura_lane
+HIER_TOP ?= $(STAGE_HOME)/kura_tes
+HIER_SDC ?= $(CURDIR)/flow/constraints/kura_tes.sdc
+
+hier_check = $(call orfs,kura_tes) run \
+  WORK_HOME=$(HIER_HOME) \
+  RESULTS_DIR=$(HIER_HOME) \
+  LOG_DIR=$(HIER_HOME)/logs \
+  REPORTS_DIR=$(HIER_HOME)/reports \
+  OBJECTS_DIR=$(HIER_HOME)/objects \
+  NUM_CORES=4 \
+  LANE_NETLIST=$(HIER_LANE)/6_final.v \
+  LANE_SPEF=$(HIER_LANE)/6_final.spef \
+  LANE_DB=$(HIER_LANE)/6_final.odb \
+  TOP_NETLIST=$(HIER_TOP)/6_final.v \
+  TOP_SPEF=$(HIER_TOP)/6_final.spef \
+  TOP_DB=$(HIER_TOP)/6_final.odb \
+  TOP_SDC=$(HIER_SDC) \
+  RUN_SCRIPT=$(CURDIR)/flow/checks/$(1) \
+  RUN_LOG_NAME_STEM=$(2) $(3)
+
+# Run a flat check at SS and FF, the second even when the first fails
+hier_corners = status=0; for corner in SS FF; do \
+  $(call hier_check,$(1).tcl,$(1)_$$corner,SIGNOFF_CORNER=$$corner OPENROAD_EXE=$$(command -v sta)) || status=1; \
+  done; exit $$status
+
+FLAT_INPUTS = $(HIER_LANE)/6_final.v $(HIER_LANE)/6_final.spef $(HIER_TOP)/6_final.v $(HIER_TOP)/6_final.spef $(HIER_SDC)
+
+.PHONY: flat-timing hier-clock slvt-share utilization-check hier-checks
+
+flat-timing: $(FLAT_INPUTS)
+	$(call hier_corners,flat_timing)
+
+hier-clock: $(FLAT_INPUTS)
+	$(call hier_corners,hier_clock)
+
+slvt-share: $(HIER_LANE)/6_final.odb $(HIER_TOP)/6_final.odb
+	$(call hier_check,slvt_share.py,slvt_share)
+
+utilization-check: $(HIER_LANE)/6_final.odb $(HIER_TOP)/6_final.odb
+	$(call hier_check,utilization_check.tcl,utilization_check)
+
+hier-checks: flat-timing hier-clock slvt-share utilization-check
 
 signoff-summary:
 	@failed=0; \

@@ -142,18 +142,19 @@ if {$spef_problems} {
 }
 
 # Allow only drivers whose net has no load
+# A top-level port's net carries the port's name.
 set loaded_unannotated 0
 foreach pin_name $unannotated {
   set pin [get_pins -quiet $pin_name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $pin_name]
-  }
-  if {![llength $pin]} {
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $pin_name]]} {
+    set net [get_nets -quiet $pin_name]
+  } else {
     puts "$check_name: no pin $pin_name"
     incr loaded_unannotated
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     puts "$check_name: no parasitics on the loaded net of $pin_name"
     incr loaded_unannotated

@@ -32,13 +32,29 @@ foreach side {max min} {
   }
 }
 
+# Time register to register apart from the ports
+# Port budgets count from the mean clock arrival of every register in this session, the lanes'
+# and the SRAMs included, where the top's own sign-off counts its own flops only. The ports then
+# read differently here, and the paths between registers show what the hierarchy itself gives.
+say [format "port budgets count from mean arrivals of gclk %.1f ps and sclk %.1f ps" \
+  [mean_clock_arrival gclk] [mean_clock_arrival sclk]]
+set every_register [all_registers]
+foreach side {max min} {
+  set end [lindex [find_timing_paths -from $every_register -to $every_register -path_delay $side \
+    -group_path_count 1 -sort_by_slack] 0]
+  if {$end ne ""} {
+    say [format "register to register: worst %s slack %.1f ps at %s" [dict get {max setup min hold} $side] \
+      [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+  }
+}
+
 # Sort the registers and SRAMs by level
 set levels [concat top $lanes]
 set registers [dict create]
 foreach level $levels {
   dict set registers $level {}
 }
-foreach register [all_registers] {
+foreach register $every_register {
   set level top
   regexp {^(u_lane[0-3])/} [get_full_name $register] -> level
   dict lappend registers $level $register
