@@ -84,7 +84,8 @@ plan, and each names the test or run that covers it. The bench runs are the
      - FIFO macros as two mirrored pairs around a shared pin channel;
        output macros mirrored about a central logic channel; every pin edge
        faces a channel.
-     - the CI floorplan check; top global route
+     - the CI floorplan check; top global route with no overflow (runs T1
+       and R5)
    * - R8
      - The hops between levels are flop to flop with one wire, and at the
        block skew of a stock tree the fast corner misses hold by about
@@ -94,7 +95,9 @@ plan, and each names the test or run that covers it. The bench runs are the
        The lane keeps its port registers in a narrow window, and its SDC
        gives ``spine_in`` and ``result_in`` a minimum input delay that
        covers the rest of the skew limit.
-     - flat timing across the hierarchy at SS and FF (open, see README)
+     - flat timing across the hierarchy at SS and FF (``make flat-timing``,
+       which reports hold on every lane hop and the spread of the lanes'
+       clock pins; figures in the README)
    * - R9
      - At 54% of a 108 x 104 um lane there is too little room for the hold
        buffers on every SRAM input and the growth from scan to routing.

@@ -190,7 +190,8 @@ in steps of 2.16 um.
      - 5:1
    * - west cap
      - 63.50 um
-     - input pins over the whole west edge, FIFO macros as two mirrored
+     - input pins on the west edge below and above the FIFO block, FIFO
+       macros as two mirrored
        columns of two around a 5.04 um pin channel (21.76 x 64.7 um, rows
        4.32 um apart), 4.32 um above the header queue macro, which sits in the
        south-east corner with its pins facing the cap's logic
@@ -211,10 +212,13 @@ starts two halos (4.32 um) above the queue's top edge, with its two rows as far
 apart. The two then fit under the north strip for any lane at least 112 um
 tall, and the queue's pins face the logic below the FIFO block. Where the
 block abutted the queue's corner, the top's global route overflowed there (119
-overflows in a trial after run R2). The 257 input pins use the whole west edge,
-on M6 beside the FIFO block, which that layer crosses, and on M4 elsewhere,
-clear of the M6 supply straps; packed below the block they overflowed 7,028
-times (run R2). Clocks, resets and
+overflows in a trial after run R2). The 257 input pins take the west edge
+below and above the FIFO block, alternately on M4 and M6 (an M6 position on a
+supply strap goes to M4). Packed below the block on M4 alone they overflowed
+7,028 times (run R2); spread beside the block too, their registers still
+gathered below it and the input paths missed setup by up to 143.6 ps after
+routing (run R4). Below and above it, they met setup and hold after global
+route (run T1). Clocks, resets and
 scan pins sit within 20 um of the die's centre on the north edge, above the
 middle channel.
 
@@ -367,6 +371,10 @@ it repairs on the extracted parasitics, legalizes only new and resized cells,
 takes every signal wire off and routes the level again. An incremental route
 on the routed database kept no guides for the nets it had not touched, and
 the detailed router then stopped on them, so each round costs a full route.
+The lane takes up to three rounds and the top none (``ECO_ROUNDS`` in each
+level's settings): at the top a full route moved the input paths from -7.7 ps
+to -143.6 ps (run R4). The top instead gives its SRAM clock pins their own
+buffers in the tree stage.
 
 Scan
 ----

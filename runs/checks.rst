@@ -42,5 +42,33 @@ and are not kept.
      - ``trunk wire on M5-M6: 87.5% of 5198.5 um, required 90%: FAIL``;
        exit 1. This is a real miss, listed as open.
 
+   * - ``make flat-timing``
+     - a copy of the top netlist and SPEF with a BUFx2 ahead of
+       ``u_lane2``'s ``gclk`` pin
+     - ``lane clock pin spread 13.0 ps, limit 10.0 ps`` (1.3 ps without it),
+       ``FF FAIL``; exit 2
+   * - ``make flat-timing``
+     - the top SDC with gclk at 700 ps
+     - ``worst setup slack -151.7 ps`` at FF, ``FF FAIL``; exit 2
+   * - ``make hier-clock``
+     - a copy of the top with four HB4xp67 cells ahead of ``u_lane2``'s
+       ``gclk`` pin
+     - ``failed: gclk insertion 1056.7 ps`` (559.1 ps without them),
+       ``SS FAIL``; exit 2
+   * - ``make slvt-share``
+     - a copy of the routed lane with every RVT cell swapped to SLVT
+     - ``failed: lane: SLVT share 72.5%``, ``FAIL``; exit 2
+   * - ``make utilization-check``
+     - a copy of the placed top with ``u_lane2`` moved 2.16 um west, and one
+       with ``u_lane1`` turned to MY and moved up
+     - ``channel u_lane1 to u_lane2: 8.640 um, at least 10.8 um``;
+       ``u_lane1 in MY, not R0``, ``lanes on 2 different rows``; ``FAIL``,
+       exit 2
+   * - ``make flat-timing``, ``make hier-clock``
+     - a top netlist whose lanes have 14 scan bits where the top connects 12
+       (run R4), and a lane SPEF read while the flow rewrote it
+     - ``linking kura_tes raised 8 problems``; ``syntax error``; exit 2 (a
+       check that cannot run fails)
+
 The top-level bench is judged by ``signoff``'s mutant check, which plants
 faults in the RTL itself (``runs/function_checks.rst``).

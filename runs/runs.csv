@@ -12,3 +12,7 @@ R2,2026-12-22,22de2e9 stages on a placement of 21:33,kura_tes,global route (fail
 SO1,2026-12-22,22de2e9 stages on the P2b placement,kura_lane,sign-off (timing and layout),-13.3,-14.7,-0.6,0,2,16940,FAIL: slack; clocks (7 clock pins at 72 ps); electrical (97 slew pins); routing (2 markers); IR 0.48%; power 26.6 mW
 P5,2026-12-22,fe7962b,kura_lane,placement,46.1,0.0,not timed,not routed,not routed,16994,CI run on a clean clone; 14 scan chains; register-to-register paths are the worst
 P6,2026-12-22,fe7962b,kura_tes,placement,132.6,0.0,not timed,not routed,not routed,98561,CI run on a clean clone; 28871 cells besides the lanes; utilization 80.1%; SLVT 14.3%
+R3,2026-12-23,3f3e1b4 stage scripts on a placement of b529e52,kura_lane,GDS,37.4,0.0,12.4 (SS) / 4.5 (FF),0,0,16994,three ECO rounds (678 hold and 354 slew buffers in all); skew 70.2 ps after the tree; 0 detailed-route markers; clock wire 87.5% on M5-M6
+SO2,2026-12-23,3f3e1b4,kura_lane,sign-off (whole run),9.2,0.0,8.7,0,0,16994,SIGNOFF PASS: 27 checks passed; IR 0.52%; power 26.96 mW; skew 64.7 ps; clock slew 46.9 ps
+R4,2026-12-23,07ade67 stage scripts on a placement of 02:40,kura_tes,GDS,-144.5,-563.5,19.5 (SS) / 5.4 (FF),0,0,98561,top synthesized from stale 12-chain lane views; route alone -7.7 ps / -8.9 ps hold; three full-reroute ECO rounds made the input paths -143.6 ps
+T1,2026-12-23,d9f3574 floorplan on the R4 netlist,kura_tes,global route,19.4,0.0,17.3 (SS) / 10.0 (FF),0,not routed,98561,input pins below and above the FIFO block; 19 slew misses after global-route repair; stopped for run R5

@@ -141,11 +141,12 @@ set_false_path -hold -from [get_clocks gclk] -to $sclk_crossing_ends
 # It ends on the synchronizers' first stages, where a reset pin's paths end in func mode; without
 # an end it also stopped at the test-mode bypass gates, which case analysis holds, and those ends
 # have no capture clock to keep.
+# In shift mode the pins bypass the synchronizers and carry the tester's input delay instead.
 if {$mode ne "shift"} {
   set_input_delay {*}$gclk_outside -max 455 $reset_pins
   set_input_delay {*}$gclk_outside -min 0 $reset_pins
+  set_max_delay 909 -from $reset_pins -to [concat $gclk_crossing_ends $sclk_crossing_ends]
 }
-set_max_delay 909 -from $reset_pins -to [concat $gclk_crossing_ends $sclk_crossing_ends]
 set_false_path -hold -from $reset_pins
 
 # Derates for the corner

@@ -245,6 +245,12 @@ foreach entry $macro_clock_pins {
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]"
 }
 
+# Give each SRAM clock pin a buffer of its own beside its leaf's driver
+# The top takes no ECO round, where the lane gets this, and a FIFO macro's read clock pin on a
+# shared leaf saw 125 ps of slew at sign-off (run R4).
+source $::env(REPO_DIR)/flow/scripts/clock_upsize.tcl
+split_macro_clock_pins
+
 # Build the lane tree in the north strip
 # One root buffer feeds one branch buffer midway between each pair of lanes, so all four clock
 # pins sit at the same wire distance from the root.
