@@ -114,7 +114,8 @@ scan-sim: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.gds
 	  --build $(STAGE_HOME)/scan/kura_tes
 
 # Layout pictures of the routed levels, committed under runs/
-# Each shows cell and macro outlines, pins and the wiring of the upper layers.
+# The lane's shows cell outlines and its M6 wiring; the top's shows its cells coloured by unit,
+# its macros and the four lanes.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(subst $(eval) ,$(comma),$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BUILD)/kura_lane/views/kura_lane.lef)
 comma := ,
@@ -123,6 +124,5 @@ pictures: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.gds
 	klayout -zz -r flow/pictures/layout_picture.py -rd def=$(STAGE_HOME)/kura_lane/6_final.def \
 	  -rd lefs=$(picture_lefs) -rd show=OUTLINE,M6 -rd width=1000 -rd height=924 \
 	  -rd out=runs/kura_lane_route.png
-	klayout -zz -r flow/pictures/layout_picture.py -rd def=$(STAGE_HOME)/kura_tes/6_final.def \
-	  -rd lefs=$(picture_lefs) -rd show=OUTLINE,M7 -rd width=1600 -rd height=320 \
-	  -rd out=runs/kura_tes_route.png
+	python3 flow/pictures/placement_picture.py $(STAGE_HOME)/kura_tes/6_final.def runs/kura_tes_route.png \
+	  $(foreach lef,$(subst $(comma), ,$(picture_lefs)),--lef $(lef)) --width 1400

@@ -16,3 +16,5 @@ R3,2026-12-23,3f3e1b4 stage scripts on a placement of b529e52,kura_lane,GDS,37.4
 SO2,2026-12-23,3f3e1b4,kura_lane,sign-off (whole run),9.2,0.0,8.7,0,0,16994,SIGNOFF PASS: 27 checks passed; IR 0.52%; power 26.96 mW; skew 64.7 ps; clock slew 46.9 ps
 R4,2026-12-23,07ade67 stage scripts on a placement of 02:40,kura_tes,GDS,-144.5,-563.5,19.5 (SS) / 5.4 (FF),0,0,98561,top synthesized from stale 12-chain lane views; route alone -7.7 ps / -8.9 ps hold; three full-reroute ECO rounds made the input paths -143.6 ps
 T1,2026-12-23,d9f3574 floorplan on the R4 netlist,kura_tes,global route,19.4,0.0,17.3 (SS) / 10.0 (FF),0,not routed,98561,input pins below and above the FIFO block; 19 slew misses after global-route repair; stopped for run R5
+R5,2026-12-23,d9f3574 stages with the tree script of f63a7c4,kura_tes,GDS,14.6,0.0,12.6 (SS) / 4.9 (FF),0,0,98561,top synthesized on the routed lane's views; T1's pin plan; no ECO round; 6969 hold buffers; lane clock pins 163.9 to 165.7 ps
+SO3,2026-12-23,f63a7c4 with the SDC and crossing list of the next commit,kura_tes,sign-off (whole run),24.5,0.0,6.4,0,0,98561,SIGNOFF FAIL: ir 3.0%; clocks (sclk port skew 48.7 ps); electrical (10 slew pins); 25 checks passed incl. DRC and LVS; power 157.8 mW

@@ -48,10 +48,10 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
 # The FIFO's Gray pointers cross between the clocks through two-flop synchronizers, which the
-# FIFO's open history (sclk side) or the gclk reset and flush (gclk side) clear; synthesis merges the read pointer's top bit with its Gray bit
+# FIFO's open history (sclk side) or the gclk reset and flush (gclk side) clear
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input_fifo.*gray*", "u_input_fifo.read_pointer[6]"]
+from = ["u_input_fifo.*gray*"]
 gated_by = ["u_input_fifo.open_history*", "u_reset_ctrl.gclk_flush_reg", "u_reset_ctrl.gclk_reset_reg_n"]
 reason = "Gray-coded FIFO pointers"
 

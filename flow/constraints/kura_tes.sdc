@@ -110,8 +110,10 @@ if {$mode eq "shift"} {
 # the reset handshake. The bound of one sclk period keeps the bits of a Gray pointer within one
 # write cycle of each other, so the synchronized pointer is never more than one step off. The
 # clocks are asynchronous, so there is no hold relation across.
-# Only paths from the other clock are bounded, since a first stage's synchronous reset is a path
-# inside its own clock that keeps its ordinary checks.
+# Only paths from the other clock's registers are bounded, since a first stage's synchronous reset
+# is a path inside its own clock that keeps its ordinary checks, and the reset pins, which carry a
+# gclk input delay, have a bound of their own in func mode and the tester's timing in shift mode
+# (bounded by 909 ps against a 3 ns input delay, they missed by 2.8 ns in shift mode, run R5).
 proc crossing_ends {clock} {
   set ends {}
   foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
@@ -125,11 +127,11 @@ set gclk_crossing_ends [crossing_ends gclk]
 set sclk_crossing_ends [crossing_ends sclk]
 
 # Bound sclk to gclk crossings by one sclk period, with no hold relation
-set_max_delay 909 -ignore_clock_latency -from [get_clocks sclk] -to $gclk_crossing_ends
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock sclk] -to $gclk_crossing_ends
 set_false_path -hold -from [get_clocks sclk] -to $gclk_crossing_ends
 
 # Bound gclk to sclk crossings by one sclk period, with no hold relation
-set_max_delay 909 -ignore_clock_latency -from [get_clocks gclk] -to $sclk_crossing_ends
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock gclk] -to $sclk_crossing_ends
 set_false_path -hold -from [get_clocks gclk] -to $sclk_crossing_ends
 
 # Reset pins
@@ -141,11 +143,14 @@ set_false_path -hold -from [get_clocks gclk] -to $sclk_crossing_ends
 # It ends on the synchronizers' first stages, where a reset pin's paths end in func mode; without
 # an end it also stopped at the test-mode bypass gates, which case analysis holds, and those ends
 # have no capture clock to keep.
-# In shift mode the pins bypass the synchronizers and carry the tester's input delay instead.
+# In shift mode the pins bypass the synchronizers and carry the tester's input delay instead,
+# bounded by the shift period.
 if {$mode ne "shift"} {
   set_input_delay {*}$gclk_outside -max 455 $reset_pins
   set_input_delay {*}$gclk_outside -min 0 $reset_pins
   set_max_delay 909 -from $reset_pins -to [concat $gclk_crossing_ends $sclk_crossing_ends]
+} else {
+  set_max_delay 10000 -from $reset_pins
 }
 set_false_path -hold -from $reset_pins
 
