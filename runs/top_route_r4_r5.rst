@@ -123,7 +123,7 @@ clock pin spread 3.5 ps) and at FF fails at one port (hold -7.9 ps at
 ``scan_out[66]``, against a port reference averaged over both levels); skew
 across the hierarchy fails at SS (gclk 117.3 ps) and passes at FF; SLVT
 share 12.2%; utilization 81.0% with the lanes and channels of 10.8 um; clock
-wire on M6-M7 83.7% (miss); the shift simulation of the top on R5's netlists had not finished when this record was written.
+wire on M6-M7 83.7% (miss); the shift simulation passes through all 67 chains (the four lanes' 56 and the top's 11) on R5's and R3's final netlists.
 
 A stage-dependency mistake after SO3 started the top's flow again from
 synthesis on a newer SDC; it was stopped at global route. It rewrote the

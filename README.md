@@ -12,8 +12,9 @@ four copies of one hardened lane partition (`kura_lane`).
 
 ![Routed top level, run R5](runs/kura_tes_route.png)
 
-The routed top (run R5, M7 and cell outlines) shows the west cap with the input
-FIFO and front end, the four lanes, and the east cap with the output buffer.
+The routed top (run R5, its cells coloured by unit) shows the west cap with the
+input FIFO macros, the header queue and the front end, the four lanes, and the
+east cap with the output buffer.
 The routed lane (run R3) is in `runs/kura_lane_route.png`.
 
 ## RTL freeze
@@ -60,13 +61,13 @@ made it. SS is the slow corner with every derate and the uncertainty.
 | SLVT share | at most 25% of cells | 9.7% (lane), 12.2% (top) | `make slvt-share` on R3 and R5 |
 | Sustained workload | 8.2 cycles a point at two units; 16.4 at one | 11.42 cycles a point at one unit | SO2 |
 | Lane cells | planned 27,000 | 41,022 after synthesis, 55,505 placed and routed | SO2 |
-| Top cells (own logic) | planned 15,000 | 24,968 after synthesis | S2, P4 |
+| Top cells (own logic) | planned 15,000 | 24,959 after synthesis, 38,642 routed (with 6,969 hold buffers) | SO3, R5 |
 | Utilization | 54% at the lane's floorplan | lane 54.0% at the floorplan, 62.3% routed; top 81.0% with the lanes, 36.1% of the caps and strip | P3, SO2, SO3 |
 | Die aspect and channels | 5:1, channels at most 12 um | 702.00 x 140.40 um, channels 10.8 um | P4, utilization check |
-| Bench | every run passes | 12 of 12 runs pass (both levels), gate-level runs pass at the top | SO2, SO3 |
+| Bench | every run passes | 12 of 12 runs pass (both levels); gate-level runs on the synthesized top pass | SO2, SO3 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 (top), 29 of 30 and 18 of 20 (lane) | SO3, SO2 |
 | Coverage | 90% lines and branches | 99.1% and 98.1% (top), 99.5% and 99.1% (lane) | SO3, SO2 |
-| Scan | chains of at most 500 flops, shifted through | 14 chains of 456 to 457 flops a lane, 10 gclk and 1 sclk chain at the top; shift simulation passes through every lane chain; the top's run on R5 see its record | R3, R5 |
+| Scan | chains of at most 500 flops, shifted through | 14 chains of 456 to 457 flops a lane, 10 gclk and 1 sclk chain at the top; shift simulation passes through all 67 chains of the top with its lanes | `make scan-sim` on R3 and R5 |
 
 ## What is closed and what is open
 
