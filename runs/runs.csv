@@ -18,3 +18,4 @@ R4,2026-12-23,07ade67 stage scripts on a placement of 02:40,kura_tes,GDS,-144.5,
 T1,2026-12-23,d9f3574 floorplan on the R4 netlist,kura_tes,global route,19.4,0.0,17.3 (SS) / 10.0 (FF),0,not routed,98561,input pins below and above the FIFO block; 19 slew misses after global-route repair; stopped for run R5
 R5,2026-12-23,d9f3574 stages with the tree script of f63a7c4,kura_tes,GDS,14.6,0.0,12.6 (SS) / 4.9 (FF),0,0,98561,top synthesized on the routed lane's views; T1's pin plan; no ECO round; 6969 hold buffers; lane clock pins 163.9 to 165.7 ps
 SO3,2026-12-23,f63a7c4 with the SDC and crossing list of the next commit,kura_tes,sign-off (whole run),24.5,0.0,6.4,0,0,98561,SIGNOFF FAIL: ir 3.0%; clocks (sclk port skew 48.7 ps); electrical (10 slew pins); 25 checks passed incl. DRC and LVS; power 157.8 mW
+SO4,2026-12-23,1a1ae89,kura_tes,sign-off (whole run),24.5,0.0,6.4,0,0,98561,SIGNOFF OPEN on R5's GDS: 26 checks passed incl. record; ir, clocks, electrical and the workload goal open on their pending rows

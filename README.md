@@ -37,8 +37,10 @@ limit 1.0%), `clocks` (two sclk port registers 48.7 ps before the mean, limit
 45.5 ps) and `electrical` (10 slew pins, worst a clock gate's output at 170
 ps), with 25 checks passing, among them slack at every corner and mode, DRC,
 LVS, equivalence, crossings, gate-level simulation and the lane level. The
-three are now listed in `signoff/pending` with their causes, so the same run
-would read OPEN; it has not been run again.
+three are now listed in `signoff/pending` with their causes, and a second
+whole run on the same GDS (run SO4) reads **SIGNOFF OPEN**: 26 checks pass,
+among them `record` against the figures of SO3, and `ir`, `clocks`,
+`electrical` and the workload goal stand open on their pending rows.
 
 ## Targets and measured figures
 
@@ -50,7 +52,7 @@ made it. SS is the slow corner with every derate and the uncertainty.
 | gclk period, lane | 1,111 ps, no setup or hold miss at any corner | setup +9.2 ps, hold +8.7 ps (sign-off, all corners and both modes) | SO2 on R3, 3f3e1b4 |
 | gclk and sclk periods, top | 1,111 ps and 909 ps, no setup or hold miss | setup +24.5 ps, hold +6.4 ps (sign-off, all corners and both modes) | SO3 on R5, f63a7c4 |
 | Lane sign-off | SIGNOFF PASS | PASS: 27 checks passed, among them DRC (258 rules), LVS, equivalence, crossings, IR, clocks | SO2 |
-| Top sign-off | SIGNOFF PASS | FAIL: ir, clocks, electrical (now pending); 25 checks passed | SO3 on R5 |
+| Top sign-off | SIGNOFF PASS | FAIL: ir, clocks, electrical; 25 checks passed (SO3). OPEN with those on the pending list; 26 checks passed (SO4) | SO3, SO4 on R5 |
 | Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 64.7 ps, latency 340.7 ps, clock slew 46.9 ps (sign-off) | SO2 |
 | Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk 117.3 ps skew (miss) and 531.9 ps at SS, 68.6 and 329.7 ps at FF; sclk 85.7 and 454.4 ps at SS | `make hier-clock` on R3 and R5 |
 | Lane clock pins at the top (R8) | within 10 ps | 3.5 ps (SS), 3.0 ps (FF) | `make flat-timing` on R3 and R5 |
