@@ -41,6 +41,12 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 20 -repair_tns 100
   repair_timing -hold -hold_margin 10
+  # Hold buffers go in after the slew repair, and at the top eight of their pins and loads were
+  # over the slew limit at this stage and at sign-off (run R5). A level can repair them here.
+  # The lane closed without it (run R3) and keeps that flow.
+  if {[info exists ::env(GRT_REPAIR_AFTER_HOLD)] && $::env(GRT_REPAIR_AFTER_HOLD)} {
+    repair_design -slew_margin 20 -cap_margin 20
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_timing.rpt
