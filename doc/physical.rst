@@ -223,10 +223,15 @@ scan pins sit within 20 um of the die's centre on the north edge, above the
 middle channel.
 
 The top grid has rails and M5 and M6 straps over its own rows, M7 straps at a
-pitch of 10.8 um and M8 and M9 straps of 1.6 um at 21.6 um over the whole die,
+pitch of 5.4 um and M8 and M9 straps of 1.6 um at 10.8 um over the whole die,
 and its supply pins on M9. Over a lane the M7 straps drop onto the lane's M6
-pins. Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and
-M9 of 0.114 um, which ASAP7's via spacing rules need.
+pins. Over each SRAM a grid of its own adds M5 straps of 0.216 um every
+1.08 um, tied down to the SRAM's M4 supply rails and up to the M6 straps.
+Vias between M6 and M7 use a cut pitch of 0.078 um and between M8 and M9 of
+0.114 um, which ASAP7's via spacing rules need. With M7 at 10.8 um, M8 and M9
+at 21.6 um and no SRAM grid (run R5), sign-off read 3.0% of static drop at
+the FIFO register files, whose 9 mA each ran up one 0.12 um M5 strap of the
+top grid, and 1.1% at the lanes' centres, against 1% at the top.
 
 Port budgets
 ------------
@@ -356,7 +361,13 @@ own trunk: one root and one branch buffer midway between each pair of lanes,
 so all four pins sit at one wire distance. That trunk or the register tree is
 then delayed until the lanes' pins lead the top's registers by the lane's
 own mean insertion delay at SS, read from the lane's global-route report.
-The SRAM clock pins join the register tree as in the lane.
+The SRAM clock pins join the register tree as in the lane, each with a buffer
+of its own beside its leaf's driver. A clock gate whose tree starts more than
+10 um away gets a BUFx16f beside its output, since an ICGx1 driving that wire
+broke the slew limit at 170 ps (run R5). Last, a port register clocked more
+than 20 ps ahead of its clock's mean over the port registers at SS gets a
+delay buffer on its clock pin, up to three in turn: sign-off allows 5% of the
+period, 45.5 ps, and two sclk port registers stood 48.7 ps early in run R5.
 
 Routing and ECO
 ---------------
@@ -364,7 +375,10 @@ Routing and ECO
 Signals route on M2 to M6 in the lane and M2 to M7 at the top, and clock nets
 above the leaf buffers on the level's two highest layers. The tree and
 global-route repairs keep 20 ps of setup, 10 ps of hold and 20% of slew and
-capacitance margin, since routing took those away in run R1. After the
+capacitance margin, since routing took those away in run R1. At the top the
+global-route stage repairs slew and capacitance once more after its hold
+repair (``GRT_REPAIR_AFTER_HOLD``), since eight hold buffers' pins and loads
+were still over the slew limit at sign-off in run R5. After the
 detailed route, each ECO round extracts the wires, and where a setup, hold,
 slew or capacitance limit is broken, or a register's clock pin passes 45 ps,
 it repairs on the extracted parasitics, legalizes only new and resized cells,

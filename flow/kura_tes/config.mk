@@ -43,6 +43,10 @@ export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Slew repair again after the hold repair at global route: eight hold-buffer pins and loads were
+# over the limit at sign-off in run R5
+export GRT_REPAIR_AFTER_HOLD = 1
+
 # Timing ECO rounds after the detailed route
 # None: a round routes the whole top again, which cost its input paths 136 ps in run R4.
 export ECO_ROUNDS = 0

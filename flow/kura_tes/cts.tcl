@@ -115,11 +115,74 @@ foreach clock {gclk sclk} {
   }
 }
 
+# Put a strong buffer beside each clock gate whose registers centre far from it
+# The gates are ICGx1 cells from the RTL. The input FIFO's port gate drove its tree's root buffer,
+# which the builder put 45 um away towards the gate's registers, whose centre lay 73 um off: 170
+# ps of slew at SS at sign-off (run R5). A gate whose registers centre over 40 um off now drives
+# a buffer beside it, and the tree is built below that buffer.
+set gate_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set gates_buffered 0
+set gate_trees [dict create]
+set gate_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  lassign [$output getAvgXY] found gate_x gate_y
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  if {!$loads || abs($sum_x / $loads - $gate_x) + abs($sum_y / $loads - $gate_y) <= 40.0 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set name "[regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_output_buffer"
+  set buffer [odb::dbInst_create $block $gate_buffer $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set gate_net [odb::dbNet_create $block ${name}_net]
+  $gate_net setSigType CLOCK
+  $output disconnect
+  $output connect $gate_net
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $net
+  dict set gate_trees [$inst getName] [$net getName]
+  dict set gate_buffers [$inst getName] $name
+  incr gates_buffered
+}
+# The gate stays where it is and its buffer takes the nearest free place beside it; both are
+# then fixed. Left to the legalizer, the gate had moved 53 um off its buffer by global route, in
+# the crowded west cap, and the gate's slew rose to 200 ps (run R6).
+dict for {gate_name buffer_name} $gate_buffers {
+  [$block findInst $gate_name] setPlacementStatus FIRM
+}
+detailed_placement
+dict for {gate_name buffer_name} $gate_buffers {
+  set gate [$block findInst $gate_name]
+  set buffer [$block findInst $buffer_name]
+  $buffer setPlacementStatus FIRM
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  lassign [[$buffer findITerm A] getAvgXY] found x y
+  puts [format "cts: %s buffered %.1f um away" $gate_name [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double([$block getDbUnitsPerMicron])}]]
+}
+puts "cts: $gates_buffered clock gates given an output buffer"
+
 # Build a tree under each tap and each clock gate
 # The tree builder looks the names up one by one, so they go in as plain text, not as a Tcl list.
 set tree_nets [lmap net $tap_nets {$net getName}]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[dict exists $gate_trees [$inst getName]]} {
+    lappend tree_nets [dict get $gate_trees [$inst getName]]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -133,6 +196,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
+
 
 # Find the registers below a tree root, through buffers and inverters only
 proc tree_registers {net} {
@@ -297,6 +361,15 @@ if {$lane_insertion eq ""} {
   error "cts: no gclk SS line in $::env(LANE_CLOCK_REPORT)"
 }
 
+# Aim the lead 26 ps short of it
+# Both figures here are estimates that routing moves. In run R5 the lane's registers averaged
+# 340.7 ps behind its pin at sign-off against 357.7 ps in this report, and the routed top's
+# registers came 46.5 ps earlier than their estimate here while its lane pins came 55.8 ps
+# earlier. The lead this loop reached (365.5 ps) thus left the lanes' registers 33.8 ps ahead of
+# the top's (484 against 450 ps at SS across the hierarchy, 117 ps of skew there). Aiming 26 ps
+# short of the report's figure centres the two on those numbers.
+set lane_lead [expr {$lane_insertion - 26.0}]
+
 # Measure the lane pins and the top's gclk registers at SS, in ps
 proc lane_and_register_arrivals {lane_pins} {
   set_propagated_clock [all_clocks]
@@ -316,7 +389,7 @@ proc lane_and_register_arrivals {lane_pins} {
 }
 
 # Delay the register tree or the lane tree until the lanes' registers meet the top's
-# The lane pins must lead the top's registers by the lane's insertion delay. Each step puts one
+# The lane pins must lead the top's registers by the lane's insertion delay, less the correction. Each step puts one
 # buffer (about 25 ps at SS) ahead of whichever tree is early, so half a step is the tolerance.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set register_root [[$block findInst gclk_trunk_root] findITerm A]
@@ -325,13 +398,100 @@ for {set step 0} {$step < 24} {incr step} {
   set lane_mean [expr {[tcl::mathop::+ {*}$lane_times] / [llength $lane_times]}]
   set lead [expr {$register_mean - $lane_mean}]
   puts [format "cts: lane pins %s ps, top registers %.1f ps, lead %.1f ps against %.1f ps" \
-    [join [lmap time $lane_times {format %.1f $time}] " "] $register_mean $lead $lane_insertion]
-  if {abs($lead - $lane_insertion) <= 13.0} {
+    [join [lmap time $lane_times {format %.1f $time}] " "] $register_mean $lead $lane_lead]
+  if {abs($lead - $lane_lead) <= 13.0} {
     break
   }
-  if {$lead < $lane_insertion} {
+  if {$lead < $lane_lead} {
     delay_pin $block $register_root $delay_master register_clock_delay_$step
   } else {
     delay_pin $block [$lane_root findITerm A] $delay_master lane_clock_delay_$step
+  }
+}
+
+# Bring early sclk port registers towards the clock's mean
+# Port budgets count from the mean arrival over a clock's registers, and sign-off allows a port
+# register within 5% of the period of it. The sclk tree left in_ready's register and one more
+# 48.7 ps early at SS (run R5, limit 45.5 ps), on short branches next to the west tap. Each sclk
+# register on a port path that is more than 20 ps ahead of the mean gets a delay buffer (about
+# 25 ps at SS) on its clock pin, up to three in turn. gclk's port registers were within 43.5 ps
+# of 55.6 ps there and are left as built.
+proc port_register_pins {block} {
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    # Clocks and the static test inputs carry no port budget in func mode
+    if {$name in {gclk sclk test_mode scan_en} || $net eq "NULL"} {
+      continue
+    }
+    # Follow the logic from an input forwards, or into an output backwards, to the registers
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    set seen [dict create [$net getId] 1]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(SDF|DFF)} [$master getName]]} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [dict exists $seen [$next getId]] || [$next getSigType] ne "SIGNAL"} {
+            continue
+          }
+          if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
+            dict set seen [$next getId] 1
+            lappend nets $next
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+set port_registers [port_register_pins $block]
+for {set round 0} {$round < 3} {incr round} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set delayed 0
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] sclk]
+  foreach clock {sclk} {
+    set times [dict create]
+    set all_values {}
+    dict for {pin corners} $pins {
+      set time [expr {[dict get $corners SS] * 1e12}]
+      lappend all_values $time
+      if {[dict exists $port_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+        dict set times $pin $time
+      }
+    }
+    set values [dict values $times]
+    set mean [expr {[tcl::mathop::+ {*}$all_values] / [llength $all_values]}]
+    set early 0
+    dict for {pin time} $times {
+      if {$mean - $time > 20.0} {
+        set iterm [sta::sta_to_db_pin $pin]
+        set name [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]
+        delay_pin $block $iterm $delay_master ${name}_port_delay_$round
+        incr early
+      }
+    }
+    puts [format "cts: %s port registers round %d: %d, %.1f to %.1f ps, mean %.1f ps, %d delayed" \
+      $clock $round [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $early]
+    incr delayed $early
+  }
+  if {!$delayed} {
+    break
   }
 }

@@ -10,9 +10,13 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 # M7 to M9 over the whole die, lanes included
 # The via arrays between M6 and M7 and between M8 and M9 need wider cut pitches than the
 # defaults to meet the via spacing rules.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.0
+# Pitches: with M7 at 10.8 um and M8 and M9 at 21.6 um, the drop reached 1.1% at the lanes'
+# centres and, with the SRAMs reached by one M5 strap each, 3.0% at the FIFO register files
+# (run R5, SO3). M7 at 5.4 um and M8 and M9 at 10.8 um halve the paths from the M9 pins; M7
+# carried 2.9% of the top's signal wire at global route, M8 and M9 none.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -38,9 +42,15 @@ foreach inst [$block getInsts] {
 }
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [lsort -unique $lane_masters] \
   -halo {2.0 2.16 2.0 2.16}
-add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid lanes -layers {M7 M8}
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
   -halo {2.0 2.16 2.0 2.16}
+# Each SRAM's supply pins are M4 rails across its width. One 0.12 um M5 strap of the top grid
+# crossed a register file's rails, and its 9 mA then ran along that strap to the M6 straps, 3.0%
+# of drop at sign-off (run R5). Straps of 0.216 um every 1.08 um over each macro, tied to the
+# M6 straps above, give each rail several vias.
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.3 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
