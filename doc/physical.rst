@@ -362,12 +362,23 @@ so all four pins sit at one wire distance. That trunk or the register tree is
 then delayed until the lanes' pins lead the top's registers by the lane's
 own mean insertion delay at SS, read from the lane's global-route report.
 The SRAM clock pins join the register tree as in the lane, each with a buffer
-of its own beside its leaf's driver. A clock gate whose tree starts more than
-10 um away gets a BUFx16f beside its output, since an ICGx1 driving that wire
-broke the slew limit at 170 ps (run R5). Last, a port register clocked more
-than 20 ps ahead of its clock's mean over the port registers at SS gets a
-delay buffer on its clock pin, up to three in turn: sign-off allows 5% of the
-period, 45.5 ps, and two sclk port registers stood 48.7 ps early in run R5.
+of its own beside its leaf's driver. A clock gate whose registers centre more
+than 40 um away gets a BUFx16f beside its output before the tree is built, and
+both are then fixed in place: the ICGx1 gates drove their trees' root buffers,
+and the input FIFO's, 45 um away, broke the slew limit at 170 ps (run R5);
+left to the legalizer, a gate drifted 53 um from its new buffer in the crowded
+west cap (run R6). Last, an sclk register on a port path clocked more than
+20 ps ahead of the clock's mean at SS gets a delay buffer on its clock pin, up
+to three in turn: sign-off allows 5% of the period, 45.5 ps, and two sclk port
+registers stood 48.7 ps early in run R5.
+
+The lane trunk's lead is aimed 26 ps short of the lane's reported insertion
+delay. Both ends of that comparison are estimates at the tree stage: in run
+R5 the routed top's registers came 46.5 ps earlier than estimated and its lane
+pins 55.8 ps earlier, and the lane's registers averaged 340.7 ps behind its pin
+at sign-off against the 357.7 ps of its global-route report, which left the
+lanes' registers 33.8 ps ahead of the top's and the skew across the hierarchy
+at 117.3 ps.
 
 Routing and ECO
 ---------------
