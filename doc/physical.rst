@@ -401,6 +401,16 @@ level's settings): at the top a full route moved the input paths from -7.7 ps
 to -143.6 ps (run R4). The top instead gives its SRAM clock pins their own
 buffers in the tree stage.
 
+Last, a level that sets ``VT_ECO_SETUP_MARGIN`` takes a threshold-voltage ECO
+on the extracted route (``flow/scripts/vt_eco.tcl``, stage ``5_6_vt``): for
+each endpoint within that margin of setup at SS, slowest stage first, one
+cell of its path moves to the next faster flavour of the same outline (RVT to
+LVT to SLVT), and the swap stands only where the hold slack through that cell
+stays above ``VT_ECO_HOLD_MARGIN`` at either corner. No wire moves, so the
+route is kept and only the GDS changes. The top sets 10 ps and 5 ps: in run R7
+three input paths missed setup at sign-off by up to 4.4 ps, where the flow's
+own extraction had read +0.2 ps. The lane sets none.
+
 Scan
 ----
 

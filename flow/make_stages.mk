@@ -24,7 +24,7 @@ route_gds = $(call orfs,$(1)) do-gds \
   OBJECTS_DIR=$(STAGE_HOME)/$(1)/objects \
   GDS_ALLOW_EMPTY='fake.*'
 
-.PHONY: lane-cts lane-grt lane-route lane-eco lane-final top-cts top-grt top-route top-eco top-final
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-vt lane-final top-cts top-grt top-route top-eco top-vt top-final
 .PHONY: lane-clock-layers top-clock-layers scan-sim top-gds
 
 # Stream the top again from its final DEF, as the last step of top-final does
@@ -67,8 +67,13 @@ $(STAGE_HOME)/%/5_4_eco.odb: $(STAGE_HOME)/%/5_3_eco.odb $(eco_scripts)
 $(STAGE_HOME)/%/5_5_eco.odb: $(STAGE_HOME)/%/5_4_eco.odb $(eco_scripts)
 	$(call route_stage,$*,eco,5_5_eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco)
 
+# Threshold-voltage swaps on the extracted route, for a level that sets VT_ECO_SETUP_MARGIN
+# A swap keeps the cell's outline, so no wire moves; the others pass the database on.
+$(STAGE_HOME)/%/5_6_vt.odb: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl flow/scripts/corners.tcl
+	$(call route_stage,$*,vt_eco,5_6_vt)
+
 # Fill, final database and DEF, then the GDS
-$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/finish.tcl flow/scripts/corners.tcl
+$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_6_vt.odb flow/scripts/finish.tcl flow/scripts/corners.tcl
 	$(call route_stage,$*,finish,6_final)
 	$(call route_gds,$*)
 
@@ -86,6 +91,7 @@ lane-cts: $(STAGE_HOME)/kura_lane/4_cts.odb
 lane-grt: $(STAGE_HOME)/kura_lane/5_1_grt.odb
 lane-route: $(STAGE_HOME)/kura_lane/5_2_route.odb
 lane-eco: $(STAGE_HOME)/kura_lane/5_5_eco.odb
+lane-vt: $(STAGE_HOME)/kura_lane/5_6_vt.odb
 lane-final: $(STAGE_HOME)/kura_lane/6_final.gds
 lane-clock-layers: $(STAGE_HOME)/kura_lane/6_final.gds
 	$(call clock_layers,kura_lane,6_final.odb,gclk)
@@ -94,6 +100,7 @@ top-cts: $(STAGE_HOME)/kura_tes/4_cts.odb
 top-grt: $(STAGE_HOME)/kura_tes/5_1_grt.odb
 top-route: $(STAGE_HOME)/kura_tes/5_2_route.odb
 top-eco: $(STAGE_HOME)/kura_tes/5_5_eco.odb
+top-vt: $(STAGE_HOME)/kura_tes/5_6_vt.odb
 top-final: $(STAGE_HOME)/kura_tes/6_final.gds
 top-clock-layers: $(STAGE_HOME)/kura_tes/6_final.gds
 	$(call clock_layers,kura_tes,6_final.odb,gclk sclk)

@@ -4,7 +4,7 @@
 source $::env(REPO_DIR)/flow/scripts/corners.tcl
 
 # Open the repaired route
-read_db $::env(RESULTS_DIR)/5_5_eco.odb
+read_db $::env(RESULTS_DIR)/5_6_vt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
