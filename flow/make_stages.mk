@@ -68,12 +68,13 @@ $(STAGE_HOME)/%/5_5_eco.odb: $(STAGE_HOME)/%/5_4_eco.odb $(eco_scripts)
 	$(call route_stage,$*,eco,5_5_eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco)
 
 # Threshold-voltage swaps on the extracted route, for a level that sets VT_ECO_SETUP_MARGIN
-# A swap keeps the cell's outline, so no wire moves; the others pass the database on.
-$(STAGE_HOME)/%/5_6_vt.odb: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl flow/scripts/corners.tcl
+# A swap keeps the cell's outline, so no wire moves. The stage writes the list, which the
+# finishing stage applies; the other level's list is empty.
+$(STAGE_HOME)/%/5_6_vt.txt: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl flow/scripts/corners.tcl
 	$(call route_stage,$*,vt_eco,5_6_vt)
 
 # Fill, final database and DEF, then the GDS
-$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_6_vt.odb flow/scripts/finish.tcl flow/scripts/corners.tcl
+$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt flow/scripts/finish.tcl flow/scripts/corners.tcl
 	$(call route_stage,$*,finish,6_final)
 	$(call route_gds,$*)
 
@@ -91,7 +92,7 @@ lane-cts: $(STAGE_HOME)/kura_lane/4_cts.odb
 lane-grt: $(STAGE_HOME)/kura_lane/5_1_grt.odb
 lane-route: $(STAGE_HOME)/kura_lane/5_2_route.odb
 lane-eco: $(STAGE_HOME)/kura_lane/5_5_eco.odb
-lane-vt: $(STAGE_HOME)/kura_lane/5_6_vt.odb
+lane-vt: $(STAGE_HOME)/kura_lane/5_6_vt.txt
 lane-final: $(STAGE_HOME)/kura_lane/6_final.gds
 lane-clock-layers: $(STAGE_HOME)/kura_lane/6_final.gds
 	$(call clock_layers,kura_lane,6_final.odb,gclk)
@@ -100,7 +101,7 @@ top-cts: $(STAGE_HOME)/kura_tes/4_cts.odb
 top-grt: $(STAGE_HOME)/kura_tes/5_1_grt.odb
 top-route: $(STAGE_HOME)/kura_tes/5_2_route.odb
 top-eco: $(STAGE_HOME)/kura_tes/5_5_eco.odb
-top-vt: $(STAGE_HOME)/kura_tes/5_6_vt.odb
+top-vt: $(STAGE_HOME)/kura_tes/5_6_vt.txt
 top-final: $(STAGE_HOME)/kura_tes/6_final.gds
 top-clock-layers: $(STAGE_HOME)/kura_tes/6_final.gds
 	$(call clock_layers,kura_tes,6_final.odb,gclk sclk)

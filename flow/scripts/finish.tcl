@@ -4,7 +4,26 @@
 source $::env(REPO_DIR)/flow/scripts/corners.tcl
 
 # Open the repaired route
-read_db $::env(RESULTS_DIR)/5_6_vt.odb
+read_db $::env(RESULTS_DIR)/5_5_eco.odb
+
+# Apply the threshold-voltage swaps, which keep each cell's outline and pins
+set swap_file [open $::env(RESULTS_DIR)/5_6_vt.txt]
+set swapped 0
+while {[gets $swap_file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name master_name
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "finish: swap of $name to $master_name names no instance or master"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+close $swap_file
+puts "finish: $swapped threshold-voltage swaps applied"
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]

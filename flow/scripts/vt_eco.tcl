@@ -6,10 +6,22 @@ source $::env(REPO_DIR)/flow/scripts/corners.tcl
 # Open the last routed database
 read_db $::env(RESULTS_DIR)/5_5_eco.odb
 
-# Pass it on unchanged where the level sets no setup margin for this stage
+# The swaps go into a list that the finishing stage applies to this database
+# Extraction drops the router's patches, so a database written here would lose them: run R7's
+# first finish from one had 15,335 minimum-area markers on M2 at sign-off.
+proc write_swaps {swaps} {
+  set file [open $::env(RESULTS_DIR)/5_6_vt.txt w]
+  puts $file "# Threshold-voltage swaps on 5_5_eco.odb, written by flow/scripts/vt_eco.tcl: instance and new master"
+  foreach swap $swaps {
+    puts $file [list {*}$swap]
+  }
+  close $file
+}
+
+# Swap nothing where the level sets no setup margin for this stage
 if {![info exists ::env(VT_ECO_SETUP_MARGIN)]} {
   puts "vt_eco: the level takes no threshold-voltage ECO"
-  write_db $::env(RESULTS_DIR)/5_6_vt.odb
+  write_swaps {}
   exit
 }
 set setup_margin $::env(VT_ECO_SETUP_MARGIN)
@@ -52,7 +64,7 @@ proc hold_slack {pin} {
 # Speed the cells of each setup path below the margin, slowest stage first
 # A swap stands only where the hold slack through the cell stays above its margin. Clock cells,
 # macros and cells already in SLVT are left alone.
-set swaps 0
+set swaps {}
 set stuck {}
 for {set pass 0} {$pass < 400} {incr pass} {
   set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 \
@@ -92,7 +104,7 @@ for {set pass 0} {$pass < 400} {incr pass} {
       replace_cell [$inst getName] [lindex [get_lib_cells */[$master getName]] 0]
       continue
     }
-    incr swaps
+    lappend swaps [list [$inst getName] [$faster getName]]
     incr swapped
     puts [format "vt_eco: %s %s to %s for %s (%.1f ps)" [$inst getName] [$master getName] [$faster getName] \
       $endpoint $slack]
@@ -103,8 +115,8 @@ for {set pass 0} {$pass < 400} {incr pass} {
     lappend stuck $endpoint
   }
 }
-puts "vt_eco: $swaps cells swapped, [llength $stuck] endpoints left below $setup_margin ps"
+puts "vt_eco: [llength $swaps] cells swapped, [llength $stuck] endpoints left below $setup_margin ps"
 report_corners 5_6_vt
 
-# Save
-write_db $::env(RESULTS_DIR)/5_6_vt.odb
+# Save the list
+write_swaps $swaps
