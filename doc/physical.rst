@@ -406,8 +406,12 @@ on the extracted route (``flow/scripts/vt_eco.tcl``, stage ``5_6_vt``): for
 each endpoint within that margin of setup at SS, slowest stage first, one
 cell of its path moves to the next faster flavour of the same outline (RVT to
 LVT to SLVT), and the swap stands only where the hold slack through that cell
-stays above ``VT_ECO_HOLD_MARGIN`` at either corner. No wire moves, so the
-route is kept and only the GDS changes. The top sets 10 ps and 5 ps: in run R7
+stays above ``VT_ECO_HOLD_MARGIN`` at either corner. The stage writes the
+list of swaps (``5_6_vt.txt``) and the finishing stage applies it to the
+routed database as the router left it: extraction drops the router's patches,
+and a database saved after it carried 15,335 minimum-area markers on M2 to
+sign-off (run R7). No wire moves, so the route is kept and only the GDS
+changes. The top sets 10 ps and 5 ps: in run R7
 three input paths missed setup at sign-off by up to 4.4 ps, where the flow's
 own extraction had read +0.2 ps. The lane sets none.
 
