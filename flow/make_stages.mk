@@ -67,11 +67,12 @@ $(STAGE_HOME)/%/5_4_eco.odb: $(STAGE_HOME)/%/5_3_eco.odb $(eco_scripts)
 $(STAGE_HOME)/%/5_5_eco.odb: $(STAGE_HOME)/%/5_4_eco.odb $(eco_scripts)
 	$(call route_stage,$*,eco,5_5_eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco)
 
-# Threshold-voltage swaps on the extracted route, for a level that sets VT_ECO_SETUP_MARGIN
+# Threshold-voltage swaps on the extracted route, with the margins of the level's stages.mk
 # A swap keeps the cell's outline, so no wire moves. The stage writes the list, which the
-# finishing stage applies; the other level's list is empty.
-$(STAGE_HOME)/%/5_6_vt.txt: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl flow/scripts/corners.tcl
-	$(call route_stage,$*,vt_eco,5_6_vt)
+# finishing stage applies; a level without margins gets an empty list.
+include flow/kura_lane/stages.mk flow/kura_tes/stages.mk
+$(STAGE_HOME)/%/5_6_vt.txt: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl flow/scripts/corners.tcl flow/%/stages.mk
+	$(call route_stage,$*,vt_eco,5_6_vt,$(VT_ECO_ARGS_$*))
 
 # Fill, final database and DEF, then the GDS
 $(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt flow/scripts/finish.tcl flow/scripts/corners.tcl

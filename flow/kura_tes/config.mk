@@ -50,9 +50,3 @@ export GRT_REPAIR_AFTER_HOLD = 1
 # Timing ECO rounds after the detailed route
 # None: a round routes the whole top again, which cost its input paths 136 ps in run R4.
 export ECO_ROUNDS = 0
-
-# Threshold-voltage swaps on the routed top where setup is within 10 ps, keeping 5 ps of hold:
-# three input paths missed setup by up to 4.4 ps at sign-off in run R7, where the flow's own
-# extraction read +0.2 ps
-export VT_ECO_SETUP_MARGIN = 10
-export VT_ECO_HOLD_MARGIN = 5

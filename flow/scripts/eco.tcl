@@ -57,6 +57,48 @@ if {[violations] == 0} {
   exit
 }
 
+# Upsize the drivers of slow clock-buffer inputs
+# The rule for register clock pins does not see the tree's own branch wires: in a rebuild from
+# a clean checkout (run R8) the lane's rounds left 20 leaf-buffer inputs at 92 to 105 ps at SS.
+# Each call moves every such driver one step up its ladder.
+proc upsize_clock_buffer_drivers {limit_ps} {
+  set ladder {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set drivers [dict create]
+  foreach pin [get_pins -quiet */A] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [[$other getInst] getName] 1
+      }
+    }
+  }
+  set upsized 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set step [lsearch $ladder [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $ladder] - 1} {
+      continue
+    }
+    replace_cell $name [lindex [get_lib_cells */[lindex $ladder [expr {$step + 1}]]] 0]
+    incr upsized
+  }
+  puts "eco: $upsized clock-buffer drivers upsized for inputs over $limit_ps ps"
+  return $upsized
+}
+
 # Repair on the extracted wires
 # Unchanged cells are locked so that legalization moves only new and resized ones.
 remove_fillers
@@ -68,6 +110,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 split_macro_clock_pins
 upsize_clock_drivers 35
+upsize_clock_buffer_drivers 70
 buffer_far_port_loads 60
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 10 -repair_tns 100

@@ -1,0 +1,7 @@
+# Kura-TES top settings of the stages after the detailed route
+# They sit apart from config.mk, whose changes start a new synthesis.
+
+# Threshold-voltage swaps on the routed top where setup is within 10 ps, keeping 5 ps of hold:
+# three input paths missed setup by up to 4.4 ps at sign-off in run R7, where the flow's own
+# extraction read +0.2 ps
+VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
