@@ -19,3 +19,11 @@ T1,2026-12-23,d9f3574 floorplan on the R4 netlist,kura_tes,global route,19.4,0.0
 R5,2026-12-23,d9f3574 stages with the tree script of f63a7c4,kura_tes,GDS,14.6,0.0,12.6 (SS) / 4.9 (FF),0,0,98561,top synthesized on the routed lane's views; T1's pin plan; no ECO round; 6969 hold buffers; lane clock pins 163.9 to 165.7 ps
 SO3,2026-12-23,f63a7c4 with the SDC and crossing list of the next commit,kura_tes,sign-off (whole run),24.5,0.0,6.4,0,0,98561,SIGNOFF FAIL: ir 3.0%; clocks (sclk port skew 48.7 ps); electrical (10 slew pins); 25 checks passed incl. DRC and LVS; power 157.8 mW
 SO4,2026-12-23,1a1ae89,kura_tes,sign-off (whole run),24.5,0.0,6.4,0,0,98561,SIGNOFF OPEN on R5's GDS: 26 checks passed incl. record; ir, clocks, electrical and the workload goal open on their pending rows
+R6,2026-12-23,working tree before 0b6e84e (gate buffers not fixed in place),kura_tes,GDS,-14.4,-41.7,-5.9 (SS) / -6.6 (FF),0,0,98561,new grid (M7 5.4 um; M8 and M9 10.8 um; M5 over each SRAM); gate buffers drifted 53 um from their gates; 16 slew misses at global route
+SO5,2026-12-23,working tree before 0b6e84e,kura_tes,sign-off (--only ir drc clocks electrical slack routing grid),-23.3,,-5.9,0,0,98561,ir 0.56% / 0.64% (3.0% in SO3); drc and routing pass on the new grid; clocks pass; electrical 17 pins (gate buffer input 199.5 ps); slack fails on in_data and a lane credit output
+R7,2026-12-23,0b6e84e,kura_tes,GDS,0.2,0.0,-1.1 (SS) / 2.5 (FF),0,0,98561,gates fixed with their buffers 1.2 to 1.4 um away; lane lead aimed 26 ps short; 40 min to GDS on four threads
+SO6,2026-12-23,0b6e84e,kura_tes,sign-off (whole run stopped in drc and mutants),-4.4,-11.1,pass,0,0,98561,ir clocks electrical pass; setup misses on three input paths with six hold buffers each
+R7V1,2026-12-23,37edbb7,kura_tes,GDS (threshold-voltage ECO),11.3,0.0,-1.1 (SS) / 2.5 (FF),0,not run,98561,four hold buffers RVT to LVT; its database was saved after extraction and lost the router's patches
+SO7,2026-12-23,37edbb7,kura_tes,sign-off (whole run stopped),pass,0.0,pass,0,not run,98561,routing fails (15335 M2 minimum-area markers) and lvs (five M2 shapes missing); slack electrical clocks ir mutants pass
+R7V2,2026-12-23,13c114c,kura_tes,GDS (threshold-voltage ECO),11.3,0.0,-1.1 (SS) / 2.5 (FF),0,0,98561,the same four swaps applied by the finishing stage to R7's routed database
+SO8,2026-12-23,13c114c stages; configuration of 55586dd,kura_tes,sign-off (whole run),6.7,0.0,4.4,0,0,98561,SIGNOFF OPEN: 28 checks passed incl. drc (258 rules) lvs ir (0.63%) clocks electrical levels; only the locked workload goal open; power 157.8 mW; recorded

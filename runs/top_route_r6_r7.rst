@@ -143,3 +143,55 @@ had saved its database after extracting the wires, which drops the
 router's patches. From 13c114c the stage writes only the list of swaps, and
 the finishing stage applies it to the routed database; the second finish
 found the same four swaps.
+
+Sign-off of R7 with its swaps (SO8)
+-----------------------------------
+
+``signoff run signoff/kura_tes.toml -j 8 --record`` on R7V2
+(``build/signoff/kura_tes``, 22 minutes) ended **SIGNOFF OPEN**: 28 checks
+passed and only ``goals`` stands open, on its pending row (the locked
+workload bound of 8.2 cycles a point is the figure for two multiply-add
+units; the lane has one and the bench measures 11.42). Its figures are in
+``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SO3 (run R5)
+     - SO8 (run R7V2)
+   * - worst setup slack (SS, func)
+     - +24.5 ps
+     - +6.7 ps
+   * - worst hold slack (FF)
+     - +6.4 ps
+     - +4.4 ps
+   * - static drop, VDD / VSS
+     - 3.01% / 2.96%
+     - 0.56% / 0.63%
+   * - sclk port skew at SS (limit 45.5 ps)
+     - 48.7 ps
+     - 27.1 ps
+   * - gclk port skew at SS (limit 55.6 ps)
+     - 43.5 ps
+     - 33.7 ps
+   * - slew pins over 90 ps
+     - 10 at SS, 2 at TT
+     - 0 (worst 88.9 ps, a hold buffer)
+   * - power on the workload
+     - 157.8 mW
+     - 157.8 mW
+   * - DRC (258 rules), LVS, routing markers
+     - clean
+     - clean
+
+The project's own checks, ``make -k own-checks`` on R3 and R7V2, passed
+``flat_timing`` (SS setup +11.3 ps, hold +11.9 ps; FF hold +4.4 ps at the
+header queue's SRAM; lane clock pins within 3.3 ps), ``hier_clock`` (gclk
+skew 82.7 ps at SS and 66.8 ps at FF, insertion 498.1 ps; sclk 43.6 ps),
+``scan_sim`` (14 lane chains, 67 top chains), ``slvt_share`` (9.7% and 11.9%
+of cells), ``utilization_check``, the flow and floorplan checks and the
+four-state run. ``clock_layers`` failed at both levels: 87.5% of the lane's
+clock wire above the leaves on M5-M6 and 81.8% of the top's on M6-M7, against
+90% (83.7% at the top in R5; R7's gate buffers and the lane trunk put 9.9%
+on M5).
