@@ -393,7 +393,10 @@ were still over the slew limit at sign-off in run R5. After the
 detailed route, each ECO round extracts the wires, and where a setup, hold,
 slew or capacitance limit is broken, or a register's clock pin passes 45 ps,
 it repairs on the extracted parasitics, legalizes only new and resized cells,
-takes every signal wire off and routes the level again. An incremental route
+takes every signal wire off and routes the level again. Besides the drivers
+of register clock pins over 35 ps, a round upsizes the drivers of clock-buffer
+inputs over 70 ps, which a rebuild of the lane from a clean checkout left at
+92 to 105 ps (run R8). An incremental route
 on the routed database kept no guides for the nets it had not touched, and
 the detailed router then stopped on them, so each round costs a full route.
 The lane takes up to three rounds and the top none (``ECO_ROUNDS`` in each
@@ -413,7 +416,10 @@ and a database saved after it carried 15,335 minimum-area markers on M2 to
 sign-off (run R7). No wire moves, so the route is kept and only the GDS
 changes. The top sets 10 ps and 5 ps: in run R7
 three input paths missed setup at sign-off by up to 4.4 ps, where the flow's
-own extraction had read +0.2 ps. The lane sets none.
+own extraction had read +0.2 ps. Both levels set 10 ps and 5 ps in their
+``stages.mk``, which holds the settings of the stages after the detailed
+route apart from ``config.mk``, whose changes start a new synthesis. The lane
+of record (run R3) was routed before this stage existed.
 
 Scan
 ----
