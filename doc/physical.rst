@@ -404,7 +404,7 @@ level's settings): at the top a full route moved the input paths from -7.7 ps
 to -143.6 ps (run R4). The top instead gives its SRAM clock pins their own
 buffers in the tree stage.
 
-Last, a level that sets ``VT_ECO_SETUP_MARGIN`` takes a threshold-voltage ECO
+Last, a level whose settings give ``VT_ECO_SETUP_MARGIN`` takes a threshold-voltage ECO
 on the extracted route (``flow/scripts/vt_eco.tcl``, stage ``5_6_vt``): for
 each endpoint within that margin of setup at SS, slowest stage first, one
 cell of its path moves to the next faster flavour of the same outline (RVT to
@@ -414,9 +414,10 @@ list of swaps (``5_6_vt.txt``) and the finishing stage applies it to the
 routed database as the router left it: extraction drops the router's patches,
 and a database saved after it carried 15,335 minimum-area markers on M2 to
 sign-off (run R7). No wire moves, so the route is kept and only the GDS
-changes. The top sets 10 ps and 5 ps: in run R7
-three input paths missed setup at sign-off by up to 4.4 ps, where the flow's
-own extraction had read +0.2 ps. Both levels set 10 ps and 5 ps in their
+changes. In run R7 three input paths of the top missed setup at sign-off by
+up to 4.4 ps, where the flow's own extraction had read +0.2 ps, and the
+lane's rebuild from a clean checkout (run R8) ended its ECO rounds at -2.6 ps.
+Both levels set 10 ps and 5 ps in their
 ``stages.mk``, which holds the settings of the stages after the detailed
 route apart from ``config.mk``, whose changes start a new synthesis. The lane
 of record (run R3) was routed before this stage existed.
