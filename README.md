@@ -115,7 +115,9 @@ sign-off items):
   instance names are used by the bench, the flow and the sign-off
   configuration. It also pairs the top's clock-gate buffer with the SRAM
   clock-pin buffer of the clock upsizing script, which insert a buffer the
-  same way on different sides of a net.
+  same way on different sides of a net, and the ECO rounds' clock-buffer
+  upsizing with that script's ladder step; they were left apart because a
+  change to the shared script restarts both levels' tree stages.
 
 ## Running it
 
