@@ -27,3 +27,5 @@ R7V1,2026-12-23,37edbb7,kura_tes,GDS (threshold-voltage ECO),11.3,0.0,-1.1 (SS) 
 SO7,2026-12-23,37edbb7,kura_tes,sign-off (whole run stopped),pass,0.0,pass,0,not run,98561,routing fails (15335 M2 minimum-area markers) and lvs (five M2 shapes missing); slack electrical clocks ir mutants pass
 R7V2,2026-12-23,13c114c,kura_tes,GDS (threshold-voltage ECO),11.3,0.0,-1.1 (SS) / 2.5 (FF),0,0,98561,the same four swaps applied by the finishing stage to R7's routed database
 SO8,2026-12-23,13c114c stages; configuration of 55586dd,kura_tes,sign-off (whole run),6.7,0.0,4.4,0,0,98561,SIGNOFF OPEN: 28 checks passed incl. drc (258 rules) lvs ir (0.63%) clocks electrical levels; only the locked workload goal open; power 157.8 mW; recorded
+R8,2026-12-23,8e0d4d6 to the route; 55586dd from the ECO rounds on,kura_lane,GDS (clean checkout),24.5,0.0,14.5 (SS) / 3.9 (FF),0,0,,rebuilt by make signoff-lane in a clean clone with four threads; first ECO rounds (8e0d4d6) ended at -2.6 ps with 21 clock slew pins; rerun with the clock-buffer upsizing: 12 slew pins left; no threshold-voltage swap needed; 56096 cells
+SO9,2026-12-23,55586dd,kura_lane,sign-off (whole run),14.4,0.0,9.5,0,0,,SIGNOFF FAIL on the clean rebuild R8: electrical (11 leaf-buffer inputs up to 98.3 ps at SS) and clocks (one register clock pin at 63.9 ps at TT); 24 checks passed; power 26.97 mW; ir 0.55%

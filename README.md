@@ -102,8 +102,13 @@ sign-off items):
   committed flow runs its stages with four threads, so `make` does not give
   R3 again: a rebuild from a clean checkout (run R8) ended its third ECO round
   at -2.6 ps of setup with 20 leaf-buffer inputs of the clock tree at 92 to
-  105 ps. The two lane changes above answer those figures; see the run table
-  for how far R8 got with them.
+  105 ps. With the ECO rounds' clock-buffer upsizing, the same clean rebuild
+  met setup (+14.4 ps) and hold (+9.5 ps) at sign-off but ended **SIGNOFF
+  FAIL** (run SO9): 11 leaf-buffer inputs up to 98.3 ps at SS (limit 90 ps)
+  and one register clock pin at 63.9 ps at TT (limit 50 ps), with 24 checks
+  passing. The ECO upsizes each driver one step a round and ran out of
+  rounds; the lane's tree needs its branch wires shortened at the tree stage.
+  So `make` from a clean checkout does not yet give a signed-off lane.
 - `make signoff` has not been run in one go from a clean checkout. The top of
   record was built by `make top-final` from R5's placement in this
   repository's build folder; `make handoff`, `make pictures` and
