@@ -162,14 +162,14 @@ ci-early:
 # Sign-off
 # Each level is built to GDS, then judged by the sign-off command and by the project's own
 # scripts. Every step runs even when an earlier one fails; signoff-summary prints each verdict and
-# fails if any step did.
-SIGNOFF_JOBS ?= 8
+# fails if any step did. The lane's sign-off runs beside the top's build, which needs only the
+# lane's routed views: six sign-off jobs and the top's eight stage threads share the 15 cores.
+SIGNOFF_JOBS ?= 6
 STATUS := $(BUILD)/status
 .PHONY: signoff signoff-lane signoff-top own-checks signoff-summary handoff
 
 signoff:
-	-$(MAKE) --no-print-directory signoff-lane
-	-$(MAKE) --no-print-directory signoff-top
+	-$(MAKE) --no-print-directory -j2 signoff-lane signoff-top
 	-$(MAKE) --no-print-directory -k own-checks
 	$(MAKE) --no-print-directory signoff-summary
 

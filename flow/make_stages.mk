@@ -2,8 +2,8 @@
 
 # Stage folders and threads
 # Each level works on its own copy of the placed database, so the stages can be rerun alone.
-STAGE_HOME ?= $(BUILD)/route
-STAGE_THREADS ?= 4
+# Runs repeat exactly only at a fixed thread count: eight from run R9 on (four before).
+STAGE_THREADS ?= 8
 
 # Run one of these stages for one design in its stage folder
 route_stage = $(call orfs,$(1)) run \

@@ -31,6 +31,50 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# Give long branch nets a double-width rule on the trunk layers
+# The tree builder places each level's buffer at the centre of its half of the tree, so a branch
+# whose leaf buffers sit in one corner gets up to 86 um of wire. On M5 and M6 at single width
+# such a net (clknet_3_5_0_gclk_regs, 2.7 kohm, 11 fF of wire) took a BUFx24's 17 ps output slew
+# to 98 ps at its far leaf buffer after routing, over the 90 ps limit, in the clean-checkout
+# rebuild R8. Double width halves the resistance; double spacing keeps the coupling as it was.
+# Leaf nets keep single width, since their wires end on the register pins' low layers.
+create_ndr -name clock_trunk_2w -width {M5:M6 *2} -spacing {M5:M6 *2}
+set trunk_rule [$block findNonDefaultRule clock_trunk_2w]
+set dbu [$block getDbUnitsPerMicron]
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  set buffer_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr buffer_loads
+      }
+    }
+  }
+  if {$driver eq "" || $buffer_loads == 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set reach 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
+  }
+  if {$reach > 25.0} {
+    $net setNonDefaultRule $trunk_rule
+    incr wide_nets
+  }
+}
+puts "cts: $wide_nets branch nets reaching over 25 um get the double-width rule"
+
 # Hang each bank clock pin on the nearest leaf of its own tree
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_net
