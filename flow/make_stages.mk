@@ -3,6 +3,7 @@
 # Stage folders and threads
 # Each level works on its own copy of the placed database, so the stages can be rerun alone.
 # Runs repeat exactly only at a fixed thread count: eight from run R9 on (four before).
+STAGE_HOME ?= $(BUILD)/route
 STAGE_THREADS ?= 8
 
 # Run one of these stages for one design in its stage folder
