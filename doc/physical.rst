@@ -74,7 +74,8 @@ you can restart from any of them.
      - logs under ``build/<design>/logs/``
 
 Placement runs with eight threads and the later stages with
-``STAGE_THREADS`` (four unless given). ``LANE_VIEWS_FROM=place`` writes early
+``STAGE_THREADS`` (eight unless given; four up to run R8). A stage repeats
+exactly only at the same thread count. ``LANE_VIEWS_FROM=place`` writes early
 lane views from the placed lane, so that the top can be placed without
 routing the lane, as CI does. A stage reads the SDC of its level, so
 the timing it reports carries the mode, the derates and the uncertainty of
@@ -351,6 +352,20 @@ tree is built and hung on the nearest register leaf after it, so that they
 are clocked with the registers that feed them; the first ECO round gives each
 its own buffer beside that leaf's driver, which keeps the bank's wire off the
 registers' leaf. Drivers of clock pins over 35 ps at SS are upsized.
+
+The tree builder puts each level's buffer at the centre of its half of the
+tree, so a branch whose leaf buffers sit in one corner carries up to 86 um of
+wire. At single width on M5 and M6 such a net, ``clknet_3_5_0_gclk_regs``
+(2.7 kohm and 11 fF of wire after extraction), took its BUFx24 driver's 17 ps
+output slew to 98 ps at its far leaf buffer, over the 90 ps limit, in the
+lane's rebuild from a clean checkout (run R8, sign-off SO9); eleven
+leaf-buffer inputs failed so. Every branch net (one that drives buffers)
+whose driver is more than 25 um from a load therefore gets a non-default rule
+of double width and double spacing on M5 and M6, 48 nets of the lane's 165.
+The global-route estimate does not credit the wider wire: at that stage the
+rule raised the estimated skew from 57.0 to 75.9 ps and the estimated slew at
+the far leaf buffer from 109 to 137 ps, on R8's placement. Extraction of the
+routed wire decides.
 
 The top's tree is planned. Each clock has a root buffer under its pin at the
 north centre and a buffered trunk along the north strip to a tap at the
