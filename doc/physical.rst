@@ -355,17 +355,25 @@ registers' leaf. Drivers of clock pins over 35 ps at SS are upsized.
 
 The tree builder puts each level's buffer at the centre of its half of the
 tree, so a branch whose leaf buffers sit in one corner carries up to 86 um of
-wire. At single width on M5 and M6 such a net, ``clknet_3_5_0_gclk_regs``
-(2.7 kohm and 11 fF of wire after extraction), took its BUFx24 driver's 17 ps
-output slew to 98 ps at its far leaf buffer, over the 90 ps limit, in the
-lane's rebuild from a clean checkout (run R8, sign-off SO9); eleven
-leaf-buffer inputs failed so. Every branch net (one that drives buffers)
-whose driver is more than 25 um from a load therefore gets a non-default rule
-of double width and double spacing on M5 and M6, 48 nets of the lane's 165.
-The global-route estimate does not credit the wider wire: at that stage the
-rule raised the estimated skew from 57.0 to 75.9 ps and the estimated slew at
-the far leaf buffer from 109 to 137 ps, on R8's placement. Extraction of the
-routed wire decides.
+wire. Such a net, ``clknet_3_5_0_gclk_regs`` (2.7 kohm and 11 fF of wire
+after extraction), took its BUFx24 driver's 17 ps output slew to 98 ps at its
+far leaf buffer, over the 90 ps limit, in the lane's rebuild from a clean
+checkout (run R8, sign-off SO9); eleven leaf-buffer inputs failed so, and a
+register on the same net saw 63.9 ps at TT. Where a branch net (one that
+drives buffers) reaches more than 40 um from its driver, a BUFx16f at the
+centre of its loads farther than half that reach now takes them over: 12 nets
+on R8's placement (trial R10T). The long wire then carries one light load.
+At global route the estimated slew misses fell from 30 to 3, and the
+estimated skew at SS rose from 57.0 to 69.8 ps (FF 50.2 to 48.5 ps), since a
+buffer's delay is not always paid back by the wire delay it removes.
+
+A wider wire was tried first (run R9): a double-width, double-spacing rule on
+M5 and M6 for the 48 branch nets reaching over 25 um. The detailed router
+stalled at 42 Rect Only faults on M5 after 55 iterations. The technology
+allows only listed widths on these layers (0.024, then 0.12 um on M5; 0.032,
+then 0.16 um on M6), so twice the minimum is no legal width, and the
+global-route estimate had rated the rule worse, not better (skew 57.0 to
+75.9 ps, the far leaf buffer's slew 109 to 137 ps).
 
 The top's tree is planned. Each clock has a root buffer under its pin at the
 north centre and a buffered trunk along the north strip to a tap at the

@@ -31,17 +31,20 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
-# Give long branch nets a double-width rule on the trunk layers
-# The tree builder places each level's buffer at the centre of its half of the tree, so a branch
-# whose leaf buffers sit in one corner gets up to 86 um of wire. On M5 and M6 at single width
-# such a net (clknet_3_5_0_gclk_regs, 2.7 kohm, 11 fF of wire) took a BUFx24's 17 ps output slew
-# to 98 ps at its far leaf buffer after routing, over the 90 ps limit, in the clean-checkout
-# rebuild R8. Double width halves the resistance; double spacing keeps the coupling as it was.
-# Leaf nets keep single width, since their wires end on the register pins' low layers.
-create_ndr -name clock_trunk_2w -width {M5:M6 *2} -spacing {M5:M6 *2}
-set trunk_rule [$block findNonDefaultRule clock_trunk_2w]
+# Buffer the far ends of long branch nets
+# The tree builder puts each level's buffer at the centre of its half of the tree, so a branch
+# whose loads sit in one corner carries up to 86 um of wire. Such a net, clknet_3_5_0_gclk_regs,
+# took its BUFx24 driver's 17 ps output slew to 98 ps at its far leaf buffer after routing (2.7
+# kohm and 11 fF of wire), over the 90 ps limit, and a register it also drove saw 63.9 ps at TT,
+# over the 50 ps clock limit, in the clean-checkout rebuild R8 (sign-off SO9). Wider wire is no
+# cure: M5 and M6 allow only 5 times the minimum width, and a double-width rule left 42 Rect Only
+# faults on M5 that the detailed router could not clear (run R9). So where a branch net (one that
+# drives buffers) reaches more than 40 um from its driver, a BUFx16f at the centre of its loads
+# farther than half that reach takes them over. The long wire then carries one light load, and
+# the buffer's delay roughly replaces the RC delay it removes.
 set dbu [$block getDbUnitsPerMicron]
-set wide_nets 0
+set far_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set far_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -53,27 +56,53 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
       if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         incr buffer_loads
       }
     }
   }
-  if {$driver eq "" || $buffer_loads == 0} {
+  if {$driver eq "" || $buffer_loads == 0 || [llength $loads] < 2} {
     continue
   }
   lassign [$driver getAvgXY] found driver_x driver_y
   set reach 0.0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
+  foreach load $loads {
+    lassign $load iterm x y
     set reach [expr {max($reach, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
   }
-  if {$reach > 25.0} {
-    $net setNonDefaultRule $trunk_rule
-    incr wide_nets
+  if {$reach <= 40.0} {
+    continue
   }
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign $load iterm x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $reach / 2.0} {
+      lappend far $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set name "[$net getName]_far"
+  set buffer [odb::dbInst_create $block $far_master $name]
+  $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+  $buffer setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block ${name}_net]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  puts [format "cts: %s reaches %.1f um; %d of its %d loads move to %s" [$net getName] $reach \
+    [llength $far] [llength $loads] $name]
+  incr far_buffers
 }
-puts "cts: $wide_nets branch nets reaching over 25 um get the double-width rule"
+puts "cts: $far_buffers far-end buffers on long branch nets"
 
 # Hang each bank clock pin on the nearest leaf of its own tree
 foreach entry $macro_clock_pins {
