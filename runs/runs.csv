@@ -29,3 +29,5 @@ R7V2,2026-12-23,13c114c,kura_tes,GDS (threshold-voltage ECO),11.3,0.0,-1.1 (SS) 
 SO8,2026-12-23,13c114c stages; configuration of 55586dd,kura_tes,sign-off (whole run),6.7,0.0,4.4,0,0,98561,SIGNOFF OPEN: 28 checks passed incl. drc (258 rules) lvs ir (0.63%) clocks electrical levels; only the locked workload goal open; power 157.8 mW; recorded
 R8,2026-12-23,8e0d4d6 to the route; 55586dd from the ECO rounds on,kura_lane,GDS (clean checkout),24.5,0.0,14.5 (SS) / 3.9 (FF),0,0,,rebuilt by make signoff-lane in a clean clone with four threads; first ECO rounds (8e0d4d6) ended at -2.6 ps with 21 clock slew pins; rerun with the clock-buffer upsizing: 12 slew pins left; no threshold-voltage swap needed; 56096 cells
 SO9,2026-12-23,55586dd,kura_lane,sign-off (whole run),14.4,0.0,9.5,0,0,,SIGNOFF FAIL on the clean rebuild R8: electrical (11 leaf-buffer inputs up to 98.3 ps at SS) and clocks (one register clock pin at 63.9 ps at TT); 24 checks passed; power 26.97 mW; ir 0.55%
+R9,2026-12-23,4c381dc; again at 30e553e,kura_lane,detailed route (stopped),,,,0,42,,double-width double-spacing rule on M5-M6 for 48 branch nets; global route: estimated skew 75.9 ps (57.0 in R8) and 37 slew misses before repair; detailed route stalled at 42 Rect Only faults on M5 at iteration 55 of 64 and was stopped; the second launch (stage folder restored) was stopped with it; eight threads
+R10T,2026-12-23,fcf5b93 (working tree),kura_lane,global route (trial),0.0,0.0,0.0,0,,,R8's placement; BUFx16f at the far end of 12 branch nets reaching over 40 um; tree-stage slew misses 27 to 1; global route: skew 69.8 ps SS and 48.5 ps FF (R8: 57.0 and 50.2); 3 slew misses (R8: 30); eight threads
