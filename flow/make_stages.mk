@@ -76,8 +76,9 @@ $(STAGE_HOME)/%/5_6_vt.txt: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl 
 	$(call route_stage,$*,vt_eco,5_6_vt,$(VT_ECO_ARGS_$*))
 
 # Fill, final database and DEF, then the GDS
-$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt flow/scripts/finish.tcl flow/scripts/corners.tcl
-	$(call route_stage,$*,finish,6_final)
+# A level whose stages.mk gives FINISH_ARGS takes a hold ECO on the routed wires first.
+$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt flow/scripts/finish.tcl flow/scripts/hold_eco.tcl flow/scripts/corners.tcl flow/%/stages.mk
+	$(call route_stage,$*,finish,6_final,$(FINISH_ARGS_$*))
 	$(call route_gds,$*)
 
 # Clock wire by layer

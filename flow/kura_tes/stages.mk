@@ -5,3 +5,9 @@
 # three input paths missed setup by up to 4.4 ps at sign-off in run R7, where the flow's own
 # extraction read +0.2 ps
 VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
+
+# Hold buffers on the routed top for 8 ps of hold at either corner, with a slew repair first:
+# the clean-checkout rebuild R10 missed hold by up to 3.0 ps at SS at sign-off (the route had
+# taken up to 11.5 ps of the global-route stage's 10 ps margin), and one pin passed the slew
+# limit by 0.4 ps
+FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8

@@ -28,6 +28,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
+# Hold buffers on the routed wires, at a level whose settings ask for them
+if {[info exists ::env(HOLD_ECO_MARGIN)]} {
+  source $::env(REPO_DIR)/flow/scripts/hold_eco.tcl
+}
+
 # Fill every row gap with filler cells
 # Decap cells are left out: placed after routing, their M1 can break spacing to the wires.
 set fillers {}
