@@ -421,7 +421,11 @@ of register clock pins over 35 ps, a round upsizes the drivers of clock-buffer
 inputs over 70 ps, which a rebuild of the lane from a clean checkout left at
 92 to 105 ps (run R8). An incremental route
 on the routed database kept no guides for the nets it had not touched, and
-the detailed router then stopped on them, so each round costs a full route.
+the detailed router then stopped on them (a trial on run R1's lane), so each
+round costs a full route. The top's hold ECO below starts its incremental
+global route before its edits, and there the guides of the untouched nets
+were kept; the lane's rounds were not changed to that order, since they
+were not run again after it was found.
 The lane takes up to three rounds and the top none (``ECO_ROUNDS`` in each
 level's settings): at the top a full route moved the input paths from -7.7 ps
 to -143.6 ps (run R4). The top instead gives its SRAM clock pins their own
@@ -444,6 +448,23 @@ Both levels set 10 ps and 5 ps in their
 ``stages.mk``, which holds the settings of the stages after the detailed
 route apart from ``config.mk``, whose changes start a new synthesis. The lane
 of record (run R3) was routed before this stage existed.
+
+The top's finishing stage then takes a hold ECO on the routed wires
+(``flow/scripts/hold_eco.tcl``, asked for by ``FINISH_ARGS`` in the top's
+``stages.mk``). The top routes once, so nothing after its detailed route
+could add a hold buffer, and its rebuild from a clean checkout (run R10)
+missed hold by up to 3.0 ps at SS at sign-off, where the route had taken up
+to 11.5 ps of the 10 ps margin left at global route; one pin also passed the
+slew limit by 0.4 ps. The stage reads the threshold-voltage stage's
+extraction of the same wires, repairs slew with a 5% margin and hold to 8 ps
+at both corners, legalizes only the new and resized cells with every other
+cell locked, takes the wires off only their nets, and routes those again
+inside an incremental global route. In run R10H it added or resized 21
+cells, routed 42 nets again, and the detailed router cleared its 29 markers
+in four iterations; the flow's extraction then read hold +12.5 ps at SS and
++8.0 ps at FF, with setup unchanged at +10.8 ps. Unlike the full ECO rounds,
+this keeps every other wire and the router's patches on them, since nothing
+is written after an extraction in the same session.
 
 Scan
 ----

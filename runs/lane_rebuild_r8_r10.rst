@@ -81,3 +81,50 @@ Twelve nets took a buffer, from 1 of 2 loads to 10 of 10. The latest
 registers at SS are those behind ``clknet_3_7_0_gclk_regs_far`` (57.5 um
 reach, 6 of 8 loads moved), where the buffer's delay outweighs the wire delay
 it saves; the estimated skew rose by 12.8 ps.
+
+Run R10: ``make signoff`` in one go from a clean checkout
+---------------------------------------------------------
+
+A fresh clone of fcf5b93, with ``build`` a link to an empty folder, ran
+``make signoff`` with eight stage threads: 158 minutes from synthesis of the
+lane to the last own check (13:50 to 16:28 wall clock, the lane's sign-off
+running beside the top's build). The lane's placement and tree were those of
+R10T.
+
+Lane. The detailed route ended with no marker; the first ECO round found no
+setup, hold, slew or capacitance miss on the extracted wires, but ran for a
+register clock pin over 45 ps and gave each bank clock pin its own buffer,
+and its full route then left -31.1 ps of setup at SS and -7.8 ps of hold at
+FF; the second round left -0.0 ps and four slew misses, the third none. The
+threshold-voltage stage found nothing within 10 ps. Flow extraction at the
+end: setup +11.7 ps at SS, hold +6.4 ps at FF. Sign-off SO10 on it:
+**SIGNOFF PASS**, 26 checks passed, setup +32.1 ps (SS), hold +9.2 ps (FF),
+clock skew 69.9 ps, latency 350.0 ps, clock slew 30.8 ps, IR 0.56%, 26.99 mW,
+55,909 cells. The clock-wire share above the leaves on M5-M6 is 90.9%, a
+pass (R3: 87.5%).
+
+Top. The top was synthesized on R10's lane views and built to GDS with the
+same ``make``: global route -7.6 ps of setup at SS (one credit-return path)
+and 10 slew misses; the threshold-voltage stage moved 13 hold buffers on the
+input FIFO's port paths from RVT to LVT (-17.4 ps to +10.8 ps at SS). Flow
+extraction at the end: hold -2.2 ps at SS and -4.6 ps at FF. Sign-off SO11:
+**SIGNOFF FAIL** on two checks besides the open workload goal::
+
+  slack       hold/func/SS  -0.002977 ns (at least 0), out_ready to u_output_buffer.slot_free$_SDFF_PN0_/D; 3 of 12669 endpoints miss, by 0.006488 ns in all
+  electrical  slew/func/SS  1 pins over; worst _40118_/B 0.09039 ns (at most 0.09)
+
+Setup +9.9 ps (SS), IR 0.62%, power 157.96 mW, 38,719 cells. The three hold
+misses are ``out_ready`` to ``slot_free`` (-3.0 ps), ``u_lane0`` to
+``g_credit_return[0].point_stage`` (-2.2 ps) and ``scan_in[62]`` to a fill
+credit register (-1.3 ps). The top routes once and takes no full ECO round
+(a full route moved its input paths by 136 ps in run R4), so nothing after
+the detailed route could add a hold buffer.
+
+Own checks in the same ``make signoff``: four-state run, scan shift through
+every chain, flow and floorplan checks of both levels, SLVT share and
+utilization pass; the lane's clock-layer share passes (90.9%); the top's
+fails (77.9% on M6-M7); flat timing fails on hold (-30.6 ps at SS and
+-12.2 ps at FF, ``out_ready`` to ``slot_free``, with port budgets counted from
+the flat mean arrival); the clock across the hierarchy fails at SS (gclk
+skew 117.9 ps against 100 ps: the top's own flops span 396.2 to 498.0 ps and
+its SRAMs reach 514.0 ps; 79.3 ps at FF).

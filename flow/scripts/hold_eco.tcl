@@ -14,6 +14,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef -corner SS $::env(RESULTS_DIR)/5_6_vt_before.spef
 read_spef -corner FF $::env(RESULTS_DIR)/5_6_vt_before.spef
+# The SDC is read again on the extracted wires, since it counts the port budgets from the
+# registers' mean clock arrival: read before the wires, it left out_ready to slot_free at +8 ps
+# of hold here, where sign-off, which reads the SDC after its parasitics, found -3.0 ps (SO12).
+read_sdc $::env(SDC_FILE)
 report_corners 6_hold_before
 
 # Keep the names and masters of the cells that the route already serves
