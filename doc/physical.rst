@@ -55,8 +55,9 @@ you can restart from any of them.
      - the same stages for the top, with the lanes as hardened blocks
      - ``build/kura_tes/``, ``build/route/kura_tes/``
    * - ``make signoff``
-     - both levels to GDS, ``signoff run`` on the lane and then the top, and
-       the project's own checks; ``signoff-summary`` lists each verdict
+     - both levels to GDS, ``signoff run`` on the lane beside the top's build
+       and then on the top, and the project's own checks; ``signoff-summary``
+       lists each verdict
      - ``build/signoff/``, ``build/status/``, ``runs/signoff.csv``
    * - ``make handoff``
      - GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of

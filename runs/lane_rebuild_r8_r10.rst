@@ -128,3 +128,49 @@ fails (77.9% on M6-M7); flat timing fails on hold (-30.6 ps at SS and
 the flat mean arrival); the clock across the hierarchy fails at SS (gclk
 skew 117.9 ps against 100 ps: the top's own flops span 396.2 to 498.0 ps and
 its SRAMs reach 514.0 ps; 79.3 ps at FF).
+
+Run R10H: a hold ECO on the routed top
+--------------------------------------
+
+The top's finishing stage gained a hold ECO (13bc12c): on the
+threshold-voltage stage's extraction of the same wires, a slew repair with a
+5% margin and hold repair to 8 ps at both corners, legalization of the new
+and resized cells alone, and a route of only their nets inside an incremental
+global route. On R10's routed top it added or resized 21 cells and routed 42
+nets again; the detailed router cleared its 29 markers in four iterations.
+The flow's extraction read hold +12.5 ps at SS and +8.0 ps at FF. Sign-off
+SO12 passed electrical and the lane hop to ``g_credit_return[0]``, but slack
+still failed::
+
+  slack  hold/func/SS  -0.002977 ns (at least 0), out_ready to u_output_buffer.slot_free$_SDFF_PN0_/D; 2 of 12669 endpoints miss, by 0.004307 ns in all
+
+The path had not changed. The top's SDC counts each port budget from the
+registers' mean clock arrival, and the stage had read it before the
+extracted wires, so its ``out_ready`` budget differed from the one sign-off
+builds after reading its parasitics. The stage now reads the SDC again after
+the wires (1de4e3c).
+
+Run R10H2: the hold ECO on sign-off's budgets
+---------------------------------------------
+
+With the SDC read again after the wires, the stage added or resized 23 cells
+(two more than R10H) and routed 46 nets again; the router cleared its 30
+markers in four iterations. Sign-off SO13: **SIGNOFF OPEN**, 27 checks passed,
+among them slack (setup +9.9 ps at SS, hold +9.1 ps), electrical, DRC, LVS,
+IR (0.60% VDD, 0.62% VSS) and clocks (gclk port skew 37.1 ps, sclk 22.4 ps,
+clock slew 34.2 ps at TT); only the locked workload goal stays open. Power
+157.96 mW, 38,742 cells. So the reading of the cause above holds for this
+path: the same repair with the budgets sign-off uses reached it.
+
+The own checks after it: flat timing still fails on port paths into scan
+inputs (-6.7 ps at SS, -8.5 ps at FF, with budgets from the flat mean
+arrival; register to register, hold +17.5 ps at SS and +9.1 ps at FF), the
+clock across the hierarchy still fails at SS (117.9 ps), and the top's
+clock-layer share is 77.9%; the rest pass, the lane's clock-layer share
+among them (90.9%). Lane clock pins at the top sit within 4.2 ps at SS.
+
+R10H and R10H2 ran only the top's finishing stage and what follows it, in
+R10's build folder. The hold ECO changed shared files (``finish.tcl``, the
+stage rule) that the lane's finishing stage also depends on, and the lane
+does not take the ECO, so the files of the lane's finishing stage and
+views and of the top's earlier stages were touched in order to keep them.

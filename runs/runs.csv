@@ -31,3 +31,11 @@ R8,2026-12-23,8e0d4d6 to the route; 55586dd from the ECO rounds on,kura_lane,GDS
 SO9,2026-12-23,55586dd,kura_lane,sign-off (whole run),14.4,0.0,9.5,0,0,,SIGNOFF FAIL on the clean rebuild R8: electrical (11 leaf-buffer inputs up to 98.3 ps at SS) and clocks (one register clock pin at 63.9 ps at TT); 24 checks passed; power 26.97 mW; ir 0.55%
 R9,2026-12-23,4c381dc; again at 30e553e,kura_lane,detailed route (stopped),,,,0,42,,double-width double-spacing rule on M5-M6 for 48 branch nets; global route: estimated skew 75.9 ps (57.0 in R8) and 37 slew misses before repair; detailed route stalled at 42 Rect Only faults on M5 at iteration 55 of 64 and was stopped; the second launch (stage folder restored) was stopped with it; eight threads
 R10T,2026-12-23,fcf5b93 (working tree),kura_lane,global route (trial),0.0,0.0,0.0,0,,,R8's placement; BUFx16f at the far end of 12 branch nets reaching over 40 um; tree-stage slew misses 27 to 1; global route: skew 69.8 ps SS and 48.5 ps FF (R8: 57.0 and 50.2); 3 slew misses (R8: 30); eight threads
+R10,2026-12-23,fcf5b93,kura_lane,GDS (clean checkout; make signoff in one go),11.7,0.0,18.2 (SS) / 6.4 (FF),0,0,16994,fresh clone; eight threads; 12 far-end tree buffers; ECO round 1 ran for a clock pin over 45 ps and left -31.1 ps; rounds 2 and 3 closed it; no threshold-voltage swap; 55909 cells
+SO10,2026-12-23,fcf5b93,kura_lane,sign-off (whole run),32.1,0.0,9.2,0,0,16994,SIGNOFF PASS: 26 checks passed; clock skew 69.9 ps; clock slew 30.8 ps; ir 0.56%; power 26.99 mW; recorded
+R10,2026-12-23,fcf5b93,kura_tes,GDS (clean checkout; make signoff in one go),10.8,0.0,-2.2 (SS) / -4.6 (FF),0,0,98561,synthesized on R10's lane views; 13 hold buffers RVT to LVT; no step after the route could add a hold buffer; 38719 cells
+SO11,2026-12-23,fcf5b93,kura_tes,sign-off (whole run),9.9,0.0,-3.0,0,0,98561,SIGNOFF FAIL: slack (hold at SS: 3 endpoints; out_ready to slot_free -3.0 ps) and electrical (_40118_/B 90.4 ps); workload goal open; power 157.96 mW; ir 0.62%
+R10H,2026-12-23,13bc12c,kura_tes,GDS (hold ECO in the finishing stage),10.8,0.0,12.5 (SS) / 8.0 (FF),0,0,98561,R10's routed top; slew repair and hold buffers to 8 ps: 21 cells added or resized; 42 nets routed again; 29 router markers cleared in four iterations; port budgets from before the extraction
+SO12,2026-12-23,13bc12c,kura_tes,sign-off (whole run),9.9,0.0,-3.0,0,0,98561,SIGNOFF FAIL on slack alone (hold at SS: out_ready to slot_free -3.0 ps and one more endpoint); electrical passes; workload goal open
+R10H2,2026-12-23,1de4e3c,kura_tes,GDS (hold ECO reading the SDC after the wires),10.9,0.0,25.0 (SS) / 8.0 (FF),0,0,98561,R10's routed top; 23 cells added or resized; 46 nets routed again; 30 router markers cleared in four iterations; 38742 cells
+SO13,2026-12-23,1de4e3c,kura_tes,sign-off (whole run),9.9,0.0,9.1,0,0,98561,SIGNOFF OPEN: 27 checks passed incl. slack electrical drc lvs ir (0.62%) clocks; only the locked workload goal open; power 157.96 mW; recorded
