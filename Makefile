@@ -10,7 +10,10 @@ export REPO_DIR := $(CURDIR)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Run the stock flow for one design in its own build folder
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Serial (-j1): the stock synthesis rule names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one
+# recipe, so a parallel make with a free job slot runs Yosys twice into the same folder, and the
+# second run reads the first run's half-written mem.json.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
   RESULTS_DIR=$(BUILD)/$(1) \
