@@ -467,6 +467,29 @@ in four iterations; the flow's extraction then read hold +12.5 ps at SS and
 this keeps every other wire and the router's patches on them, since nothing
 is written after an extraction in the same session.
 
+Ahead of the hold repair, the top's finishing stage balances its clock on
+the same extracted wires (``flow/scripts/clock_balance_eco.tcl``, asked for
+by ``CLOCK_BALANCE_WINDOW`` in the top's ``stages.mk``). The tree stage
+balances the taps and gate trees on placement estimates, which put the gate
+trees within 8 ps of the strip taps; after the route the output buffer's
+queue-gate trees arrived at 418 to 437 ps at SS and one of their registers
+at 396.2 ps, while the strip taps stood at 478 to 498 ps and the SRAM clock
+pins at up to 514.0 ps. Across the hierarchy that was 117.9 ps of gclk skew
+against 100 ps (R10H2). The lanes alone span 418.3 to 510.3 ps there, so the
+top's sinks have to sit inside that band. The stage takes the latest gclk
+sink of the top, SRAMs included, and gives a BUFx2 delay buffer to the clock
+input of every tap or clock gate whose earliest register is more than 85 ps
+ahead of it, round by round, as long as the tree's latest register stays
+20 ps clear of that sink; a register still ahead after that gets a buffer on
+its own clock pin. The SDC is then read again, since the port budgets follow
+the mean arrival. The 15 ps left inside the 100 ps covers the differences
+between this session and the flat check. The new cells are legalized and
+routed with the hold buffers. On R10's top (trial R10B) the stage put five
+buffers on the east tap and the three queue gates (queue gate 0 took two);
+the top's flops then spanned 437.0 to 498.0 ps and the hierarchy's skew at
+SS was 95.7 ps, bounded now by the lanes' own earliest register. Setup at SS
+did not move (+10.9 ps in the flow's extraction).
+
 Scan
 ----
 

@@ -43,7 +43,7 @@ $(STAGE_HOME)/%/4_place.odb: $(BUILD)/%/4_place.odb
 # Clock tree, with scan stitching if placement left it out
 # The top's lane tree leads its registers by the lane's insertion delay after global routing.
 LANE_CLOCK_REPORT ?= $(STAGE_HOME)/kura_lane/reports/5_1_grt_clock.txt
-$(STAGE_HOME)/kura_tes/4_cts.odb: $(STAGE_HOME)/kura_lane/5_1_grt.odb
+$(STAGE_HOME)/kura_tes/4_cts.odb: $(STAGE_HOME)/kura_lane/5_1_grt.odb flow/scripts/clock_tree_procs.tcl
 
 $(STAGE_HOME)/%/4_cts.odb: $(STAGE_HOME)/%/4_place.odb flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/cts.tcl flow/scripts/scan_stitch.tcl flow/%/cts.tcl
 	$(call route_stage,$*,cts,4_cts,LANE_CLOCK_REPORT=$(LANE_CLOCK_REPORT))
@@ -76,10 +76,14 @@ $(STAGE_HOME)/%/5_6_vt.txt: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl 
 	$(call route_stage,$*,vt_eco,5_6_vt,$(VT_ECO_ARGS_$*))
 
 # Fill, final database and DEF, then the GDS
-# A level whose stages.mk gives FINISH_ARGS takes a hold ECO on the routed wires first.
-$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt flow/scripts/finish.tcl flow/scripts/hold_eco.tcl flow/scripts/corners.tcl flow/%/stages.mk
+# A level whose stages.mk gives FINISH_ARGS takes a hold ECO on the routed wires first, and at
+# the top a clock balance ahead of it. Only the top reads those scripts, so only its final
+# stage depends on them.
+$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt flow/scripts/finish.tcl flow/scripts/corners.tcl flow/%/stages.mk
 	$(call route_stage,$*,finish,6_final,$(FINISH_ARGS_$*))
 	$(call route_gds,$*)
+
+$(STAGE_HOME)/kura_tes/6_final.gds: flow/scripts/hold_eco.tcl flow/scripts/clock_balance_eco.tcl flow/scripts/clock_tree_procs.tcl
 
 # Clock wire by layer
 clock_layers = $(call orfs,$(1)) run \

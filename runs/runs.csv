@@ -39,3 +39,5 @@ R10H,2026-12-23,13bc12c,kura_tes,GDS (hold ECO in the finishing stage),10.8,0.0,
 SO12,2026-12-23,13bc12c,kura_tes,sign-off (whole run),9.9,0.0,-3.0,0,0,98561,SIGNOFF FAIL on slack alone (hold at SS: out_ready to slot_free -3.0 ps and one more endpoint); electrical passes; workload goal open
 R10H2,2026-12-23,1de4e3c,kura_tes,GDS (hold ECO reading the SDC after the wires),10.9,0.0,25.0 (SS) / 8.0 (FF),0,0,98561,R10's routed top; 23 cells added or resized; 46 nets routed again; 30 router markers cleared in four iterations; 38742 cells
 SO13,2026-12-23,1de4e3c,kura_tes,sign-off (whole run),9.9,0.0,9.1,0,0,98561,SIGNOFF OPEN: 27 checks passed incl. slack electrical drc lvs ir (0.62%) clocks; only the locked workload goal open; power 157.96 mW; recorded
+R10B,2026-12-23,working tree before the clock-balance commit,kura_tes,GDS (clock balance and hold ECO in the finishing stage),10.9,0.0,26.4 (SS) / 5.0 (FF),0,0,98561,R10's routed top; 5 BUFx2 delay buffers (east tap and queue gates 0 to 2; gate 0 two); 34 cells added or resized and 65 nets routed again with the hold ECO; 43 router markers cleared in four iterations; hier-clock SS 95.7 ps (pass) and FF pass; flat timing passes (hold +0.3 ps SS and +2.6 ps FF)
+SO14,2026-12-23,working tree before the clock-balance commit,kura_tes,sign-off (whole run; trial folder),9.9,0.0,8.6,0,0,98561,SIGNOFF FAIL on levels and record only: the trial folder linked R10's lane without its sign-off run (levels) so the lane's power was not counted (power_mw 50.01 against 157.96 recorded); every design check passed incl. slack electrical drc lvs ir clocks; workload goal open; not recorded

@@ -198,44 +198,8 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 
-# Find the registers below a tree root, through buffers and inverters only
-proc tree_registers {net} {
-  set registers {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      } elseif {[string match SDFH* $master_name]} {
-        lappend registers [$iterm getName]
-      }
-    }
-  }
-  return $registers
-}
-
-# Put a delay buffer ahead of one clock input pin
-proc delay_pin {block input master name} {
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation {*}[[$input getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$input getNet]
-  $input disconnect
-  $input connect $net
-  [$buffer findITerm Y] connect $net
-}
+# Tree walk and delay buffers, shared with the finishing stage's clock balance
+source $::env(REPO_DIR)/flow/scripts/clock_tree_procs.tcl
 
 # Balance the taps and clock gates by delay buffers ahead of the early ones
 # Trees built under separate roots are not balanced against each other. Register taps are

@@ -10,4 +10,7 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
 # the clean-checkout rebuild R10 missed hold by up to 3.0 ps at SS at sign-off (the route had
 # taken up to 11.5 ps of the global-route stage's 10 ps margin), and one pin passed the slew
 # limit by 0.4 ps
-FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8
+# A clock balance first, on the same wires: every gclk register within 85 ps of the latest gclk
+# sink at SS, since run R10H2's queue-gate trees came out of the route up to 118 ps ahead of the
+# SRAM clock pins
+FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85

@@ -29,6 +29,14 @@ foreach inst [$block getInsts] {
 # Repair hold on the extracted wires, with the scan enable released as in the earlier stages
 source $::env(REPO_DIR)/flow/scripts/routing_layers.tcl
 global_route -start_incremental
+
+# Delay the early clock trees first, where the level asks for it, and read the SDC once more,
+# since the port budgets follow the registers' mean arrival
+if {[info exists ::env(CLOCK_BALANCE_WINDOW)]} {
+  source $::env(REPO_DIR)/flow/scripts/clock_balance_eco.tcl
+  read_sdc $::env(SDC_FILE)
+  report_corners 6_balance
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 # A slew repair first: the same rebuild left one pin 0.4 ps over the 90 ps limit at SS.

@@ -1,0 +1,122 @@
+# Clock balance on the extracted wires, sourced by the hold ECO
+
+# Where the level's settings give CLOCK_BALANCE_WINDOW, early gclk registers are delayed
+# The hierarchy's skew target is 100 ps per domain over the flops and SRAMs of both levels at SS.
+# Run R10H2 met it at the lane alone (418.3 to 510.3 ps across the hierarchy) but not with the
+# top: its trees, balanced on placement estimates at the clock tree stage, came out of the route
+# with the output buffer's queue gates at 418 to 437 ps and one register at 396.2 ps, against
+# SRAM clock pins at up to 514.0 ps (117.9 ps of skew). The estimates had the gate trees within
+# 8 ps of the strip taps, which the route then moved 50 to 75 ps apart. Here, on the routed and
+# extracted wires, each clock gate or tap whose earliest register lies more than the window
+# ahead of the level's latest gclk sink (SRAMs included) gets a delay buffer on its clock
+# input, round by round, and then each register still ahead gets one on its own clock pin. The
+# window of 85 ps keeps the top's sinks inside the 100 ps that the lanes leave, with 15 ps for
+# the extraction and derate differences between this session and the flat check.
+source $::env(REPO_DIR)/flow/scripts/clock_tree_procs.tcl
+set balance_window $::env(CLOCK_BALANCE_WINDOW)
+set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# Arrival at SS in ps of each gclk register clock pin, and of the latest gclk sink
+# Register arrivals are midway between early and late, as the port budgets count them. SRAM
+# clock pins are not registers there, so they are read one by one.
+proc balance_arrivals {} {
+  set_propagated_clock [all_clocks]
+  set times [dict create]
+  set pins [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] gclk] {
+    set name [string map {\\ ""} [get_full_name $pin]]
+    dict set times $name [expr {[dict get $corners SS] * 1e12}]
+    dict set pins $name $pin
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $times]]
+  foreach cell [get_cells -hierarchical *] {
+    if {![get_property $cell is_memory] || [get_property $cell ref_name] eq "kura_lane"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+      if {![string match *clk [get_property $pin lib_pin_name]]} {
+        continue
+      }
+      set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      if {[dict exists $found gclk SS]} {
+        set latest [expr {max($latest, [dict get $found gclk SS] * 1e12)}]
+      }
+    }
+  }
+  return [list $times $pins $latest]
+}
+
+# Tree roots: each gclk tap and each clock gate, with the registers that hang on it directly
+proc balance_groups {} {
+  set groups {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "gclk_*_tap" [$inst getName]]} {
+      set input [$inst findITerm A]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    set registers [lmap name [tree_registers [[$inst getFirstOutput] getNet]] {string map {\\ ""} $name}]
+    lappend groups [list [$inst getName] $input $registers]
+  }
+  return $groups
+}
+
+lassign [balance_arrivals] times pins latest
+set floor [expr {$latest - $balance_window}]
+puts [format "clock_balance: latest gclk sink %.1f ps at SS, floor %.1f ps, earliest register %.1f ps" \
+  $latest $floor [tcl::mathfunc::min {*}[dict values $times]]]
+set balance_cells 0
+
+# Delay whole trees while their earliest register is under the floor
+# A tree whose latest register would pass the latest sink by one buffer (about 20 ps) is left
+# for the register step.
+set groups [balance_groups]
+for {set round 0} {$round < 4} {incr round} {
+  set delayed 0
+  foreach group $groups {
+    lassign $group name input registers
+    set values {}
+    foreach register $registers {
+      if {[dict exists $times $register]} {
+        lappend values [dict get $times $register]
+      }
+    }
+    if {![llength $values]} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {$low < $floor && $high + 20.0 < $latest} {
+      puts [format "clock_balance: round %d, %s (%d registers, %.1f to %.1f ps) delayed" $round $name [llength $values] $low $high]
+      delay_pin $block $input $balance_master [regsub -all {[^A-Za-z0-9_]} $name _]_clock_balance_$round
+      incr delayed
+    }
+  }
+  incr balance_cells $delayed
+  if {!$delayed} {
+    break
+  }
+  lassign [balance_arrivals] times pins latest
+}
+
+# Then each register still under the floor
+for {set round 0} {$round < 3} {incr round} {
+  set delayed 0
+  dict for {name time} $times {
+    if {$time < $floor} {
+      set iterm [sta::sta_to_db_pin [dict get $pins $name]]
+      puts [format "clock_balance: round %d, register %s at %.1f ps delayed" $round $name $time]
+      delay_pin $block $iterm $balance_master [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]_clock_balance_pin_$round
+      incr delayed
+    }
+  }
+  incr balance_cells $delayed
+  if {!$delayed} {
+    break
+  }
+  lassign [balance_arrivals] times pins latest
+}
+puts [format "clock_balance: %d delay buffers, registers now %.1f to %.1f ps, latest sink %.1f ps" \
+  $balance_cells [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]] $latest]
