@@ -75,8 +75,13 @@ you can restart from any of them.
      - logs under ``build/<design>/logs/``
 
 Placement runs with eight threads and the later stages with
-``STAGE_THREADS`` (eight unless given; four up to run R8). A stage repeats
-exactly only at the same thread count. ``LANE_VIEWS_FROM=place`` writes early
+``STAGE_THREADS`` (eight unless given; four up to run R8). Runs at other
+thread counts differ, and even at the same count they need not repeat to the
+bit: the lanes of runs R10 and R11, both built from a clean checkout at eight
+threads, had identical files up to placement, and the tree stage's
+legalization then differed by 0.2 um of wire length (279,479.0 against
+279,478.8 um), so their routes and slacks differ by a few ps.
+``LANE_VIEWS_FROM=place`` writes early
 lane views from the placed lane, so that the top can be placed without
 routing the lane, as CI does. A stage reads the SDC of its level, so
 the timing it reports carries the mode, the derates and the uncertainty of
@@ -408,7 +413,16 @@ Routing and ECO
 ---------------
 
 Signals route on M2 to M6 in the lane and M2 to M7 at the top, and clock nets
-above the leaf buffers on the level's two highest layers. The tree and
+above the leaf buffers on the level's two highest layers. The global router
+does not hold every such net to them. A probe of the top's global route from
+R10's tree stage put 13.3% of the guides of those nets below M6, among them
+half of ``gclk_trunk`` (80 of 160 um on M4), with M6 free along the north
+strip; after the stage's first repair and incremental route the share below
+M6 rose to 15.6% and all of ``gclk_trunk`` lay on M4, which is what the
+stage saved in R10. The nets that the incremental route takes up again lose
+the clock layers. The top's routed share on M6 and M7 is therefore 77.9%
+against the 90% target; the lane's, on M5 and M6, passes. No fix has been
+tried. The tree and
 global-route repairs keep 20 ps of setup, 10 ps of hold and 20% of slew and
 capacitance margin, since routing took those away in run R1. At the top the
 global-route stage repairs slew and capacitance once more after its hold

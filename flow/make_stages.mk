@@ -2,7 +2,8 @@
 
 # Stage folders and threads
 # Each level works on its own copy of the placed database, so the stages can be rerun alone.
-# Runs repeat exactly only at a fixed thread count: eight from run R9 on (four before).
+# Eight stage threads from run R9 on (four before). Other counts give other results, and the
+# same count need not repeat to the bit (runs R10 and R11 parted in the tree stage).
 STAGE_HOME ?= $(BUILD)/route
 STAGE_THREADS ?= 8
 

@@ -63,11 +63,51 @@ proc balance_groups {} {
   return $groups
 }
 
+# Give a register on a branch net far from its driver a buffer of its own
+# The tree builder can hang a register on a net that drives leaf buffers. In run R11 the output
+# buffer's slot_free register sat 67.3 um from its BUFx24 on such a net (the next was 5.6 um
+# away) and saw 60.4 ps of clock slew at TT at sign-off, over the 50 ps limit. A BUFx2 beside
+# a register pin more than 30 um from the driver of a net that also drives clock buffers takes
+# the long wire on its input, whose limit is 90 ps, and drives the clock pin over a short one.
+set balance_cells 0
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[regexp {^(BUF|INV)} $master_name]} {
+      incr buffers
+    } elseif {[string match SDFH* $master_name]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || !$buffers} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+    if {$distance > 30.0} {
+      puts [format "clock_balance: register %s on branch net %s, %.1f um from its driver, buffered" \
+        [[$iterm getInst] getName] [$net getName] $distance]
+      delay_pin $block $iterm $balance_master [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]_clock_branch
+      incr balance_cells
+    }
+  }
+}
+
 lassign [balance_arrivals] times pins latest
 set floor [expr {$latest - $balance_window}]
 puts [format "clock_balance: latest gclk sink %.1f ps at SS, floor %.1f ps, earliest register %.1f ps" \
   $latest $floor [tcl::mathfunc::min {*}[dict values $times]]]
-set balance_cells 0
 
 # Delay whole trees while their earliest register is under the floor
 # A tree whose latest register would pass the latest sink by one buffer (about 20 ps) is left
