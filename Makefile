@@ -167,12 +167,16 @@ ci-early:
 # scripts. Every step runs even when an earlier one fails; signoff-summary prints each verdict and
 # fails if any step did. The lane's sign-off runs beside the top's build, which needs only the
 # lane's routed views: six sign-off jobs and the top's eight stage threads share the 15 cores.
+# The top's sign-off starts only once the lane's has ended, since its check of the levels looks
+# for the lane's verdict on the same GDS: started beside a lane sign-off that was still running,
+# it found none (run R11).
 SIGNOFF_JOBS ?= 6
 STATUS := $(BUILD)/status
 .PHONY: signoff signoff-lane signoff-top own-checks signoff-summary handoff
 
 signoff:
-	-$(MAKE) --no-print-directory -j2 signoff-lane signoff-top
+	-$(MAKE) --no-print-directory -j2 signoff-lane top-final
+	-$(MAKE) --no-print-directory signoff-top
 	-$(MAKE) --no-print-directory -k own-checks
 	$(MAKE) --no-print-directory signoff-summary
 

@@ -41,3 +41,9 @@ R10H2,2026-12-23,1de4e3c,kura_tes,GDS (hold ECO reading the SDC after the wires)
 SO13,2026-12-23,1de4e3c,kura_tes,sign-off (whole run),9.9,0.0,9.1,0,0,98561,SIGNOFF OPEN: 27 checks passed incl. slack electrical drc lvs ir (0.62%) clocks; only the locked workload goal open; power 157.96 mW; recorded
 R10B,2026-12-23,working tree before the clock-balance commit,kura_tes,GDS (clock balance and hold ECO in the finishing stage),10.9,0.0,26.4 (SS) / 5.0 (FF),0,0,98561,R10's routed top; 5 BUFx2 delay buffers (east tap and queue gates 0 to 2; gate 0 two); 34 cells added or resized and 65 nets routed again with the hold ECO; 43 router markers cleared in four iterations; hier-clock SS 95.7 ps (pass) and FF pass; flat timing passes (hold +0.3 ps SS and +2.6 ps FF)
 SO14,2026-12-23,working tree before the clock-balance commit,kura_tes,sign-off (whole run; trial folder),9.9,0.0,8.6,0,0,98561,SIGNOFF FAIL on levels and record only: the trial folder linked R10's lane without its sign-off run (levels) so the lane's power was not counted (power_mw 50.01 against 157.96 recorded); every design check passed incl. slack electrical drc lvs ir clocks; workload goal open; not recorded
+R11,2026-12-23,aef8afe (lane) / b6e6dda then 4d5e769 (top),both,GDS (clean checkout; top finish run twice),3.6 (top sign-off) / 33.3 (lane),0.0,9.0 (top) / 6.7 (lane),0,0,98561,lane to GDS at aef8afe then make signoff at b6e6dda; lane identical to R10 through placement; top first finish: clock balance found nothing to delay; second finish (4d5e769) buffered the slot_free register on a branch net; 39047 top cells and 55815 lane cells
+SO15,2026-12-23,aef8afe,kura_lane,sign-off (stopped),,,,,,16994,first lane sign-off of R11; stopped before its end to pull the top's changes
+SO16,2026-12-23,b6e6dda,kura_tes,sign-off (stopped before DRC ended),,,,0,,98561,FAIL clocks: slew/func/TT 60.388 ps on u_output_buffer.slot_free CLK (1 of 4922 pins); every other finished check passed
+SO17,2026-12-23,4d5e769,kura_lane,sign-off (whole run),33.3,0.0,6.7,0,0,16994,SIGNOFF PASS 26 checks; skew 69.6 ps; latency 352.8 ps; clock slew 30.4 ps; IR 0.58%; 27.00 mW; recorded
+SO18,2026-12-23,4d5e769,kura_tes,sign-off (whole run),3.6,0.0,9.0,0,0,98561,SIGNOFF FAIL on levels alone: started beside the lane's sign-off and found no lane verdict on the GDS (power counted without the lanes: 49.97 mW)
+SO19,2026-12-23,4d5e769,kura_tes,sign-off (whole run),3.6,0.0,9.0,0,0,98561,SIGNOFF OPEN: 27 checks passed incl. slack electrical drc lvs ir (0.62%) clocks (skew 80 ps; slew 33.3 ps); only the workload goal open; 157.96 mW; recorded
