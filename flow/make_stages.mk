@@ -84,7 +84,7 @@ $(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.
 	$(call route_stage,$*,finish,6_final,$(FINISH_ARGS_$*))
 	$(call route_gds,$*)
 
-$(STAGE_HOME)/kura_tes/6_final.gds: flow/scripts/hold_eco.tcl flow/scripts/clock_balance_eco.tcl flow/scripts/clock_tree_procs.tcl
+$(STAGE_HOME)/kura_tes/6_final.gds: flow/scripts/hold_eco.tcl flow/scripts/clock_balance_eco.tcl flow/scripts/clock_tree_procs.tcl $(STAGE_HOME)/kura_lane/6_final.gds
 
 # Clock wire by layer
 clock_layers = $(call orfs,$(1)) run \

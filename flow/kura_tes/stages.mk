@@ -13,4 +13,7 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
 # A clock balance first, on the same wires: every gclk register within 85 ps of the latest gclk
 # sink at SS, since run R10H2's queue-gate trees came out of the route up to 118 ps ahead of the
 # SRAM clock pins
-FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85
+# The lanes' tree is delayed too, by their routed clock window (the lane's final clock report),
+# where no setup path at SS falls under 8 ps for it
+FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
+  LANE_CLOCK_FINAL=$(STAGE_HOME)/kura_lane/reports/6_final_clock.txt

@@ -105,6 +105,95 @@ foreach net [$block getNets] {
 }
 
 lassign [balance_arrivals] times pins latest
+
+# Delay the lanes' tree while the lanes' earliest register lies under the floor
+# The lanes' registers and banks span a window after their clock pins that the lane's finishing
+# stage reports (its gclk line at SS: min and max over every register and bank clock pin). In run
+# R11 the lanes' earliest register came at 420.7 ps across the hierarchy and the top's latest
+# register at 520.9 ps (100.2 ps of skew), while the top's own registers began at 440.9 ps. A
+# BUFx2 ahead of the lanes' root buffer moves all four lane pins together, as long as the lanes'
+# latest sink stays a buffer's delay (20 ps) short of the top's latest sink. Each such buffer
+# also takes its delay from the paths that the lanes launch into the top, so it is taken out
+# again where the worst setup slack at SS falls under CLOCK_BALANCE_SETUP_FLOOR and below what
+# it was before.
+proc lane_window {lane_low_ps lane_high_ps} {
+  set low 1e9
+  set high -1e9
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "kura_lane"} {
+      continue
+    }
+    set pin [get_pins [[$inst findITerm gclk] getName]]
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set arrival [expr {[dict get $found gclk SS] * 1e12}]
+    set low [expr {min($low, $arrival + $lane_low_ps)}]
+    set high [expr {max($high, $arrival + $lane_high_ps)}]
+  }
+  return [list $low $high]
+}
+proc worst_setup_ps {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
+}
+if {[info exists ::env(LANE_CLOCK_FINAL)]} {
+  # Times count from the lane's clock port, whose own arrival is its SDC's driving cell
+  set lane_low_ps ""
+  set lane_port_ps ""
+  set lane_macro_ps ""
+  set report [open $::env(LANE_CLOCK_FINAL)]
+  while {[gets $report line] >= 0} {
+    lassign $line kind corner
+    if {$corner ne "SS"} {
+      continue
+    }
+    if {$kind eq "gclk"} {
+      lassign [lrange $line 3 4] lane_low_ps lane_high_ps
+    } elseif {$kind eq "port" && [lindex $line 4] eq "gclk"} {
+      set lane_port_ps [lindex $line 3]
+    } elseif {$kind eq "macros" && [lindex $line 5] eq "gclk"} {
+      set lane_macro_ps [lindex $line 4]
+    }
+  }
+  close $report
+  if {$lane_low_ps eq "" || $lane_port_ps eq "" || $lane_macro_ps eq ""} {
+    error "clock_balance: no gclk, port or macros line at SS in $::env(LANE_CLOCK_FINAL)"
+  }
+  set lane_high_ps [expr {max($lane_high_ps, $lane_macro_ps) - $lane_port_ps}]
+  set lane_low_ps [expr {$lane_low_ps - $lane_port_ps}]
+  puts [format "clock_balance: lane sinks %.1f to %.1f ps after its clock pin at SS" $lane_low_ps $lane_high_ps]
+  set setup_floor $::env(CLOCK_BALANCE_SETUP_FLOOR)
+  set lane_root [[$block findInst lane_clock_root] findITerm A]
+  for {set step 0} {$step < 3} {incr step} {
+    lassign [lane_window $lane_low_ps $lane_high_ps] lane_low lane_high
+    set floor [expr {$latest - $balance_window}]
+    puts [format "clock_balance: lanes %.1f to %.1f ps at SS, top's latest sink %.1f ps, floor %.1f ps" \
+      $lane_low $lane_high $latest $floor]
+    if {$lane_low >= $floor || $lane_high + 20.0 >= $latest} {
+      break
+    }
+    set setup_before [worst_setup_ps]
+    set name lane_clock_balance_$step
+    delay_pin $block $lane_root $balance_master $name
+    set setup_after [worst_setup_ps]
+    if {$setup_after < $setup_floor && $setup_after < $setup_before} {
+      # Take the buffer out again
+      set buffer [$block findInst $name]
+      set net [$block findNet ${name}_net]
+      set feed [[$buffer findITerm A] getNet]
+      $lane_root disconnect
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $lane_root connect $feed
+      puts [format "clock_balance: lane delay %d taken out, worst setup %.1f ps against %.1f ps before" \
+        $step $setup_after $setup_before]
+      break
+    }
+    puts [format "clock_balance: lanes delayed by %s, worst setup %.1f ps (%.1f ps before)" $name $setup_after $setup_before]
+    incr balance_cells
+  }
+}
+
 set floor [expr {$latest - $balance_window}]
 puts [format "clock_balance: latest gclk sink %.1f ps at SS, floor %.1f ps, earliest register %.1f ps" \
   $latest $floor [tcl::mathfunc::min {*}[dict values $times]]]

@@ -92,7 +92,11 @@ proc buffer_far_port_loads {distance_um} {
 # The lanes' clock pins keep their planned trunk. A bank clock pin hung on a register leaf brings a long wire onto that leaf, whose registers
 # then saw 70 ps of slew at SS after extraction even behind a BUFx24 (run R3). A buffer beside
 # the leaf's driver takes the wire, and the leaf keeps its registers only.
-proc split_macro_clock_pins {} {
+# With from_parent set, that buffer hangs on the net that feeds the leaf's driver, where the
+# driver is a buffer, so that the bank sits at the leaf's own depth. Hung on the leaf itself,
+# the banks came one buffer after the lane's registers: in run R11 the lane's registers spanned
+# 420.7 to 490.4 ps at SS across the hierarchy and its bank clock pins reached 519.7 ps.
+proc split_macro_clock_pins {{from_parent 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
   set split 0
@@ -120,10 +124,18 @@ proc split_macro_clock_pins {} {
       $buffer setPlacementStatus PLACED
       set macro_net [odb::dbNet_create $block ${name}_net]
       $macro_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
+      set feed $net
+      if {$from_parent && [string match BUF* [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+        if {$parent ne "NULL"} {
+          set feed $parent
+        }
+      }
+      [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $macro_net
       $iterm disconnect
       $iterm connect $macro_net
+      puts "clock_upsize: [$inst getName]/[[$iterm getMTerm] getName] gets $name on [$feed getName]"
       incr split
     }
   }

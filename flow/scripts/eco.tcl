@@ -108,7 +108,9 @@ foreach inst [$block getInsts] {
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-split_macro_clock_pins
+# The banks' buffers hang one level up, at the depth of the registers' leaves; the top's SRAM
+# pins have theirs from the tree stage already and are passed over
+split_macro_clock_pins 1
 upsize_clock_drivers 35
 upsize_clock_buffer_drivers 70
 buffer_far_port_loads 60

@@ -57,6 +57,48 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner SS $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner FF $::env(RESULTS_DIR)/6_final.spef
+# The SDC is read again on the extracted wires, since its port budgets follow the registers'
+# mean clock arrival, as sign-off reads it after its parasitics
+read_sdc $::env(SDC_FILE)
+# The clock arrivals at every register and SRAM clock pin, which the top's clock balance reads
+# for the lane, with each clock port's own arrival (the SDC's driving cell), which the top
+# replaces by its own tree, on a line of its own
+report_clock_arrivals 6_final
+set clock_file [open $::env(REPORTS_DIR)/6_final_clock.txt a]
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set found [::clock_arrival::at_vertex [lindex [$port vertices] 0] rise]
+    dict for {clock_name corners} $found {
+      dict for {corner seconds} $corners {
+        puts $clock_file [format "port   %-4s %8s %8.1f %s" $corner [get_full_name $port] [expr {$seconds * 1e12}] $clock_name]
+      }
+    }
+  }
+}
+# and the SRAM clock pins on a line of their own, in case the register list leaves them out
+set macro_times [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_memory]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+    if {![string match *clk [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {clock_name corners} $found {
+      dict for {corner seconds} $corners {
+        dict lappend macro_times "$clock_name $corner" [expr {$seconds * 1e12}]
+      }
+    }
+  }
+}
+dict for {key values} $macro_times {
+  lassign $key clock_name corner
+  puts $clock_file [format "macros %-4s %8d %8.1f %8.1f %s" $corner [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $clock_name]
+}
+close $clock_file
 set report [open $::env(REPORTS_DIR)/6_final_timing.txt w]
 foreach corner {SS FF} {
   set scene [sta::find_scene $corner]
