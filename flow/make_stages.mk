@@ -51,7 +51,7 @@ $(STAGE_HOME)/%/4_cts.odb: $(STAGE_HOME)/%/4_place.odb flow/scripts/corners.tcl 
 
 # Global route, judged before the detailed route starts
 $(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl
-	$(call route_stage,$*,route,5_1_grt,ROUTE_STEP=global $(GRT_ARGS_$*))
+	$(call route_stage,$*,route,5_1_grt,ROUTE_STEP=global)
 
 # Detailed route and antenna repair
 $(STAGE_HOME)/%/5_2_route.odb: $(STAGE_HOME)/%/5_1_grt.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl

@@ -1,10 +1,5 @@
-# Kura-TES top settings of the routing and later stages
+# Kura-TES top settings of the stages after the detailed route
 # They sit apart from config.mk, whose changes start a new synthesis.
-
-# A full global route after the repairs, whose incremental passes route the nets they take up
-# again without the clock layers (probe P1: 88.8% of the trunk wire on M6-M7 after them, 92.2%
-# after a full route)
-GRT_ARGS_kura_tes = GRT_FULL_REROUTE=1
 
 # Threshold-voltage swaps on the routed top where setup is within 10 ps, keeping 5 ps of hold:
 # three input paths missed setup by up to 4.4 ps at sign-off in run R7, where the flow's own

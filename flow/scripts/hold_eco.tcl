@@ -28,35 +28,15 @@ foreach inst [$block getInsts] {
 
 # Repair hold on the extracted wires, with the scan enable released as in the earlier stages
 source $::env(REPO_DIR)/flow/scripts/routing_layers.tcl
+global_route -start_incremental
 
 # Delay the early clock trees first, where the level asks for it, and read the SDC once more,
 # since the port budgets follow the registers' mean arrival
-# The global router's incremental pass routes the nets it takes up again without the clock
-# layers (probe P1 found gclk_trunk wholly on M4 after one), so the balance's buffers are
-# legalized alone and their nets routed globally in a pass of their own, with every layer
-# but the clock trunk layers closed. Their wires are routed in detail with the hold ECO's.
 if {[info exists ::env(CLOCK_BALANCE_WINDOW)]} {
-  global_route -start_incremental
   source $::env(REPO_DIR)/flow/scripts/clock_balance_eco.tcl
-  set balance_locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend balance_locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $balance_locked {
-    $inst setPlacementStatus PLACED
-  }
-  set_routing_layers -signal $trunk_layers -clock $trunk_layers
-  global_route -end_incremental
-  puts "hold_eco: clock balance nets routed globally on $trunk_layers"
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $trunk_layers
   read_sdc $::env(SDC_FILE)
   report_corners 6_balance
 }
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 # A slew repair first: the same rebuild left one pin 0.4 ps over the 90 ps limit at SS.

@@ -53,16 +53,6 @@ if {$step eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   check_placement -verbose
 
-  # Route globally once more from scratch, at a level whose settings ask for it
-  # The incremental passes route the nets that the repairs and legalization touched without the
-  # clock layers. On run R12's top tree (probe P1), the trunk share on M6-M7 in the global
-  # route's guides was 88.4% after the first route and 88.8% after the repairs, with gclk_trunk
-  # (162 um) wholly on M4; a full route of the repaired placement gave 92.2%, with no setup or
-  # hold miss on its wires and 6 slew misses against 10.
-  if {[info exists ::env(GRT_FULL_REROUTE)] && $::env(GRT_FULL_REROUTE)} {
-    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_full.rpt
-  }
-
   # Save
   write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
