@@ -80,7 +80,10 @@ thread counts differ, and even at the same count they need not repeat to the
 bit: the lanes of runs R10 and R11, both built from a clean checkout at eight
 threads, had identical files up to placement, and the tree stage's
 legalization then differed by 0.2 um of wire length (279,479.0 against
-279,478.8 um), so their routes and slacks differ by a few ps.
+279,478.8 um), so their routes and slacks differ by a few ps. The lanes of
+runs R12 and R13 (clean checkouts of 1f423d3 and 41b2ad0, whose lane stages
+agree up to the tree stage) likewise had identical synthesis and placement
+databases and parted in the tree stage.
 ``LANE_VIEWS_FROM=place`` writes early
 lane views from the placed lane, so that the top can be placed without
 routing the lane, as CI does. A stage reads the SDC of its level, so
@@ -357,7 +360,13 @@ set to M5's resistance. The four bank clock pins are taken off before the
 tree is built and hung on the nearest register leaf after it, so that they
 are clocked with the registers that feed them; the first ECO round gives each
 its own buffer beside that leaf's driver, which keeps the bank's wire off the
-registers' leaf. Drivers of clock pins over 35 ps at SS are upsized.
+registers' leaf. That buffer hangs on the net that feeds the leaf's driver,
+one level up, so that the bank sits at its registers' depth: hung on the leaf
+itself, the banks came one buffer after the registers (run R12: registers
+and banks 312.7 to 399.0 ps at SS after the lane's clock pin, the banks at
+358.0 to 399.0 ps); one level up, run R13's banks came at 335.2 to 379.9 ps
+inside a window of 315.8 to 386.0 ps (70.2 ps). Drivers of clock pins over
+35 ps at SS are upsized.
 
 The tree builder puts each level's buffer at the centre of its half of the
 tree, so a branch whose leaf buffers sit in one corner carries up to 86 um of
@@ -421,8 +430,16 @@ strip; after the stage's first repair and incremental route the share below
 M6 rose to 15.6% and all of ``gclk_trunk`` lay on M4, which is what the
 stage saved in R10. The nets that the incremental route takes up again lose
 the clock layers. The top's routed share on M6 and M7 is therefore 77.9%
-against the 90% target; the lane's, on M5 and M6, passes. No fix has been
-tried. The tree and
+against the 90% target; the lane's, on M5 and M6, passes. Two fixes were
+tried and taken out again. A full global route after the stage's repairs
+(run R14, on R13's tree) left the guides at 88.6% on M6-M7, against 88.9%
+in R13 without it, and the detailed route at 80.3% against 79.8%: in both
+runs the detailed router, not the incremental passes, takes most of the
+share (M7 fell from 1,590 to 1,255 um in R13, and M2 to M5 rose by 500 um),
+and R13's finishing stage lost nothing (79.8% on its final database). A
+probe that marked every trunk net for the incremental route with only M6 and
+M7 open left the guides unchanged, since the router took none of them up
+again. The tree and
 global-route repairs keep 20 ps of setup, 10 ps of hold and 20% of slew and
 capacitance margin, since routing took those away in run R1. At the top the
 global-route stage repairs slew and capacitance once more after its hold
@@ -461,8 +478,13 @@ up to 4.4 ps, where the flow's own extraction had read +0.2 ps, and the
 lane's rebuild from a clean checkout (run R8) ended its ECO rounds at -2.6 ps.
 Both levels set 10 ps and 5 ps in their
 ``stages.mk``, which holds the settings of the stages after the detailed
-route apart from ``config.mk``, whose changes start a new synthesis. The lane
-of record (run R3) was routed before this stage existed.
+route apart from ``config.mk``, whose changes start a new synthesis. In run
+R13 the stage swapped two cells in the lane and six hold buffers on the top's
+input FIFO port paths. The finishing stage extracts the final wires and
+reads the SDC again on them before its own timing report and its report of
+clock arrivals, as sign-off reads it after its parasitics; until run R13 its
+report read the SDC before extraction, and its port-path figures differed
+from sign-off's by a few ps.
 
 The top's finishing stage then takes a hold ECO on the routed wires
 (``flow/scripts/hold_eco.tcl``, asked for by ``FINISH_ARGS`` in the top's
@@ -503,6 +525,21 @@ buffers on the east tap and the three queue gates (queue gate 0 took two);
 the top's flops then spanned 437.0 to 498.0 ps and the hierarchy's skew at
 SS was 95.7 ps, bounded now by the lanes' own earliest register. Setup at SS
 did not move (+10.9 ps in the flow's extraction).
+
+The same stage then moves the lanes themselves. The lane's finishing stage
+reports its clock window on its extracted wires, from its clock pin to its
+earliest register and its latest register or bank clock pin
+(``6_final_clock.txt``; 315.8 to 386.0 ps at SS in R13). The top adds that
+window to each lane pin's arrival, and while the lanes' earliest register lies
+more than 85 ps ahead of the top's latest gclk sink, with the lanes' latest
+sink at least 20 ps short of it, a BUFx2 goes in ahead of the lanes' root
+buffer, which moves all four lane pins together. A buffer that would take the
+worst setup slack at SS under 8 ps, and lower than before, is taken out again
+(``CLOCK_BALANCE_SETUP_FLOOR``), since the lanes launch into the top. In R13
+the lanes stood at 435.7 to 508.1 ps against the top's latest sink at
+532.6 ps; one buffer moved them to 453.2 to 525.7 ps with setup unchanged at
++4.3 ps, and six trees of the top were then delayed as above (seven
+buffers in all; the top's registers then spanned 448.2 to 515.1 ps).
 
 Scan
 ----

@@ -47,3 +47,10 @@ SO16,2026-12-23,b6e6dda,kura_tes,sign-off (stopped before DRC ended),,,,0,,98561
 SO17,2026-12-23,4d5e769,kura_lane,sign-off (whole run),33.3,0.0,6.7,0,0,16994,SIGNOFF PASS 26 checks; skew 69.6 ps; latency 352.8 ps; clock slew 30.4 ps; IR 0.58%; 27.00 mW; recorded
 SO18,2026-12-23,4d5e769,kura_tes,sign-off (whole run),3.6,0.0,9.0,0,0,98561,SIGNOFF FAIL on levels alone: started beside the lane's sign-off and found no lane verdict on the GDS (power counted without the lanes: 49.97 mW)
 SO19,2026-12-23,4d5e769,kura_tes,sign-off (whole run),3.6,0.0,9.0,0,0,98561,SIGNOFF OPEN: 27 checks passed incl. slack electrical drc lvs ir (0.62%) clocks (skew 80 ps; slew 33.3 ps); only the workload goal open; 157.96 mW; recorded
+R12,2026-12-24,1f423d3,both,top global route (clean checkout; stopped),10.6 (lane final stage),0.0,21.9 (SS) / 6.4 (FF) (lane),0,0,16994,make signoff from a fresh clone on a new machine; lane to GDS (its final stage then read the SDC before extraction); stopped at the top's global route once R13 ran; probe of its lane's final clock window at SS: 312.7 to 399.0 ps after the clock pin with the banks at 358.0 to 399.0 ps
+Q1,2026-12-24,1f423d3 (probe script outside the repository),kura_tes,global route (probe),,,,,,98561,R12's top tree routed globally in a probe session: trunk share on M6-M7 in the guides 88.4% after the first route; 88.8% after the repairs and incremental routes with gclk_trunk (162 um) wholly on M4; 92.2% after a full route of the repaired placement
+R13,2026-12-24,41b2ad0,both,GDS and every check (clean checkout; one make signoff),3.3 (top sign-off) / 33.8 (lane),0.0,9.0 (top) / 9.8 (lane),0,0,98561,one make signoff from a fresh clone in 3 h 25 min beside other runs; lane banks' buffers one level up (banks 335.2 to 379.9 ps in a window of 315.8 to 386.0 ps); top clock balance delayed the lanes by one BUFx2 (17.5 ps) and six top trees; hold ECO 74 cells and 145 nets; hier-clock SS 88.4 ps (pass); flat timing passes; top clock layers 79.8% (miss); 39087 top cells and 55581 lane cells
+SO20,2026-12-24,41b2ad0,kura_lane,sign-off (whole run),33.8,0.0,9.8,0,0,16994,SIGNOFF PASS 26 checks; skew 70.2 ps; latency 350.9 ps; clock slew 31.1 ps; IR 0.59%; 26.98 mW; recorded
+SO21,2026-12-24,41b2ad0,kura_tes,sign-off (whole run),3.3,0.0,9.0,0,0,98561,SIGNOFF OPEN: 27 checks passed incl. slack electrical drc lvs ir (0.79%) clocks (skew 65.8 ps; latency 475.0 ps; slew 36.7 ps); only the workload goal open; worst setup in_data[144] to the input FIFO's port register; 157.94 mW; recorded
+R14,2026-12-24,5076414,kura_tes,detailed route (stopped),-3.6 (global route),-7.6,11.0 (SS) / 5.9 (FF) at global route,0,,98561,R13's lane and top tree with a full global route after the global-route stage's repairs: trunk share on M6-M7 88.6% in the guides (R13 88.9%) and 80.3% after the detailed route (R13 79.8%); stopped and the change taken out (b50fddf)
+Q2,2026-12-24,5076414 (probe script outside the repository),kura_tes,global route (probe),,,,,,98561,R14's global route reopened: every trunk net's driver pin disconnected and connected again, and in a second try each driver moved in place, inside an incremental route with only M6-M7 open; the router took no net up again and the guides stayed at 88.6%; the same on a fresh route of R14's tree (90.7% before and after)
