@@ -132,6 +132,21 @@ connected again; in a second try, each driver moved in place) with only M6
 and M7 open: the router took no net up again, and the share stayed where it
 was. No fix for the top's clock layers is in the flow.
 
+Probe Q3 listed the trunk nets of R13's and R14's detailed routes by the wire
+they carry below M6. Of R13's 1,152 um below M6, 238 um lie on nets shorter
+than 20 um (pin access), and the largest are::
+
+  gclk_trunk                        161.9 um, all but 2 um on M4 (R14 the same)
+  clknet_0_u_input_fifo.port_clk    104.6 um, 66.1 um on M3
+  west-tap branch nets              M5 in place of M7 for their vertical runs
+  queue-gate and capture-gate nets  M5 in place of M7 for their vertical runs
+
+``gclk_trunk`` runs east-west along the north strip, where M6 also carries
+the strip's other wires; the first global route of probe Q1 put it on M6, and
+both the incremental and the full routes after the repairs put it on M4. The
+next steps are to find what fills M6 along the strip after the repairs, and
+why the vertical runs take M5 where M7 is open.
+
 What was not run
 ----------------
 

@@ -54,3 +54,4 @@ SO20,2026-12-24,41b2ad0,kura_lane,sign-off (whole run),33.8,0.0,9.8,0,0,16994,SI
 SO21,2026-12-24,41b2ad0,kura_tes,sign-off (whole run),3.3,0.0,9.0,0,0,98561,SIGNOFF OPEN: 27 checks passed incl. slack electrical drc lvs ir (0.79%) clocks (skew 65.8 ps; latency 475.0 ps; slew 36.7 ps); only the workload goal open; worst setup in_data[144] to the input FIFO's port register; 157.94 mW; recorded
 R14,2026-12-24,5076414,kura_tes,detailed route (stopped),-3.6 (global route),-7.6,11.0 (SS) / 5.9 (FF) at global route,0,,98561,R13's lane and top tree with a full global route after the global-route stage's repairs: trunk share on M6-M7 88.6% in the guides (R13 88.9%) and 80.3% after the detailed route (R13 79.8%); stopped and the change taken out (b50fddf)
 Q2,2026-12-24,5076414 (probe script outside the repository),kura_tes,global route (probe),,,,,,98561,R14's global route reopened: every trunk net's driver pin disconnected and connected again, and in a second try each driver moved in place, inside an incremental route with only M6-M7 open; the router took no net up again and the guides stayed at 88.6%; the same on a fresh route of R14's tree (90.7% before and after)
+Q3,2026-12-24,41b2ad0 and 5076414 (probe script outside the repository),kura_tes,detailed route (probe),,,,,,98561,trunk nets of R13's and R14's detailed routes by wire below M6: R13 1152 um in all (238 um on nets under 20 um); gclk_trunk 162 um on M4 in both; clknet_0_u_input_fifo.port_clk 66 um on M3 (R13); tap and gate branch nets with their vertical runs on M5

@@ -96,8 +96,10 @@ sign-off items; the own checks' misses stand here):
   takes the share down to 79.8% (M7 from 1,590 um of guides to 1,255 um of
   wire). A full global route after the repairs (run R14) changed neither
   figure by more than half a point, and an incremental route with only M6 and
-  M7 open took none of the nets up again (probe Q2); both were taken out. No
-  fix is in the flow (record in `runs/hier_clock_r12_r14.rst`).
+  M7 open took none of the nets up again (probe Q2); both were taken out. The
+  largest losses are `gclk_trunk` (162 um, wholly on M4 after the repairs'
+  routes) and vertical runs on M5 in place of M7 (probe Q3). No fix is in the
+  flow (record in `runs/hier_clock_r12_r14.rst`).
 - The top's setup margin is thin: +3.3 ps at SS at sign-off, on the input
   FIFO's port registers from `in_data` (flow extraction +4.3 ps). Those paths
   carry hold buffers for the same port budget, so setup and hold meet there.
