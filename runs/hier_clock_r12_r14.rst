@@ -141,9 +141,13 @@ than 20 um (pin access), and the largest are::
   west-tap branch nets              M5 in place of M7 for their vertical runs
   queue-gate and capture-gate nets  M5 in place of M7 for their vertical runs
 
-``gclk_trunk`` runs east-west along the north strip, where M6 also carries
-the strip's other wires; the first global route of probe Q1 put it on M6, and
-both the incremental and the full routes after the repairs put it on M4. The
+``gclk_trunk`` runs east-west along the north strip, at y = 135 um from its
+root at x = 361 um to two clusters of strip repeaters at x = 281 and 440 um
+(R13's tree database; the net is typed CLOCK and has no non-default rule).
+M6 is the only horizontal layer of the two clock layers, and the strip's port
+nets also run along it; whether they fill M6 there was not measured. The
+first global route of probe Q1 put the trunk on M6, and both the incremental
+and the full routes after the repairs put it on M4. The
 next steps are to find what fills M6 along the strip after the repairs, and
 why the vertical runs take M5 where M7 is open.
 
