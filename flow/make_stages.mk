@@ -50,8 +50,8 @@ $(STAGE_HOME)/%/4_cts.odb: $(STAGE_HOME)/%/4_place.odb flow/scripts/corners.tcl 
 	$(call route_stage,$*,cts,4_cts,LANE_CLOCK_REPORT=$(LANE_CLOCK_REPORT))
 
 # Global route, judged before the detailed route starts
-$(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl
-	$(call route_stage,$*,route,5_1_grt,ROUTE_STEP=global)
+$(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl flow/scripts/clock_route.tcl
+	$(call route_stage,$*,route,5_1_grt,ROUTE_STEP=global $(ROUTE_ARGS_$*))
 
 # Detailed route and antenna repair
 $(STAGE_HOME)/%/5_2_route.odb: $(STAGE_HOME)/%/5_1_grt.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl
@@ -59,15 +59,15 @@ $(STAGE_HOME)/%/5_2_route.odb: $(STAGE_HOME)/%/5_1_grt.odb flow/scripts/corners.
 
 # Three rounds of timing ECO on the extracted route, each only where the route breaks a limit
 # A round routes the level again, which can leave a few small slew misses for the next one.
-eco_scripts = flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/routing_layers.tcl
+eco_scripts = flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/routing_layers.tcl flow/scripts/clock_route.tcl
 $(STAGE_HOME)/%/5_3_eco.odb: $(STAGE_HOME)/%/5_2_route.odb $(eco_scripts)
-	$(call route_stage,$*,eco,5_3_eco,ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco)
+	$(call route_stage,$*,eco,5_3_eco,ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(ROUTE_ARGS_$*))
 
 $(STAGE_HOME)/%/5_4_eco.odb: $(STAGE_HOME)/%/5_3_eco.odb $(eco_scripts)
-	$(call route_stage,$*,eco,5_4_eco,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco)
+	$(call route_stage,$*,eco,5_4_eco,ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(ROUTE_ARGS_$*))
 
 $(STAGE_HOME)/%/5_5_eco.odb: $(STAGE_HOME)/%/5_4_eco.odb $(eco_scripts)
-	$(call route_stage,$*,eco,5_5_eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco)
+	$(call route_stage,$*,eco,5_5_eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(ROUTE_ARGS_$*))
 
 # Threshold-voltage swaps on the extracted route, with the margins of the level's stages.mk
 # A swap keeps the cell's outline, so no wire moves. The stage writes the list, which the

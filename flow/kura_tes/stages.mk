@@ -1,5 +1,10 @@
-# Kura-TES top settings of the stages after the detailed route
+# Kura-TES top settings of the routing and later stages
 # They sit apart from config.mk, whose changes start a new synthesis.
+
+# Clock trunks routed globally alone ahead of the other nets, in the global-route stage and in
+# each ECO round: among the signal nets the router put 11% of their guides below M6 (run R13,
+# 88.9%), and the detailed route then left 79.8% of their wire on M6 and M7
+ROUTE_ARGS_kura_tes = CLOCK_TRUNKS_FIRST=1 CLOCK_PORTS='gclk sclk'
 
 # Threshold-voltage swaps on the routed top where setup is within 10 ps, keeping 5 ps of hold:
 # three input paths missed setup by up to 4.4 ps at sign-off in run R7, where the flow's own

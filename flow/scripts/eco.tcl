@@ -152,7 +152,14 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets rerouted"
 source $::env(REPO_DIR)/flow/scripts/routing_layers.tcl
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
+# A level can route its clock trunks alone first (see the clock route script)
+if {[info exists ::env(CLOCK_TRUNKS_FIRST)] && $::env(CLOCK_TRUNKS_FIRST)} {
+  source $::env(REPO_DIR)/flow/scripts/clock_route.tcl
+  global_route_trunks_first $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion_trunks.rpt \
+    -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
+} else {
+  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion.rpt
+}
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_drc.rpt \
   -droute_end_iter 64 \

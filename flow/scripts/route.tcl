@@ -53,6 +53,13 @@ if {$step eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   check_placement -verbose
 
+  # Route the clock trunks alone and then every net again, where the level asks for it
+  if {[info exists ::env(CLOCK_TRUNKS_FIRST)] && $::env(CLOCK_TRUNKS_FIRST)} {
+    source $::env(REPO_DIR)/flow/scripts/clock_route.tcl
+    global_route_trunks_first $::env(REPORTS_DIR)/5_1_congestion_trunks.rpt \
+      -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_final.rpt
+  }
+
   # Save
   write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
