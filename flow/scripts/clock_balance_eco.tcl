@@ -106,16 +106,20 @@ foreach net [$block getNets] {
 
 lassign [balance_arrivals] times pins latest
 
-# Delay the lanes' tree while the lanes' earliest register lies under the floor
+# Delay the lanes' tree while the lanes' earliest register lies ahead of the top's registers
 # The lanes' registers and banks span a window after their clock pins that the lane's finishing
 # stage reports (its gclk line at SS: min and max over every register and bank clock pin). In run
 # R11 the lanes' earliest register came at 420.7 ps across the hierarchy and the top's latest
 # register at 520.9 ps (100.2 ps of skew), while the top's own registers began at 440.9 ps. A
-# BUFx2 ahead of the lanes' root buffer moves all four lane pins together, as long as the lanes'
-# latest sink stays a buffer's delay (20 ps) short of the top's latest sink. Each such buffer
-# also takes its delay from the paths that the lanes launch into the top, so it is taken out
-# again where the worst setup slack at SS falls under CLOCK_BALANCE_SETUP_FLOOR and below what
-# it was before.
+# BUFx2 ahead of the lanes' root buffer moves all four lane pins together. The target is the
+# top's earliest register once balanced (the floor at least), and a buffer goes in only while
+# the lanes' latest sink, a buffer's delay (20 ps) later, stays within the window of the
+# earliest sink. In run R15 the lanes began at 431.9 ps, above the floor of 427.8 ps but ahead of
+# the top's registers at 444.5 ps, and were left in place: flat timing then missed setup by
+# 7.4 ps on scan_in[53] into a lane's scan input, and met it by 0.5 ps from the top's reset
+# register into a lane's. Each such buffer also takes its delay from the paths that the lanes
+# launch into the top, so it is taken out again where the worst setup slack at SS falls under
+# CLOCK_BALANCE_SETUP_FLOOR and below what it was before.
 proc lane_window {lane_low_ps lane_high_ps} {
   set low 1e9
   set high -1e9
@@ -165,9 +169,10 @@ if {[info exists ::env(LANE_CLOCK_FINAL)]} {
   for {set step 0} {$step < 3} {incr step} {
     lassign [lane_window $lane_low_ps $lane_high_ps] lane_low lane_high
     set floor [expr {$latest - $balance_window}]
-    puts [format "clock_balance: lanes %.1f to %.1f ps at SS, top's latest sink %.1f ps, floor %.1f ps" \
-      $lane_low $lane_high $latest $floor]
-    if {$lane_low >= $floor || $lane_high + 20.0 >= $latest} {
+    set target [expr {max($floor, [tcl::mathfunc::min {*}[dict values $times]])}]
+    puts [format "clock_balance: lanes %.1f to %.1f ps at SS, top's latest sink %.1f ps, floor %.1f ps, target %.1f ps" \
+      $lane_low $lane_high $latest $floor $target]
+    if {$lane_low >= $target || $lane_high + 20.0 - min($target, $lane_low + 20.0) > $balance_window} {
       break
     }
     set setup_before [worst_setup_ps]
