@@ -55,3 +55,9 @@ SO21,2026-12-24,41b2ad0,kura_tes,sign-off (whole run),3.3,0.0,9.0,0,0,98561,SIGN
 R14,2026-12-24,5076414,kura_tes,detailed route (stopped),-3.6 (global route),-7.6,11.0 (SS) / 5.9 (FF) at global route,0,,98561,R13's lane and top tree with a full global route after the global-route stage's repairs: trunk share on M6-M7 88.6% in the guides (R13 88.9%) and 80.3% after the detailed route (R13 79.8%); stopped and the change taken out (b50fddf)
 Q2,2026-12-24,5076414 (probe script outside the repository),kura_tes,global route (probe),,,,,,98561,R14's global route reopened: every trunk net's driver pin disconnected and connected again, and in a second try each driver moved in place, inside an incremental route with only M6-M7 open; the router took no net up again and the guides stayed at 88.6%; the same on a fresh route of R14's tree (90.7% before and after)
 Q3,2026-12-24,41b2ad0 and 5076414 (probe script outside the repository),kura_tes,detailed route (probe),,,,,,98561,trunk nets of R13's and R14's detailed routes by wire below M6: R13 1152 um in all (238 um on nets under 20 um); gclk_trunk 162 um on M4 in both; clknet_0_u_input_fifo.port_clk 66 um on M3 (R13); tap and gate branch nets with their vertical runs on M5
+Q4,2026-12-24,41b2ad0 and cbb8c00 (probe scripts outside the repository),kura_tes,global and detailed route (probe),,,,0 / 2 (trunks alone),0,98561,R13's top tree and global route: trunk guides below M6 came from the first route too (gclk_trunk 159 um on M4; east tap 29.6 um on M5); routed alone with M6-M7 as the signal range as well: 100.0% of trunk guides on M6-M7 (two gcells over by one track); a detailed route of R13's global route with those guides restored: 93.1% of trunk wire on M6-M7 and 0 violations in 12.6 min at 7 threads; trunks routed first in detail with M3-M5 blocked outside their cells: stopped after 25 min in its first iteration
+R15,2026-12-24,cbb8c00,kura_tes,GDS and own checks (top from R13's lane and tree),5.4 (flow),0.0,11.2 (SS) / 7.3 (FF) (flow),0,0,98561,trunks routed globally alone first: top clock layers 93.1% (R13 79.8%); clock balance left the lanes in place (431.9 ps against the top's 444.5 ps); flat timing missed setup by 7.4 ps at SS on scan_in[53] into lane 3 (miss); hier-clock gclk skew 95.6 ps at SS (pass); not signed off
+SO22,2026-12-24,cbb8c00,kura_lane,sign-off (whole run),33.8,0.0,9.8,0,0,16994,R13's lane database under signoff 1.6d: SIGNOFF PASS 27 checks; the same figures as SO20; recorded
+R16,2026-12-24,ef49b97,kura_tes,GDS and own checks (R15's route with a new finishing stage),5.4 (flow),0.0,13.5 (SS) / 8.0 (FF) (flow),0,0,98561,clock balance aims the lanes at the top's earliest register: one BUFx2 moved them to 449.8 to 523.6 ps; flat setup +7.1 ps at SS (pass) but hold -3.3 ps at FF on scan_in[16] into lane 1 (miss; 26.6 ps on the views); hier-clock gclk skew 73.8 ps at SS; clock layers 93.1%
+SO23,2026-12-24,ef49b97,kura_tes,sign-off (stopped after its clocks check failed),,,,0,,98561,clocks FAIL: port_skew func SS sclk 53.2 ps at scan_out_stage_66 (at most 45.5 ps; behind the strip tap's 16 balance buffers); lock design electrical slack equiv lvs ir routing and the function checks passed; stopped before drc and goals so that R17 could run; not recorded
+R17,2026-12-24,working tree of the commit after ef49b97,kura_tes,GDS (R16's route with a new finishing stage),7.1 (flow),0.0,13.5 (SS) / 8.0 (FF) (flow),0,0,98561,sclk strip taps 2 and 3 lost 1 and 2 balance buffers (strip 3 from 53.5 to 35.4 ps after the sclk mean at SS); hold ECO against 38 ps of hold uncertainty at the lane clock pins: 49 cells; neither sign-off nor the own checks ran on it before the session ended

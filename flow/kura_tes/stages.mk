@@ -20,5 +20,11 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
 # SRAM clock pins
 # The lanes' tree is delayed too, by their routed clock window (the lane's final clock report),
 # where no setup path at SS falls under 8 ps for it
+# sclk taps whose registers lie over 30 ps after the sclk mean at SS lose balance buffers, so
+# that port registers keep 15 ps inside sign-off's 45.5 ps (run R16, SO23: 53.2 ps)
+# The lanes' inputs are repaired against a hold uncertainty of 38 ps, the SDC's 8 ps and the
+# 30 ps by which the lane's fast view overstated the hold of lane 1's scan inputs against flat
+# timing in run R16
 FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
-  LANE_CLOCK_FINAL=$(STAGE_HOME)/kura_lane/reports/6_final_clock.txt
+  LANE_CLOCK_FINAL=$(STAGE_HOME)/kura_lane/reports/6_final_clock.txt LANE_PIN_HOLD_UNCERTAINTY=38 \
+  CLOCK_BALANCE_SCLK_LATE=30

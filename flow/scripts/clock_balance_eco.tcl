@@ -104,6 +104,74 @@ foreach net [$block getNets] {
   }
 }
 
+# Take balance buffers out of an sclk tap whose registers come late
+# The tree stage balances each sclk tap on placement estimates with a chain of BUFx2 ahead of
+# it. With the trunks routed on M6 and M7 (run R16), the strip tap's 16 buffers left its
+# registers up to 53.2 ps after the mean of the sclk registers at SS, where sign-off allows a
+# port register 45.5 ps (5% of the period). While a tap's latest register lies more than
+# CLOCK_BALANCE_SCLK_LATE after that mean, the chain's last buffer is taken out, and its input
+# net takes the tap and is routed again.
+proc sclk_times {} {
+  set_propagated_clock [all_clocks]
+  set times [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] sclk] {
+    dict set times [string map {\\ ""} [get_full_name $pin]] [expr {[dict get $corners SS] * 1e12}]
+  }
+  return $times
+}
+set ::clock_balance_nets {}
+if {[info exists ::env(CLOCK_BALANCE_SCLK_LATE)]} {
+  foreach tap [$block getInsts] {
+    if {![string match "sclk_*_tap" [$tap getName]]} {
+      continue
+    }
+    set tap_input [$tap findITerm A]
+    set registers [lmap name [tree_registers [[$tap getFirstOutput] getNet]] {string map {\\ ""} $name}]
+    for {set step 0} {$step < 8} {incr step} {
+      set feed [$tap_input getNet]
+      set driver ""
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match "[$tap getName]_balance_*" [[$driver getInst] getName]]} {
+        break
+      }
+      set times [sclk_times]
+      set total 0.0
+      foreach time [dict values $times] {
+        set total [expr {$total + $time}]
+      }
+      set mean [expr {$total / [dict size $times]}]
+      set tap_latest -1e9
+      foreach register $registers {
+        if {[dict exists $times $register]} {
+          set tap_latest [expr {max($tap_latest, [dict get $times $register])}]
+        }
+      }
+      if {$tap_latest - $mean <= $::env(CLOCK_BALANCE_SCLK_LATE)} {
+        break
+      }
+      set buffer [$driver getInst]
+      set buffer_name [$buffer getName]
+      set input_net [[$buffer findITerm A] getNet]
+      $tap_input disconnect
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $feed
+      $tap_input connect $input_net
+      if {[$input_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input_net getWire]
+      }
+      lappend ::clock_balance_nets $input_net
+      puts [format "clock_balance: %s registers up to %.1f ps at SS, %.1f ps after the sclk mean, balance buffer %s taken out" \
+        [$tap getName] $tap_latest [expr {$tap_latest - $mean}] $buffer_name]
+    }
+  }
+}
+
 lassign [balance_arrivals] times pins latest
 
 # Delay the lanes' tree while the lanes' earliest register lies ahead of the top's registers

@@ -32,6 +32,7 @@ global_route -start_incremental
 
 # Delay the early clock trees first, where the level asks for it, and read the SDC once more,
 # since the port budgets follow the registers' mean arrival
+set ::clock_balance_nets {}
 if {[info exists ::env(CLOCK_BALANCE_WINDOW)]} {
   source $::env(REPO_DIR)/flow/scripts/clock_balance_eco.tcl
   read_sdc $::env(SDC_FILE)
@@ -41,7 +42,23 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 # A slew repair first: the same rebuild left one pin 0.4 ps over the 90 ps limit at SS.
 repair_design -slew_margin 5 -cap_margin 5
+# Repair the lanes' inputs to a wider hold margin, where the level asks for it
+# The lane's fast view gives its inputs less hold than flat timing of both netlists does: in
+# run R16, scan_in[16] into lane 1 had 26.6 ps of hold at FF on the views and -3.3 ps flat. A
+# hold uncertainty on the lanes' clock pins raises the margin of those checks alone, and is
+# taken off again before the constraints are written.
+set lane_clock_pins {}
+if {[info exists ::env(LANE_PIN_HOLD_UNCERTAINTY)]} {
+  foreach cell [get_cells * -filter "ref_name == kura_lane"] {
+    lappend lane_clock_pins [get_pins -of_objects $cell -filter "lib_pin_name == gclk"]
+  }
+  set_clock_uncertainty -hold $::env(LANE_PIN_HOLD_UNCERTAINTY) $lane_clock_pins
+  puts "hold_eco: hold uncertainty of $::env(LANE_PIN_HOLD_UNCERTAINTY) ps at [llength $lane_clock_pins] lane clock pins"
+}
 repair_timing -hold -hold_margin $hold_margin -verbose
+if {[llength $lane_clock_pins]} {
+  unset_clock_uncertainty -hold $lane_clock_pins
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the new and resized cells only
@@ -75,6 +92,9 @@ foreach inst $new_insts {
     }
   }
 }
+foreach net $::clock_balance_nets {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -83,7 +103,7 @@ dict for {name net} $touched {
 }
 puts "hold_eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-if {[llength $new_insts] > 0} {
+if {[dict size $touched] > 0} {
   detailed_route \
     -output_drc $::env(REPORTS_DIR)/6_hold_drc.rpt \
     -droute_end_iter 64 \
