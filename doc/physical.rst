@@ -423,23 +423,25 @@ Routing and ECO
 
 Signals route on M2 to M6 in the lane and M2 to M7 at the top, and clock nets
 above the leaf buffers on the level's two highest layers. The global router
-does not hold every such net to them. A probe of the top's global route from
-R10's tree stage put 13.3% of the guides of those nets below M6, among them
-half of ``gclk_trunk`` (80 of 160 um on M4), with M6 free along the north
-strip; after the stage's first repair and incremental route the share below
-M6 rose to 15.6% and all of ``gclk_trunk`` lay on M4, which is what the
-stage saved in R10. The nets that the incremental route takes up again lose
-the clock layers. The top's routed share on M6 and M7 is therefore 77.9%
-against the 90% target; the lane's, on M5 and M6, passes. Two fixes were
-tried and taken out again. A full global route after the stage's repairs
-(run R14, on R13's tree) left the guides at 88.6% on M6-M7, against 88.9%
-in R13 without it, and the detailed route at 80.3% against 79.8%: in both
-runs the detailed router, not the incremental passes, takes most of the
-share (M7 fell from 1,590 to 1,255 um in R13, and M2 to M5 rose by 500 um),
-and R13's finishing stage lost nothing (79.8% on its final database). A
-probe that marked every trunk net for the incremental route with only M6 and
-M7 open left the guides unchanged, since the router took none of them up
-again. The tree and
+does not hold every such net to them when it routes them among the signal
+nets: in R13 it left 11% of the top's trunk guides below M6, among them all
+of ``gclk_trunk`` (160 um on M4) and the east tap's 30 um vertical run on
+M5, and the detailed route then left 79.8% of the trunk wire on M6 and M7.
+Routed alone, with M6 and M7 as their only layers, the same nets kept every
+guide there. The top's global-route stage and its ECO rounds therefore route
+the trunk nets alone first, then route every net, and then give the trunk
+nets their first guides back (``CLOCK_TRUNKS_FIRST`` in the top's stage
+settings). The clock layers carry little signal wire (M6 6.8% and M7 3.5% of
+their capacity in R13), so the restored guides fit beside it; routed alone,
+two gcells beside the strip's balance buffers overflow by one track, which
+the detailed router resolves. In run R15 the detailed router kept 93.1% of
+the trunk wire on M6 and M7, with no violation, against 79.8% in R13. The
+lane keeps the plain route and passes at 90.5%. Two earlier fixes were tried
+and taken out: a full global route after the stage's repairs (run R14), and
+an incremental route with only M6 and M7 open (probe Q2), which took none of
+the nets up again. Routing the trunks first in detail as well, with M3 to
+M5 blocked outside their cells, was stopped after 25 minutes in its first
+iteration (probe Q4), since the global fix alone met the target. The tree and
 global-route repairs keep 20 ps of setup, 10 ps of hold and 20% of slew and
 capacitance margin, since routing took those away in run R1. At the top the
 global-route stage repairs slew and capacitance once more after its hold

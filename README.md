@@ -43,6 +43,17 @@ not help). `make handoff` and `make pictures` then ran on R13.
   a point, which is the figure for two multiply-add units, where the lane has
   one and measures 11.42 (see below). The top is therefore not signed off.
 
+After R13 the top's clock trunks are routed globally alone ahead of the
+other nets (cbb8c00), and the finishing stage changed in three places
+(ef49b97, f606fb8). Runs R15 to R17 rebuilt the top from R13's lane and top
+tree with them; the top's clock wire on M6-M7 rose from 79.8% to 93.1% (R15,
+R16). None of R15 to R17 has a top sign-off verdict: SO23 on R16 failed the
+sclk port skew (53.2 ps against 45.5 ps), which R17's finishing stage answers,
+and neither sign-off nor the own checks ran on R17 before the session ended
+(record in `runs/clock_layers_r15_r16.rst`). The lane's database is R13's; its
+sign-off under the current command (SO22) passes, 27 checks. The figures below
+are R13's unless a row names a later run.
+
 ## Targets and measured figures
 
 Figures name the run in `runs/runs.csv` and the commit of the scripts that
@@ -58,7 +69,7 @@ made it. SS is the slow corner with every derate and the uncertainty.
 | Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 65.8 ps, latency 475.0 ps, clock slew 36.7 ps (sign-off) | SO21 |
 | Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 88.4 ps at SS (437.0 to 525.3 ps; the lanes' banks now inside their registers' window and the lanes delayed by one buffer at the top), 61.4 ps at FF; insertion 525.3 ps; sclk 49.2 ps at SS. R11 read 100.2 ps | `make hier-clock` in R13 |
 | Flat timing, both netlists and every SPEF | no miss | passes: setup +10.7 ps and hold +3.8 ps at SS, hold +2.9 ps at FF (ports included, budgets from the flat mean arrival); register to register setup +14.6 ps, hold +18.5 ps at SS and +8.7 ps at FF; lane clock pins within 3.9 ps (limit 10 ps, review finding R8) | `make flat-timing` in R13 |
-| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 90.5% in the lane (pass); 79.8% at the top (a miss) | `make lane-clock-layers top-clock-layers` in R13 |
+| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 90.5% in the lane (pass); 93.1% at the top (pass; R13 79.8%) | `make lane-clock-layers top-clock-layers` in R13 (lane) and R16 (top, ef49b97) |
 | Static IR drop | 1.5% (lane), 1.0% (top) | 0.59% (lane); 0.79% at the top | SO20, SO21 |
 | Power on the workload (typical) | | 26.98 mW a lane; 157.94 mW for the top with its lanes | SO20, SO21 |
 | SLVT share | at most 25% of cells | 9.8% (lane), 12.1% (top) | `make slvt-share` in R13 |
@@ -90,16 +101,16 @@ sign-off items; the own checks' misses stand here):
 - `NUM_FMA` is 1 by the sizing rule, so the sustained figure is 11.42, above
   the locked goal of 8.2, which is the figure for two units. This is the one
   item that keeps the top at SIGNOFF OPEN.
-- Clock wire above the leaves at the top is 79.8% on M6-M7 in R13, under 90%;
-  the lane passes, narrowly (90.5%). The global router leaves about 11% of the
-  trunk guides below M6 (88.9% on M6-M7 in R13), and the detailed router
-  takes the share down to 79.8% (M7 from 1,590 um of guides to 1,255 um of
-  wire). A full global route after the repairs (run R14) changed neither
-  figure by more than half a point, and an incremental route with only M6 and
-  M7 open took none of the nets up again (probe Q2); both were taken out. The
-  largest losses are `gclk_trunk` (162 um, wholly on M4 after the repairs'
-  routes) and vertical runs on M5 in place of M7 (probe Q3). No fix is in the
-  flow (record in `runs/hier_clock_r12_r14.rst`).
+- The top of the final commit has no sign-off verdict. R17 (f606fb8's
+  finishing stage on R16's route) reached GDS with flow setup +7.1 ps and hold
+  +13.5 ps (SS) and +8.0 ps (FF); sign-off, flat timing and the clock across
+  the hierarchy were not run on it. On R16, sign-off failed the sclk port skew
+  (53.2 ps) and flat timing missed hold at FF by 3.3 ps on `scan_in[16]` into
+  lane 1, where the lane's fast view reads 26.6 ps; that 30 ps gap between the
+  view and flat timing is not explained.
+- Clock wire above the leaves at the top passes since the trunks are routed
+  globally alone first (93.1% on R15 and R16, 79.8% in R13); the lane keeps
+  the plain route and passes narrowly (90.5%).
 - The top's setup margin is thin: +3.3 ps at SS at sign-off, on the input
   FIFO's port registers from `in_data` (flow extraction +4.3 ps). Those paths
   carry hold buffers for the same port budget, so setup and hold meet there.
