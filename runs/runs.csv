@@ -61,3 +61,7 @@ SO22,2026-12-24,cbb8c00,kura_lane,sign-off (whole run),33.8,0.0,9.8,0,0,16994,R1
 R16,2026-12-24,ef49b97,kura_tes,GDS and own checks (R15's route with a new finishing stage),5.4 (flow),0.0,13.5 (SS) / 8.0 (FF) (flow),0,0,98561,clock balance aims the lanes at the top's earliest register: one BUFx2 moved them to 449.8 to 523.6 ps; flat setup +7.1 ps at SS (pass) but hold -3.3 ps at FF on scan_in[16] into lane 1 (miss; 26.6 ps on the views); hier-clock gclk skew 73.8 ps at SS; clock layers 93.1%
 SO23,2026-12-24,ef49b97,kura_tes,sign-off (stopped after its clocks check failed),,,,0,,98561,clocks FAIL: port_skew func SS sclk 53.2 ps at scan_out_stage_66 (at most 45.5 ps; behind the strip tap's 16 balance buffers); lock design electrical slack equiv lvs ir routing and the function checks passed; stopped before drc and goals so that R17 could run; not recorded
 R17,2026-12-24,working tree of the commit after ef49b97,kura_tes,GDS (R16's route with a new finishing stage),7.1 (flow),0.0,13.5 (SS) / 8.0 (FF) (flow),0,0,98561,sclk strip taps 2 and 3 lost 1 and 2 balance buffers (strip 3 from 53.5 to 35.4 ps after the sclk mean at SS); hold ECO against 38 ps of hold uncertainty at the lane clock pins: 49 cells; neither sign-off nor the own checks ran on it before the session ended
+SO24,2026-12-24,f606fb8,kura_tes,sign-off (whole run) on R17,6.8,0.0,8.5,0,0,98561,SIGNOFF OPEN: 28 checks passed (lock size structure design equiv grid placement parasitics electrical slack corners clocks constrained exceptions sdc bench crossings coverage routing rtl gatesim power macros ir lvs mutants drc levels); only the workload goal open on its pending row; sclk port skew 24.0 ps (SO23 53.2 ps; limit 45.5); gclk port skew 43.2 ps (limit 55.6); skew 68.2 ps; latency 462.7 ps; clock slew 47.7 ps at TT at u_input_fifo.port_data[184] (limit 50); 157.92 mW; 42 min at -j 6; recorded
+R17 checks,2026-12-24,f606fb8,both,own checks on R17 (make -k own-checks),7.1 (flat SS),0.0,16.1 (flat SS) / 8.1 (flat FF),,,98561,every own check passes: four-state; scan shift through every chain; clock layers 90.5% (lane; R13's lane) and 93.2% (top); flow and floorplan checks of both levels; flat timing setup +7.1 ps and hold +16.1 ps at SS and +8.1 ps at FF (R16 -3.3 ps on the same scan_in[16] endpoint); register to register setup +24.1 ps and hold +18.6 / +8.5 ps; hier-clock gclk skew 73.8 ps at SS (437.4 to 511.3 ps; insertion 511.3 ps) and sclk 35.5 ps; SLVT share and utilization pass
+Q5,2026-12-24,293cb7d (probe script outside the repository),kura_lane,global route (probe),,,,,,16994,R13's lane global route: 96.1% of the 182 trunk nets' guides on M5-M6 (M4 200.6 um); routed alone first as the top's trunks are: 100.0%
+Q6,2026-12-24,f606fb8 (probe script outside the repository),kura_lane,timing of R13's routed lane alone at FF,,,34.8 / 4.2 (scan_in[2]),,,16994,hold at the lane's scan inputs with the lane's constraints as the views are written (no derates) and then with the derates of FF: scan_in[2] 34.8 to 4.2 ps; scan_in[5] 31.2 to 2.3 ps; scan_in[7] 32.4 to 4.6 ps; the 28 to 31 ps that the derates take inside the lane are the gap between the fast view (26.6 ps) and flat timing (-3.3 ps) seen in R16

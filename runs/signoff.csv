@@ -19,7 +19,7 @@ kura_tes,bench_cycles,37456
 kura_tes,bench_cycles_per_point,11.422
 kura_tes,bench_steady_end_ns,36139
 kura_tes,bench_steady_start_ns,4286.6
-kura_tes,cell_area_um2,5019.37
+kura_tes,cell_area_um2,5020.17
 kura_tes,core_area_um2,96805.6
 kura_tes,die_area_um2,98560.8
 kura_tes,excepted_endpoints,6014
@@ -27,8 +27,8 @@ kura_tes,exceptions,11
 kura_tes,hold_slack_ns,0.00851
 kura_tes,max_delays_ns,10.909
 kura_tes,period_ns,1.111
-kura_tes,power_mw,157.924
-kura_tes,setup_slack_ns,0.005115
+kura_tes,power_mw,157.919
+kura_tes,setup_slack_ns,0.006826
 kura_tes,synth_cells,24959
 kura_tes,timed_endpoints,25996
-kura_tes,wire_length_um,305693
+kura_tes,wire_length_um,305699

@@ -46,13 +46,18 @@ not help). `make handoff` and `make pictures` then ran on R13.
 After R13 the top's clock trunks are routed globally alone ahead of the
 other nets (cbb8c00), and the finishing stage changed in three places
 (ef49b97, f606fb8). Runs R15 to R17 rebuilt the top from R13's lane and top
-tree with them; the top's clock wire on M6-M7 rose from 79.8% to 93.1% (R15,
-R16). None of R15 to R17 has a top sign-off verdict: SO23 on R16 failed the
-sclk port skew (53.2 ps against 45.5 ps), which R17's finishing stage answers,
-and neither sign-off nor the own checks ran on R17 before the session ended
-(record in `runs/clock_layers_r15_r16.rst`). The lane's database is R13's; its
-sign-off under the current command (SO22) passes, 27 checks. The figures below
-are R13's unless a row names a later run.
+tree with them. R17, the top of f606fb8, has its sign-off verdict:
+
+- `kura_tes` on R17: **SIGNOFF OPEN** (SO24, recorded): 28 checks pass, the
+  sclk port skew among them (24.0 ps; 53.2 ps in SO23 on R16); only the
+  workload goal stays open on its pending row.
+- Every own check passes on R17 with R13's lane (`make -k own-checks`): flat
+  timing +7.1 ps setup, +16.1 ps hold at SS and +8.1 ps at FF; clock wire
+  above the leaves 93.2% at the top.
+
+The lane's database is R13's; its sign-off under the current command (SO22)
+passes, 27 checks. The figures below are R13's unless a row names a later run
+(records in `runs/runs.csv` and `runs/clock_layers_r15_r16.rst`).
 
 ## Targets and measured figures
 
@@ -62,14 +67,14 @@ made it. SS is the slow corner with every derate and the uncertainty.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | gclk period, lane | 1,111 ps, no setup or hold miss at any corner | setup +33.8 ps, hold +9.8 ps (sign-off, all corners and both modes) | SO20 on R13, 41b2ad0 |
-| gclk and sclk periods, top | 1,111 ps and 909 ps, no setup or hold miss | setup +3.3 ps, hold +9.0 ps (sign-off, all corners and both modes) | SO21 on R13, 41b2ad0 |
+| gclk and sclk periods, top | 1,111 ps and 909 ps, no setup or hold miss | setup +6.8 ps, hold +8.5 ps (sign-off, all corners and both modes, on the lane views) | SO24 on R17, f606fb8 |
 | Lane sign-off | SIGNOFF PASS | PASS: 26 checks passed, among them DRC, LVS, equivalence, crossings, IR, clocks, electrical | SO20 on R13 |
-| Top sign-off | SIGNOFF PASS | OPEN: 27 checks passed, the workload goal open on its pending row | SO21 on R13 |
+| Top sign-off | SIGNOFF PASS | OPEN: 28 checks passed, the workload goal open on its pending row | SO24 on R17 |
 | Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 70.2 ps, latency 350.9 ps, clock slew 31.1 ps (sign-off) | SO20 |
-| Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 65.8 ps, latency 475.0 ps, clock slew 36.7 ps (sign-off) | SO21 |
-| Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 88.4 ps at SS (437.0 to 525.3 ps; the lanes' banks now inside their registers' window and the lanes delayed by one buffer at the top), 61.4 ps at FF; insertion 525.3 ps; sclk 49.2 ps at SS. R11 read 100.2 ps | `make hier-clock` in R13 |
-| Flat timing, both netlists and every SPEF | no miss | passes: setup +10.7 ps and hold +3.8 ps at SS, hold +2.9 ps at FF (ports included, budgets from the flat mean arrival); register to register setup +14.6 ps, hold +18.5 ps at SS and +8.7 ps at FF; lane clock pins within 3.9 ps (limit 10 ps, review finding R8) | `make flat-timing` in R13 |
-| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 90.5% in the lane (pass); 93.1% at the top (pass; R13 79.8%) | `make lane-clock-layers top-clock-layers` in R13 (lane) and R16 (top, ef49b97) |
+| Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 68.2 ps, latency 462.7 ps, clock slew 47.7 ps at TT (sign-off, register and SRAM clock pins); the lanes' clock pins see 58 to 60 ps at TT, which sign-off does not judge (see below) | SO24 |
+| Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 73.8 ps at SS (437.4 to 511.3 ps), insertion 511.3 ps; sclk 35.5 ps. R13: 88.4 ps | `make hier-clock` on R17 |
+| Flat timing, both netlists and every SPEF | no miss | passes: setup +7.1 ps and hold +16.1 ps at SS, hold +8.1 ps at FF (ports included, budgets from the flat mean arrival); register to register setup +24.1 ps, hold +18.6 ps at SS and +8.5 ps at FF; lane clock pins within 3.8 ps at SS and 3.2 ps at FF (limit 10 ps, review finding R8) | `make flat-timing` on R17 |
+| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 90.5% in the lane (pass); 93.2% at the top (pass; R13 79.8%) | `make lane-clock-layers top-clock-layers` on R13 (lane) and R17 (top) |
 | Static IR drop | 1.5% (lane), 1.0% (top) | 0.59% (lane); 0.79% at the top | SO20, SO21 |
 | Power on the workload (typical) | | 26.98 mW a lane; 157.94 mW for the top with its lanes | SO20, SO21 |
 | SLVT share | at most 25% of cells | 9.8% (lane), 12.1% (top) | `make slvt-share` in R13 |
@@ -101,13 +106,19 @@ sign-off items; the own checks' misses stand here):
 - `NUM_FMA` is 1 by the sizing rule, so the sustained figure is 11.42, above
   the locked goal of 8.2, which is the figure for two units. This is the one
   item that keeps the top at SIGNOFF OPEN.
-- The top of the final commit has no sign-off verdict. R17 (f606fb8's
-  finishing stage on R16's route) reached GDS with flow setup +7.1 ps and hold
-  +13.5 ps (SS) and +8.0 ps (FF); sign-off, flat timing and the clock across
-  the hierarchy were not run on it. On R16, sign-off failed the sclk port skew
-  (53.2 ps) and flat timing missed hold at FF by 3.3 ps on `scan_in[16]` into
-  lane 1, where the lane's fast view reads 26.6 ps; that 30 ps gap between the
-  view and flat timing is not explained.
+- The lane's views carry no derate in their setup and hold checks: the views
+  are written without derates so that the top applies its own, but a
+  derate reaches only the view's delay arcs. Timed alone at FF, the lane's
+  hold at `scan_in[2]` falls from 34.8 ps without derates to 4.2 ps with them
+  (probe Q6), which is the 30 ps gap that R16 showed between the top's view
+  and flat timing. The top's hold ECO therefore repairs the lanes' inputs
+  against 38 ps of hold uncertainty on their clock pins, and flat timing is
+  the judge of the paths into the lanes; sign-off times the top on the views.
+- Clock transition at the lanes' clock pins: the two branch nets of the top's
+  lane tree are routed on M4 over 146 um, and the lane pins see 58 to 60 ps
+  of slew at TT (62 to 64 ps at SS) in SO24's timing, above the 50 ps clock
+  transition limit; sign-off does not apply that limit to a hardened block's
+  pin, and the lanes' views are timed with that slew.
 - Clock wire above the leaves at the top passes since the trunks are routed
   globally alone first (93.1% on R15 and R16, 79.8% in R13); the lane keeps
   the plain route and passes narrowly (90.5%).
