@@ -410,6 +410,22 @@ west cap (run R6). Last, an sclk register on a port path clocked more than
 to three in turn: sign-off allows 5% of the period, 45.5 ps, and two sclk port
 registers stood 48.7 ps early in run R5.
 
+Two steps guard the clock transition limit of 50 ps where the plan alone
+does not. The tree builder now and then passes its cluster diameter of
+25 um: in R13's tree one leaf of the input FIFO's port clock reached 67 um up
+the west edge on M3, and its far registers saw 47.7 ps at TT at sign-off
+(SO24). A leaf whose registers span more than 60 um therefore gets a copy of
+its driver among the registers more than 30 um away, fed from the driver's
+own input net so that they keep their depth. And the router takes the lane
+tree's two branch nets, which end on the lanes' clock pins, for leaves and
+routes them among the signals: in R17 both ran 146 um on M4, and the lane
+pins saw 58 to 60 ps at TT, a limit that sign-off does not apply to a
+hardened block's pin. They are routed at twice the width and spacing on M4,
+M6 and M7. M5 and below keep their width, since each layer is drawn in
+rectangles only: with the rule on every layer, the lane trunk's M5 jogs at
+its buffers' pins broke that rule nine times and the detailed router did not
+clear them (probe Q7).
+
 The lane trunk's lead is aimed 26 ps short of the lane's reported insertion
 delay. Both ends of that comparison are estimates at the tree stage: in run
 R5 the routed top's registers came 46.5 ps earlier than estimated and its lane
@@ -436,7 +452,9 @@ their capacity in R13), so the restored guides fit beside it; routed alone,
 two gcells beside the strip's balance buffers overflow by one track, which
 the detailed router resolves. In run R15 the detailed router kept 93.1% of
 the trunk wire on M6 and M7, with no violation, against 79.8% in R13. The
-lane keeps the plain route and passes at 90.5%. Two earlier fixes were tried
+lane's stages do the same since 293cb7d: among the signal nets 96.1% of its
+trunk guides lay on M5 and M6 in R13, which kept 90.5% of the routed wire
+there, and routed alone first every guide did (probe Q5). Two earlier fixes were tried
 and taken out: a full global route after the stage's repairs (run R14), and
 an incremental route with only M6 and M7 open (probe Q2), which took none of
 the nets up again. Routing the trunks first in detail as well, with M3 to

@@ -197,6 +197,73 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# Split leaves that reach far from their driver
+# The tree builder passes its cluster diameter now and then: in run R13's tree one leaf of the
+# input FIFO's port clock reached 67 um up the west edge on M3, and its far registers saw 47.7 ps
+# of clock slew at TT at sign-off (SO24, limit 50 ps). In a leaf whose registers span more than
+# 60 um, those more than 30 um from the driver move to a copy of it placed among them and fed
+# from the driver's own input net, so that they keep their depth in the tree.
+set leaf_span [expr {round(60.0 * $dbu)}]
+set leaf_reach [expr {round(30.0 * $dbu)}]
+set split_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set xs {}
+  set ys {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $xs] < 2 || ![llength $far]} {
+    continue
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > $leaf_span} {
+    lappend split_leaves [list $net $driver $far $span]
+  }
+}
+foreach entry $split_leaves {
+  lassign $entry net driver far span
+  set driver_inst [$driver getInst]
+  set input_net [[$driver_inst findITerm A] getNet]
+  set name [regsub -all {[^A-Za-z0-9_]} [$net getName] _]_far
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $copy setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set far_net [odb::dbNet_create $block ${name}_net]
+  $far_net setSigType CLOCK
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $far_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  puts [format "cts: leaf %s spans %.1f um; %d registers moved to %s" [$net getName] \
+    [expr {$span / double($dbu)}] [llength $far] $name]
+}
+puts "cts: [llength $split_leaves] leaves split"
 
 # Tree walk and delay buffers, shared with the finishing stage's clock balance
 source $::env(REPO_DIR)/flow/scripts/clock_tree_procs.tcl
@@ -310,6 +377,19 @@ $lane_root setPlacementStatus PLACED
 [$lane_root findITerm Y] connect $trunk
 foreach net [list $trunk {*}[lmap index {1 2} {$block findNet lane_clock_pair_$index}]] {
   $net setSigType CLOCK
+}
+
+# Route the lane tree's branch nets at twice the width and spacing
+# The router takes a branch net, which ends on the lanes' clock pins, for a leaf and routes it
+# among the signals: in run R17 both ran 146 um on M4, and the lane pins saw 58 to 60 ps of
+# slew at TT at sign-off (SO24) against the clock transition limit of 50 ps, which sign-off
+# does not apply to a hardened block's pin. Twice the width halves the wire's resistance. The
+# rule leaves M5 and below at their own width: every layer is drawn in rectangles only, and
+# with the rule on every layer the lane trunk's M5 jogs at its buffers' pins broke that rule
+# nine times and stayed so through the detailed router's iterations (probe Q7).
+create_ndr -name lane_clock_wide -spacing {M4 *2 M6:M7 *2} -width {M4 *2 M6:M7 *2}
+foreach index {1 2} {
+  assign_ndr -ndr lane_clock_wide -net lane_clock_pair_$index
 }
 
 # Read the lane's own mean insertion delay at SS from its clock tree report
