@@ -22,9 +22,11 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
 # where no setup path at SS falls under 8 ps for it
 # sclk taps whose registers lie over 30 ps after the sclk mean at SS lose balance buffers, so
 # that port registers keep 15 ps inside sign-off's 45.5 ps (run R16, SO23: 53.2 ps)
-# The lanes' inputs are repaired against a hold uncertainty of 38 ps, the SDC's 8 ps and the
-# 30 ps by which the lane's fast view overstated the hold of lane 1's scan inputs against flat
-# timing in run R16
+# The lanes' inputs are repaired against a hold uncertainty of 60 ps: the SDC's 8 ps and the
+# 45 ps by which the lane's fast view overstated the hold of lane 1's scan inputs against flat
+# timing in run R18 (41.0 ps on the views, -4.0 ps flat; 30 ps in run R16), and 7 ps, since the
+# repair against 38 ps left those inputs 5 ps short of its margin on the views in R18. The gap
+# is the lane's own derate, which the views' check arcs do not carry (probe Q6).
 FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
-  LANE_CLOCK_FINAL=$(STAGE_HOME)/kura_lane/reports/6_final_clock.txt LANE_PIN_HOLD_UNCERTAINTY=38 \
+  LANE_CLOCK_FINAL=$(STAGE_HOME)/kura_lane/reports/6_final_clock.txt LANE_PIN_HOLD_UNCERTAINTY=60 \
   CLOCK_BALANCE_SCLK_LATE=30
