@@ -425,6 +425,13 @@ M6 and M7. M5 and below keep their width, since each layer is drawn in
 rectangles only: with the rule on every layer, the lane trunk's M5 jogs at
 its buffers' pins broke that rule nine times and the detailed router did not
 clear them (probe Q7).
+In R18 the split took one leaf of 80.7 um, and sign-off's clock slew fell
+from 47.7 ps (SO24) to 35.0 ps (SO26). The wide rule did not help: the
+branch nets routed clean at twice the width, but their extracted resistance
+was R17's (2,817 against 2,815 ohm) and the lane pins saw 60.1 to 61.8 ps at
+TT in SO26. Whether the extraction reads the rule's width was not
+established. The fix not made is a deeper lane tree, with a buffer about
+every 70 um and one beside each lane pin.
 
 The lane trunk's lead is aimed 26 ps short of the lane's reported insertion
 delay. Both ends of that comparison are estimates at the tree stage: in run
@@ -522,6 +529,20 @@ in four iterations; the flow's extraction then read hold +12.5 ps at SS and
 +8.0 ps at FF, with setup unchanged at +10.8 ps. Unlike the full ECO rounds,
 this keeps every other wire and the router's patches on them, since nothing
 is written after an extraction in the same session.
+
+The top times each lane by its Liberty views, whose setup and hold checks
+carry no derate: the views are written without derates so that the top
+applies its own, but a derate reaches only a view's delay arcs, not its
+checks. Timed alone at FF, the lane's hold at its scan inputs falls by 28 to
+31 ps when the derates are applied (probe Q6 on R13's lane, Q6b on R18's),
+and flat timing of both netlists found the top's views 30 ps (R16) and
+45 ps (R18) too kind on lane 1's scan inputs. The hold ECO therefore repairs
+the lanes' inputs against a hold uncertainty on the lane clock pins, taken
+off again before the constraints are written: 38 ps from f606fb8, missed by
+4.0 ps flat in R18, where the repair also stopped 5 ps short of its margin,
+and 60 ps from 33308e1 (run R19: 120 cells, against 92 at 38 ps). The cause
+of the 15 ps beyond the derate was not traced. Flat timing is the judge of
+the paths into the lanes.
 
 Ahead of the hold repair, the top's finishing stage balances its clock on
 the same extracted wires (``flow/scripts/clock_balance_eco.tcl``, asked for

@@ -65,3 +65,10 @@ SO24,2026-12-24,f606fb8,kura_tes,sign-off (whole run) on R17,6.8,0.0,8.5,0,0,985
 R17 checks,2026-12-24,f606fb8,both,own checks on R17 (make -k own-checks),7.1 (flat SS),0.0,16.1 (flat SS) / 8.1 (flat FF),,,98561,every own check passes: four-state; scan shift through every chain; clock layers 90.5% (lane; R13's lane) and 93.2% (top); flow and floorplan checks of both levels; flat timing setup +7.1 ps and hold +16.1 ps at SS and +8.1 ps at FF (R16 -3.3 ps on the same scan_in[16] endpoint); register to register setup +24.1 ps and hold +18.6 / +8.5 ps; hier-clock gclk skew 73.8 ps at SS (437.4 to 511.3 ps; insertion 511.3 ps) and sclk 35.5 ps; SLVT share and utilization pass
 Q5,2026-12-24,293cb7d (probe script outside the repository),kura_lane,global route (probe),,,,,,16994,R13's lane global route: 96.1% of the 182 trunk nets' guides on M5-M6 (M4 200.6 um); routed alone first as the top's trunks are: 100.0%
 Q6,2026-12-24,f606fb8 (probe script outside the repository),kura_lane,timing of R13's routed lane alone at FF,,,34.8 / 4.2 (scan_in[2]),,,16994,hold at the lane's scan inputs with the lane's constraints as the views are written (no derates) and then with the derates of FF: scan_in[2] 34.8 to 4.2 ps; scan_in[5] 31.2 to 2.3 ps; scan_in[7] 32.4 to 4.6 ps; the 28 to 31 ps that the derates take inside the lane are the gap between the fast view (26.6 ps) and flat timing (-3.3 ps) seen in R16
+Q7,2026-12-24,da9eaf1's tree stage (probe stage folders outside the repository),kura_tes,tree global and detailed route (probe; R13's placement at six threads),-15.6 (global route),-19.6,0.0,0,0 / 9,98561,the leaf split moved 5 registers of clknet_leaf_7_u_input_fifo.port_clk (74.4 um) to a copy of its driver; with the wide rule on every layer of the lane trunk and both branch nets the detailed route kept 9 rect-only violations on the trunk's M5 jogs at its buffers' pins from the 6th iteration on and was stopped; with the rule on M4 M6 M7 and the branch nets alone it ended at 0 violations
+R18,2026-12-24,293cb7d (clean clone; flow/kura_tes/cts.tcl of da9eaf1 copied in before the top's tree stage),kura_lane,GDS and views (make signoff from an empty build),39.0 (flow),0.0,23.6 (SS) / 2.8 (FF) (flow),0,0,16994,lane trunks routed globally alone first: trunk wire on M5-M6 94.6% after the detailed route and 94.2% on the final database (R13 90.5%); ECO rounds 5_3 to 5_5 ran (last round at 0.0 ps at both corners); no threshold-voltage swap; lane GDS 1 h 45 min after the start
+SO25,2026-12-24,293cb7d,kura_lane,sign-off (whole run) on R18,38.1,0.0,7.4,0,0,16994,SIGNOFF PASS: 26 checks (lock not applicable in a clone outside the project's folder); skew 64.8 ps; latency 355.0 ps; clock slew 30.0 ps; port skew 35.8 ps; IR 0.57%; 27.00 mW; recorded
+R18,2026-12-24,293cb7d with da9eaf1's top tree stage (see the row above),kura_tes,GDS (make signoff from an empty build),11.9 (flow),0.0,8.4 (SS) / 5.8 (FF) (flow),0,0,98561,the tree stage split one leaf (clknet_leaf_7_u_input_fifo.port_clk 80.7 um; 5 registers); branch nets routed at twice the width on M4 (146 um each) with 0 violations; their extracted resistance is that of R17 (2817 against 2815 ohm) and the lane pins see 60.1 to 61.8 ps at TT; clock balance took out one balance buffer on each of sclk strip taps 2 and 3 and delayed one output-buffer gate; hold ECO 92 cells; top GDS 2 h 45 min after the start
+SO26,2026-12-24,293cb7d with da9eaf1's top tree stage,kura_tes,sign-off (whole run) on R18,10.5,0.0,9.0,0,0,98561,SIGNOFF OPEN: 27 checks passed (lock not applicable in the clone); only the workload goal open on its pending row; skew 78.3 ps; latency 456.4 ps; clock slew 35.0 ps at TT (SO24 47.7 ps at the split leaf); port skew gclk 40.3 ps and sclk 24.3 ps; IR 0.62%; 157.98 mW; 41 min; recorded
+R18 checks,2026-12-24,293cb7d with da9eaf1's top tree stage,both,own checks on R18 (make signoff),14.1 (flat SS),0.0,3.0 (flat SS) / -4.0 (flat FF),,,98561,every own check passes but flat timing: flat hold at FF -4.0 ps on scan_in[16] into lane 1 (6 endpoints; tns -14.6 ps) where the views read 41.0 ps (miss); flat setup +14.1 ps and hold +3.0 ps at SS; register to register setup +41.8 ps and hold +18.8 / +9.0 ps; lane clock pins within 6.2 ps (SS) and 5.3 ps (FF); hier-clock gclk skew 81.4 ps at SS (420.7 to 502.1 ps) and 63.0 ps at FF; sclk 35.8 ps; clock layers 94.2% (lane) and 93.3% (top); scan shift through 14 and 67 chains; four-state; flow and floorplan checks; SLVT 9.7% and 12.2%; utilization 62.4% and 81.0%
+Q6b,2026-12-24,33308e1 (probe script outside the repository),kura_lane,timing of R18's routed lane alone at FF,,,33.2 / 2.3 (scan_in[2]),,,16994,as Q6 on R18's lane: the derates take 30.9 ps (scan_in[2]); 29.2 ps (scan_in[5]) and 28.4 ps (scan_in[7]) of hold; of the 45 ps gap between the top's views and flat timing in R18 about 30 ps is thus the lane's derate; the rest was not traced

@@ -383,7 +383,9 @@ foreach net [list $trunk {*}[lmap index {1 2} {$block findNet lane_clock_pair_$i
 # The router takes a branch net, which ends on the lanes' clock pins, for a leaf and routes it
 # among the signals: in run R17 both ran 146 um on M4, and the lane pins saw 58 to 60 ps of
 # slew at TT at sign-off (SO24) against the clock transition limit of 50 ps, which sign-off
-# does not apply to a hardened block's pin. Twice the width halves the wire's resistance. The
+# does not apply to a hardened block's pin. Twice the width halves the wire's resistance, but
+# in run R18 the extraction gave the nets R17's resistance and the pins still 60 to 62 ps at TT,
+# so this rule alone does not meet the limit; buffers every 70 um or so would. The
 # rule leaves M5 and below at their own width: every layer is drawn in rectangles only, and
 # with the rule on every layer the lane trunk's M5 jogs at its buffers' pins broke that rule
 # nine times and stayed so through the detailed router's iterations (probe Q7).

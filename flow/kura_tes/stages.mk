@@ -25,8 +25,9 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
 # The lanes' inputs are repaired against a hold uncertainty of 60 ps: the SDC's 8 ps and the
 # 45 ps by which the lane's fast view overstated the hold of lane 1's scan inputs against flat
 # timing in run R18 (41.0 ps on the views, -4.0 ps flat; 30 ps in run R16), and 7 ps, since the
-# repair against 38 ps left those inputs 5 ps short of its margin on the views in R18. The gap
-# is the lane's own derate, which the views' check arcs do not carry (probe Q6).
+# repair against 38 ps left those inputs 5 ps short of its margin on the views in R18. About
+# 30 ps of the gap is the lane's own derate, which the views' check arcs do not carry (probe Q6
+# on the lanes of R13 and R18); the cause of the rest was not found.
 FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
   LANE_CLOCK_FINAL=$(STAGE_HOME)/kura_lane/reports/6_final_clock.txt LANE_PIN_HOLD_UNCERTAINTY=60 \
   CLOCK_BALANCE_SCLK_LATE=30
