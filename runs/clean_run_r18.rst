@@ -79,3 +79,26 @@ Open after R18
   and one beside each lane pin, which costs a rebuild of the top from its
   tree stage.
 - The workload goal, on its pending row as before.
+
+Run R19: the top's finishing stage again
+----------------------------------------
+
+R18's own checks all passed but flat timing, which missed hold at FF by
+4.0 ps on ``scan_in[16]`` into lane 1 (six endpoints, -14.6 ps in total).
+The top's views read 41.0 ps there: a gap of 45 ps, where R16 had shown 30 ps.
+On the views the hold ECO had stopped 5 ps short of its margin of 8 ps against
+38 ps of uncertainty. Probe Q6b on R18's lane alone put 28 to 31 ps of that gap
+on the lane's derates, as Q6 did on R13's lane; the rest was not traced.
+
+Run R19 (33308e1) ran R18's top finishing stage again, in a copy of R18's
+build in a clone of 33308e1, with 60 ps of hold uncertainty on the lane
+clock pins. The hold ECO added or resized 120 cells, against 92 in R18, and
+routed 228 nets again. The flow read setup +11.9 ps and hold +8.4 ps at SS
+and +5.8 ps at FF. Flat timing then passed: hold +7.4 ps at FF and +3.0 ps at
+SS (the worst is now in the top's distributor), setup +14.1 ps. The clock
+across the hierarchy passed (gclk 81.4 ps at SS), as did the top's clock
+layers (93.3%), SLVT share, utilization and the scan shift through all 67
+chains. Sign-off SO27: **SIGNOFF OPEN**, 27 checks pass; the workload goal
+stays open. Setup +10.5 ps, hold +9.0 ps, clock slew 35.0 ps, IR 0.62%,
+157.98 mW. The lane of record is R18's. The four-state run and the lane's
+own checks were not run again, since nothing of the lane changed.
