@@ -8,8 +8,9 @@ file of a later commit went in by hand: ``flow/kura_tes/cts.tcl`` of da9eaf1
 was copied into the clone while the lane was in its ECO rounds, before any
 top stage had run (the top's placement was written 1 min later, its tree
 stage 15 min later). No lane input differs between 293cb7d and da9eaf1, so
-R18 is the flow of da9eaf1 at both levels. The commits after da9eaf1 change
-only records, notes and comments. The clone lay outside the project's folder,
+R18 is the flow of da9eaf1 at both levels. After da9eaf1, 33308e1 changes
+the top's finishing stage (run R19 below); the other commits change records,
+notes and comments only. The clone lay outside the project's folder,
 so sign-off's lock check had nothing to compare and reads "not applicable";
 it passed in SO24, run from the project's folder.
 

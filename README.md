@@ -33,8 +33,9 @@ Run R18 built both levels from a clean checkout in one `make signoff`: a
 fresh clone of 293cb7d, with `build` a link to an empty folder, ran the lane
 and the top to GDS, both sign-offs and the project's own checks at eight
 stage threads. The top's tree script of da9eaf1 was copied into the clone
-before any top stage ran, so R18 is the flow of da9eaf1 at both levels; the
-later commits change records, notes and comments only (record in
+before any top stage ran, so R18 is the flow of da9eaf1 at both levels. Of
+the later commits, 33308e1 changes the top's finishing stage (run R19 below)
+and the rest change records, notes and comments only (record in
 `runs/clean_run_r18.rst`).
 
 - `kura_lane`: **SIGNOFF PASS** (SO25 on R18, recorded in `runs/signoff.csv`),
@@ -56,8 +57,8 @@ later commits change records, notes and comments only (record in
 
 Earlier runs of record: R13 (clean checkout of 41b2ad0; SO20 and SO21) and
 R17 (the top of f606fb8 on R13's lane; SO24, 28 checks with the lock check,
-the workload goal open). The figures below are R18's unless a row names
-another run.
+the workload goal open). The figures below are R18's for the lane and R19's
+for the top unless a row names another run.
 
 ## Targets and measured figures
 
