@@ -347,52 +347,67 @@ source $::env(REPO_DIR)/flow/scripts/clock_upsize.tcl
 split_macro_clock_pins
 
 # Build the lane tree in the north strip
-# One root buffer feeds one branch buffer midway between each pair of lanes, so all four clock
-# pins sit at the same wire distance from the root.
+# One root buffer feeds one branch buffer midway between each pair of lanes, through a repeater
+# halfway along, and each branch buffer feeds a buffer beside each of its two lane clock pins,
+# so all four pins sit at the same depth and wire distance from the root. In runs R17 and R18
+# the root drove the branch buffers over 146 um of M6 each way and each branch buffer drove its
+# two lane pins (9.8 fF each) over 73 um of M4: the branch buffers' inputs saw 61.6 to 70.5 ps
+# of slew at SS in R18's flow timing, and the lane pins 60.1 to 61.8 ps at TT at sign-off
+# (SO26), over the clock transition limit of 50 ps. No net of the tree is now longer than
+# 73 um, and a lane pin's net runs only from the strip to the pin.
 set lane_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set lane_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set lane_clock_pins [lsort -command {apply {{a b} {
   expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
 }}} $lane_clock_pins]
 set strip_y [expr {[lindex [[lindex $lane_clock_pins 0] getAvgXY] 2] + round(3.0 * $dbu)}]
 set port_net [[$block findBTerm gclk] getNet]
 set trunk [odb::dbNet_create $block lane_clock_trunk]
+set lane_tree_nets [list $trunk]
+proc lane_tree_buffer {block master name x y input_net output_name} {
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block $output_name]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
 set branch_xs {}
 foreach {first second} $lane_clock_pins {
-  set branch_x [expr {([lindex [$first getAvgXY] 1] + [lindex [$second getAvgXY] 1]) / 2}]
-  lappend branch_xs $branch_x
-  set index [llength $branch_xs]
-  set branch [odb::dbInst_create $block $lane_buffer lane_clock_branch_$index]
-  $branch setLocation $branch_x $strip_y
-  $branch setPlacementStatus PLACED
-  set branch_net [odb::dbNet_create $block lane_clock_pair_$index]
-  [$branch findITerm A] connect $trunk
-  [$branch findITerm Y] connect $branch_net
-  $first connect $branch_net
-  $second connect $branch_net
+  lappend branch_xs [expr {([lindex [$first getAvgXY] 1] + [lindex [$second getAvgXY] 1]) / 2}]
+}
+set root_x [expr {([lindex $branch_xs 0] + [lindex $branch_xs end]) / 2}]
+set pin_index 0
+foreach {first second} $lane_clock_pins branch_x $branch_xs {
+  set index [expr {[lsearch $branch_xs $branch_x] + 1}]
+  set feed [lane_tree_buffer $block $lane_repeater lane_clock_repeater_$index \
+    [expr {($root_x + $branch_x) / 2}] $strip_y $trunk lane_clock_feed_$index]
+  set branch_net [lane_tree_buffer $block $lane_buffer lane_clock_branch_$index \
+    $branch_x $strip_y $feed lane_clock_pair_$index]
+  lappend lane_tree_nets $feed $branch_net
+  foreach pin [list $first $second] {
+    incr pin_index
+    set pin_net [lane_tree_buffer $block $lane_repeater lane_clock_pin_buffer_$pin_index \
+      [lindex [$pin getAvgXY] 1] $strip_y $branch_net lane_clock_pin_$pin_index]
+    $pin connect $pin_net
+    lappend lane_tree_nets $pin_net
+  }
 }
 set lane_root [odb::dbInst_create $block $lane_buffer lane_clock_root]
-$lane_root setLocation [expr {([lindex $branch_xs 0] + [lindex $branch_xs end]) / 2}] $strip_y
+$lane_root setLocation $root_x $strip_y
 $lane_root setPlacementStatus PLACED
 [$lane_root findITerm A] connect $port_net
 [$lane_root findITerm Y] connect $trunk
-foreach net [list $trunk {*}[lmap index {1 2} {$block findNet lane_clock_pair_$index}]] {
+foreach net $lane_tree_nets {
   $net setSigType CLOCK
 }
+puts "cts: lane tree of [llength $lane_tree_nets] nets, root at [expr {$root_x / double($dbu)}] um"
 
-# Route the lane tree's branch nets at twice the width and spacing
-# The router takes a branch net, which ends on the lanes' clock pins, for a leaf and routes it
-# among the signals: in run R17 both ran 146 um on M4, and the lane pins saw 58 to 60 ps of
-# slew at TT at sign-off (SO24) against the clock transition limit of 50 ps, which sign-off
-# does not apply to a hardened block's pin. Twice the width halves the wire's resistance, but
-# in run R18 the extraction gave the nets R17's resistance and the pins still 60 to 62 ps at TT,
-# so this rule alone does not meet the limit; buffers every 70 um or so would. The
-# rule leaves M5 and below at their own width: every layer is drawn in rectangles only, and
-# with the rule on every layer the lane trunk's M5 jogs at its buffers' pins broke that rule
-# nine times and stayed so through the detailed router's iterations (probe Q7).
-create_ndr -name lane_clock_wide -spacing {M4 *2 M6:M7 *2} -width {M4 *2 M6:M7 *2}
-foreach index {1 2} {
-  assign_ndr -ndr lane_clock_wide -net lane_clock_pair_$index
-}
+# The branch nets now end on buffers, so they are trunk nets, routed alone first on M6 and M7
+# like the others. The rule of twice the width and spacing that da9eaf1 gave them is gone: in
+# run R18 their extracted resistance was R17's (2,817 against 2,815 ohm) and the lane pins' slew
+# was unchanged.
 
 # Read the lane's own mean insertion delay at SS from its clock tree report
 set lane_insertion ""

@@ -108,11 +108,8 @@ sign-off items; the own checks' misses stand here):
 - `NUM_FMA` is 1 by the sizing rule, so the sustained figure is 11.42, above
   the locked goal of 8.2, which is the figure for two units. This is the one
   item that keeps the top at SIGNOFF OPEN.
-- The top of the final commit (R19) is R18's top with its finishing stage run
-  again in a copy of R18's build, not a build from a clean checkout; its
-  sign-off is
-  Its sign-off, SO27 (recorded), is **SIGNOFF OPEN** as SO26: 27 checks
-  pass and the workload goal stays open. R19's top is the top of record._SHORT.
+- The top of record (R19) is R18's top with its finishing stage run again
+  in a copy of R18's build, not a build from a clean checkout.
 - The lane's views carry no derate in their setup and hold checks: the views
   are written without derates so that the top applies its own, but a derate
   reaches only a view's delay arcs. Timed alone at FF, the lane's hold at its
