@@ -395,8 +395,10 @@ north centre and a buffered trunk along the north strip to a tap at the
 centre of each region's sinks (west cap, east cap, each 80 um of strip, and
 the clock gates separately); the tree builder builds below each tap. Delay
 buffers then balance the taps, and the four lanes' clock pins hang on their
-own trunk: one root and one branch buffer midway between each pair of lanes,
-so all four pins sit at one wire distance. That trunk or the register tree is
+own tree in the north strip: one root, a repeater halfway along each side,
+one branch buffer midway between each pair of lanes and one buffer beside
+each lane pin, so all four pins sit at one depth and one wire distance and
+no net of the tree runs over 73 um. That trunk or the register tree is
 then delayed until the lanes' pins lead the top's registers by the lane's
 own mean insertion delay at SS, read from the lane's global-route report.
 The SRAM clock pins join the register tree as in the lane, each with a buffer
@@ -416,22 +418,28 @@ does not. The tree builder now and then passes its cluster diameter of
 the west edge on M3, and its far registers saw 47.7 ps at TT at sign-off
 (SO24). A leaf whose registers span more than 60 um therefore gets a copy of
 its driver among the registers more than 30 um away, fed from the driver's
-own input net so that they keep their depth. And the router takes the lane
-tree's two branch nets, which end on the lanes' clock pins, for leaves and
-routes them among the signals: in R17 both ran 146 um on M4, and the lane
-pins saw 58 to 60 ps at TT, a limit that sign-off does not apply to a
-hardened block's pin. They are routed at twice the width and spacing on M4,
-M6 and M7. M5 and below keep their width, since each layer is drawn in
-rectangles only: with the rule on every layer, the lane trunk's M5 jogs at
-its buffers' pins broke that rule nine times and the detailed router did not
-clear them (probe Q7).
-In R18 the split took one leaf of 80.7 um, and sign-off's clock slew fell
-from 47.7 ps (SO24) to 35.0 ps (SO26). The wide rule did not help: the
-branch nets routed clean at twice the width, but their extracted resistance
-was R17's (2,817 against 2,815 ohm) and the lane pins saw 60.1 to 61.8 ps at
-TT in SO26. Whether the extraction reads the rule's width was not
-established. The fix not made is a deeper lane tree, with a buffer about
-every 70 um and one beside each lane pin.
+own input net so that they keep their depth. In R18 the split took one leaf
+of 80.7 um, and sign-off's clock slew fell from 47.7 ps (SO24) to 35.0 ps
+(SO26).
+
+The lane tree had one root and two branch buffers until 511ded4. The root
+drove the branch buffers over 146 um of M6 each way, and each branch buffer
+drove its two lane pins (9.8 fF each) over 73 um of M4, since the router took
+the branch nets, which ended on the lanes' clock pins, for leaves and routed
+them among the signals. The lane pins saw 58 to 60 ps at TT in R17 (SO24), a
+limit that sign-off does not apply to a hardened block's pin, and the branch
+buffers' inputs 62 to 71 ps at SS in R18's flow timing. Routing the branch
+nets at twice the width and spacing (da9eaf1) did not help: they routed
+clean, but their extracted resistance was R17's (2,817 against 2,815 ohm) and
+the lane pins saw 60.1 to 61.8 ps at TT in SO26. Whether the extraction reads
+a rule's width was not established. The wide rule is gone since 511ded4,
+whose repeaters and pin buffers make the branch nets trunk nets, routed alone
+first on M6 and M7, and leave each lane pin a net of about 3 um. On R18's
+placement, at global route (probe Q8), the lane pins saw 20.0 to 20.9 ps at
+SS and the tree's buffer inputs 46.6 ps at most, where R18's global route,
+read the same way, gave 76.5 to 78.1 ps and 101.0 to 102.5 ps. The two extra
+stages moved the lane pins 7 ps later in the tree stage's estimate, and the
+register tree took one more delay buffer to keep the lanes' lead.
 
 The lane trunk's lead is aimed 26 ps short of the lane's reported insertion
 delay. Both ends of that comparison are estimates at the tree stage: in run
