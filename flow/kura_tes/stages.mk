@@ -20,6 +20,8 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
 # SRAM clock pins
 # The lanes' tree is delayed too, by their routed clock window (the lane's final clock report),
 # where no setup path at SS falls under 8 ps for it
+# The lanes' sinks are taken 25 ps earlier after their clock pins than the lane's own report
+# gives, as flat timing found them in probe Q8 behind the lane tree's pin buffers (15 ps in R19)
 # sclk taps whose registers lie over 30 ps after the sclk mean at SS lose balance buffers, so
 # that port registers keep 15 ps inside sign-off's 45.5 ps (run R16, SO23: 53.2 ps)
 # The lanes' inputs are repaired against a hold uncertainty of 60 ps: the SDC's 8 ps and the
@@ -30,4 +32,4 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
 # on the lanes of R13 and R18); the cause of the rest was not found.
 FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
   LANE_CLOCK_FINAL=$(STAGE_HOME)/kura_lane/reports/6_final_clock.txt LANE_PIN_HOLD_UNCERTAINTY=60 \
-  CLOCK_BALANCE_SCLK_LATE=30
+  CLOCK_BALANCE_SCLK_LATE=30 LANE_CLOCK_EARLY=25

@@ -181,8 +181,11 @@ lassign [balance_arrivals] times pins latest
 # register at 520.9 ps (100.2 ps of skew), while the top's own registers began at 440.9 ps. A
 # BUFx2 ahead of the lanes' root buffer moves all four lane pins together. The target is the
 # top's earliest register once balanced (the floor at least), and a buffer goes in only while
-# the lanes' latest sink, a buffer's delay (20 ps) later, stays within the window of the
-# earliest sink. In run R15 the lanes began at 431.9 ps, above the floor of 427.8 ps but ahead of
+# it narrows the span from the earliest to the latest sink of both levels, taking a buffer's
+# delay as 20 ps. Until 511ded4 the rule was that the lanes' latest sink a buffer later stay
+# within the balance window of the earliest: in probe Q8 that left the lanes 11.8 ps ahead of
+# the top's registers and the span at 96.0 ps across the hierarchy, where one buffer would have
+# made it about 85 ps. In run R15 the lanes began at 431.9 ps, above the floor of 427.8 ps but ahead of
 # the top's registers at 444.5 ps, and were left in place: flat timing then missed setup by
 # 7.4 ps on scan_in[53] into a lane's scan input, and met it by 0.5 ps from the top's reset
 # register into a lane's. Each such buffer also takes its delay from the paths that the lanes
@@ -229,9 +232,15 @@ if {[info exists ::env(LANE_CLOCK_FINAL)]} {
   if {$lane_low_ps eq "" || $lane_port_ps eq "" || $lane_macro_ps eq ""} {
     error "clock_balance: no gclk, port or macros line at SS in $::env(LANE_CLOCK_FINAL)"
   }
-  set lane_high_ps [expr {max($lane_high_ps, $lane_macro_ps) - $lane_port_ps}]
-  set lane_low_ps [expr {$lane_low_ps - $lane_port_ps}]
-  puts [format "clock_balance: lane sinks %.1f to %.1f ps after its clock pin at SS" $lane_low_ps $lane_high_ps]
+  # The lane's report times its tree behind the BUFx4 that its SDC drives the clock port with,
+  # and flat timing puts the lanes' sinks earlier after their pins than the report does: by 15 ps
+  # in run R19, whose lane pins saw 64 to 66 ps of slew at SS, and by 25 ps in probe Q8 on the
+  # same lane, whose pin buffers give them 20 ps. LANE_CLOCK_EARLY takes that much off both ends.
+  set lane_early $::env(LANE_CLOCK_EARLY)
+  set lane_high_ps [expr {max($lane_high_ps, $lane_macro_ps) - $lane_port_ps - $lane_early}]
+  set lane_low_ps [expr {$lane_low_ps - $lane_port_ps - $lane_early}]
+  puts [format "clock_balance: lane sinks %.1f to %.1f ps after its clock pin at SS, %.1f ps taken off the report" \
+    $lane_low_ps $lane_high_ps $lane_early]
   set setup_floor $::env(CLOCK_BALANCE_SETUP_FLOOR)
   set lane_root [[$block findInst lane_clock_root] findITerm A]
   for {set step 0} {$step < 3} {incr step} {
@@ -240,7 +249,9 @@ if {[info exists ::env(LANE_CLOCK_FINAL)]} {
     set target [expr {max($floor, [tcl::mathfunc::min {*}[dict values $times]])}]
     puts [format "clock_balance: lanes %.1f to %.1f ps at SS, top's latest sink %.1f ps, floor %.1f ps, target %.1f ps" \
       $lane_low $lane_high $latest $floor $target]
-    if {$lane_low >= $target || $lane_high + 20.0 - min($target, $lane_low + 20.0) > $balance_window} {
+    set span [expr {max($latest, $lane_high) - min($target, $lane_low)}]
+    set delayed_span [expr {max($latest, $lane_high + 20.0) - min($target, $lane_low + 20.0)}]
+    if {$lane_low >= $target || $delayed_span >= $span} {
       break
     }
     set setup_before [worst_setup_ps]
