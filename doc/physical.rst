@@ -579,16 +579,29 @@ The same stage then moves the lanes themselves. The lane's finishing stage
 reports its clock window on its extracted wires, from its clock pin to its
 earliest register and its latest register or bank clock pin
 (``6_final_clock.txt``; 315.8 to 386.0 ps at SS in R13). The top adds that
-window to each lane pin's arrival, and while the lanes' earliest register lies
-more than 85 ps ahead of the top's latest gclk sink, with the lanes' latest
-sink at least 20 ps short of it, a BUFx2 goes in ahead of the lanes' root
-buffer, which moves all four lane pins together. A buffer that would take the
-worst setup slack at SS under 8 ps, and lower than before, is taken out again
+window to each lane pin's arrival. A BUFx2 ahead of the lanes' root buffer
+moves all four lane pins together; since 0d63c28 one goes in while the lanes'
+earliest register lies ahead of the top's earliest register (or the floor)
+and a buffer's delay (taken as 20 ps) narrows the span from the earliest to
+the latest gclk sink of both levels. A buffer that would take the worst
+setup slack at SS under 8 ps, and lower than before, is taken out again
 (``CLOCK_BALANCE_SETUP_FLOOR``), since the lanes launch into the top. In R13
 the lanes stood at 435.7 to 508.1 ps against the top's latest sink at
 532.6 ps; one buffer moved them to 453.2 to 525.7 ps with setup unchanged at
 +4.3 ps, and six trees of the top were then delayed as above (seven
 buffers in all; the top's registers then spanned 448.2 to 515.1 ps).
+
+The lane's report times its tree behind the BUFx4 that its SDC drives the
+clock port with, and flat timing puts the lanes' sinks earlier after their
+pins than the report: by 15 ps in R19, and by 25 ps in probe Q8, whose pin
+buffers give the lane pins 20 ps of slew where R19's saw 64 to 66 ps at SS.
+The window is therefore taken 25 ps earlier (``LANE_CLOCK_EARLY``). In Q8,
+before both changes, the finishing stage estimated the lanes at 455.3 to
+532.3 ps, put no buffer in, and flat timing found them at 429.9 to 506.9 ps
+against the top's 441.7 to 525.9 ps: 96.0 ps of skew across the hierarchy.
+Rerun with both (probe Q9), it estimated 430.3 to 507.3 ps, put one buffer
+in, and flat timing found the lanes at 450.2 to 527.1 ps and the top at
+436.8 to 521.0 ps: 90.3 ps.
 
 Scan
 ----
