@@ -439,7 +439,10 @@ placement, at global route (probe Q8), the lane pins saw 20.0 to 20.9 ps at
 SS and the tree's buffer inputs 46.6 ps at most, where R18's global route,
 read the same way, gave 76.5 to 78.1 ps and 101.0 to 102.5 ps. The two extra
 stages moved the lane pins 7 ps later in the tree stage's estimate, and the
-register tree took one more delay buffer to keep the lanes' lead.
+register tree took one more delay buffer to keep the lanes' lead. In run R20,
+on sign-off's database and parasitics (probe Q10), the lane pins saw 13.7 to
+14.1 ps at TT and 18.6 to 19.0 ps at SS, and the tree's buffer inputs at most
+37.3 ps at SS.
 
 The lane trunk's lead is aimed 26 ps short of the lane's reported insertion
 delay. Both ends of that comparison are estimates at the tree stage: in run

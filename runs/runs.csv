@@ -77,3 +77,8 @@ R19 checks,2026-12-24,33308e1,both,own checks on R19 with R18's lane,14.1 (flat 
 SO27,2026-12-24,33308e1,kura_tes,sign-off (whole run) on R19,10.5,0.0,9.0,0,0,98561,SIGNOFF OPEN: 27 checks passed (lock not applicable in the clone); only the workload goal open on its pending row; skew 78.3 ps; latency 456.4 ps; clock slew 35.0 ps at TT; lane clock pins 60.1 to 61.8 ps at TT (not judged by sign-off); IR 0.62%; 157.98 mW; 47 min; recorded
 Q8,2026-12-24,511ded4,kura_tes,detailed route of a deeper lane tree on R18's placement (probe),0.0 (flow at global route),0.0,0.0 (flow at global route),0,0,,tree stage and global route of 511ded4 at six threads on R18's top placement: lane clock pins 20.0 to 20.9 ps of slew at SS on the global-route estimate (R18's global route read the same way: 76.5 to 78.1 ps); lane tree buffer inputs at most 46.6 ps (R18's branch buffers 101.0 to 102.5 ps); lane tree nets on M6 and M7 but the four pin nets (3 um each); lane pins 173.2 to 174.7 ps at SS against R18's 165.4 to 167.2 ps in the tree stage's estimate; one more delay buffer on the register tree (top registers 522.6 ps against 497.5 ps there); flow slew violations 0 at global route (R18 2); the detailed route ended with no violation at its 6th iteration, the lane tree's nets with 99% of their wire on M6 but the pin nets (M5 and M3, 3 um each); ECO rounds and finishing stage of 511ded4 then gave flow setup +8.5 ps at SS and hold +8.0 ps at FF; flat timing (R18's lane) setup +11.9 ps and hold +1.5 ps at SS, hold +8.8 ps at FF; hier-clock gclk skew 96.0 ps at SS (top's registers 441.7 to 525.9 ps, lanes 429.9 to 506.9 ps; R19 81.4 ps) and 65.4 ps at FF; insertion 525.9 ps; lane clock pin spread 8.1 ps at SS (R19 6.2 ps); the finishing stage had estimated the lanes at 455.3 to 532.3 ps and put no lane delay buffer in
 Q9,2026-12-24,working tree of the next commit (clock_balance_eco.tcl and the top's stages.mk),kura_tes,finishing stage again on Q8's routed top with R18's lane (probe),8.5 (flow),0.0,23.0 (SS) / 8.0 (FF) (flow),0,,,the lanes' clock window taken 25 ps off the lane's report (LANE_CLOCK_EARLY) and a lane delay buffer put in wherever it narrows the span of both levels: one buffer went in (estimated lanes 430.3 to 507.3 ps became 448.2 to 525.2 ps; flat 450.2 to 527.1 ps); flat timing setup +11.9 ps at SS and hold +23.0 ps at SS and +8.8 ps at FF; hier-clock gclk skew 90.3 ps at SS (Q8 with the earlier rule: 96.0 ps) and 58.7 ps at FF; insertion 527.1 ps; lane clock pin spread 8.1 ps at SS and 4.9 ps at FF (limit 10 ps)
+R20,2026-12-24,0d63c28 (clone of 2257a09 fast-forwarded twice and restarted once; see the record),both,GDS of both levels from a clean checkout in one make signoff,39.0 (lane flow) / 8.5 (top flow),0.0,2.8 (lane FF) / 8.0 (top FF) (flow),0,0,16994 / 98561,lane final netlist the same file as R18's; top final netlist the same file as probe Q9's; lane GDS 1 h 47 min after the start; top GDS 42 min after the restart at 23:22; the top's tree stage took one more register-tree delay buffer than R18 and the finishing stage one lane delay buffer; hold ECO 91 cells and 163 nets
+SO28,2026-12-24,0d63c28,kura_lane,sign-off (whole run) on R20,38.1,0.0,7.4,0,0,16994,SIGNOFF PASS: 27 checks passed (the lock check among them); every figure equal to SO25's: skew 64.8 ps; latency 355.0 ps; clock slew 30.0 ps; port skew 35.8 ps; IR 0.57%; 27.00 mW; recorded
+SO29,2026-12-24,0d63c28,kura_tes,sign-off (whole run) on R20,6.8,0.0,8.8,0,0,98561,SIGNOFF OPEN: 28 checks passed (the lock check among them); only the workload goal open on its pending row; worst setup the sclk input in_data[99] into the input FIFO behind six hold buffers; skew 83.5 ps; latency 475.3 ps; clock slew 35.2 ps at TT; port skew 42.1 ps; IR 0.62%; 158.04 mW; 38947 cells; 44 min; recorded
+Q10,2026-12-25,0d63c28 (probe script outside the repository),kura_tes,lane clock pin slew on SO29's database and parasitics,,,,,,,with the top's SDC and sign-off's Liberty at each corner: the lane clock pins see 13.7 to 14.1 ps at TT and 18.6 to 19.0 ps at SS (SO26 on R18: 60.1 to 61.8 ps at TT); the lane tree's buffer inputs at most 31.5 ps at TT and 37.3 ps at SS
+R20 checks,2026-12-25,0d63c28,both,own checks on R20 (make signoff's own-check step),11.9 (flat SS),0.0,23.0 (flat SS) / 8.8 (flat FF),,,98561,every own check passes: flat timing setup +11.9 ps and hold +23.0 ps at SS and +8.8 ps at FF; register to register setup +42.2 ps; lane clock pins within 8.1 / 4.9 ps; hier-clock gclk skew 90.3 ps at SS and 58.7 ps at FF (insertion 527.1 ps) and sclk 39.1 ps; clock layers 94.2% (lane) and 93.3% (top); SLVT 9.7% and 12.2%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; four-state run; flow and floorplan checks of both levels; make handoff then wrote every hand-off view of both levels

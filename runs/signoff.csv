@@ -19,16 +19,16 @@ kura_tes,bench_cycles,37456
 kura_tes,bench_cycles_per_point,11.422
 kura_tes,bench_steady_end_ns,36139
 kura_tes,bench_steady_start_ns,4286.6
-kura_tes,cell_area_um2,4994.73
+kura_tes,cell_area_um2,5013.84
 kura_tes,core_area_um2,96805.6
 kura_tes,die_area_um2,98560.8
 kura_tes,excepted_endpoints,6014
 kura_tes,exceptions,11
-kura_tes,hold_slack_ns,0.008982
+kura_tes,hold_slack_ns,0.008789
 kura_tes,max_delays_ns,10.909
 kura_tes,period_ns,1.111
-kura_tes,power_mw,157.982
-kura_tes,setup_slack_ns,0.010465
+kura_tes,power_mw,158.039
+kura_tes,setup_slack_ns,0.006818
 kura_tes,synth_cells,24959
 kura_tes,timed_endpoints,25996
-kura_tes,wire_length_um,303505
+kura_tes,wire_length_um,304933
