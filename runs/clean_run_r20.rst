@@ -107,3 +107,54 @@ Open after R20
   input budget counts from the mean sclk arrival; six hold buffers stand on
   it (0.30 ns of its 0.31 ns from the port), and the flow's own figure for it
   was +8.5 ps.
+
+Sign-off excerpts
+-----------------
+
+The check lines of SO29 (top), as the command printed them, each cut at
+100 characters:
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  structure    6 of 6 items passed, 55 s
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  equiv        6 of 6 items passed, 109 s
+    PASS  placement    4 of 4 items passed, 118 s
+    PASS  crossings    6 of 6 items passed, 147 s
+    PASS  parasitics   3 of 3 items passed, 177 s
+    PASS  electrical   19 of 19 items passed, 178 s
+    PASS  slack        36 of 36 items passed, 178 s
+    PASS  corners      11 of 11 items passed, 181 s
+    PASS  grid         7 of 7 items passed, 181 s
+    PASS  clocks       16 of 16 items passed, 416 s
+    PASS  constrained  19 of 19 items passed, 416 s
+    PASS  exceptions   3 of 3 items passed, 417 s
+    PASS  sdc          23 of 23 items passed, 419 s
+    PASS  bench        16 of 16 items passed, 451 s
+    PASS  power        4 of 4 items passed, 483 s
+    PASS  coverage     3 of 3 items passed, 486 s
+    PASS  routing      6 of 6 items passed, 489 s
+    PASS  gatesim      24 of 24 items passed, 513 s
+    PASS  rtl          6 of 6 items passed, 528 s
+    PASS  macros       19 of 19 items passed, 548 s
+    PASS  ir           2 of 2 items passed, 608 s
+    PASS  lvs          7 of 7 items passed, 679 s
+    PASS  mutants      2 of 2 items passed, 1667 s
+    PASS  drc          3 of 3 items passed, 2387 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  goals        0 of 1 items passed, 0 s
+            fail bench_cycles_per_point: 11.422 (at most 8.2) [open: the locked bound of 8.2 is the plan
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN kura_tes (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, reb
+
+The verdict of SO28 (lane):
+
+::
+
+    SIGNOFF PASS kura_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
