@@ -44,3 +44,8 @@ top_supply_layer = "M6"
 
 [power.macro_mw]
 fakeram_256x64 = 1.5
+
+# Outline frozen with the RTL: 135.648 x 125.28 um, 54% utilization at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 16994
