@@ -74,11 +74,16 @@ lane_views_db := $(STAGE_HOME)/kura_lane/6_final.odb
 lane_views_spef := $(STAGE_HOME)/kura_lane/6_final.spef
 endif
 
+# The lane's clock port is driven at the slew that the top's lane pin buffers deliver (run R20:
+# 18.6 to 19.0 ps at SS, 13.7 to 14.1 ps at TT and 11.3 to 11.7 ps at FF), and the lane's own
+# derates go into the views' check arcs.
+LANE_CLOCK_PIN_TRANSITION := SS 19 TT 14 FF 12
+
 lane-views: $(BUILD)/kura_lane/views/kura_lane.lef
 
-$(BUILD)/kura_lane/views/kura_lane.lef: $(lane_views_input) flow/scripts/views.tcl
+$(BUILD)/kura_lane/views/kura_lane.lef: $(lane_views_input) flow/scripts/views.tcl flow/constraints/derate.tcl
 	for corner in SS TT FF; do \
-	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_lane,views,7_views_$$corner,VIEWS_DIR=$(BUILD)/kura_lane/views VIEWS_DB=$(lane_views_db) VIEWS_SPEF=$(lane_views_spef)) || exit 1; \
+	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_lane,views,7_views_$$corner,VIEWS_DIR=$(BUILD)/kura_lane/views VIEWS_DB=$(lane_views_db) VIEWS_SPEF=$(lane_views_spef) VIEWS_CHECK_DERATES=1 VIEWS_CLOCK_TRANSITION='$(LANE_CLOCK_PIN_TRANSITION)') || exit 1; \
 	done
 	echo "$(LANE_VIEWS_FROM)" > $(BUILD)/kura_lane/views/source.txt
 
@@ -200,6 +205,7 @@ own-checks: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.g
 	$(call status,floorplan_check_kura_tes,$(MAKE) --no-print-directory floorplan-check CHECK_DESIGN=kura_tes)
 	$(call status,flat_timing,$(MAKE) --no-print-directory flat-timing)
 	$(call status,hier_clock,$(MAKE) --no-print-directory hier-clock)
+	$(call status,lane_inputs,$(MAKE) --no-print-directory lane-inputs)
 	$(call status,slvt_share,$(MAKE) --no-print-directory slvt-share)
 	$(call status,utilization_check,$(MAKE) --no-print-directory utilization-check)
 
@@ -235,7 +241,7 @@ hier_corners = status=0; for corner in SS FF; do \
 
 FLAT_INPUTS = $(HIER_LANE)/6_final.v $(HIER_LANE)/6_final.spef $(HIER_TOP)/6_final.v $(HIER_TOP)/6_final.spef $(HIER_SDC)
 
-.PHONY: flat-timing hier-clock slvt-share utilization-check hier-checks
+.PHONY: flat-timing hier-clock slvt-share utilization-check hier-checks lane-inputs
 
 flat-timing: $(FLAT_INPUTS)
 	$(call hier_corners,flat_timing)
@@ -249,7 +255,15 @@ slvt-share: $(HIER_LANE)/6_final.odb $(HIER_TOP)/6_final.odb
 utilization-check: $(HIER_LANE)/6_final.odb $(HIER_TOP)/6_final.odb
 	$(call hier_check,utilization_check.tcl,utilization_check)
 
-hier-checks: flat-timing hier-clock slvt-share utilization-check
+# Hold at the lanes' inputs on the views against flat timing, at SS and FF
+# The views may overstate it by no more than the hold the top's repair adds at the lane pins.
+lane-inputs: $(FLAT_INPUTS) $(BUILD)/kura_lane/views/kura_lane.lef
+	status=0; for corner in SS FF; do for source in views flat; do \
+	  $(call hier_check,lane_inputs.tcl,lane_inputs_$${source}_$$corner,SIGNOFF_CORNER=$$corner LANE_INPUTS_SOURCE=$$source OPENROAD_EXE=$$(command -v sta)) || status=1; \
+	done; done; [ $$status = 0 ] && python3 flow/checks/lane_inputs_compare.py --reports $(HIER_HOME)/reports \
+	  --margin $$(( $(LANE_PIN_HOLD_UNCERTAINTY) - 8 ))
+
+hier-checks: flat-timing hier-clock slvt-share utilization-check lane-inputs
 
 signoff-summary:
 	@failed=0; \
@@ -275,7 +289,7 @@ $(HANDOFF)/kura_lane/kura_lane.gds: $(BUILD)/kura_lane/views/kura_lane.lef
 $(HANDOFF)/kura_tes/kura_tes.gds: $(STAGE_HOME)/kura_tes/6_final.gds flow/scripts/views.tcl
 	mkdir -p $(dir $@)
 	for corner in SS TT FF; do \
-	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_tes,views,7_views_$$corner,VIEWS_DIR=$(dir $@) VIEWS_DB=$(STAGE_HOME)/kura_tes/6_final.odb VIEWS_SPEF=$(STAGE_HOME)/kura_tes/6_final.spef) || exit 1; \
+	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_tes,views,7_views_$$corner,VIEWS_DIR=$(dir $@) VIEWS_DB=$(STAGE_HOME)/kura_tes/6_final.odb VIEWS_SPEF=$(STAGE_HOME)/kura_tes/6_final.spef VIEWS_CHECK_DERATES=1) || exit 1; \
 	done
 	cp $(STAGE_HOME)/kura_tes/6_final.v $(dir $@)/kura_tes.v
 	cp $(STAGE_HOME)/kura_tes/6_final.spef $(dir $@)/kura_tes.spef

@@ -297,9 +297,12 @@ replace the global one, so each figure is the full product.
      - 0.855, 1.155
      - 0.95, 1.05
 
-The lane's timing views are written without derates and without input
-drivers, so the top derates them once and times the nets into their pins
-itself.
+The lane's timing views are written without input drivers, so the top times
+the nets into their pins itself. Their clock port is driven at the slew that
+the top's lane pin buffers deliver (19 ps at SS, 14 ps at TT and 12 ps at FF).
+The lane's own derates are added to their setup and hold arcs, and the top's
+derates reach only their delay arcs, so no derate counts twice (see Timing
+ECO below).
 
 Checks
 ------
@@ -541,19 +544,54 @@ in four iterations; the flow's extraction then read hold +12.5 ps at SS and
 this keeps every other wire and the router's patches on them, since nothing
 is written after an extraction in the same session.
 
-The top times each lane by its Liberty views, whose setup and hold checks
-carry no derate: the views are written without derates so that the top
-applies its own, but a derate reaches only a view's delay arcs, not its
-checks. Timed alone at FF, the lane's hold at its scan inputs falls by 28 to
-31 ps when the derates are applied (probe Q6 on R13's lane, Q6b on R18's),
-and flat timing of both netlists found the top's views 30 ps (R16) and
-45 ps (R18) too kind on lane 1's scan inputs. The hold ECO therefore repairs
-the lanes' inputs against a hold uncertainty on the lane clock pins, taken
-off again before the constraints are written: 38 ps from f606fb8, missed by
-4.0 ps flat in R18, where the repair also stopped 5 ps short of its margin,
-and 60 ps from 33308e1 (run R19: 120 cells, against 92 at 38 ps). The cause
-of the 15 ps beyond the derate was not traced. Flat timing is the judge of
-the paths into the lanes.
+The top times each lane by its Liberty views. ``write_timing_model``
+ignores ``set_timing_derate``: the lane's views written with and without the
+derates loaded came out byte-identical (probe Q12 on R20's lane), and a
+derate at the top reaches only a view's delay arcs, not its checks. The views
+stage therefore times each lane input with and without the lane's derates and
+adds the change in its setup or hold requirement to the view's check arcs,
+rising and falling data apart. The requirement counts from the port's own
+arrival, since the input delay follows a register's clock, which the derates
+move. On R20's lane this added up to 64.9 ps at SS and 26.5 ps at FF. The
+check arcs are scalars, so the clock pin's slew at the top cannot reach them
+either; the clock port is driven at the slew that the top delivers instead.
+
+``make lane-inputs`` compares the worst hold slack into each lane's spine,
+result and north inputs on the views with flat timing of both netlists. On
+R20's databases (probe Q12, the same top netlist in both columns):
+
+.. list-table:: Hold slack at the lanes' inputs, views less flat (ps)
+   :header-rows: 1
+
+   * - Inputs
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - from the top (lane 0 spine, north of every lane)
+     - 44.2 to 53.1
+     - -10.5 to 1.4
+     - 4.6 to 19.8
+     - -18.3 to -5.8
+   * - from the lane before (spine and result of lanes 1 to 3)
+     - 53.0 to 57.1
+     - 10.7 to 16.2
+     - 25.3 to 27.4
+     - 5.6 to 8.4
+
+The residual is on the hops from lane to lane, and its cause is on the
+launching side. A view's clock-to-output arc holds one delay, that of the
+latest path to the output, so a hold check downstream sees the lane launch
+later than its earliest path does. Into ``u_lane1/result_in_data[0]`` at SS
+the view's arc gives 406.6 ps from the lane's clock pin with the top's early
+derate, where flat timing reaches the next lane's input 386.4 ps after that
+pin; the check side is 5 ps stricter on the view. The hold ECO repairs the
+lanes' inputs against a hold uncertainty on the lane clock pins of 25 ps
+(``LANE_PIN_HOLD_UNCERTAINTY``): the SDC's 8 ps and the 16.2 ps residual,
+rounded up. Before this change it was 60 ps, set from the 45 ps gap of R18.
+``make lane-inputs`` fails when the views overstate hold by more than the
+17 ps above the SDC's, or flat hold at a lane input is negative. Flat timing
+stays the judge of the paths into the lanes.
 
 Ahead of the hold repair, the top's finishing stage balances its clock on
 the same extracted wires (``flow/scripts/clock_balance_eco.tcl``, asked for
@@ -578,33 +616,29 @@ the top's flops then spanned 437.0 to 498.0 ps and the hierarchy's skew at
 SS was 95.7 ps, bounded now by the lanes' own earliest register. Setup at SS
 did not move (+10.9 ps in the flow's extraction).
 
-The same stage then moves the lanes themselves. The lane's finishing stage
-reports its clock window on its extracted wires, from its clock pin to its
-earliest register and its latest register or bank clock pin
-(``6_final_clock.txt``; 315.8 to 386.0 ps at SS in R13). The top adds that
-window to each lane pin's arrival. A BUFx2 ahead of the lanes' root buffer
-moves all four lane pins together; since 0d63c28 one goes in while the lanes'
-earliest register lies ahead of the top's earliest register (or the floor)
-and a buffer's delay (taken as 20 ps) narrows the span from the earliest to
-the latest gclk sink of both levels. A buffer that would take the worst
-setup slack at SS under 8 ps, and lower than before, is taken out again
-(``CLOCK_BALANCE_SETUP_FLOOR``), since the lanes launch into the top. In R13
-the lanes stood at 435.7 to 508.1 ps against the top's latest sink at
-532.6 ps; one buffer moved them to 453.2 to 525.7 ps with setup unchanged at
-+4.3 ps, and six trees of the top were then delayed as above (seven
-buffers in all; the top's registers then spanned 448.2 to 515.1 ps).
+The same stage then moves the lanes themselves. The lane's views stage
+reports the lane's clock window at each corner, from its clock pin to its
+earliest register and its latest register or bank clock pin, with the
+derates and the clock pin driven as the top drives it
+(``kura_lane_<corner>_clock.txt`` beside the views; 295.6 to 365.0 ps at SS
+and 180.4 to 230.0 ps at FF on R20's lane). The top adds that window to each
+lane pin's arrival. A BUFx2 ahead of the lanes' root buffer moves all four
+lane pins together. One goes in while the lanes' earliest register lies ahead
+of the top's earliest register (or the floor) and a buffer's delay (taken as
+20 ps) narrows the span from the earliest to the latest gclk sink of both
+levels. A buffer that would take the worst setup slack at SS under 8 ps, and
+lower than before, is taken out again (``CLOCK_BALANCE_SETUP_FLOOR``), since
+the lanes launch into the top.
 
-The lane's report times its tree behind the BUFx4 that its SDC drives the
-clock port with, and flat timing puts the lanes' sinks earlier after their
-pins than the report: by 15 ps in R19, and by 25 ps in probe Q8, whose pin
-buffers give the lane pins 20 ps of slew where R19's saw 64 to 66 ps at SS.
-The window is therefore taken 25 ps earlier (``LANE_CLOCK_EARLY``). In Q8,
-before both changes, the finishing stage estimated the lanes at 455.3 to
-532.3 ps, put no buffer in, and flat timing found them at 429.9 to 506.9 ps
-against the top's 441.7 to 525.9 ps: 96.0 ps of skew across the hierarchy.
-Rerun with both (probe Q9), it estimated 430.3 to 507.3 ps, put one buffer
-in, and flat timing found the lanes at 450.2 to 527.1 ps and the top at
-436.8 to 521.0 ps: 90.3 ps.
+Until run R21 the window came from the lane's finishing stage, which times
+the tree behind the BUFx4 that the lane's SDC drives the clock port with. On
+R20's lane that report gave 319.2 to 388.7 ps from the port at SS, where the
+BUFx4 alone puts the first clock buffer's input 22.1 ps late, with 52 ps of
+slew. The top took 25 ps off it (``LANE_CLOCK_EARLY``, read off flat timing
+in probe Q8). Timed from the pin at the top's slew, the window needs no such
+constant: on R20, flat timing puts the lanes' sinks 291.0 to 360.5 ps after
+the first clock buffer's input at SS and 175.9 to 225.4 ps at FF, which lies
+a few ps of wire after the pin.
 
 Scan
 ----

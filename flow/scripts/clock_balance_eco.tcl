@@ -175,23 +175,11 @@ if {[info exists ::env(CLOCK_BALANCE_SCLK_LATE)]} {
 lassign [balance_arrivals] times pins latest
 
 # Delay the lanes' tree while the lanes' earliest register lies ahead of the top's registers
-# The lanes' registers and banks span a window after their clock pins that the lane's finishing
-# stage reports (its gclk line at SS: min and max over every register and bank clock pin). In run
-# R11 the lanes' earliest register came at 420.7 ps across the hierarchy and the top's latest
-# register at 520.9 ps (100.2 ps of skew), while the top's own registers began at 440.9 ps. A
-# BUFx2 ahead of the lanes' root buffer moves all four lane pins together. The target is the
-# top's earliest register once balanced (the floor at least), and a buffer goes in only while
-# it narrows the span from the earliest to the latest sink of both levels, taking a buffer's
-# delay as 20 ps. Until 511ded4 the rule was that the lanes' latest sink a buffer later stay
-# within the balance window of the earliest: in probe Q8 that left the lanes 11.8 ps ahead of
-# the top's registers and the span at 96.0 ps across the hierarchy, where one buffer would have
-# made it about 85 ps. In run R15 the lanes began at 431.9 ps, above the floor of 427.8 ps but ahead of
-# the top's registers at 444.5 ps, and were left in place: flat timing then missed setup by
-# 7.4 ps on scan_in[53] into a lane's scan input, and met it by 0.5 ps from the top's reset
-# register into a lane's. Each such buffer also takes its delay from the paths that the lanes
-# launch into the top, so it is taken out again where the worst setup slack at SS falls under
-# CLOCK_BALANCE_SETUP_FLOOR and below what it was before.
-proc lane_window {lane_low_ps lane_high_ps} {
+# A BUFx2 ahead of the lanes' root buffer moves all four lane pins together. It goes in only
+# while it narrows the span from the earliest to the latest sink of both levels (about 20 ps a
+# buffer), and comes out again where the worst setup slack at SS falls under
+# CLOCK_BALANCE_SETUP_FLOOR and below its value before (runs R11 and R15, probe Q8).
+proc lane_window {lane_low_ps lane_high_ps {corner SS}} {
   set low 1e9
   set high -1e9
   foreach inst [[ord::get_db_block] getInsts] {
@@ -200,7 +188,7 @@ proc lane_window {lane_low_ps lane_high_ps} {
     }
     set pin [get_pins [[$inst findITerm gclk] getName]]
     set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set arrival [expr {[dict get $found gclk SS] * 1e12}]
+    set arrival [expr {[dict get $found gclk $corner] * 1e12}]
     set low [expr {min($low, $arrival + $lane_low_ps)}]
     set high [expr {max($high, $arrival + $lane_high_ps)}]
   }
@@ -209,38 +197,29 @@ proc lane_window {lane_low_ps lane_high_ps} {
 proc worst_setup_ps {} {
   return [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
 }
-if {[info exists ::env(LANE_CLOCK_FINAL)]} {
-  # Times count from the lane's clock port, whose own arrival is its SDC's driving cell
-  set lane_low_ps ""
-  set lane_port_ps ""
-  set lane_macro_ps ""
-  set report [open $::env(LANE_CLOCK_FINAL)]
+
+# Read the lane's clock window at a corner from its views
+# The views' session drives the lane's clock port at the transition that this level's lane pin
+# buffers deliver, with the derates, so the window counts from the lane's clock pin.
+proc read_lane_window {corner} {
+  set path [string map [list _SS_ _${corner}_] $::env(LANE_CLOCK_WINDOW)]
+  set report [open $path]
+  set window ""
   while {[gets $report line] >= 0} {
-    lassign $line kind corner
-    if {$corner ne "SS"} {
-      continue
-    }
-    if {$kind eq "gclk"} {
-      lassign [lrange $line 3 4] lane_low_ps lane_high_ps
-    } elseif {$kind eq "port" && [lindex $line 4] eq "gclk"} {
-      set lane_port_ps [lindex $line 3]
-    } elseif {$kind eq "macros" && [lindex $line 5] eq "gclk"} {
-      set lane_macro_ps [lindex $line 4]
+    lassign $line clock line_corner sinks port low high
+    if {$clock eq "gclk" && $line_corner eq $corner} {
+      set window [list $low $high]
     }
   }
   close $report
-  if {$lane_low_ps eq "" || $lane_port_ps eq "" || $lane_macro_ps eq ""} {
-    error "clock_balance: no gclk, port or macros line at SS in $::env(LANE_CLOCK_FINAL)"
+  if {$window eq ""} {
+    error "clock_balance: no gclk line at $corner in $path"
   }
-  # The lane's report times its tree behind the BUFx4 that its SDC drives the clock port with,
-  # and flat timing puts the lanes' sinks earlier after their pins than the report does: by 15 ps
-  # in run R19, whose lane pins saw 64 to 66 ps of slew at SS, and by 25 ps in probe Q8 on the
-  # same lane, whose pin buffers give them 20 ps. LANE_CLOCK_EARLY takes that much off both ends.
-  set lane_early $::env(LANE_CLOCK_EARLY)
-  set lane_high_ps [expr {max($lane_high_ps, $lane_macro_ps) - $lane_port_ps - $lane_early}]
-  set lane_low_ps [expr {$lane_low_ps - $lane_port_ps - $lane_early}]
-  puts [format "clock_balance: lane sinks %.1f to %.1f ps after its clock pin at SS, %.1f ps taken off the report" \
-    $lane_low_ps $lane_high_ps $lane_early]
+  return $window
+}
+if {[info exists ::env(LANE_CLOCK_WINDOW)]} {
+  lassign [read_lane_window SS] lane_low_ps lane_high_ps
+  puts [format "clock_balance: lane sinks %.1f to %.1f ps after its clock pin at SS" $lane_low_ps $lane_high_ps]
   set setup_floor $::env(CLOCK_BALANCE_SETUP_FLOOR)
   set lane_root [[$block findInst lane_clock_root] findITerm A]
   for {set step 0} {$step < 3} {incr step} {
@@ -275,6 +254,11 @@ if {[info exists ::env(LANE_CLOCK_FINAL)]} {
     }
     puts [format "clock_balance: lanes delayed by %s, worst setup %.1f ps (%.1f ps before)" $name $setup_after $setup_before]
     incr balance_cells
+  }
+  foreach corner {SS FF} {
+    lassign [read_lane_window $corner] low_ps high_ps
+    lassign [lane_window $low_ps $high_ps $corner] lane_low lane_high
+    puts [format "clock_balance: lanes estimated at %.1f to %.1f ps at %s" $lane_low $lane_high $corner]
   }
 }
 

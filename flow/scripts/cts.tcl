@@ -101,7 +101,25 @@ set_false_path -from [get_ports scan_en]
 # paths, broke the slew limit on 97 pins and missed hold by 0.6 ps.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+# Leave the input stream's port paths to the routed stages' hold repair
+# On placement wires sclk's mean arrival reads about 36 ps late at FF, so this stage put six
+# hold buffers on paths that need three once routed, and their delay at SS took the input
+# paths' setup down to +6.8 ps (run R20).
+set deferred_nets [get_nets -quiet {in_valid in_data*}]
+foreach pin [get_pins -quiet -of_objects $deferred_nets -filter "direction == input"] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match BUF* [get_property $cell ref_name]]} {
+    lappend deferred_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  }
+}
+if {[llength $deferred_nets]} {
+  set_dont_touch $deferred_nets
+  puts "cts: hold repair leaves [llength $deferred_nets] input stream nets to the routed stages"
+}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+if {[llength $deferred_nets]} {
+  unset_dont_touch $deferred_nets
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize

@@ -31,11 +31,115 @@ if {$::env(VIEWS_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# Drive the clock ports at the transition that the parent's tree delivers
+# The view's check arcs are scalars, so the clock pin's slew at the parent does not reach them.
+if {[info exists ::env(VIEWS_CLOCK_TRANSITION)]} {
+  set clock_transition [dict get $::env(VIEWS_CLOCK_TRANSITION) $corner]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set_input_transition $clock_transition [get_ports [get_full_name $source]]
+    }
+  }
+  puts "views: clock ports driven at $clock_transition ps"
+}
+
 # Write the Liberty view of this corner, and the abstract once
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views_dir/$::env(DESIGN_NAME)_$corner.lib
+set view_file $views_dir/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view_file
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/$::env(DESIGN_NAME).lef
 }
 puts "views: $::env(DESIGN_NAME)_$corner.lib written"
+
+# Add the level's own derates to the view's setup and hold arcs
+# write_timing_model ignores set_timing_derate (its views came out byte-identical with and
+# without the derates, probe Q12), while the parent's derates reach only a view's delay arcs.
+# Each data input is timed with and without the derates, and the change in its requirement
+# is added to its check arcs, rising and falling data apart. The requirement counts from the
+# port's own arrival, since its input delay follows a register's clock, which the derates move.
+if {[info exists ::env(VIEWS_CHECK_DERATES)]} {
+  set data_inputs [all_inputs -no_clocks]
+  proc port_requirements {ports} {
+    set requirements [dict create]
+    foreach port $ports {
+      set pin [sta::get_port_pin $port]
+      foreach edge {rise fall} {
+        set hold_slack [get_property $pin slack_min_$edge]
+        set hold_arrival [get_property $pin arrival_min_$edge]
+        set setup_slack [get_property $pin slack_max_$edge]
+        set setup_arrival [get_property $pin arrival_max_$edge]
+        set name [get_full_name $port]
+        if {[string is double -strict $hold_slack] && abs($hold_slack) < 1e6} {
+          dict set requirements $name min $edge [expr {$hold_arrival - $hold_slack}]
+        }
+        if {[string is double -strict $setup_slack] && abs($setup_slack) < 1e6} {
+          dict set requirements $name max $edge [expr {-$setup_arrival - $setup_slack}]
+        }
+      }
+    }
+    return $requirements
+  }
+  set plain [port_requirements $data_inputs]
+  source $::env(REPO_DIR)/flow/constraints/derate.tcl
+  set derated [port_requirements $data_inputs]
+
+  # Rewrite the constraint values, pin by pin
+  set file [open $view_file]
+  set lines [split [read $file] "\n"]
+  close $file
+  set pin ""
+  set side ""
+  set changed 0
+  set largest 0.0
+  set output {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set side ""
+    } elseif {[regexp {timing_type : (hold|setup)_rising;} $line -> kind]} {
+      set side [dict get {hold min setup max} $kind]
+    } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+    } elseif {$side ne "" && [regexp {^(\s*values\(")([-0-9.eE]+)("\);.*)$} $line -> head value tail]} {
+      if {![dict exists $plain $pin $side $edge] || ![dict exists $derated $pin $side $edge]} {
+        error "views: pin $pin has a $side check but no timed path for $edge data"
+      }
+      set added [expr {[dict get $derated $pin $side $edge] - [dict get $plain $pin $side $edge]}]
+      set line [format "%s%.5f%s" $head [expr {$value + $added}] $tail]
+      set largest [expr {max($largest, $added)}]
+      incr changed
+    }
+    lappend output $line
+  }
+  if {!$changed} {
+    error "views: no check arc found in $view_file"
+  }
+  set file [open $view_file w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  puts [format "views: derates added to %d check values, at most %.1f ps" $changed $largest]
+}
+
+# Report the clock window behind each clock port, derates applied
+# The parent's clock balance reads it: the earliest and latest register or SRAM clock pin after
+# the port, each the midpoint of its early and late arrival.
+if {[info exists ::env(VIEWS_CHECK_DERATES)]} {
+  set window_file [open $views_dir/$::env(DESIGN_NAME)_${corner}_clock.txt w]
+  puts $window_file [format "%-6s %-4s %8s %8s %8s %8s" clock corner sinks port_ps low_ps high_ps]
+  foreach clock [all_clocks] {
+    set port_pin [lindex [get_property $clock sources] 0]
+    set port_arrival [expr {([get_property $port_pin arrival_min_rise] + [get_property $port_pin arrival_max_rise]) / 2.0}]
+    set arrivals {}
+    foreach sink [all_registers -clock_pins -clock $clock] {
+      lappend arrivals [expr {([get_property $sink arrival_min_rise] + [get_property $sink arrival_max_rise]) / 2.0}]
+    }
+    if {![llength $arrivals]} {
+      error "views: [get_name $clock] reaches no register"
+    }
+    set line [format "%-6s %-4s %8d %8.1f %8.1f %8.1f" [get_name $clock] $corner [llength $arrivals] $port_arrival \
+      [expr {[tcl::mathfunc::min {*}$arrivals] - $port_arrival}] [expr {[tcl::mathfunc::max {*}$arrivals] - $port_arrival}]]
+    puts $window_file $line
+    puts "views: $line"
+  }
+  close $window_file
+}
