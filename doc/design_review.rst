@@ -3,8 +3,9 @@ Design review record
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan later added three cases (S1 to S3). Every finding below changed the
-plan, and each names the test or run that covers it. The bench runs are the
+plan later added three cases (S1 to S3), and a reading of the signed-off
+layout's scripts and records added three more (P1 to P3). Every finding below
+changed the plan or the flow, and each names the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/kura_tes_tb.sv``; the model tests are in
 ``model/test_model.py``.
 
@@ -144,3 +145,34 @@ plan, and each names the test or run that covers it. The bench runs are the
        ``out_valid`` can rise. The bench checks that the first beat after
        the reset is a point's first beat.
      - bench run ``reset_gclk`` (A = 3, reset between the beats of a point)
+   * - P1
+     - The top times each lane by its Liberty views, whose setup and hold
+       arcs carry none of the lane's derates, so the top's sign-off reads
+       hold at the lanes' inputs 44 to 57 ps better at SS than flat timing
+       does (R20's databases). A real hold miss into a lane passes there.
+     - high
+     - The views stage adds each input's change in requirement under the
+       lane's derates to the view's check arcs, and drives the clock port at
+       the top's pin slew. The residual, at most 16.2 ps on the hops from
+       lane to lane, comes from the views' single clock-to-output delay and
+       sets the hold uncertainty on the lane pins (25 ps).
+     - ``make lane-inputs`` (probe Q12 on R20, run R21); flat timing
+   * - P2
+     - The top's clock balance took the lanes' clock window 25 ps earlier than
+       the lane's report gave, a constant read off flat timing. With gclk
+       skew at 90.3 ps across the hierarchy, a change to the lane or its tree
+       could leave the constant 10 ps wrong and fail the 100 ps target.
+     - medium
+     - The lane's views session reports the window from the clock pin at the
+       top's pin slew, with the derates, and the constant is gone. On R20 the
+       estimate came within 1 ps of flat timing at SS and FF.
+     - probe Q13 on R20; ``make hier-clock`` (run R21)
+   * - P3
+     - The top's worst setup path is an ``sclk`` input into the input FIFO's
+       port register, at +6.8 ps (R20) behind six hold buffers, of which
+       three serve once routed. The tree stage's hold repair saw the sclk
+       mean about 36 ps late at FF on placement wires.
+     - medium
+     - The tree stage leaves the input stream's port paths to the hold
+       repair of the global-route stage and the routed hold ECO.
+     - probe Q11; top sign-off (run R21)
