@@ -1,56 +1,510 @@
 Kura-TES integration notes
 ==========================
 
-Kura-TES sits in the channel between the shader array (north) and the
-texture cluster (south). Its input stream comes from the shader cluster's
-crossbar on ``sclk`` and enters on the west edge. Its output stream goes to
-the adjacent primitive setup unit on ``gclk`` and leaves on the east edge.
-Clocks, resets and scan enter at the north centre.
+Kura-TES is delivered as one hard block, ``kura_tes``, of 702.00 x 140.40 um.
+It contains four placed copies of the evaluation lane ``kura_lane``, so you
+place ``kura_tes`` alone. The block sits in the channel between the shader
+array (north) and the texture cluster (south). Its input stream comes from the
+shader cluster's crossbar on ``sclk`` and enters on the west edge. Its output
+stream goes to the adjacent primitive setup unit on ``gclk`` and leaves on the
+east edge. Clocks, resets and scan enter at the north centre.
+
+The figures on this page come from run R20, the routed databases of both
+levels built by the flow of commit 0d63c28, and from its sign-off runs SO28
+(lane) and SO29 (top).
+
+Pins
+----
+
+Positions are measured from the block's south-west corner, read from R20's
+hand-off LEF. The abstract obstructs M1 to M9 over the whole block, so no
+wire of yours can cross it.
+
+.. list-table:: Signal pins of ``kura_tes`` (R20)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - west
+     - M4
+     - ``in_data`` (149 bits), ``in_valid``
+     - y = 2.65 to 138.30
+   * - west
+     - M6
+     - ``in_data`` (107 bits), ``in_ready``
+     - y = 2.38 to 138.06
+   * - east
+     - M4
+     - ``out_data[255:0]``, ``out_valid``, ``out_ready``
+     - y = 2.60 to 138.30
+   * - north
+     - M5
+     - ``scan_in[66:0]``, ``scan_out[66:0]``
+     - x = 331.16 to 370.91
+   * - north
+     - M5
+     - ``sclk``, ``sclk_rst_n``, ``gclk_rst_n``, ``test_mode``, ``scan_en``,
+       ``gclk``
+     - x = 349.60, 349.98, 352.09, 357.66, 359.96, 360.16
+
+The ``in_data`` bits alternate between M4 and M6 along the west edge, and a
+bit whose M6 place falls on a supply strap is on M4. The LEF gives each bit's
+place.
+
+The lane's own pins matter only if you time the lane's views. Its spine and
+result chain inputs are on M4 on the west edge and each output is on M4 on the
+east edge at exactly the height of its input (y = 24.88 to 123.18 um). Its
+clock, reset, lane number, credit and scan pins are on M5 on the north edge
+(R20, ``kura_lane.lef``).
 
 Clocks
 ------
 
 ``gclk`` (1,111 ps) and ``sclk`` (909 ps) are asynchronous to each other.
 Both must run while either reset is asserted, because every register uses a
-synchronous reset. The input port is timed against ``sclk`` with 455 ps of
-input delay and 455 ps of output delay on ``in_ready``. The output port is
-timed against ``gclk`` with 444 ps of output delay and 455 ps of input
-delay on ``out_ready``.
+synchronous reset.
+
+The table gives the insertion delay from each clock pin to every register and
+SRAM clock pin of both levels. It was measured on R20's final netlists and
+parasitics, linked as one design and timed with the top's SDC and the
+corner's derates, and it agrees with R20's ``make hier-clock`` reports. A
+sink's arrival is the midpoint of its early and late arrival, and early and
+late carry the derates.
+
+.. list-table:: Clock insertion from the pins (R20, flat, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest early
+     - Midpoint, min
+     - Midpoint, mean
+     - Midpoint, max
+     - Latest late
+   * - ``gclk``
+     - SS
+     - 30,180
+     - 391.1
+     - 436.8
+     - 487.6
+     - 527.1
+     - 579.8
+   * - ``gclk``
+     - FF
+     - 30,180
+     - 245.6
+     - 268.9
+     - 295.6
+     - 327.7
+     - 355.2
+   * - ``sclk``
+     - SS
+     - 309
+     - 319.2
+     - 358.0
+     - 370.8
+     - 397.1
+     - 438.0
+   * - ``sclk``
+     - FF
+     - 309
+     - 200.4
+     - 219.1
+     - 233.0
+     - 241.6
+     - 263.5
+
+The spread of the midpoints is the skew across the hierarchy: 90.3 ps at SS
+and 58.7 ps at FF on ``gclk``, 39.1 ps and 22.5 ps on ``sclk``, against the
+specification's 100 ps.
+
+The port budgets count from the clock at one register of the top, the
+reference pin that the hand-off SDC names for each clock. Balance your tree so
+that your registers on the block's ports are clocked together with those
+reference pins.
+
+.. list-table:: Clock at the hand-off SDC's reference pins (R20, flat, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - SS, midpoint
+     - FF, midpoint
+   * - ``gclk``
+     - ``u_domain_gen.v_mirror[10]$_SDFFE_PP0P_/CLK``
+     - 475.0
+     - 291.1
+   * - ``sclk``
+     - ``u_input_fifo.port_data[161]$_DFF_P_/CLK``
+     - 369.3
+     - 234.4
+
+Port budgets
+------------
+
+The outside's share of each path is given as an input or output delay from
+the reference clock edge. The minimum of 0 ps means that you must hold every
+input until that edge, and that the block holds every output until it.
+
+.. list-table:: Budgets of ``kura_tes`` in func mode (``flow/constraints/kura_tes.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Direction
+     - Outside, max
+     - Outside, min
+   * - ``in_valid``, ``in_data``
+     - ``sclk``
+     - input
+     - 455 ps
+     - 0 ps
+   * - ``in_ready``
+     - ``sclk``
+     - output
+     - 455 ps
+     - 0 ps
+   * - ``out_valid``, ``out_data``
+     - ``gclk``
+     - output
+     - 444 ps
+     - 0 ps
+   * - ``out_ready``
+     - ``gclk``
+     - input
+     - 455 ps
+     - 0 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[65:0]``
+     - ``gclk``
+     - input
+     - 455 ps
+     - 0 ps
+   * - ``scan_in[66]``
+     - ``sclk``
+     - input
+     - 455 ps
+     - 0 ps
+   * - ``scan_out[65:0]``
+     - ``gclk``
+     - output
+     - 444 ps
+     - 0 ps
+   * - ``scan_out[66]``
+     - ``sclk``
+     - output
+     - 444 ps
+     - 0 ps
+   * - ``gclk_rst_n``, ``sclk_rst_n``
+     - ``gclk``
+     - input
+     - 455 ps, and at most 909 ps to the synchronizers
+     - no hold check
+
+In shift mode every data port takes 3,000 ps on both sides (30% of the
+10 ns shift period) with a minimum of 0 ps, and the reset pins are bounded by
+the shift period.
+
+The lane's budgets are met inside the block. They split each hop between two
+lanes at the lanes' own registers, and you need them only to time a lane's
+views alone.
+
+.. list-table:: Budgets of ``kura_lane`` in func mode (``flow/constraints/kura_lane.sdc``)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside, max
+     - Outside, min
+   * - ``spine_in_*``
+     - input
+     - 555 ps
+     - -15 ps
+   * - ``spine_out_*``
+     - output
+     - 555 ps
+     - 0 ps
+   * - ``result_in_*``
+     - input
+     - 455 ps
+     - -15 ps
+   * - ``result_out_*``
+     - output
+     - 655 ps
+     - 0 ps
+   * - ``rst_n``, ``lane_id``, ``scan_en``, ``test_mode``, ``scan_in``
+     - input
+     - 555 ps
+     - 0 ps
+   * - ``credit_*``, ``scan_out``
+     - output
+     - 555 ps
+     - 0 ps
+
+The Kura-TES physical design ("Port budgets") derives these figures.
 
 Resets
 ------
 
-Each reset pin must be held low for at least 16 ``gclk`` periods
-(17.8 ns), with both clocks running. The pins may be asserted and released
-at any time, alone or together.
+Each reset pin must be held low for at least 16 ``gclk`` periods (17.8 ns),
+with both clocks running. The pins may be asserted and released at any time,
+alone or together. In func mode they reach only the reset synchronizers, so
+they have no hold relation to either clock.
 
-You must restart the sender at a packet boundary after either reset, and its
-first packet must be a configuration packet. The block drops every beat
-until a configuration packet arrives, so a restart with a header would lose
-that patch. Patches that were in flight are lost as the interface
-description says, and the sender cannot tell which accepted beats were
-dropped. Reset or rewind the shader cluster's output stage together with
+After either reset you must restart the sender at a packet boundary, and its
+first packet must be a configuration packet. The block drops every beat until
+a configuration packet arrives, so a restart with a header would lose that
+patch. Patches that were in flight are lost as the Kura-TES interface
+description ("Resets") states, and the sender cannot tell which accepted beats
+were dropped. Reset or rewind the shader cluster's output stage together with
 either Kura-TES reset.
 
 You must also reset the primitive setup unit's input stage with every
-``gclk_rst_n`` pulse, and release it before ``out_valid`` can rise. A reset
-can fall between the beats of a point, and the output stream carries no
-framing from which the receiver could recover. ``out_valid`` stays low
-during the reset and for at least three ``gclk`` cycles after
-``gclk_rst_n`` rises.
+``gclk_rst_n`` pulse, and release it before ``out_valid`` can rise, because a
+reset can fall between the beats of a point and the output stream carries no
+framing from which the receiver could recover. ``out_valid`` stays low during
+the reset and for at least three ``gclk`` cycles after ``gclk_rst_n`` rises.
 
 Test
 ----
 
-Tie ``scan_en`` and ``test_mode`` low in functional mode. In shift mode
-both are high, both clocks run at 100 MHz and the scan ports are timed at
-30% of the period on both sides. ``test_mode`` also bypasses the reset
-synchronizers, so the reset pins act directly.
+The block has full scan in one mode, shift. Every chain holds the flops of
+one clock domain only.
+
+.. list-table:: Scan chains (R20, the flow's stitching reports)
+   :header-rows: 1
+
+   * - Chains
+     - ``scan_in`` and ``scan_out`` bits
+     - Clock
+     - Flops a chain
+   * - 14 in each lane, 56 in all
+     - 0 to 55 (lane k owns 14 k to 14 k + 13)
+     - ``gclk``
+     - 456 to 457
+   * - 10 in the top
+     - 56 to 65
+     - ``gclk``
+     - 461 to 462
+   * - 1 in the top
+     - 66
+     - ``sclk``
+     - 309
+
+The specification allows at most 500 flops a chain. The shift simulation
+passed through all 67 chains on R20's final netlists (``make scan-sim``).
+
+Drive ``scan_en`` and ``test_mode`` as follows:
+
+- In func mode, tie both low. The SDC holds them at 0.
+- In shift mode, drive both high and run both clocks at 100 MHz.
+- ``test_mode`` high bypasses the reset synchronizers, so the reset pins act
+  directly, and opens every clock gate, as ``scan_en`` does.
+
+No capture mode is constrained, so at-speed capture was neither timed nor
+signed off.
 
 Power
 -----
 
-The block has one supply, VDD and VSS. The top owns M8 and M9 for power
-over the whole die. The lanes take their supply on M6 pins, which the top's
-grid reaches through M7. The static drop is shared as 1.5% in the lane and
-1.0% at the top.
+The block has one supply, VDD and VSS. Its supply pins are 65 vertical M9
+straps of each net, 1.6 um wide at a pitch of 10.8 um, from y = 1.07 to
+139.33 um (R20, ``kura_tes.lef``).
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Supply pins
+   * - ``kura_lane``
+     - M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um over the whole
+       lane, banks included
+     - M6, 23 straps of each net
+   * - ``kura_tes``
+     - M1 and M2 rails and M5 and M6 straps over its own rows, M7 straps at
+       5.4 um, M8 and M9 straps at 10.8 um over the whole die, and M5 straps
+       over each SRAM
+     - M9
+
+Over each lane the top's M7 straps drop onto the lane's M6 pins. The two
+levels share the specification's 2.5% of static drop per rail, and their drops
+add: a lane cell sees the top's drop at the lane's pins plus the lane's own.
+Your grid's drop ahead of the M9 pins is not in these figures.
+
+.. list-table:: Power and static drop on the sustained workload
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Static IR drop
+     - Share of the 2.5%
+     - Run
+   * - ``kura_lane``
+     - 27.00 mW a lane
+     - 0.57%
+     - 1.5%
+     - SO28
+   * - ``kura_tes`` with its four lanes
+     - 158.04 mW
+     - 0.62%
+     - 1.0%
+     - SO29
+
+Power and drop take the SRAMs' share from the specification's per-macro
+figures at full clock, not from a model, so both are estimates.
+
+Views and corners
+-----------------
+
+``make handoff`` writes the views of both levels under ``build/handoff/``.
+
+.. list-table:: Delivered views
+   :header-rows: 1
+
+   * - View
+     - Corners or modes
+     - In R20's hand-off
+   * - GDS (``kura_tes.gds``, ``kura_lane.gds``)
+     -
+     - yes
+   * - abstract LEF
+     -
+     - yes
+   * - Liberty timing views
+     - SS, TT, FF
+     - yes
+   * - netlist
+     -
+     - yes
+   * - SPEF
+     -
+     - yes
+   * - SDC
+     - func, shift
+     - func only
+   * - derate script (``flow/constraints/derate.tcl``)
+     - SS, TT, FF
+     - in the repository
+   * - limit script (``flow/constraints/limits.tcl``)
+     -
+     - no
+   * - aging timing reports
+     - SS, FF
+     - no
+   * - clock-layer report
+     -
+     - no
+
+The shift SDC is the level's SDC in ``flow/constraints/`` read with
+``SIGNOFF_MODE=shift``. R20's hand-off SDC is for func mode at SS, with the
+slow corner's derates written in.
+
+The SRAM macros have typical views only, and they serve every corner under an
+extra 10% margin. Every setup or hold figure of a path that starts or ends at
+an SRAM, at SS or FF, and every SRAM path in the Liberty views, is therefore
+an estimate. So are the power and IR drop figures above. The worst paths of
+the whole block quoted below start and end at flops or ports.
+
+Aging derates
+-------------
+
+The block is timed for the long-life mission profile with these derates on
+top of the kit's corners: 5% OCV on every cell and net, a late derate of 1.07
+on all cells at SS, and 1.04 on clock cells at FF, which lands on the capture
+clock of every hold check. The SRAM views take 10% more both ways. The
+factors multiply, and the table gives each product as applied.
+
+.. list-table:: Derates by corner (``flow/constraints/derate.tcl``)
+   :header-rows: 1
+
+   * - Delays
+     - Early
+     - Late at SS
+     - Late at TT
+     - Late at FF
+   * - nets
+     - 0.95
+     - 1.05
+     - 1.05
+     - 1.05
+   * - cells, data
+     - 0.95
+     - 1.05 x 1.07 = 1.1235
+     - 1.05
+     - 1.05
+   * - cells, clock
+     - 0.95
+     - 1.05 x 1.07 = 1.1235
+     - 1.05
+     - 1.05 x 1.04 = 1.092
+   * - SRAMs
+     - 0.95 x 0.90 = 0.855
+     - 1.05 x 1.10 x 1.07 = 1.236
+     - 1.05 x 1.10 = 1.155
+     - 1.155
+
+To apply them in a chip-level timing run:
+
+1. Set ``SIGNOFF_CORNER`` to ``SS``, ``TT`` or ``FF``, in the environment or
+   as a global Tcl variable, which wins over the environment. SS is the
+   default.
+2. Read the libraries of that corner and the block's Liberty view of the same
+   corner.
+3. Source ``flow/constraints/derate.tcl`` after your constraints.
+
+The script sets global derates, and its own derates on the SRAM library cells
+(``fakeram*`` and ``fakeregfile*``). OpenSTA lets a library cell's derate
+replace the global one, so every figure in the script is the full product.
+Note that the global derates reach every cell of your run. If your own cells
+take other figures, set the block's figures on its library cell instead.
+
+The Liberty views are written without derates and without input drivers, so
+that the level that reads them applies its own. A derate reaches only a
+view's delay arcs, not its setup and hold checks.
+
+How the lanes were signed off
+-----------------------------
+
+The lane was signed off alone against its own budgets (SO28, SIGNOFF PASS).
+The top's sign-off (SO29) times the four lanes by their Liberty views, whose
+setup and hold checks carry no derate. Timed alone at FF, the lane's hold at
+its scan inputs falls by 28 to 31 ps when the derates apply (probes Q6 and
+Q6b), so the views are not the judge of the paths between the top and the
+lanes. Flat timing is: both levels' final netlists and parasitics, linked as
+one design, with the top's SDC and the derates of the corner
+(``make flat-timing``, ``flow/checks/flat_timing.tcl``). The top's hold ECO
+repairs the lanes' inputs against 60 ps of hold uncertainty on their clock
+pins to cover the gap (Kura-TES physical design, "Routing and ECO").
+
+.. list-table:: Hops between the levels, flat timing (R20, worst slack in ps)
+   :header-rows: 1
+
+   * - Hop
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - top into the lanes
+     - +73.0
+     - +137.2
+     - +61.2
+   * - lane into the next lane
+     - +244.3
+     - +158.9
+     - +76.8
+   * - lanes into the top
+     - +216.4
+     - +37.0
+     - +25.6
+   * - whole block, ports included
+     - +11.9
+     - +23.0
+     - +8.8
+
+The lanes' clock pins lie within 8.1 ps of each other at SS and 4.9 ps at FF
+(R20, limit 10 ps). The same gap applies to the ``kura_tes`` views at your
+level: their checks at the block's pins carry no derate. That gap was not
+measured for the top, so time the block's port paths with a margin of your
+own or flat.
