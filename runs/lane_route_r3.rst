@@ -81,7 +81,10 @@ that GDS and database) failed ``electrical`` on the same 9 slew pins (worst
 94.5 ps against 90) and ``clocks`` on 2 register clock pins at 64.9 ps at TT,
 both on the leaf that also carried bank 2's clock pin. With its own
 extraction at SS that leaf read 70 ps even behind a BUFx24, so upsizing could
-not mend it; round 2 gave each bank clock pin a buffer of its own. After
+not mend it; round 2 gave each bank clock pin a buffer of its own. The tree
+builder had also hung one root buffer 90 um from the lane's ``gclk`` pin,
+whose net read 91 ps of slew in round 1; round 2 put a strong buffer halfway
+along that wire. After
 round 2, ``signoff --only timing`` failed ``slack`` at -13.5 ps on
 ``result_in_valid`` to ``u_result.result_out_data[118]`` (9 endpoints), where
 the flow read +13.7 ps, and on hold at FF by 1.1 ps into a bank's address pin.

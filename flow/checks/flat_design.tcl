@@ -10,7 +10,7 @@ set ::SIGNOFF_MODE func
 sta::set_thread_count 4
 set start_time [clock seconds]
 
-# Print a line and keep it for the report
+# Print and keep a report line
 set report_lines {}
 proc say {text} {
   global check_name report_lines
@@ -18,7 +18,7 @@ proc say {text} {
   lappend report_lines $text
 }
 
-# Write the report and the verdict, and end the session
+# Write report and verdict, then exit
 proc end_check {failures} {
   global check_name corner report_lines
   set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
@@ -53,9 +53,8 @@ foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram_256x128 fakeram_256x64}
 }
 say "[llength $corner_libs] cell libraries at $corner and 4 SRAM views read"
 
-# Link the top with the lane's netlist in place of its view
-# Fillers, decaps and taps have no timing view and become black boxes. Any other missing
-# module or pin leaves the check without a sound netlist.
+# Link the top with the lane's netlist
+# Fillers, decaps and taps become black boxes, and any other missing module fails the check.
 sta::redirect_string_begin
 read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
@@ -108,9 +107,8 @@ foreach clock {gclk sclk} {
 }
 say "constraints read in func mode at $corner, clocks propagated"
 
-# Read the top's parasitics, then the lane's once for each copy
-# The last lane's spine outputs are left open at the top, so they have no net outside, and the
-# SPEF reader says so for each. Every other warning is a mismatch between netlist and SPEF.
+# Read the top's parasitics, then the lane's for each copy
+# Only the last lane's open spine outputs may raise a warning.
 sta::redirect_string_begin
 read_spef $::env(TOP_SPEF)
 foreach lane $lanes {

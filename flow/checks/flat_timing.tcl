@@ -33,9 +33,8 @@ foreach side {max min} {
 }
 
 # Time register to register apart from the ports
-# Port budgets count from the mean clock arrival of every register in this session, the lanes'
-# and the SRAMs included, where the top's own sign-off counts its own flops only. The ports then
-# read differently here, and the paths between registers show what the hierarchy itself gives.
+# Port budgets here count from the mean arrival of every register, the lanes' included, so the
+# paths between registers show what the hierarchy itself gives.
 say [format "port budgets count from mean arrivals of gclk %.1f ps and sclk %.1f ps" \
   [mean_clock_arrival gclk] [mean_clock_arrival sclk]]
 set every_register [all_registers]
@@ -48,7 +47,7 @@ foreach side {max min} {
   }
 }
 
-# Sort the registers and SRAMs by level
+# Sort registers by level
 set levels [concat top $lanes]
 set registers [dict create]
 foreach level $levels {
@@ -63,9 +62,7 @@ foreach level $levels {
   say "$level: [llength [dict get $registers $level]] registers and SRAMs"
 }
 
-# Find the worst path of each hop between levels
-# One search from each level to the registers of every other level gives, at every endpoint,
-# the worst path that starts in that level.
+# Find the worst path of each hop
 set worst [dict create]
 foreach from $levels {
   set targets {}
@@ -93,8 +90,7 @@ foreach from $levels {
 }
 
 # Report each hop, setup and hold
-# The spine runs from the top's distributor through the lanes, west to east, and the result chain
-# from lane 0 to the top's output buffer, so these hops must have paths.
+# The spine and result chain hops must have paths.
 set required_hops {{top u_lane0} {u_lane0 u_lane1} {u_lane1 u_lane2} {u_lane2 u_lane3} {u_lane3 top}}
 say [format "%-8s %-8s %10s %6s %10s %6s" from to setup_ps ends hold_ps ends]
 foreach from $levels {
@@ -127,9 +123,7 @@ foreach from $levels {
 }
 
 # Read the gclk arrival at each lane's clock pin
-# OpenSTA keeps no timing node on a hierarchical pin, so the arrival is read at the cells that the
-# pin drives inside the lane. Those are the same cells in every copy, so their spread across the
-# lanes is the spread at the pins.
+# OpenSTA has no timing node on a hierarchical pin, so read it at the cells the pin drives.
 set arrivals [dict create]
 foreach lane $lanes {
   set loads [get_pins -quiet -of_objects [get_nets -quiet $lane/gclk]]
@@ -148,7 +142,7 @@ foreach lane $lanes {
   }
 }
 
-# Spread of the lanes' clock pins, R8 of the design review: at most 10 ps
+# Lane clock pin spread
 set spread 0.0
 dict for {name by_lane} $arrivals {
   if {[dict size $by_lane] != [llength $lanes]} {
@@ -167,7 +161,7 @@ if {$spread > 10.0} {
   lappend failures [format "lane clock pin spread %.1f ps" $spread]
 }
 
-# Keep the worst paths of both kinds
+# Keep the worst paths
 set paths_file $::env(REPORTS_DIR)/flat_timing_${corner}_paths.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $paths_file
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths_file

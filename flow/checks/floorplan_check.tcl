@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed design
+# Floorplan and scan check
 
 source $::env(REPO_DIR)/flow/scripts/die_plan.tcl
 set check_db $::env(RESULTS_DIR)/4_place.odb
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Utilization: 54% at the floorplan, with room for what repair adds
+# Utilization near 54%, with room for repair
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 if {$design eq "kura_lane"} {
   verdict [expr {$utilization >= 50.0 && $utilization <= 62.0}] "lane utilization [format %.1f $utilization]% within 50 to 62%"
@@ -48,7 +48,7 @@ if {$design eq "kura_lane"} {
   verdict [expr {$utilization <= 85.0}] "top utilization [format %.1f $utilization]% at most 85%"
 }
 
-# Keep-outs: no standard cell within 2 um of a macro
+# Macro keep-outs
 set halo [expr {round(1.99 * $dbu)}]
 set intruders 0
 foreach macro $macros {
@@ -108,7 +108,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {![llength $wrong_side]}] "pins on their edges[expr {[llength $wrong_side] ? ": [lrange $wrong_side 0 9]" : ""}]"
 
-# Signal pins and wires below the top routing layer
+# Routing layers
 set top_layer [[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)]
 set high_pins 0
 foreach bterm [$block getBTerms] {
@@ -138,7 +138,7 @@ foreach net {VDD VSS} {
 set supply_layers [lsort -unique $supply_layers]
 verdict [expr {$supply_layers eq $expected_supply}] "supply pins on $supply_layers, target $expected_supply"
 
-# Macros inside the die, clear of the north strip, in their orientation
+# Macro places and orientation
 set strip_bottom [expr {[$die yMax] - round(($strip_height - 0.5) * $dbu)}]
 foreach macro $macros {
   set name [$macro getName]
@@ -155,7 +155,7 @@ foreach macro $macros {
     continue
   }
 
-  # Every SRAM pin edge faces a free channel: 2 um beyond it inside the core and no macro there
+  # Every SRAM pin edge faces a free channel
   # The kit's SRAMs have all signal pins on their west edge, which MY turns east.
   if {$orientation eq "R0"} {
     set face_x0 [expr {[$box xMin] - 2 * $dbu}]
@@ -177,7 +177,7 @@ foreach macro $macros {
   verdict $free "$name ($orientation) pin edge faces a free channel"
 }
 
-# Lane banks face the central gather column
+# Banks face the gather column
 if {$design eq "kura_lane"} {
   set centre [expr {([$core xMin] + [$core xMax]) / 2}]
   set facing 0
@@ -191,7 +191,7 @@ if {$design eq "kura_lane"} {
   verdict [expr {$facing == 4 && [llength $macros] == 4}] "$facing of 4 banks face the gather column"
 }
 
-# Channels between lanes at most 12 um
+# Lane channels
 if {$design eq "kura_tes"} {
   set lane_boxes {}
   foreach macro $macros {
@@ -209,7 +209,7 @@ if {$design eq "kura_tes"} {
   verdict [expr {abs($aspect - 5.0) < 0.02}] "die aspect [format %.3f $aspect] at 5:1"
 }
 
-# Scan flops in, no plain flop left
+# Scan flops only
 set scan_flops 0
 set plain_flops 0
 set open_enables 0

@@ -1,4 +1,4 @@
-# Constraint and placement check of a placed design
+# Constraint and placement check
 
 source $::env(PLATFORM_TCL)
 foreach lib_file $::env(LIB_FILES) {
@@ -23,7 +23,7 @@ if {$sdc_count} {
   incr failures
 }
 
-# Every endpoint constrained, every register clocked, no loop
+# Constrained and clocked, no loop
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 # Scan outputs have no path until the chains are stitched, so they are left out here.
@@ -50,7 +50,7 @@ if {[catch {check_placement -verbose} message]} {
   puts "flow_check: check_placement clean"
 }
 
-# Macros inside the core, fixed, on the grid and apart
+# Macro placement
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
 }
 puts "flow_check: [llength $macros] macros checked"
 
-# Every supply pin on its net, and the grid whole
+# Supply pins and grid
 set unpowered 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

@@ -6,9 +6,8 @@ set failures {}
 set skew_limit 100.0
 set insertion_limit 600.0
 
-# Check each clock domain at every sink: flops of the top and of the four lanes, and SRAMs
-# A sink's arrival is the midpoint of its early and late arrival of the rising edge, derates
-# included, as in the flow's own clock reports.
+# Check each clock domain at every sink
+# A sink's arrival is the midpoint of its early and late rising arrival, derates included.
 foreach clock {gclk sclk} {
   set sinks [all_registers -clock_pins -clock [get_clocks $clock]]
   if {![llength $sinks]} {
@@ -36,7 +35,7 @@ foreach clock {gclk sclk} {
     lappend all $arrival
   }
 
-  # Figures by level and for the domain
+  # Figures by level
   dict for {group values} $groups {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     say [format "%s %-14s %6d sinks  min %6.1f  max %6.1f  mean %6.1f ps" $clock $group [llength $values] \

@@ -1,4 +1,4 @@
-# Utilization of both levels and the channels between lanes
+# Utilization and lane channels
 
 set failures {}
 set channel_limit 10.8
@@ -8,7 +8,7 @@ proc say {text} {
   puts "utilization_check: $text"
 }
 
-# Open a level's final database on its own
+# Open a final database
 proc open_level {name variable} {
   set path $::env($variable)
   if {![file readable $path] || [file size $path] == 0} {
@@ -69,8 +69,7 @@ if {[llength $lanes] != 4} {
   lappend failures "[llength $lanes] kura_lane instances, not 4"
 }
 
-# Top without the lanes: its own cells over the core less the lane boxes
-# That area is the two caps, the north strip, the channels and the margin under the lanes.
+# Top without the lanes
 set lane_area 0.0
 foreach lane $lanes {
   set box [$lane getBBox]
@@ -102,7 +101,7 @@ foreach lane $lanes {
   lappend placed [list [$box xMin] [$box xMax] [$box yMin] [$lane getName]]
 }
 
-# One row, west to east in instance order
+# Lanes in one row, west to east
 set placed [lsort -integer -index 0 $placed]
 set rows [lsort -unique [lmap entry $placed {lindex $entry 2}]]
 if {[llength $rows] > 1} {

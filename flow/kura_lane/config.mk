@@ -15,12 +15,12 @@ export VERILOG_FILES = $(REPO_DIR)/rtl/tes_pkg.sv \
                        $(REPO_DIR)/rtl/macros/fakeram_256x64.sv
 export SDC_FILE = $(REPO_DIR)/flow/constraints/kura_lane.sdc
 
-# Read the bank macro as a black box from its Liberty view
+# Bank macro as a black box
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SYNTH_BLACKBOXES = fakeram_256x64
 
-# Map for speed at the slow corner
+# Map for speed at SS
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
@@ -33,5 +33,5 @@ export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Timing ECO rounds after the detailed route
+# ECO rounds after routing
 export ECO_ROUNDS = 3

@@ -1,8 +1,7 @@
 # Lane clock plan
 
 # Take the bank clock pins off the tree
-# The tree builder puts macros on a macro tree of their own, clocked well apart from the flops
-# that feed them, so the banks join the register tree once it is built.
+# The builder would give macros a tree of their own, apart from their registers.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -18,8 +17,8 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 # Build the register tree
-# Small clusters and BUFx12f buffers at most 30 um apart keep the clock pins near the 50 ps slew
-# limit at SS. Dummy loads are left out, since they slowed the nets that drive the leaf buffers.
+# Small clusters keep the clock pins near the slew limit at SS. Dummy loads are left out, since
+# they slowed the leaf buffers' inputs.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list BUFx12f_ASAP7_75t_L \
@@ -32,16 +31,8 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # Buffer the far ends of long branch nets
-# The tree builder puts each level's buffer at the centre of its half of the tree, so a branch
-# whose loads sit in one corner carries up to 86 um of wire. Such a net, clknet_3_5_0_gclk_regs,
-# took its BUFx24 driver's 17 ps output slew to 98 ps at its far leaf buffer after routing (2.7
-# kohm and 11 fF of wire), over the 90 ps limit, and a register it also drove saw 63.9 ps at TT,
-# over the 50 ps clock limit, in the clean-checkout rebuild R8 (sign-off SO9). Wider wire is no
-# cure: M5 and M6 allow only 5 times the minimum width, and a double-width rule left 42 Rect Only
-# faults on M5 that the detailed router could not clear (run R9). So where a branch net (one that
-# drives buffers) reaches more than 40 um from its driver, a BUFx16f at the centre of its loads
-# farther than half that reach takes them over. The long wire then carries one light load, and
-# the buffer's delay roughly replaces the RC delay it removes.
+# A branch net reaching over 40 um gets a BUFx16f among its far loads, since such a net broke the
+# slew limits in run R8 and a wider wire rule failed in run R9.
 set dbu [$block getDbUnitsPerMicron]
 set far_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set far_buffers 0
@@ -104,7 +95,7 @@ foreach net [$block getNets] {
 }
 puts "cts: $far_buffers far-end buffers on long branch nets"
 
-# Hang each bank clock pin on the nearest leaf of its own tree
+# Hang each bank on its leaf
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_net
   set leaf [nearest_leaf $root_net $iterm]

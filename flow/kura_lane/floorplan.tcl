@@ -44,11 +44,10 @@ set halo_y 2.16
 set min_core_height [expr {2 * $bank_height + 2 * $halo_y + 10 * $row_height}]
 
 # Leave two halos between stacked banks
-# Abutted banks put the north bank's lowest pin beside the south bank's obstruction, which the
-# router cannot clear (two M4 spacing markers at the seams in run R1).
+# Abutted banks left M4 spacing markers at the seams that the router could not clear (run R1).
 set bank_gap [expr {2 * $halo_y}]
 
-# Pick the core height at which four lanes, channels and caps give the die its 5:1 aspect
+# Pick the core height for a 5:1 die
 set best ""
 for {set core_height [expr {ceil($min_core_height / 2.16) * 2.16}]} {$core_height < 200.0} {set core_height [expr {$core_height + 2.16}]} {
   set taps [expr {($core_height / $row_height) * (100.0 / $tap_distance + 2)}]
@@ -91,7 +90,7 @@ foreach bank $banks site $sites {
   place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
 }
 
-# Order the chain ports as declared, high bit first
+# Order chain ports, high bit first
 set chain_names {spine_in_fill_valid spine_in_fill_group spine_in_fill_data spine_in_cmd_valid spine_in_cmd result_in_valid result_in_slot result_in_high result_in_data}
 set west_pins {}
 foreach base $chain_names {
@@ -106,7 +105,7 @@ foreach base $chain_names {
   }
 }
 
-# Place each input on the west edge and its output at the same height on the east edge
+# Place the chain pins west and east
 # Matching heights let the top join lane k to lane k + 1 with straight wires across the channel.
 suppress_message PPL 70
 set track_pitch 0.048
@@ -122,7 +121,7 @@ foreach name $west_pins {
   set y [expr {$y - $step}]
 }
 
-# Put the clock at the north centre and the other control pins along the north edge
+# Place the north-edge pins
 set clock_x [expr {round($lane_width / 2 / $track_pitch) * $track_pitch + $track_offset}]
 place_pin -pin_name gclk -layer M5 -location [list $clock_x $lane_height] -pin_size {0.024 0.192} -force_to_die_boundary
 set_io_pin_constraint -region top:* -pin_names {rst_n lane_id* scan_en test_mode scan_in* scan_out* credit_*}

@@ -16,7 +16,7 @@ view = pya.LayoutView()
 view.load_layout(globals()["def"], options, True)
 view.max_hier()
 
-# Show cell and macro outlines and the pins, and hide the wiring and the grid
+# Show outlines and pins only
 shown = globals().get("show", "OUTLINE,M4.PIN,M5.PIN").split(",")
 layer = view.begin_layers()
 while not layer.at_end():
@@ -25,7 +25,7 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-# Draw on white and show the whole die
+# White background, whole die
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

@@ -7,7 +7,7 @@ import struct
 import zlib
 from pathlib import Path
 
-# Colours by unit, matched against the start of an instance name
+# Colours by instance name prefix
 UNIT_COLOURS = [
     ("u_lane", (150, 150, 150)),
     ("u_input_fifo", (31, 119, 180)),

@@ -1,4 +1,4 @@
-# DEF of a stage database, for the layout picture
+# DEF for the layout picture
 
 read_db $::env(PICTURE_DB)
 write_def $::env(PICTURE_DEF)

@@ -1,8 +1,7 @@
 # Clock trunk routing
 
-# List the clock nets above the leaf buffers
-# The walk starts at the clock ports and passes through buffers, inverters and clock gates. A
-# net that drives a register or macro clock pin is a leaf net.
+# List the clock trunk nets
+# A net that drives a register or macro clock pin is a leaf, not a trunk.
 proc clock_trunk_nets {} {
   set block [ord::get_db_block]
   set queue {}
@@ -46,12 +45,8 @@ proc clock_trunk_nets {} {
 }
 
 # Route globally with the clock trunks first
-# Routed among the signal nets, the top's trunks kept 11% of their guides on M3 to M5, such as
-# gclk_trunk wholly on M4, although set_routing_layers gives clock nets M6 and M7 alone (probe
-# Q4). Routed alone with M6 and M7 as their only layers, they kept all of it there. The trunks
-# are therefore routed alone first, every net is routed next, and the trunks get their own
-# routes back. Alone, two gcells beside the strip's balance buffers overflow by one track, which
-# the detailed router resolves.
+# Route the trunks alone, then every net, and give the trunks their own guides back, because
+# among the signal nets 11% of their guides fell below their layers (run R13, probe Q4).
 proc global_route_trunks_first {report args} {
   set block [ord::get_db_block]
   set trunks [clock_trunk_nets]
@@ -94,7 +89,7 @@ proc global_route_trunks_first {report args} {
   }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $clock_layers
 
-  # Route every net, then restore the trunks' own routes
+  # Route every net, restore the trunks
   global_route {*}$args
   foreach {net guides} $saved {
     foreach guide [$net getGuides] {

@@ -1,6 +1,7 @@
 # Clock tree procedures of the top
 
-# Find the registers below a tree root, through buffers and inverters only
+# Find registers below a root
+# Only buffers and inverters are followed.
 proc tree_registers {net} {
   set registers {}
   set nets [list $net]
@@ -26,7 +27,7 @@ proc tree_registers {net} {
   return $registers
 }
 
-# Put a delay buffer ahead of one clock input pin
+# Delay one clock input pin
 proc delay_pin {block input master name} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation {*}[[$input getInst] getLocation]

@@ -1,10 +1,8 @@
 # Clock driver upsizing
 
 # Upsize the drivers of slow clock pins
-# The tree builder sizes its leaf buffers for register loads, so a leaf that also took a bank's
-# clock pin, or a long wire, leaves its sinks near the 50 ps limit at SS and over it at TT (run SO1).
-# Each pass moves every such driver one step up its ladder, through the resizer so that its
-# parasitics stay consistent.
+# Leaf buffers are sized for register loads, so a bank pin or a long wire brings their sinks to
+# the slew limit (run SO1).
 proc upsize_clock_drivers {limit_ps} {
   set ladder {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   set upsized 0
@@ -40,8 +38,7 @@ proc upsize_clock_drivers {limit_ps} {
 }
 
 # Buffer the far loads of each clock port
-# The tree builder hung one root buffer 90 um from the lane's gclk pin, whose slew then broke the
-# limit after routing (91 ps in the ECO of run R3). A strong buffer halfway shortens the wire.
+# A strong buffer halfway shortens the wire from the pin, which broke the slew limit in run R3.
 proc buffer_far_port_loads {distance_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -89,13 +86,8 @@ proc buffer_far_port_loads {distance_um} {
 }
 
 # Give each SRAM clock pin a buffer of its own
-# The lanes' clock pins keep their planned trunk. A bank clock pin hung on a register leaf brings a long wire onto that leaf, whose registers
-# then saw 70 ps of slew at SS after extraction even behind a BUFx24 (run R3). A buffer beside
-# the leaf's driver takes the wire, and the leaf keeps its registers only.
-# With from_parent set, that buffer hangs on the net that feeds the leaf's driver, where the
-# driver is a buffer, so that the bank sits at the leaf's own depth. Hung on the leaf itself,
-# the banks came one buffer after the lane's registers: in run R11 the lane's registers spanned
-# 420.7 to 490.4 ps at SS across the hierarchy and its bank clock pins reached 519.7 ps.
+# The buffer beside the leaf's driver keeps the bank's wire off the register leaf (run R3). With
+# from_parent set it hangs one level up, so the bank sits at its registers' depth (run R11).
 proc split_macro_clock_pins {{from_parent 0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]

@@ -11,7 +11,7 @@ foreach lib_file $::env(BC_NLDM_LIB_FILES) {
   read_liberty -corner FF $lib_file
 }
 
-# Take a hardened block's fast view where it has one
+# Use a block's fast view
 foreach lib_file $::env(ADDITIONAL_LIBS) {
   set fast_file [string map {_SS.lib _FF.lib} $lib_file]
   if {![file exists $fast_file]} {
@@ -21,7 +21,7 @@ foreach lib_file $::env(ADDITIONAL_LIBS) {
 }
 set_thread_count $::env(STAGE_THREADS)
 
-# Report slack and design rules at each corner
+# Report slack and rules by corner
 proc report_corners {stage} {
   set file [open $::env(REPORTS_DIR)/${stage}_timing.txt w]
   foreach corner {SS FF} {
@@ -41,7 +41,7 @@ proc report_corners {stage} {
   close $file
 }
 
-# Report the clock arrival at every register, at each corner
+# Report register clock arrivals
 proc report_clock_arrivals {stage} {
   set file [open $::env(REPORTS_DIR)/${stage}_clock.txt w]
   puts $file [format "%-6s %-4s %8s %8s %8s %8s %8s" clock corner sinks min_ps max_ps mean_ps skew_ps]

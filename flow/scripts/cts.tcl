@@ -3,9 +3,8 @@
 # Libraries of both corners
 source $::env(REPO_DIR)/flow/scripts/corners.tcl
 
-# Placed database and constraints
-# The SDC is read with the slow corner's derates, which cover the fast corner's too: its late
-# clock derate (1.1235) is above the fast corner's 1.092, so hold at FF is judged a little harder.
+# Open the placed database
+# Read the SDC at SS only, since its late clock derate (1.1235) is above FF's 1.092 for hold.
 read_db $::env(RESULTS_DIR)/4_place.odb
 set constraints $::env(SDC_FILE)
 read_sdc $constraints
@@ -13,11 +12,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Estimate clock wires on M5, where the trunks run
-# The platform's clock estimate (51 ohm/um) is that of the lowest layers, almost three times M5's.
+# Estimate clock wires on M5
+# The platform's clock estimate (51 ohm/um) is that of the lowest layers, about three times M5's.
 set_wire_rc -clock -layer M5
 
-# Stitch the scan chains unless placement did
+# Stitch scan chains if needed
 set stitched 1
 foreach bterm [$block getBTerms] {
   if {[string match scan_in* [$bterm getName]] && [llength [[$bterm getNet] getITerms]] == 0} {
@@ -29,9 +28,8 @@ if {!$stitched} {
   detailed_placement
 }
 
-# Find the leaf net of a tree nearest to a pin
-# A leaf net drives register clock pins. The search follows buffers and inverters only, so a
-# gated branch is never taken for an ungated root, and it passes the tree's unconnected dummy loads.
+# Find the nearest leaf net
+# Follow buffers and inverters only, so a gated branch is never taken for an ungated root.
 proc nearest_leaf {root_net iterm} {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -76,7 +74,7 @@ proc nearest_leaf {root_net iterm} {
   return $best
 }
 
-# Build the tree of the level
+# Build the level's tree
 source $::env(REPO_DIR)/flow/$::env(DESIGN_NAME)/cts.tcl
 
 # Time the built tree
@@ -90,15 +88,12 @@ estimate_parasitics -placement
 report_clock_arrivals 4_cts_tree
 report_corners 4_cts_tree
 
-# Repair slew and capacitance, then setup, then hold, at both corners
-# The scan enable is released for the repair, so the shift paths get their hold buffers too. Its
-# own paths stay untimed: it is static in both modes, and at the top it would reach sclk flops
-# from a gclk budget.
+# Repair at both corners
+# Release scan_en so the shift paths get hold buffers too, and leave its own static paths untimed.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-# Margins cover what routing adds: the routed lane of run R1 lost up to 15 ps of setup on port
-# paths, broke the slew limit on 97 pins and missed hold by 0.6 ps.
+# Keep margins for routing (run R1)
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose

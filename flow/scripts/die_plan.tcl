@@ -1,8 +1,8 @@
-# Die plan shared by both levels
+# Die plan of both levels
 
-# Caps, channels and strip of the top, in um
-# Sizes are multiples of 0.432 um across and 2.16 um up, so that lane copies keep the site,
-# row and track grids.
+# Top caps, channels and strip, in um
+# Sizes sit on a grid of 0.432 um across and 2.16 um up, so lane copies keep the site, row and
+# track grids.
 set cap_width 60.48
 set channel_width 10.8
 set strip_height 12.96

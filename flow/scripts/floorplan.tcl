@@ -4,10 +4,10 @@
 set input_db 1_synth.odb
 source $::env(REPO_DIR)/flow/scripts/open_design.tcl
 
-# Swap in scan flops before the outline is sized
+# Swap in scan flops first
 source $::env(REPO_DIR)/flow/scripts/scan_swap.tcl
 
-# Outline, macros, pins, rows and taps of the design
+# Outline, macros, pins, rows and taps
 source $::env(REPO_DIR)/flow/$::env(DESIGN_NAME)/floorplan.tcl
 
 # Save

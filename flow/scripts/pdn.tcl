@@ -4,7 +4,7 @@
 set input_db 2_floorplan.odb
 source $::env(REPO_DIR)/flow/scripts/open_design.tcl
 
-# Supplies of every cell and macro
+# Connect cell and macro supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -14,7 +14,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 source $::env(REPO_DIR)/flow/$::env(DESIGN_NAME)/pdn.tcl
 pdngen
 
-# Check every supply reaches the grid
+# Check supply connections
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -18,7 +18,7 @@ if {[llength $macros]} {
 }
 group_path -name registers -from [all_registers] -to [all_registers]
 
-# Worst and total negative slack of each group
+# WNS and TNS by group
 set report [open $::env(REPORTS_DIR)/4_place_timing.txt w]
 puts $report [format "%-12s %10s %12s %10s" group wns_ps tns_ps failing]
 foreach group {inputs outputs macros registers} {
@@ -51,7 +51,7 @@ report_worst_slack -max -digits 1
 puts [format "place: slew violations %d  capacitance violations %d  fanout violations %d" \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
-# Utilization over the core, taps and macros included
+# Utilization over the core
 set dbu [$block getDbUnitsPerMicron]
 set used 0.0
 set cells 0

@@ -4,7 +4,7 @@
 source $::env(REPO_DIR)/flow/scripts/corners.tcl
 set step $::env(ROUTE_STEP)
 
-# Open the tree or the global route, with the built tree's constraints
+# Open the stage's input database
 if {$step eq "global"} {
   read_db $::env(RESULTS_DIR)/4_cts.odb
 } else {
@@ -29,9 +29,8 @@ if {$step eq "global"} {
   report_clock_arrivals 5_1_grt_routed
   report_corners 5_1_grt_routed
 
-  # Repair on global-route parasitics, rerouting what moved
-  # The scan enable is released so that shift paths keep their hold margin, and its own static
-  # paths stay untimed.
+  # Repair on global-route parasitics
+  # Release scan_en so the shift paths keep their hold margin, and leave its own paths untimed.
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   repair_design -slew_margin 20 -cap_margin 20
@@ -41,9 +40,8 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 20 -repair_tns 100
   repair_timing -hold -hold_margin 10
-  # Hold buffers go in after the slew repair, and at the top eight of their pins and loads were
-  # over the slew limit at this stage and at sign-off (run R5). A level can repair them here.
-  # The lane closed without it (run R3) and keeps that flow.
+  # Repair slew again after hold where the level asks, since the top's hold buffers broke the
+  # slew limit (run R5).
   if {[info exists ::env(GRT_REPAIR_AFTER_HOLD)] && $::env(GRT_REPAIR_AFTER_HOLD)} {
     repair_design -slew_margin 20 -cap_margin 20
   }
@@ -53,7 +51,7 @@ if {$step eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   check_placement -verbose
 
-  # Route the clock trunks alone and then every net again, where the level asks for it
+  # Route clock trunks first, if asked
   if {[info exists ::env(CLOCK_TRUNKS_FIRST)] && $::env(CLOCK_TRUNKS_FIRST)} {
     source $::env(REPO_DIR)/flow/scripts/clock_route.tcl
     global_route_trunks_first $::env(REPORTS_DIR)/5_1_congestion_trunks.rpt \
@@ -80,7 +78,7 @@ if {$step eq "global"} {
     -drc_report_iter_step 10 \
     -verbose 1
 
-  # Repair antennas, routing again where diodes went in
+  # Repair antennas
   if {[repair_antennas]} {
     detailed_route \
       -output_drc $::env(REPORTS_DIR)/5_2_route_drc.rpt \

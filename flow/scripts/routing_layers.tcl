@@ -1,8 +1,7 @@
 # Routing layers of the level
 
 # Give signals and clock trunks their layers
-# Clock nets above the leaf buffers take the two highest layers of the level, M5 and M6 in the
-# lane and M6 and M7 at the top.
+# Clock trunks take the level's two highest layers.
 set layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {

@@ -14,7 +14,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
 
-# Trace a clock pin back through clock gates and buffers to its port
+# Trace a clock pin to its port
 proc clock_root {net} {
   for {set depth 0} {$depth < 20} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -44,7 +44,7 @@ proc clock_root {net} {
   return ""
 }
 
-# Find the flop whose data input a net reaches through at most three gates
+# Find the flop a net feeds
 # The second stage of a synchronizer takes the first stage's QN through its reset gate.
 proc next_stage {net} {
   set nets [list $net]
@@ -88,8 +88,7 @@ foreach inst [$block getInsts] {
 }
 
 # Keep each synchronizer's first stage just ahead of its second
-# A first stage must drive nothing but its second stage, so no chain ends on it and the chain
-# link out of it shares the net that already feeds the second stage.
+# A first stage must drive nothing but its second stage, so no chain may end on it.
 set follower [dict create]
 set followed [dict create]
 foreach inst [$block getInsts] {
@@ -104,13 +103,13 @@ foreach inst [$block getInsts] {
   dict set followed [$stage getName] 1
 }
 
-# Make a unit of each flop, or of a first stage and its second
+# Group flops into units
 proc unit_place {unit} {
   set box [[lindex $unit 0] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Build the chains of each clock
+# Build chains by clock
 set chains {}
 dict for {clock flops} $flops_by_clock {
   lassign [dict get $chain_ports $clock] first_port last_port
@@ -129,13 +128,12 @@ dict for {clock flops} $flops_by_clock {
     lappend units [concat [unit_place $unit] [list [$clock_net getName] $unit]]
   }
   set length [expr {int(ceil(double([llength $flops]) / $chain_count))}]
-  # The chain ports are fixed in the interface, so a domain that outgrows them is stitched anyway
-  # and reported.
+  # Warn on overlong chains
   if {$length > $max_chain_length} {
     puts "scan_stitch: warning: $clock has [llength $flops] flops, so its $chain_count chains hold up to $length, over $max_chain_length"
   }
 
-  # Cut the design into one column a chain, west to east, with equal flop counts
+  # Cut one column a chain, west to east
   set units [lsort -integer -index 0 $units]
   set start 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -150,9 +148,8 @@ dict for {clock flops} $flops_by_clock {
     }
     set start $count
 
-    # Run down the west half of the column and back up the east half, so both ends are north
-    # Within each band of the column, flops of one clock branch follow each other. Neighbours in
-    # the chain then tend to share a leaf of the tree, which spares hold buffers on the shift paths.
+    # Run down the column's west half and back up its east half, so both ends are north
+    # Flops of one clock branch follow each other, which spares hold buffers on the shift paths.
     set half [expr {[llength $column] / 2}]
     set order {}
     foreach part [list [lrange $column 0 [expr {$half - 1}]] [lrange $column $half end]] direction {-decreasing -increasing} {
@@ -171,7 +168,7 @@ dict for {clock flops} $flops_by_clock {
   }
 }
 
-# Return the net that a flop's QN drives, making one if the output is unused
+# Find or make a flop's QN net
 proc output_net {block inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
@@ -182,7 +179,7 @@ proc output_net {block inst} {
   return $net
 }
 
-# Stitch each chain, port to port, and list it for the shift simulation
+# Stitch and list each chain
 set chain_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach chain $chains {
   lassign $chain port clock order
@@ -191,7 +188,7 @@ foreach chain $chains {
   set in_net [$in_port getNet]
   set first [lindex $order 0]
 
-  # Buffer the scan input at its pin
+  # Buffer the scan input
   set pin_box [$in_port getBBox]
   set core [$block getCoreArea]
   set pin_x [expr {max([$core xMin], min([$core xMax], [$pin_box xMin]))}]
@@ -205,7 +202,7 @@ foreach chain $chains {
   [$first findITerm SI] disconnect
   [$first findITerm SI] connect $link
 
-  # Link each flop's QN to the next flop's SI
+  # Link QN to the next SI
   set previous $first
   foreach inst [lrange $order 1 end] {
     [$inst findITerm SI] disconnect
@@ -214,9 +211,8 @@ foreach chain $chains {
   }
 
   # End a top chain on a stage flop at the scan pins
-  # A top chain ends as far as 350 um from the north-centre pins, beyond the port budget at gclk
-  # and sclk (263 ps short after a trial tree). The stage takes the last flop's state through both
-  # D and SI, so it is one more bit of the chain in either mode, and drives the port from beside it.
+  # A top chain can end 350 um from its pins, beyond the port budget, so a flop beside the pins
+  # takes the last flop's state through both D and SI and drives the port.
   if {$end_stages} {
     set stage [odb::dbInst_create $block [$previous getMaster] "scan_out_stage_$port"]
     set out_box [$out_port getBBox]
@@ -232,7 +228,7 @@ foreach chain $chains {
     set previous $stage
   }
 
-  # Drive the scan output from the last flop, through the port's own buffer
+  # Drive the scan output
   # Synthesis leaves the unused outputs tied low behind an output buffer, or on a tie cell alone.
   set out_net [$out_port getNet]
   set driver ""
@@ -260,7 +256,7 @@ foreach chain $chains {
     [$buffer findITerm Y] connect $out_net
   }
 
-  # Remove a tie cell that now drives nothing
+  # Remove unused tie cells
   if {$tie_net ne ""} {
     set loads 0
     foreach iterm [$tie_net getITerms] {

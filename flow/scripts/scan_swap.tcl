@@ -1,13 +1,13 @@
 # Swap flops for their scan twins
 
-# Find the scan enable and the scan library
+# Find scan enable and library
 set scan_enable [$block findNet scan_en]
 set db [ord::get_db]
 set swapped 0
 
-# Replace each DFFHQN by the SDFH of its drive and flavour
-# Until the chains are stitched, each scan input takes its own flop's output, which keeps the
-# net as short as a chain link will be and adds no tie cell.
+# Replace each DFFHQN by its SDFH twin
+# Tie each scan input to its own flop's output until stitching, which keeps the net short and
+# needs no tie cell.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master_name -> drive flavour]} {

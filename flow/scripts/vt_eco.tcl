@@ -6,9 +6,9 @@ source $::env(REPO_DIR)/flow/scripts/corners.tcl
 # Open the last routed database
 read_db $::env(RESULTS_DIR)/5_5_eco.odb
 
-# The swaps go into a list that the finishing stage applies to this database
-# Extraction drops the router's patches, so a database written here would lose them: run R7's
-# first finish from one had 15,335 minimum-area markers on M2 at sign-off.
+# List the swaps for the finishing stage
+# A database written after extraction loses the router's patches (run R7), so only a list is
+# written here.
 proc write_swaps {swaps} {
   set file [open $::env(RESULTS_DIR)/5_6_vt.txt w]
   puts $file "# Threshold-voltage swaps on 5_5_eco.odb, written by flow/scripts/vt_eco.tcl: instance and new master"
@@ -18,7 +18,7 @@ proc write_swaps {swaps} {
   close $file
 }
 
-# Swap nothing where the level sets no setup margin for this stage
+# Skip without a setup margin
 if {![info exists ::env(VT_ECO_SETUP_MARGIN)]} {
   puts "vt_eco: the level takes no threshold-voltage ECO"
   write_swaps {}
@@ -30,16 +30,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
-# Extract the routed wires and time them at both corners
-# A swap between the RVT, LVT and SLVT flavours of one cell keeps its outline and pins, so the
-# routed wires stay as they are and only the GDS changes. The wires are read once.
+# Extract and time at both corners
+# A swap between flavours keeps outline and pins, so the routed wires stay as they are.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_6_vt_before.spef
 read_spef -corner SS $::env(RESULTS_DIR)/5_6_vt_before.spef
 read_spef -corner FF $::env(RESULTS_DIR)/5_6_vt_before.spef
 report_corners 5_6_vt_before
 
-# The next faster flavour of a master with the same outline, or nothing
+# Next faster flavour
 proc faster_master {master} {
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavour]} {
     return ""
@@ -55,15 +54,14 @@ proc faster_master {master} {
   return $other
 }
 
-# Hold slack through a cell's output pin at either corner, in ps
+# Hold slack through a cell, in ps
 proc hold_slack {pin} {
   set slack [get_property $pin slack_min]
   return [expr {$slack eq "" ? 1e6 : $slack}]
 }
 
-# Speed the cells of each setup path below the margin, slowest stage first
-# A swap stands only where the hold slack through the cell stays above its margin. Clock cells,
-# macros and cells already in SLVT are left alone.
+# Speed up paths below the setup margin, slowest stage first
+# A swap stands only where hold through the cell keeps its margin. Clock cells and macros are left alone.
 set swaps {}
 set stuck {}
 for {set pass 0} {$pass < 400} {incr pass} {
