@@ -331,7 +331,7 @@ straps of each net, 1.6 um wide at a pitch of 10.8 um, from y = 1.07 to
 
 Over each lane the top's M7 straps drop onto the lane's M6 pins. The two
 levels share the specification's 2.5% of static drop per rail, and their drops
-add: a lane cell sees the top's drop at the lane's pins plus the lane's own.
+add, so a lane cell sees the top's drop at the lane's pins plus the lane's own.
 Your grid's drop ahead of the M9 pins is not in these figures.
 
 .. list-table:: Power and static drop on the sustained workload
