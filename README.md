@@ -25,10 +25,10 @@ measures 11.42. They also add a die-area goal at each level's frozen outline
 Sign-off runs SO30 (lane) and SO31 (top) judge R20's databases under these
 limits:
 
-- `kura_lane`: TBD(SO30)
-- `kura_tes`: TBD(SO31)
-
-Until SO31 reports, the top is not signed off.
+- `kura_lane`: **SIGNOFF PASS** (SO30), 28 checks, the lock and the die-area
+  goal among them.
+- `kura_tes`: **SIGNOFF PASS** (SO31), 29 checks, the lock, the workload goal
+  (11.42 against 16.4) and the die-area goal among them.
 
 The project's own checks on R20 all pass: flat timing, the clock across the
 hierarchy, clock layers, SLVT share, utilization, the scan shift through every
@@ -46,8 +46,8 @@ SS is the slow corner with every derate and the uncertainty.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, lock among them (earlier limits); TBD(SO30) | SO28 on R20, 0d63c28; SO30 |
-| Top sign-off | SIGNOFF PASS | OPEN, 28 checks passed, the workload goal of the earlier limits open; TBD(SO31) | SO29 on R20, 0d63c28; SO31 |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks (SO30, RTL-freeze limits); 27 checks (SO28, earlier limits) | SO30 and SO28 on R20, 0d63c28 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks (SO31, RTL-freeze limits); OPEN on the workload goal of the earlier limits (SO29) | SO31 and SO29 on R20, 0d63c28 |
 | gclk period, lane | 1,111 ps, no setup or hold miss at any corner | setup +38.1 ps, hold +7.4 ps (all corners, both modes) | SO28 on R20, 0d63c28 |
 | gclk and sclk periods, top | 1,111 ps and 909 ps, no setup or hold miss | setup +6.8 ps, hold +8.8 ps (all corners, both modes, on the lane views) | SO29 on R20, 0d63c28 |
 | Sustained workload | 16.4 cycles a point (RTL-freeze limits; 8.2 in SO29's) | 11.42 cycles a point at one unit a lane | SO28 and SO29 on R20, 0d63c28 |
@@ -86,8 +86,7 @@ Open, each with its figure and cause:
 
 - `NUM_FMA` is 1 by the sizing rule, so the bench needs 11.42 cycles a point.
   Under SO29's limits (8.2, the figure for two units) this kept the top at
-  SIGNOFF OPEN. The RTL-freeze limits bound it at 16.4, and its verdict there
-  is TBD(SO31).
+  SIGNOFF OPEN. The RTL-freeze limits bound it at 16.4, and SO31 passes it.
 - The lane's views carry no derate in their setup and hold checks. They are
   written without derates so that the top applies its own, but a derate
   reaches only a view's delay arcs. Timed alone at FF, the lane's hold at its
