@@ -262,7 +262,7 @@ signoff-summary:
 # Hand-off views of each level: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
 HANDOFF := $(BUILD)/handoff
 
-handoff: $(HANDOFF)/kura_lane/kura_lane.gds $(HANDOFF)/kura_tes/kura_tes.gds
+handoff: $(HANDOFF)/kura_lane/kura_lane.gds $(HANDOFF)/kura_tes/kura_tes.gds handoff-reports
 
 $(HANDOFF)/kura_lane/kura_lane.gds: $(BUILD)/kura_lane/views/kura_lane.lef
 	mkdir -p $(dir $@)
@@ -281,3 +281,5 @@ $(HANDOFF)/kura_tes/kura_tes.gds: $(STAGE_HOME)/kura_tes/6_final.gds flow/script
 	cp $(STAGE_HOME)/kura_tes/6_final.spef $(dir $@)/kura_tes.spef
 	cp $(STAGE_HOME)/kura_tes/6_final.sdc $(dir $@)/kura_tes.sdc
 	cp $(STAGE_HOME)/kura_tes/6_final.gds $@
+
+include flow/handoff_reports.mk

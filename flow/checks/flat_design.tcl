@@ -6,7 +6,10 @@ set corner $::env(SIGNOFF_CORNER)
 if {$corner ni {SS FF}} {
   error "$check_name: SIGNOFF_CORNER is $corner, not SS or FF"
 }
-set ::SIGNOFF_MODE func
+# The checks time func mode. A report that sets ::SIGNOFF_MODE first keeps its own.
+if {![info exists ::SIGNOFF_MODE]} {
+  set ::SIGNOFF_MODE func
+}
 sta::set_thread_count 4
 set start_time [clock seconds]
 
@@ -87,7 +90,7 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 say "linked kura_tes with 4 lanes, $physical_only physical-only masters left as black boxes"
 
-# Read the top's constraints after the tree, in func mode
+# Read the top's constraints after the tree, in the mode picked above
 # WRITE_VIEWS would leave the input drivers and the derates out, as for a timing view.
 unset -nocomplain ::env(WRITE_VIEWS)
 sta::redirect_string_begin
@@ -106,7 +109,7 @@ foreach clock {gclk sclk} {
     error "$check_name: $clock is not propagated"
   }
 }
-say "constraints read in func mode at $corner, clocks propagated"
+say "constraints read in $::SIGNOFF_MODE mode at $corner, clocks propagated"
 
 # Read the top's parasitics, then the lane's once for each copy
 # The last lane's spine outputs are left open at the top, so they have no net outside, and the
