@@ -118,6 +118,22 @@ foreach variable {ocv sram_margin aging capture_aging} {
   }
 }
 
+# Count the registers that no clock reaches
+# Their paths are timed by nothing in this mode, which the report must say.
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set unclocked_line "registers with no clock arrival: [llength $unclocked] of [llength $clock_pins] clock pins"
+if {[llength $unclocked]} {
+  append unclocked_line " (for example [lindex [lsort $unclocked] 0]), so their paths are not timed in $mode mode"
+}
+puts "$check_name: $unclocked_line"
+
 # Collect the lanes' pins but their clock
 set lane_pins {}
 foreach pin [get_pins -quiet u_lane*/*] {
@@ -260,7 +276,7 @@ proc check_side {side} {
       foreach end $ends {
         set slack [sta::time_sta_ui [$end slack]]
         set clock [get_property $end endpoint_clock]
-        set clock_name [expr {$clock eq "" ? "none" : [get_name $clock]}]
+        set clock_name [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
         set key [list $clock_name [get_full_name [$end pin]]]
         if {![dict exists $rows $key] || $slack < [dict get $rows $key]} {
           dict set rows $key $slack
@@ -316,7 +332,8 @@ proc check_side {side} {
   # A violation is reported, not judged: sign-off and flat timing are the checks
   set line [format "worst %s slack at %s, %s mode: %.1f ps" $check $corner $mode $side_worst]
   if {[dict size $side_failing]} {
-    append line [format " (VIOLATED at %d endpoints)" [dict size $side_failing]]
+    set count [dict size $side_failing]
+    append line [format " (VIOLATED at %d endpoint%s)" $count [expr {$count == 1 ? "" : "s"}]]
   }
   lappend worst_lines $line
 }
@@ -340,14 +357,15 @@ foreach line $applied {
 }
 lappend lines "" [format "Derate script values in this session: ocv %s, sram_margin %s, aging %s (late, all cells), capture_aging %s (late clock cells)" \
   $::ocv $::sram_margin $::aging $::capture_aging]
-lappend lines "" "Endpoints count once for each capture clock. Groups can share paths (a reset into a lane is also a lane hop)."
+lappend lines "" $unclocked_line
+lappend lines "Endpoints count once for each capture clock. Groups can share paths (a reset into a lane is also a lane hop)."
 lappend lines {*}$worst_lines {*}$summary_lines {*}$path_lines
 foreach failure $failures {
   lappend lines "failed: $failure"
 }
-set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+set verdict [expr {[llength $failures] ? "FAIL" : "COMPLETE"}]
 lappend lines "$level $mode $corner $verdict"
-set output [expr {$verdict eq "PASS" ? $report_file : "$report_file.failed"}]
+set output [expr {$verdict eq "COMPLETE" ? $report_file : "$report_file.failed"}]
 file mkdir [file dirname $output]
 set stream [open $output w]
 puts $stream [join $lines "\n"]
@@ -359,4 +377,4 @@ foreach failure $failures {
   puts "$check_name: failed: $failure"
 }
 puts "$check_name: $verdict, report in $output ([expr {[clock seconds] - $start_time}] s)"
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+exit [expr {$verdict eq "COMPLETE" ? 0 : 1}]
