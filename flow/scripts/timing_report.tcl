@@ -93,6 +93,34 @@ if {$level ne "hierarchy"} {
   if {[llength $spef_warnings]} {
     error "$check_name: reading $spef raised [expr {[llength $spef_warnings] / 2}] warnings"
   }
+
+  # Allow only drivers whose net has no load, such as the last lane's open spine outputs
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation_log [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated} $annotation_log -> unannotated_count] ||
+      ![regexp {Found (\d+) partially unannotated} $annotation_log -> partial_count]} {
+    error "$check_name: no parasitic annotation summary in: $annotation_log"
+  }
+  if {$partial_count} {
+    error "$check_name: $partial_count nets are partly annotated from $spef"
+  }
+  set loaded_unannotated 0
+  foreach {line pin_name} [regexp -all -inline -line {^\s+(\S+)$} $annotation_log] {
+    set pin [get_pins -quiet $pin_name]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $pin_name]}]
+    if {![llength $pin] && ![llength [get_ports -quiet $pin_name]]} {
+      puts "$check_name: no pin $pin_name"
+      incr loaded_unannotated
+    } elseif {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      puts "$check_name: no parasitics on the loaded net of $pin_name"
+      incr loaded_unannotated
+    }
+  }
+  if {$loaded_unannotated} {
+    error "$check_name: $loaded_unannotated loaded nets without parasitics"
+  }
+  puts "$check_name: parasitics read, $unannotated_count drivers without a load have none"
   puts "$check_name: $level linked, constrained and annotated ([expr {[clock seconds] - $start_time}] s)"
 }
 sta::set_thread_count 1
