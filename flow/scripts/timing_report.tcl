@@ -68,20 +68,6 @@ if {$level ne "hierarchy"} {
     error "$check_name: linking $level raised $link_problems problems"
   }
 
-  # Read the constraints after the tree, with drivers and derates
-  unset -nocomplain ::env(WRITE_VIEWS)
-  set ::clock_tree_built 1
-  sta::redirect_string_begin
-  set sdc_failed [catch {read_sdc $sdc} sdc_message]
-  set sdc_log [sta::redirect_string_end]
-  set sdc_warnings [regexp -all -inline -line {^.*(Warning|Error).*$} $sdc_log]
-  foreach {line kind} $sdc_warnings {
-    puts "$check_name: $line"
-  }
-  if {$sdc_failed || [llength $sdc_warnings]} {
-    error "$check_name: the SDC raised [expr {[llength $sdc_warnings] / 2}] warnings[expr {$sdc_failed ? " and stopped: $sdc_message" : ""}]"
-  }
-
   # Read the parasitics, with no warning allowed
   sta::redirect_string_begin
   read_spef $spef
@@ -121,6 +107,22 @@ if {$level ne "hierarchy"} {
     error "$check_name: $loaded_unannotated loaded nets without parasitics"
   }
   puts "$check_name: parasitics read, $unannotated_count drivers without a load have none"
+  # Read the constraints after the parasitics, with drivers and derates
+  # The port budgets follow the registers' mean clock arrival, as sign-off reads it on the
+  # extracted wires.
+  unset -nocomplain ::env(WRITE_VIEWS)
+  set ::clock_tree_built 1
+  sta::redirect_string_begin
+  set sdc_failed [catch {read_sdc $sdc} sdc_message]
+  set sdc_log [sta::redirect_string_end]
+  set sdc_warnings [regexp -all -inline -line {^.*(Warning|Error).*$} $sdc_log]
+  foreach {line kind} $sdc_warnings {
+    puts "$check_name: $line"
+  }
+  if {$sdc_failed || [llength $sdc_warnings]} {
+    error "$check_name: the SDC raised [expr {[llength $sdc_warnings] / 2}] warnings[expr {$sdc_failed ? " and stopped: $sdc_message" : ""}]"
+  }
+
   puts "$check_name: $level linked, constrained and annotated ([expr {[clock seconds] - $start_time}] s)"
 }
 sta::set_thread_count 1
