@@ -15,8 +15,6 @@ if {$mode eq "shift"} {
 } else {
   create_clock -name gclk -period 1111 [get_ports gclk]
 }
-set_clock_uncertainty -setup 33 [get_clocks gclk]
-set_clock_uncertainty -hold 8 [get_clocks gclk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -31,10 +29,13 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Design rules
-set_max_transition 90 [current_design]
-set_max_transition -clock_path 50 [all_clocks]
-set_max_fanout 24 [current_design]
+# Uncertainty and design rules
+# The SDC is read from the repository root, or from the flow with REPO_DIR set.
+set constraints_dir flow/constraints
+if {[info exists ::env(REPO_DIR)]} {
+  set constraints_dir $::env(REPO_DIR)/flow/constraints
+}
+source $constraints_dir/limits.tcl
 
 # Drivers and loads
 # Timing views are written without a driver, because the top already times the net into each pin.
@@ -86,12 +87,7 @@ if {$mode eq "shift"} {
 }
 
 # Derates for the corner
-# The SDC is read from the repository root, or from the flow with REPO_DIR set. Timing views
-# leave the derates to the level that reads them.
-set constraints_dir flow/constraints
-if {[info exists ::env(REPO_DIR)]} {
-  set constraints_dir $::env(REPO_DIR)/flow/constraints
-}
+# Timing views leave the derates to the level that reads them.
 if {![info exists ::env(WRITE_VIEWS)]} {
   source $constraints_dir/derate.tcl
 }
