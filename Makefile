@@ -261,8 +261,9 @@ signoff-summary:
 
 # Hand-off views of each level: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
 HANDOFF := $(BUILD)/handoff
+include flow/handoff_sdc.mk
 
-handoff: $(HANDOFF)/kura_lane/kura_lane.gds $(HANDOFF)/kura_tes/kura_tes.gds
+handoff: $(HANDOFF)/kura_lane/kura_lane.gds $(HANDOFF)/kura_tes/kura_tes.gds handoff-sdc
 
 $(HANDOFF)/kura_lane/kura_lane.gds: $(BUILD)/kura_lane/views/kura_lane.lef
 	mkdir -p $(dir $@)

@@ -1,0 +1,109 @@
+# Hand-off SDC read back
+
+# Name the level, the mode and the SDC
+set level $::env(DESIGN_NAME)
+set mode $::env(SIGNOFF_MODE)
+set sdc_file $::env(CHECK_SDC)
+set check_name "handoff_sdc $level $mode"
+set ::SIGNOFF_MODE $mode
+set ::SIGNOFF_CORNER SS
+unset -nocomplain ::env(WRITE_VIEWS)
+set failures {}
+
+# Check the inputs
+set inputs [list $sdc_file $::env(CHECK_NETLIST) $::env(CHECK_SPEF)]
+if {$::env(CHECK_DERATES) ne ""} {
+  lappend inputs $::env(CHECK_DERATES)
+}
+foreach path $inputs {
+  if {![file readable $path] || [file size $path] == 0} {
+    error "$check_name: $path is missing or empty"
+  }
+  puts "$check_name: reading $path"
+}
+
+# Read the cells at SS and the hand-off netlist
+# The LEFs give openroad the block masters, which the mean clock arrival of the level's own SDC
+# leaves out, as it does on the routed database.
+read_lef $::env(TECH_LEF)
+foreach lef_file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef_file
+}
+source $::env(PLATFORM_TCL)
+foreach lib_file [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib_file
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $level
+read_spef $::env(CHECK_SPEF)
+
+# Read the SDC and count what it names
+# Any warning while the SDC is read fails the check: OpenSTA only warns when a name matches
+# nothing and then leaves the constraint off.
+set ::clock_tree_built 1
+sta::redirect_string_begin
+set read_failed [catch {
+  read_sdc $sdc_file
+  if {$::env(CHECK_DERATES) ne ""} {
+    source $::env(CHECK_DERATES)
+  }
+} read_message]
+set read_log [sta::redirect_string_end]
+set warnings [regexp -all -inline -line {^.*(?:Warning|Error|WARNING|ERROR).*$} $read_log]
+foreach line $warnings {
+  puts "$check_name: $line"
+}
+if {$read_failed} {
+  lappend failures "reading stopped: $read_message"
+}
+set sdc [open $sdc_file]
+set names [regexp -all -inline {\[get_(?:ports|pins|cells|nets|clocks|lib_cells) } [read $sdc]]
+close $sdc
+puts "$check_name: [llength $names] object lists read, [llength $warnings] warnings"
+if {[llength $warnings]} {
+  lappend failures "[llength $warnings] warnings while reading $sdc_file"
+}
+
+# Report the worst slack at SS
+set setup [sta::format_time [sta::worst_slack_cmd max] 4]
+set hold [sta::format_time [sta::worst_slack_cmd min] 4]
+puts "$check_name: worst setup slack $setup ps, worst hold slack $hold ps"
+
+# Compare with the level's own SDC
+set report_lines [list "sdc $sdc_file" "object_lists [llength $names]" "warnings [llength $warnings]" "setup $setup" "hold $hold"]
+set reference $::env(CHECK_REFERENCE)
+if {$reference ne ""} {
+  if {![file readable $reference]} {
+    lappend failures "no slack of the level's own SDC in $reference"
+  } else {
+    set own [dict create]
+    set file [open $reference]
+    foreach line [split [read $file] "\n"] {
+      dict set own [lindex $line 0] [lindex $line 1]
+    }
+    close $file
+    foreach side {setup hold} {
+      set difference [expr {[set $side] - [dict get $own $side]}]
+      puts [format "%s: %s slack %s ps against %s ps with the level's own SDC, difference %.4f ps" \
+        $check_name $side [set $side] [dict get $own $side] $difference]
+      lappend report_lines [format "%s_difference %.4f" $side $difference]
+      if {abs($difference) > 0.1} {
+        lappend failures "$side slack differs by [format %.4f $difference] ps"
+      }
+    }
+  }
+}
+
+# Give the verdict, and write the report only on a pass so that make runs a failed check again
+foreach failure $failures {
+  puts "$check_name: failed: $failure"
+}
+set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+puts "$check_name: $verdict"
+if {$verdict eq "PASS"} {
+  file mkdir [file dirname $::env(CHECK_REPORT)]
+  set file [open $::env(CHECK_REPORT) w]
+  puts $file [join $report_lines "\n"]
+  close $file
+}
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
