@@ -64,13 +64,36 @@ if {[llength $warnings]} {
   lappend failures "[llength $warnings] warnings while reading $sdc_file"
 }
 
-# Report the worst slack at SS
-set setup [sta::format_time [sta::worst_slack_cmd max] 4]
-set hold [sta::format_time [sta::worst_slack_cmd min] 4]
-puts "$check_name: worst setup slack $setup ps, worst hold slack $hold ps"
+# Report the worst slack at SS, over all paths and over the port paths
+# The port paths are where the resolved delays act.
+proc format_slack {slack} {
+  return [expr {$slack eq "none" ? "none" : [format "%.4f ps" $slack]}]
+}
+proc worst_slack {side args} {
+  set worst none
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
+    set slack [get_property $path_end slack]
+    if {$worst eq "none" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set slacks [dict create]
+foreach {side check} {max setup min hold} {
+  dict set slacks $check [worst_slack $side]
+  dict set slacks input_$check [worst_slack $side -from [all_inputs -no_clocks]]
+  dict set slacks output_$check [worst_slack $side -to [all_outputs]]
+}
+dict for {name slack} $slacks {
+  puts "$check_name: worst $name slack [format_slack $slack]"
+}
 
 # Compare with the level's own SDC
-set report_lines [list "sdc $sdc_file" "object_lists [llength $names]" "warnings [llength $warnings]" "setup $setup" "hold $hold"]
+set report_lines [list "sdc $sdc_file" "object_lists [llength $names]" "warnings [llength $warnings]"]
+dict for {name slack} $slacks {
+  lappend report_lines "$name $slack"
+}
 set reference $::env(CHECK_REFERENCE)
 if {$reference ne ""} {
   if {![file readable $reference]} {
@@ -82,13 +105,17 @@ if {$reference ne ""} {
       dict set own [lindex $line 0] [lindex $line 1]
     }
     close $file
-    foreach side {setup hold} {
-      set difference [expr {[set $side] - [dict get $own $side]}]
-      puts [format "%s: %s slack %s ps against %s ps with the level's own SDC, difference %.4f ps" \
-        $check_name $side [set $side] [dict get $own $side] $difference]
-      lappend report_lines [format "%s_difference %.4f" $side $difference]
-      if {abs($difference) > 0.1} {
-        lappend failures "$side slack differs by [format %.4f $difference] ps"
+    dict for {name slack} $slacks {
+      set own_slack [dict get $own $name]
+      if {$slack eq "none" || $own_slack eq "none"} {
+        set difference [expr {$slack eq $own_slack ? 0.0 : "none"}]
+      } else {
+        set difference [expr {$slack - $own_slack}]
+      }
+      puts "$check_name: $name slack [format_slack $slack] against [format_slack $own_slack] with the level's own SDC, difference [format_slack $difference]"
+      lappend report_lines "${name}_own $own_slack"
+      if {$difference eq "none" || abs($difference) > 0.1} {
+        lappend failures "$name slack [format_slack $slack] against [format_slack $own_slack]"
       }
     }
   }
