@@ -1,12 +1,13 @@
-# Hand-off SDC by mode
+# Hand-off SDC by mode and corner
 
-# Folders
+# Folders and files
 # Each SDC is written from its level's routed database, then read back on the netlist and SPEF
 # of the hand-off in SDC_CHECK_DIR. make handoff lists this target last, so that a serial make
-# has copied them by then.
+# has copied them by then. LEVEL_MODE.sdc holds the SS figures and LEVEL_MODE_FF.sdc the FF ones.
 HANDOFF_SDC_HOME ?= $(BUILD)/handoff_sdc
 SDC_CHECK_DIR ?= $(HANDOFF)
-readback_reports = $(foreach mode,func shift,$(HANDOFF_SDC_HOME)/$(1)/reports/readback_$(mode).txt)
+readback_reports = $(foreach mode,func shift,$(foreach corner,SS FF, \
+  $(HANDOFF_SDC_HOME)/$(1)/reports/readback_$(mode)_$(corner).txt))
 
 # Run one session in a level's flow environment
 sdc_session = $(call orfs,$(1)) run \
@@ -17,8 +18,9 @@ sdc_session = $(call orfs,$(1)) run \
   OBJECTS_DIR=$(HANDOFF_SDC_HOME)/$(1)/objects \
   NUM_CORES=2 \
   SIGNOFF_MODE=$(2) \
-  RUN_SCRIPT=$(CURDIR)/flow/$(3) \
-  RUN_LOG_NAME_STEM=$(4) $(5)
+  SIGNOFF_CORNER=$(3) \
+  RUN_SCRIPT=$(CURDIR)/flow/$(4) \
+  RUN_LOG_NAME_STEM=$(5) $(6)
 
 .PHONY: handoff-sdc
 handoff-sdc: $(call readback_reports,kura_lane) $(call readback_reports,kura_tes) \
@@ -29,36 +31,52 @@ $(HANDOFF)/constraints/%.tcl: flow/constraints/%.tcl
 	mkdir -p $(dir $@)
 	cp $< $@
 
-# Write one mode's SDC from the routed level
+# Write one SDC from the routed level
+# The FF rules have the shorter stem, so make takes them for the _FF names.
 mode_sdc_inputs = $(STAGE_HOME)/$(1)/6_final.odb $(STAGE_HOME)/$(1)/6_final.spef \
   flow/constraints/$(1).sdc flow/constraints/limits.tcl flow/constraints/derate.tcl flow/scripts/mode_sdc.tcl
-mode_sdc = $(call sdc_session,$(1),$(2),scripts/mode_sdc.tcl,mode_sdc_$(2), \
-  MODE_SDC=$(3) MODE_SDC_DB=$(STAGE_HOME)/$(1)/6_final.odb MODE_SDC_SPEF=$(STAGE_HOME)/$(1)/6_final.spef)
+mode_sdc = $(call sdc_session,$(1),$(2),$(3),scripts/mode_sdc.tcl,mode_sdc_$(2)_$(3), \
+  MODE_SDC=$(4) MODE_SDC_DB=$(STAGE_HOME)/$(1)/6_final.odb MODE_SDC_SPEF=$(STAGE_HOME)/$(1)/6_final.spef)
 
 $(HANDOFF)/kura_lane/kura_lane_%.sdc: $(call mode_sdc_inputs,kura_lane)
-	$(call mode_sdc,kura_lane,$*,$@)
+	$(call mode_sdc,kura_lane,$*,SS,$@)
+
+$(HANDOFF)/kura_lane/kura_lane_%_FF.sdc: $(call mode_sdc_inputs,kura_lane)
+	$(call mode_sdc,kura_lane,$*,FF,$@)
 
 $(HANDOFF)/kura_tes/kura_tes_%.sdc: $(call mode_sdc_inputs,kura_tes) $(BUILD)/kura_lane/views/kura_lane_SS.lib
-	$(call mode_sdc,kura_tes,$*,$@)
+	$(call mode_sdc,kura_tes,$*,SS,$@)
 
-# Read one mode's SDC back on the hand-off netlist, and the level's own SDC beside it
-# The top reads the lane's views from the hand-off too. The slack of the level's own SDC is
+$(HANDOFF)/kura_tes/kura_tes_%_FF.sdc: $(call mode_sdc_inputs,kura_tes) $(BUILD)/kura_lane/views/kura_lane_FF.lib
+	$(call mode_sdc,kura_tes,$*,FF,$@)
+
+# Read one SDC back on the hand-off netlist, and the level's own SDC beside it
+# The top reads the lane's views from the hand-off too. The slacks of the level's own SDC are
 # the reference that the hand-off SDC must meet to 0.1 ps.
-readback_inputs = $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF)/constraints/derate.tcl \
+readback_inputs = $(HANDOFF)/$(1)/$(2).sdc $(HANDOFF)/constraints/derate.tcl \
   $(SDC_CHECK_DIR)/$(1)/$(1).v $(SDC_CHECK_DIR)/$(1)/$(1).spef flow/checks/handoff_sdc.tcl
 readback = \
-  $(call sdc_session,$(1),$(2),checks/handoff_sdc.tcl,own_sdc_$(2), \
+  $(call sdc_session,$(1),$(2),$(3),checks/handoff_sdc.tcl,own_sdc_$(2)_$(3), \
     CHECK_SDC=$(CURDIR)/flow/constraints/$(1).sdc CHECK_DERATES= CHECK_REFERENCE= \
-    CHECK_REPORT=$(HANDOFF_SDC_HOME)/$(1)/reports/own_sdc_$(2).txt $(3)) && \
-  $(call sdc_session,$(1),$(2),checks/handoff_sdc.tcl,readback_$(2), \
-    CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc CHECK_DERATES=$(HANDOFF)/constraints/derate.tcl \
-    CHECK_REFERENCE=$(HANDOFF_SDC_HOME)/$(1)/reports/own_sdc_$(2).txt \
-    CHECK_REPORT=$(HANDOFF_SDC_HOME)/$(1)/reports/readback_$(2).txt $(3))
-check_views = CHECK_NETLIST=$(SDC_CHECK_DIR)/$(1)/$(1).v CHECK_SPEF=$(SDC_CHECK_DIR)/$(1)/$(1).spef
+    CHECK_REPORT=$(HANDOFF_SDC_HOME)/$(1)/reports/own_sdc_$(2)_$(3).txt $(5)) && \
+  $(call sdc_session,$(1),$(2),$(3),checks/handoff_sdc.tcl,readback_$(2)_$(3), \
+    CHECK_SDC=$(4) CHECK_DERATES=$(HANDOFF)/constraints/derate.tcl \
+    CHECK_REFERENCE=$(HANDOFF_SDC_HOME)/$(1)/reports/own_sdc_$(2)_$(3).txt \
+    CHECK_REPORT=$(HANDOFF_SDC_HOME)/$(1)/reports/readback_$(2)_$(3).txt $(5))
+lane_check = CHECK_NETLIST=$(SDC_CHECK_DIR)/kura_lane/kura_lane.v CHECK_SPEF=$(SDC_CHECK_DIR)/kura_lane/kura_lane.spef
+top_check = CHECK_NETLIST=$(SDC_CHECK_DIR)/kura_tes/kura_tes.v CHECK_SPEF=$(SDC_CHECK_DIR)/kura_tes/kura_tes.spef \
+  LANE_VIEWS=$(SDC_CHECK_DIR)/kura_lane
 
-$(HANDOFF_SDC_HOME)/kura_lane/reports/readback_%.txt: $(call readback_inputs,kura_lane,%)
-	$(call readback,kura_lane,$*,$(call check_views,kura_lane))
+$(HANDOFF_SDC_HOME)/kura_lane/reports/readback_%_SS.txt: $(call readback_inputs,kura_lane,kura_lane_%)
+	$(call readback,kura_lane,$*,SS,$(HANDOFF)/kura_lane/kura_lane_$*.sdc,$(lane_check))
 
-$(HANDOFF_SDC_HOME)/kura_tes/reports/readback_%.txt: $(call readback_inputs,kura_tes,%) \
+$(HANDOFF_SDC_HOME)/kura_lane/reports/readback_%_FF.txt: $(call readback_inputs,kura_lane,kura_lane_%_FF)
+	$(call readback,kura_lane,$*,FF,$(HANDOFF)/kura_lane/kura_lane_$*_FF.sdc,$(lane_check))
+
+$(HANDOFF_SDC_HOME)/kura_tes/reports/readback_%_SS.txt: $(call readback_inputs,kura_tes,kura_tes_%) \
   $(SDC_CHECK_DIR)/kura_lane/kura_lane_SS.lib $(SDC_CHECK_DIR)/kura_lane/kura_lane.lef
-	$(call readback,kura_tes,$*,$(call check_views,kura_tes) LANE_VIEWS=$(SDC_CHECK_DIR)/kura_lane)
+	$(call readback,kura_tes,$*,SS,$(HANDOFF)/kura_tes/kura_tes_$*.sdc,$(top_check))
+
+$(HANDOFF_SDC_HOME)/kura_tes/reports/readback_%_FF.txt: $(call readback_inputs,kura_tes,kura_tes_%_FF) \
+  $(SDC_CHECK_DIR)/kura_lane/kura_lane_FF.lib $(SDC_CHECK_DIR)/kura_lane/kura_lane.lef
+	$(call readback,kura_tes,$*,FF,$(HANDOFF)/kura_tes/kura_tes_$*_FF.sdc,$(top_check))

@@ -1,12 +1,13 @@
 # Hand-off SDC read back
 
-# Name the level, the mode and the SDC
+# Name the level, the mode, the corner and the SDC
 set level $::env(DESIGN_NAME)
 set mode $::env(SIGNOFF_MODE)
+set corner $::env(SIGNOFF_CORNER)
 set sdc_file $::env(CHECK_SDC)
-set check_name "handoff_sdc $level $mode"
+set check_name "handoff_sdc $level $mode $corner"
 set ::SIGNOFF_MODE $mode
-set ::SIGNOFF_CORNER SS
+set ::SIGNOFF_CORNER $corner
 unset -nocomplain ::env(WRITE_VIEWS)
 set failures {}
 
@@ -22,7 +23,7 @@ foreach path $inputs {
   puts "$check_name: reading $path"
 }
 
-# Read the cells at SS and the hand-off netlist
+# Read the cells of the corner and the hand-off netlist
 # The LEFs give openroad the block masters, which the mean clock arrival of the level's own SDC
 # leaves out, as it does on the routed database.
 read_lef $::env(TECH_LEF)
@@ -30,7 +31,15 @@ foreach lef_file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef_file
 }
 source $::env(PLATFORM_TCL)
-foreach lib_file [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+set corner_libs [dict get [list SS $::env(WC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]
+foreach lib_file $::env(ADDITIONAL_LIBS) {
+  set corner_file [string map [list _SS.lib _$corner.lib] $lib_file]
+  if {[file exists $corner_file]} {
+    set lib_file $corner_file
+  }
+  lappend corner_libs $lib_file
+}
+foreach lib_file $corner_libs {
   read_liberty $lib_file
 }
 read_verilog $::env(CHECK_NETLIST)
@@ -64,7 +73,7 @@ if {[llength $warnings]} {
   lappend failures "[llength $warnings] warnings while reading $sdc_file"
 }
 
-# Report the worst slack at SS, over all paths and over the port paths
+# Report the worst slack, over all paths and over the port paths
 # The port paths are where the resolved delays act.
 proc format_slack {slack} {
   return [expr {$slack eq "none" ? "none" : [format "%.4f ps" $slack]}]
