@@ -47,8 +47,8 @@ link_design $level
 read_spef $::env(CHECK_SPEF)
 
 # Read the SDC and count what it names
-# Any warning while the SDC is read fails the check: OpenSTA only warns when a name matches
-# nothing and then leaves the constraint off.
+# Any warning while the SDC is read fails the check, because OpenSTA only warns when a name
+# matches nothing and then leaves the constraint off.
 set ::clock_tree_built 1
 sta::redirect_string_begin
 set read_failed [catch {
