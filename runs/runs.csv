@@ -82,3 +82,8 @@ SO28,2026-12-24,0d63c28,kura_lane,sign-off (whole run) on R20,38.1,0.0,7.4,0,0,1
 SO29,2026-12-24,0d63c28,kura_tes,sign-off (whole run) on R20,6.8,0.0,8.8,0,0,98561,SIGNOFF OPEN: 28 checks passed (the lock check among them); only the workload goal open on its pending row; worst setup the sclk input in_data[99] into the input FIFO behind six hold buffers; skew 83.5 ps; latency 475.3 ps; clock slew 35.2 ps at TT; port skew 42.1 ps; IR 0.62%; 158.04 mW; 38947 cells; 44 min; recorded
 Q10,2026-12-25,0d63c28 (probe script outside the repository),kura_tes,lane clock pin slew on SO29's database and parasitics,,,,,,,with the top's SDC and sign-off's Liberty at each corner: the lane clock pins see 13.7 to 14.1 ps at TT and 18.6 to 19.0 ps at SS (SO26 on R18: 60.1 to 61.8 ps at TT); the lane tree's buffer inputs at most 31.5 ps at TT and 37.3 ps at SS
 R20 checks,2026-12-25,0d63c28,both,own checks on R20 (make signoff's own-check step),11.9 (flat SS),0.0,23.0 (flat SS) / 8.8 (flat FF),,,98561,every own check passes: flat timing setup +11.9 ps and hold +23.0 ps at SS and +8.8 ps at FF; register to register setup +42.2 ps; lane clock pins within 8.1 / 4.9 ps; hier-clock gclk skew 90.3 ps at SS and 58.7 ps at FF (insertion 527.1 ps) and sclk 39.1 ps; clock layers 94.2% (lane) and 93.3% (top); SLVT 9.7% and 12.2%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; four-state run; flow and floorplan checks of both levels; make handoff then wrote every hand-off view of both levels
+SO30,2026-12-25,d327d06 (R20's databases of 0d63c28),kura_lane,sign-off (whole run) on R20 under the RTL-freeze limits,38.1,0.0,7.4,0,0,16994,SIGNOFF PASS: 28 checks passed (lock and the new die-area goal among them); every figure equal to SO28's; recorded
+SO31,2026-12-25,d327d06 (R20's databases of 0d63c28),kura_tes,sign-off (whole run) on R20 under the RTL-freeze limits,6.8,0.0,8.8,0,0,98561,SIGNOFF PASS: 29 checks passed (lock; goals: workload 11.42 against 16.4 and die area 98561 um2); every figure equal to SO29's; mutants 24 min and drc 36 min of its 36 min; recorded
+Q12,2026-12-25,working tree of f150e60 (views.tcl and the lane-inputs check),both,lane views written again from R20's routed lane and timed against flat (probe),,,,,,,views written with and without set_timing_derate came out byte-identical; with the lane's derates added to the check arcs (at most 64.9 ps at SS and 26.5 ps at FF) and the clock port driven at 19 / 14 / 12 ps the views' hold at the lanes' inputs less flat went from 44.2 to 57.1 ps at SS and 4.6 to 27.4 ps at FF to -10.5 to 16.2 ps at SS and -18.3 to 8.4 ps at FF; the residual is on the hops from lane to lane (the views' one clock-to-output delay per arc: 406.6 ps on the view against 386.4 ps flat into u_lane1/result_in_data[0] at SS); lane clock window from the views' session 295.6 to 365.0 ps at SS and 180.4 to 230.0 ps at FF
+Q13,2026-12-25,f150e60,kura_tes,finishing stage again on R20's top with the Q12 views (probe),8.5 (flow),0.0,23.0 (SS) / 8.0 (FF) (flow),,,,clock balance estimated the lanes at 449.6 to 526.5 ps at SS and 274.3 to 328.6 ps at FF against flat 450.2 to 527.1 ps and 273.4 to 327.7 ps (R20's tree; no LANE_CLOCK_EARLY); one lane delay buffer as in R20; hold ECO at 25 ps of lane pin uncertainty: 75 cells (R20 at 60 ps: 91); flat timing setup +11.9 ps and hold +23.0 ps at SS and +8.8 ps at FF; make lane-inputs PASS (largest excess of the views 16.2 ps at SS against a 17 ps margin)
+Q11,2026-12-25,f150e60,kura_tes,tree stage and global route on R20's top placement with the Q12 views (probe),0.0 (flow at global route),0.0,0.0 (flow at global route),0,,,the tree stage's hold repair left the 514 input stream nets alone: 5491 hold buffers there (R20 7134) and 1538 at global route (R20 81); 7029 in all against 7215; worst setup on the input stream ports at global route on placement parasitics +122.6 ps (R20's global route in the same session +92.7 ps); kept
