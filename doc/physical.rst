@@ -482,7 +482,17 @@ the nets up again. Routing the trunks first in detail as well, with M3 to
 M5 blocked outside their cells, was stopped after 25 minutes in its first
 iteration (probe Q4), since the global fix alone met the target. The tree and
 global-route repairs keep 20 ps of setup, 10 ps of hold and 20% of slew and
-capacitance margin, since routing took those away in run R1. At the top the
+capacitance margin, since routing took those away in run R1. The tree
+stage's hold repair leaves the input stream's port paths (the nets of
+``in_valid`` and ``in_data`` and of their input buffers) to the global-route
+stage and the routed hold ECO. On placement wires, and with the slow corner's
+clock derate at FF, that stage put the sclk mean about 36 ps late at FF and
+gave each such path about six hold buffers where three serve once routed;
+their delay at SS made an input path the top's worst setup path (+6.8 ps in
+SO29). With the paths left out (probe Q11 on R20's placement), the tree
+stage inserted 5,491 hold buffers instead of 7,134 and the global-route stage
+1,538 instead of 81; the input stream's worst setup at global route rose from
++92.7 to +122.6 ps in the same session. At the top the
 global-route stage repairs slew and capacitance once more after its hold
 repair (``GRT_REPAIR_AFTER_HOLD``), since eight hold buffers' pins and loads
 were still over the slew limit at sign-off in run R5. After the
