@@ -27,7 +27,9 @@ What changed against R13 and R17
   the trunk wire on M5-M6 is 94.6% after the detailed route and 94.2% on
   the final database, against 90.5% in R13.
 - The top's tree stage splits a leaf whose registers span more than 60 um
-  (da9eaf1). In R18 one leaf qualified, ``clknet_leaf_7_u_input_fifo.port_clk``
+  (da9eaf1), since in R13's tree one leaf of the input FIFO's port clock
+  reached 67 um up the west edge on M3. In R18 one leaf qualified,
+  ``clknet_leaf_7_u_input_fifo.port_clk``
   over 80.7 um, and its five far registers moved to a copy of the driver.
   Sign-off's clock slew at TT fell from 47.7 ps (SO24, at that leaf's
   ``port_data[184]``) to 35.0 ps (SO26, in the output buffer).

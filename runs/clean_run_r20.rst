@@ -78,9 +78,10 @@ Top (``kura_tes``)
 
 Lane clock pins (probe Q10 on SO29's database and parasitics, with the
 top's SDC at each corner)
-  The lane clock pins see 13.7 to 14.1 ps of slew at TT and 18.6 to 19.0 ps
-  at SS, where SO26 (R18) read 60.1 to 61.8 ps at TT. The lane tree's
-  buffer inputs see at most 31.5 ps at TT and 37.3 ps at SS. The clock
+  The lane clock pins see 13.7 to 14.1 ps of slew at TT, 18.6 to 19.0 ps
+  at SS and 11.3 to 11.7 ps at FF, where SO26 (R18) read 60.1 to 61.8 ps
+  at TT. The lane tree's buffer inputs see at most 31.5 ps at TT and
+  37.3 ps at SS. The clock
   transition limit of 50 ps is now met at the lane pins.
 
 The project's own checks (``make signoff``'s own-check step on R20)

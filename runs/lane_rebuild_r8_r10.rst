@@ -11,7 +11,8 @@ Run R8: the far ends of long branch nets
 
 Run R8 (``make signoff-lane`` at 8e0d4d6, four threads) ended its third ECO
 round at -2.6 ps of setup with 21 leaf-buffer inputs of the clock tree over
-the 90 ps slew limit. The ECO rounds then learned to upsize the drivers of
+the 90 ps slew limit (92 to 105 ps at SS). The ECO rounds then learned to
+upsize the drivers of
 clock-buffer inputs over 70 ps (55586dd) and were run again from the same
 route: setup +14.4 ps and hold +9.5 ps at sign-off, but SO9 failed:
 
@@ -118,7 +119,8 @@ misses are ``out_ready`` to ``slot_free`` (-3.0 ps), ``u_lane0`` to
 ``g_credit_return[0].point_stage`` (-2.2 ps) and ``scan_in[62]`` to a fill
 credit register (-1.3 ps). The top routes once and takes no full ECO round
 (a full route moved its input paths by 136 ps in run R4), so nothing after
-the detailed route could add a hold buffer.
+the detailed route could add a hold buffer. The route had taken up to 11.5 ps
+of the 10 ps hold margin that the global-route stage left.
 
 Own checks in the same ``make signoff``: four-state run, scan shift through
 every chain, flow and floorplan checks of both levels, SLVT share and
@@ -144,7 +146,8 @@ still failed::
 
   slack  hold/func/SS  -0.002977 ns (at least 0), out_ready to u_output_buffer.slot_free$_SDFF_PN0_/D; 2 of 12669 endpoints miss, by 0.004307 ns in all
 
-The path had not changed. The top's SDC counts each port budget from the
+The path had not changed, and the stage had read +8 ps of hold on it. The
+top's SDC counts each port budget from the
 registers' mean clock arrival, and the stage had read it before the
 extracted wires, so its ``out_ready`` budget differed from the one sign-off
 builds after reading its parasitics. The stage now reads the SDC again after

@@ -58,6 +58,10 @@ data nets still break the 90 ps slew limit at SS after extraction (up to
 through all 12 chains on the final netlist, and failed as it should with one
 scan input tied low (chain 7, 196 wrong bits).
 
+A trial ECO on this route with an incremental global route kept no guides
+for the untouched nets, and the detailed router stopped on them, so an ECO
+round routes the whole level again.
+
 Open from this run: the two bank-seam markers, the slew misses, the last
 1.6 ps of setup and 0.6 ps of hold, the chains' length (526 to 527 flops,
 above the 500 limit, because the interface then gave the lane only 12

@@ -29,3 +29,7 @@ block. The fix is in the floorplan: spread the input pins over the whole west
 edge and move the FIFO block's pin channel to face them. The top's 80.1%
 utilization in the west cap adds to it. No detailed route or GDS of the top
 exists yet.
+
+A trial after this run, with the FIFO macros abutting the header queue and
+each other, overflowed global routing at the queue's corner, so the floorplan
+keeps halos between them.

@@ -97,7 +97,12 @@ of f63a7c4.
      - not counted
 
 The lanes' clock pins came out at 163.9 to 165.7 ps, with the top's registers
-365.5 ps later against the lane's mean insertion of 357.7 ps.
+365.5 ps later against the lane's mean insertion of 357.7 ps. Both figures
+moved in routing. At sign-off the lane's registers averaged 340.7 ps behind
+its pin, and the routed top's registers came 46.5 ps and its lane pins
+55.8 ps earlier than the tree stage's estimates, which left the lanes'
+registers 33.8 ps ahead of the top's (484 against 450 ps at SS across the
+hierarchy).
 
 Sign-off of R5 (run SO3, the whole run, ``--record``) ended SIGNOFF FAIL with
 25 checks passing: slack at every corner and mode (setup +24.5 ps, hold +6.4
@@ -109,12 +114,15 @@ item, the lane level and the rest. It failed:
 - ``clocks``: ``port_skew/func/SS/sclk``, 48.7 ps between ``in_ready``'s
   register and the sclk mean, limit 45.5 ps;
 - ``electrical``: 10 pins over 90 ps at SS, worst the FIFO port clock gate's
-  output (ICGx1) at 170 ps into its tree's root buffer.
+  output (ICGx1) at 170 ps into its tree's root buffer, which the tree
+  builder had put 45 um from the gate towards its registers, whose centre
+  lay 73 um off. Eight of the misses were on hold buffers' pins and loads.
 
 The goal ``bench_cycles_per_point`` stays open on its pending row. Three
 earlier starts of SO3 were stopped to mend the SDC in shift mode (the reset
-pins' 909 ps bound against a 3 ns tester delay, and the crossing bounds that
-also took the reset pins) and the crossing list (the read pointer's top bit
+pins' 909 ps bound against a 3 ns tester delay, missed by 2.8 ns, and the
+crossing bounds that also took the reset pins) and the crossing list (the
+read pointer's top bit
 was not merged with its Gray bit in this synthesis).
 
 The project's own checks on R5 with the lane of R3: flat timing at SS passes

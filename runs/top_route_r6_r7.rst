@@ -13,7 +13,8 @@ Why the drop reached 3.0%
 -------------------------
 
 Sign-off's ``ir/VDD.voltage.csv`` and ``VDD.current.csv`` for SO4 showed the
-drop in two parts. Each FIFO register file draws 6.5 mW (5.5 mW from its
+drop in two parts. Each FIFO register file draws 6.5 mW, about 9 mA
+(5.5 mW from its
 Liberty view and the 1 mW that the specification adds), and its M4 supply
 rails met the top grid at one 0.12 um M5 strap, through two-cut vias, so the
 macro node sat 11 mV below the cells beside it. Those cells in turn sat
