@@ -9,10 +9,9 @@ export REPO_DIR := $(CURDIR)
 # Flops map to DFFHQN so that every one has a scan twin (SDFH)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# Run the stock flow for one design in its own build folder
-# Serial (-j1): the stock synthesis rule names 1_2_yosys.v and 1_2_yosys.sdc as two targets of one
-# recipe, so a parallel make with a free job slot runs Yosys twice into the same folder, and the
-# second run reads the first run's half-written mem.json.
+# Run the stock flow for one design
+# Run it serially, since its synthesis rule makes two targets in one recipe and a parallel make
+# runs Yosys twice into the same folder.
 orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
@@ -30,7 +29,7 @@ stage = $(call orfs,$(1)) run \
   RUN_LOG_NAME_STEM=$(3)
 
 
-# Clock tree, routing, finishing and scan simulation, on copies under build/route
+# Later stages under build/route
 include flow/make_stages.mk
 
 .PHONY: lane lane-synth lane-floorplan lane-pdn lane-place lane-views lane-sizes
@@ -60,9 +59,9 @@ lane-place: $(BUILD)/kura_lane/4_place.odb
 $(BUILD)/kura_lane/4_place.odb: $(BUILD)/kura_lane/3_pdn.odb flow/scripts/place.tcl
 	$(call stage,kura_lane,place,4_place)
 
-# Timing views and abstract of the lane, one corner a session
-# The top is built on the routed lane's views. LANE_VIEWS_FROM=place writes early views from the
-# placed lane instead, so that the top can be placed without routing the lane (as CI does).
+# Lane timing views and abstract
+# LANE_VIEWS_FROM=place writes early views from the placed lane, so that CI can place the top
+# without routing the lane.
 LANE_VIEWS_FROM ?= route
 ifeq ($(LANE_VIEWS_FROM),place)
 lane_views_input := $(BUILD)/kura_lane/4_place.odb
@@ -74,9 +73,7 @@ lane_views_db := $(STAGE_HOME)/kura_lane/6_final.odb
 lane_views_spef := $(STAGE_HOME)/kura_lane/6_final.spef
 endif
 
-# The lane's clock port is driven at the slew that the top's lane pin buffers deliver (run R20:
-# 18.6 to 19.0 ps at SS, 13.7 to 14.1 ps at TT and 11.3 to 11.7 ps at FF), and the lane's own
-# derates go into the views' check arcs.
+# Lane clock pin slew at the top (run R20, probe Q10)
 LANE_CLOCK_PIN_TRANSITION := SS 19 TT 14 FF 12
 
 lane-views: $(BUILD)/kura_lane/views/kura_lane.lef
@@ -142,7 +139,6 @@ clean-flow:
 	rm -rf $(BUILD)/kura_lane $(BUILD)/kura_tes
 
 # Continuous integration
-# The function checks run beside the flow, which takes both levels through placement.
 .PHONY: ci ci-function ci-layout ci-early
 
 ci: ci-model
@@ -168,13 +164,8 @@ ci-early:
 	signoff run signoff/kura_tes.toml --early $(BUILD)/kura_tes/4_place.odb --out $(BUILD)/signoff/ci_early_kura_tes
 
 # Sign-off
-# Each level is built to GDS, then judged by the sign-off command and by the project's own
-# scripts. Every step runs even when an earlier one fails; signoff-summary prints each verdict and
-# fails if any step did. The lane's sign-off runs beside the top's build, which needs only the
-# lane's routed views: six sign-off jobs and the top's eight stage threads share the 15 cores.
-# The top's sign-off starts only once the lane's has ended, since its check of the levels looks
-# for the lane's verdict on the same GDS: started beside a lane sign-off that was still running,
-# it found none (run R11).
+# Every step runs even when an earlier one fails, and signoff-summary fails if any did. The top's
+# sign-off waits for the lane's, whose verdict on the same GDS it checks (run R11).
 SIGNOFF_JOBS ?= 6
 STATUS := $(BUILD)/status
 .PHONY: signoff signoff-lane signoff-top own-checks signoff-summary handoff
@@ -209,9 +200,8 @@ own-checks: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.g
 	$(call status,slvt_share,$(MAKE) --no-print-directory slvt-share)
 	$(call status,utilization_check,$(MAKE) --no-print-directory utilization-check)
 
-# Hierarchy checks on the final databases of both levels
-# They run in the top's flow environment. Flat timing and the clock figures run in OpenSTA, one
-# session a corner, and each file they read is a prerequisite, so a missing one stops make.
+# Hierarchy checks on both levels' final databases
+# Each file they read is a prerequisite, so a missing one stops make.
 HIER_HOME ?= $(BUILD)/hier
 HIER_LANE ?= $(STAGE_HOME)/kura_lane
 HIER_TOP ?= $(STAGE_HOME)/kura_tes
@@ -255,8 +245,8 @@ slvt-share: $(HIER_LANE)/6_final.odb $(HIER_TOP)/6_final.odb
 utilization-check: $(HIER_LANE)/6_final.odb $(HIER_TOP)/6_final.odb
 	$(call hier_check,utilization_check.tcl,utilization_check)
 
-# Hold at the lanes' inputs on the views against flat timing, at SS and FF
-# The views may overstate it by no more than the hold the top's repair adds at the lane pins.
+# Lane inputs, views against flat
+# The views may overstate hold by no more than the top's repair adds at the lane pins.
 lane-inputs: $(FLAT_INPUTS) $(BUILD)/kura_lane/views/kura_lane.lef
 	status=0; for corner in SS FF; do for source in views flat; do \
 	  $(call hier_check,lane_inputs.tcl,lane_inputs_$${source}_$$corner,SIGNOFF_CORNER=$$corner LANE_INPUTS_SOURCE=$$source OPENROAD_EXE=$$(command -v sta)) || status=1; \
@@ -273,7 +263,7 @@ signoff-summary:
 	done; \
 	exit $$failed
 
-# Hand-off views of each level: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+# Hand-off views
 HANDOFF := $(BUILD)/handoff
 include flow/handoff_sdc.mk
 

@@ -1,13 +1,13 @@
 # Hand-off reports
 
-# Report folder, and a work folder for the sessions' logs
-# Every input is a final file that make has no rule for, so these reports never start a stage.
+# Folders
+# Every input is a final file with no rule, so a report never starts a stage.
 HANDOFF_REPORTS = $(HANDOFF)/reports
 REPORTS_WORK ?= $(BUILD)/handoff_reports
 LANE_VIEWS_DIR ?= $(BUILD)/kura_lane/views
 LANE_SDC ?= $(CURDIR)/flow/constraints/kura_lane.sdc
 
-# Run one report session of a level's flow environment on one thread
+# One report session
 report_session = $(call orfs,$(1)) run \
   WORK_HOME=$(REPORTS_WORK) \
   RESULTS_DIR=$(REPORTS_WORK) \
@@ -18,8 +18,7 @@ report_session = $(call orfs,$(1)) run \
   RUN_SCRIPT=$(CURDIR)/$(2) \
   RUN_LOG_NAME_STEM=$(3) $(4)
 
-# Time one level in one mode at one corner, in OpenSTA
-# The stem of a report's name is its mode and corner (func_SS).
+# Timing report of one level, mode and corner (stem func_SS)
 timing_session = $(call report_session,kura_tes,flow/scripts/timing_report.tcl,$(1)_timing_$(2),\
   OPENROAD_EXE=$$(command -v sta) \
   REPORT_LEVEL=$(1) \
@@ -45,8 +44,8 @@ $(HANDOFF_REPORTS)/kura_tes_timing_%.txt: $(HIER_TOP)/6_final.v $(HIER_TOP)/6_fi
 $(HANDOFF_REPORTS)/hierarchy_timing_%.txt: $(FLAT_INPUTS) $(timing_scripts)
 	$(call timing_session,hierarchy,$*)
 
-# Measure the clock wire of a level by layer
-# The check fails below its share after writing the report, which then keeps a .partial name.
+# Clock wire by layer
+# A failed check leaves its report under a .partial name.
 clock_ports_kura_lane = gclk
 clock_ports_kura_tes = gclk sclk
 
@@ -58,7 +57,7 @@ $(HANDOFF_REPORTS)/%_clock_layers.txt: $(STAGE_HOME)/%/6_final.odb flow/checks/c
 	  CLOCK_LAYERS_REPORT=$@.partial)
 	mv $@.partial $@
 
-# Write every report, two sessions at a time, the long flat ones first
+# Every report, two sessions at a time, long ones first
 timing_reports = $(foreach level,hierarchy kura_tes kura_lane,\
   $(foreach session,func_SS shift_SS func_FF shift_FF,$(HANDOFF_REPORTS)/$(level)_timing_$(session).txt))
 clock_layer_reports = $(HANDOFF_REPORTS)/kura_lane_clock_layers.txt $(HANDOFF_REPORTS)/kura_tes_clock_layers.txt

@@ -1,15 +1,14 @@
 # Hand-off SDC by mode and corner
 
 # Folders and files
-# Each SDC is written from its level's routed database, then read back on the netlist and SPEF
-# of the hand-off in SDC_CHECK_DIR. make handoff lists this target last, so that a serial make
-# has copied them by then. LEVEL_MODE.sdc holds the SS figures and LEVEL_MODE_FF.sdc the FF ones.
+# make handoff lists this target last, so that a serial make has copied the hand-off netlists
+# by then. LEVEL_MODE.sdc holds the SS figures and LEVEL_MODE_FF.sdc the FF ones.
 HANDOFF_SDC_HOME ?= $(BUILD)/handoff_sdc
 SDC_CHECK_DIR ?= $(HANDOFF)
 readback_reports = $(foreach mode,func shift,$(foreach corner,SS FF, \
   $(HANDOFF_SDC_HOME)/$(1)/reports/readback_$(mode)_$(corner).txt))
 
-# Run one session in a level's flow environment
+# One session of a level
 sdc_session = $(call orfs,$(1)) run \
   WORK_HOME=$(HANDOFF_SDC_HOME) \
   RESULTS_DIR=$(HANDOFF_SDC_HOME)/$(1) \
@@ -50,9 +49,8 @@ $(HANDOFF)/kura_tes/kura_tes_%.sdc: $(call mode_sdc_inputs,kura_tes) $(BUILD)/ku
 $(HANDOFF)/kura_tes/kura_tes_%_FF.sdc: $(call mode_sdc_inputs,kura_tes) $(BUILD)/kura_lane/views/kura_lane_FF.lib
 	$(call mode_sdc,kura_tes,$*,FF,$@)
 
-# Read one SDC back on the hand-off netlist, and the level's own SDC beside it
-# The top reads the lane's views from the hand-off too. The slacks of the level's own SDC are
-# the reference that the hand-off SDC must meet to 0.1 ps.
+# Read one SDC back beside the level's own
+# The hand-off SDC must meet the own SDC's slacks to 0.1 ps.
 readback_inputs = $(HANDOFF)/$(1)/$(2).sdc $(HANDOFF)/constraints/derate.tcl \
   $(SDC_CHECK_DIR)/$(1)/$(1).v $(SDC_CHECK_DIR)/$(1)/$(1).spef flow/checks/handoff_sdc.tcl
 readback = \

@@ -1,9 +1,8 @@
 # Clock tree, routing and finishing stages
 
 # Stage folders and threads
-# Each level works on its own copy of the placed database, so the stages can be rerun alone.
-# Eight stage threads from run R9 on (four before). Other counts give other results, and the
-# same count need not repeat to the bit (runs R10 and R11 parted in the tree stage).
+# Results depend on the thread count, and need not repeat bit for bit even at the same count
+# (runs R10 and R11).
 STAGE_HOME ?= $(BUILD)/route
 STAGE_THREADS ?= 8
 
@@ -17,8 +16,8 @@ route_stage = $(call orfs,$(1)) run \
   RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
   RUN_LOG_NAME_STEM=$(3) $(4)
 
-# Stream the final DEF with the stock flow's KLayout script and the kit's layer map
-# Macros without a layout (the fake SRAMs) stay as empty cells.
+# Stream the final DEF to GDS
+# The fake SRAMs have no layout and stay empty cells.
 route_gds = $(call orfs,$(1)) do-gds \
   RESULTS_DIR=$(STAGE_HOME)/$(1) \
   LOG_DIR=$(STAGE_HOME)/$(1)/logs \
@@ -29,11 +28,11 @@ route_gds = $(call orfs,$(1)) do-gds \
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-vt lane-final top-cts top-grt top-route top-eco top-vt top-final
 .PHONY: lane-clock-layers top-clock-layers scan-sim top-gds
 
-# Stream the top again from its final DEF, as the last step of top-final does
+# Stream the top again
 top-gds:
 	$(call route_gds,kura_tes)
 
-# Keep every stage's database, which make would otherwise delete as an intermediate file
+# Keep intermediate databases
 .SECONDARY:
 
 # Copy the placed database into the stage folder
@@ -41,15 +40,15 @@ $(STAGE_HOME)/%/4_place.odb: $(BUILD)/%/4_place.odb
 	mkdir -p $(dir $@)/logs $(dir $@)/reports $(dir $@)/objects
 	cp $< $@
 
-# Clock tree, with scan stitching if placement left it out
-# The top's lane tree leads its registers by the lane's insertion delay after global routing.
+# Clock tree
+# The top's tree reads the lane's insertion delay at global route.
 LANE_CLOCK_REPORT ?= $(STAGE_HOME)/kura_lane/reports/5_1_grt_clock.txt
 $(STAGE_HOME)/kura_tes/4_cts.odb: $(STAGE_HOME)/kura_lane/5_1_grt.odb flow/scripts/clock_tree_procs.tcl
 
 $(STAGE_HOME)/%/4_cts.odb: $(STAGE_HOME)/%/4_place.odb flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/cts.tcl flow/scripts/scan_stitch.tcl flow/%/cts.tcl
 	$(call route_stage,$*,cts,4_cts,LANE_CLOCK_REPORT=$(LANE_CLOCK_REPORT))
 
-# Global route, judged before the detailed route starts
+# Global route
 $(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl flow/scripts/clock_route.tcl
 	$(call route_stage,$*,route,5_1_grt,ROUTE_STEP=global $(ROUTE_ARGS_$*))
 
@@ -57,8 +56,8 @@ $(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/corners.tcl 
 $(STAGE_HOME)/%/5_2_route.odb: $(STAGE_HOME)/%/5_1_grt.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl
 	$(call route_stage,$*,route,5_2_route,ROUTE_STEP=detailed)
 
-# Three rounds of timing ECO on the extracted route, each only where the route breaks a limit
-# A round routes the level again, which can leave a few small slew misses for the next one.
+# Three timing ECO rounds
+# A round routes the level again, which can leave small slew misses for the next.
 eco_scripts = flow/scripts/eco.tcl flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/routing_layers.tcl flow/scripts/clock_route.tcl
 $(STAGE_HOME)/%/5_3_eco.odb: $(STAGE_HOME)/%/5_2_route.odb $(eco_scripts)
 	$(call route_stage,$*,eco,5_3_eco,ECO_INPUT=5_2_route ECO_OUTPUT=5_3_eco $(ROUTE_ARGS_$*))
@@ -69,17 +68,14 @@ $(STAGE_HOME)/%/5_4_eco.odb: $(STAGE_HOME)/%/5_3_eco.odb $(eco_scripts)
 $(STAGE_HOME)/%/5_5_eco.odb: $(STAGE_HOME)/%/5_4_eco.odb $(eco_scripts)
 	$(call route_stage,$*,eco,5_5_eco,ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(ROUTE_ARGS_$*))
 
-# Threshold-voltage swaps on the extracted route, with the margins of the level's stages.mk
-# A swap keeps the cell's outline, so no wire moves. The stage writes the list, which the
-# finishing stage applies; a level without margins gets an empty list.
+# Threshold-voltage swaps
+# The finishing stage applies the list. A level without margins gets an empty one.
 include flow/kura_lane/stages.mk flow/kura_tes/stages.mk
 $(STAGE_HOME)/%/5_6_vt.txt: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl flow/scripts/corners.tcl flow/%/stages.mk
 	$(call route_stage,$*,vt_eco,5_6_vt,$(VT_ECO_ARGS_$*))
 
-# Fill, final database and DEF, then the GDS
-# A level whose stages.mk gives FINISH_ARGS takes a hold ECO on the routed wires first, and at
-# the top a clock balance ahead of it. Only the top reads those scripts, so only its final
-# stage depends on them.
+# Finish and stream to GDS
+# Only the top reads the hold ECO and clock balance, so only its final stage depends on them.
 $(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt flow/scripts/finish.tcl flow/scripts/corners.tcl flow/%/stages.mk
 	$(call route_stage,$*,finish,6_final,$(FINISH_ARGS_$*))
 	$(call route_gds,$*)
@@ -114,7 +110,7 @@ top-final: $(STAGE_HOME)/kura_tes/6_final.gds
 top-clock-layers: $(STAGE_HOME)/kura_tes/6_final.gds
 	$(call clock_layers,kura_tes,6_final.odb,gclk sclk)
 
-# Scan shift through every chain of both levels, on the final netlists
+# Scan shift simulation
 scan_reports = $(STAGE_HOME)/$(1)/reports/scan_chains.txt
 
 scan-sim: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.gds
@@ -129,9 +125,7 @@ scan-sim: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.gds
 	  --lane-chains $(call scan_reports,kura_lane) \
 	  --build $(STAGE_HOME)/scan/kura_tes
 
-# Layout pictures of the routed levels, committed under runs/
-# The lane's shows cell outlines and its M6 wiring; the top's shows its cells coloured by unit,
-# its macros and the four lanes.
+# Layout pictures for the run records
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(subst $(eval) ,$(comma),$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BUILD)/kura_lane/views/kura_lane.lef)
 comma := ,

@@ -19,8 +19,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Test controls
-# scan_en and test_mode are static in each mode: both low in func, both high in shift.
+# Test controls, static in each mode
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
@@ -38,7 +37,7 @@ if {[info exists ::env(REPO_DIR)]} {
 source $constraints_dir/limits.tcl
 
 # Drivers and loads
-# Timing views are written without a driver, because the top already times the net into each pin.
+# Views get no driver, since the top times the net into each pin.
 set data_inputs [all_inputs -no_clocks]
 if {![info exists ::env(WRITE_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -63,13 +62,10 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0 [all_outputs]
 } else {
   # Spine and result hops
-  # Each lane gets half of the hop between two lanes' registers. The early bound lets the data
-  # change 15 ps before the mean clock edge: the clock-to-output of the neighbouring lane's register
-  # (27 ps at FF) less its place in the port-register window (30 ps) and the spread of the lanes'
-  # clock pins at the top (10 ps).
-  # The result hop is split 455 to 655 ps instead: result_in_valid selects all 138 bits of the
-  # result register's multiplexer, so its fanout tree crosses the lane, while result_out leaves a
-  # register at the east edge (setup -13.5 ps at sign-off with 555, run R3).
+  # Each lane gets half of the hop. The early bound of -15 ps is the neighbour's clock-to-output
+  # (27 ps at FF) less the port-register window (30 ps) and the lane pin spread (10 ps).
+  # The result hop is split 455 to 655 ps, since result_in_valid fans out across the lane to all
+  # 138 result bits while result_out leaves a register at the edge (run R3).
   set_input_delay {*}$outside -max 555 $spine_inputs
   set_input_delay {*}$outside -min -15 $spine_inputs
   set_output_delay {*}$outside -max 555 $spine_outputs

@@ -10,7 +10,6 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # gclk and sclk
-# Scan shift runs both clocks at 100 MHz.
 if {$mode eq "shift"} {
   create_clock -name gclk -period 10000 [get_ports gclk]
   create_clock -name sclk -period 10000 [get_ports sclk]
@@ -22,8 +21,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Test controls
-# scan_en and test_mode are static in each mode: both low in func, both high in shift.
+# Test controls, static in each mode
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
@@ -41,7 +39,7 @@ if {[info exists ::env(REPO_DIR)]} {
 source $constraints_dir/limits.tcl
 
 # Drivers and loads
-# Timing views are written without a driver, as the level that reads them times the nets.
+# Views get no driver, since the level that reads them times the nets.
 if {![info exists ::env(WRITE_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -105,14 +103,11 @@ if {$mode eq "shift"} {
 }
 
 # Crossings between gclk and sclk
-# Every crossing ends on the first flop of a two-flop synchronizer: the FIFO's Gray pointers and
-# the reset handshake. The bound of one sclk period keeps the bits of a Gray pointer within one
-# write cycle of each other, so the synchronized pointer is never more than one step off. The
-# clocks are asynchronous, so there is no hold relation across.
-# Only paths from the other clock's registers are bounded, since a first stage's synchronous reset
-# is a path inside its own clock that keeps its ordinary checks, and the reset pins, which carry a
-# gclk input delay, have a bound of their own in func mode and the tester's timing in shift mode
-# (bounded by 909 ps against a 3 ns input delay, they missed by 2.8 ns in shift mode, run R5).
+# Every crossing ends on a two-flop synchronizer (FIFO Gray pointers, reset handshake). One sclk
+# period keeps a pointer's bits within one write cycle, and the clocks are asynchronous, so there
+# is no hold relation.
+# Only paths from the other clock's registers are bounded, since a first stage's own reset keeps
+# its ordinary checks and the reset pins have bounds of their own (run R5).
 proc crossing_ends {clock} {
   set ends {}
   foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
@@ -134,16 +129,11 @@ set_max_delay 909 -ignore_clock_latency -from [all_registers -clock gclk] -to $s
 set_false_path -hold -from [get_clocks gclk] -to $sclk_crossing_ends
 
 # Reset pins
-# Both reset pins are asynchronous and go only into synchronizers in func mode. They carry the
-# port budget against gclk like every input, and the same bound as the crossings replaces the
-# setup check into either domain. There is no hold relation to either clock.
-# The bound keeps the clock latencies: the input delay counts from the registers' mean clock
-# arrival, so a bound that ignored the capture latency lost the whole tree (-127.7 ps in run R2).
-# It ends on the synchronizers' first stages, where a reset pin's paths end in func mode; without
-# an end it also stopped at the test-mode bypass gates, which case analysis holds, and those ends
-# have no capture clock to keep.
-# In shift mode the pins bypass the synchronizers and carry the tester's input delay instead,
-# bounded by the shift period.
+# Both pins are asynchronous and feed only synchronizers in func mode, so the crossing bound
+# replaces their setup check and there is no hold relation to either clock.
+# The bound keeps clock latency, since the input delay counts from the mean arrival (run R2), and
+# it names the synchronizers as ends, since bypass gates held by case analysis have no clock.
+# In shift mode the pins bypass the synchronizers and are bounded by the shift period.
 if {$mode ne "shift"} {
   set_input_delay {*}$gclk_outside -max 455 $reset_pins
   set_input_delay {*}$gclk_outside -min 0 $reset_pins

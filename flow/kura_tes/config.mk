@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = kura_tes
 export PLATFORM = asap7
 
 # Repository and sources
-# The lane is a hardened block: its ports come from the Liberty view of its placed database.
+# The lane is a hard block, read from its views.
 export REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export LANE_VIEWS = $(REPO_DIR)/build/kura_lane/views
 export SYNTH_HDL_FRONTEND = slang
@@ -43,10 +43,9 @@ export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Slew repair again after the hold repair at global route: eight hold-buffer pins and loads were
-# over the limit at sign-off in run R5
+# Slew repair again after hold at global route (run R5)
 export GRT_REPAIR_AFTER_HOLD = 1
 
 # Timing ECO rounds after the detailed route
-# None: a round routes the whole top again, which cost its input paths 136 ps in run R4.
+# None, since a round routes the whole top again (run R4).
 export ECO_ROUNDS = 0

@@ -1,8 +1,8 @@
 # Top clock plan
 
-# Take the SRAM and lane clock pins off the tree
-# The tree builder puts macros on a macro tree of their own. The SRAMs join the register tree
-# once it is built, and the lanes get a balanced tree of their own below.
+# Take SRAM and lane clock pins off the tree
+# The builder would give macros a tree of their own. The SRAMs join the register tree later, and
+# the lanes get a balanced tree below.
 set macro_clock_pins {}
 set lane_clock_pins {}
 foreach inst [$block getInsts] {
@@ -33,11 +33,9 @@ foreach iterm $lane_clock_pins {
   set east_edge [expr {max($east_edge, [$box xMax])}]
 }
 
-# Run a buffered trunk along the north strip from each clock pin to a tap in each region
-# A stock tree over the 5:1 die comes out about nine buffers deep. Each region (west cap, east
-# cap, and each 80 um of the north strip) gets a tap at the centre of its sinks instead, and a
-# tree of its own below it. Clock gates get taps of their own, so that their registers, a gate
-# and a tree further down, are not also behind a register tree.
+# Run buffered trunks along the north strip to a tap in each region
+# A stock tree over the 5:1 die comes out about nine buffers deep. Clock gates get taps of their
+# own, so that their registers are not also behind a register tree.
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set repeater_distance [expr {round(80.0 * $dbu)}]
@@ -60,7 +58,7 @@ foreach clock {gclk sclk} {
     dict lappend regions $region $iterm
   }
 
-  # Root buffer under the clock pin
+  # Place the root buffer
   set pin_box [[$block findBTerm $clock] getBBox]
   set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set trunk_root [odb::dbInst_create $block $trunk_master ${clock}_trunk_root]
@@ -72,7 +70,7 @@ foreach clock {gclk sclk} {
   [$trunk_root findITerm Y] connect $root_net
 
   dict for {region loads} $regions {
-    # Tap at the centre of the region's sinks
+    # Centre the tap on its sinks
     set sum_x 0
     set sum_y 0
     foreach iterm $loads {
@@ -83,7 +81,7 @@ foreach clock {gclk sclk} {
     set tap_x [expr {$sum_x / [llength $loads]}]
     set tap_y [expr {$sum_y / [llength $loads]}]
 
-    # Repeaters every 80 um from the root towards the tap
+    # Add repeaters every 80 um
     set previous $root_net
     set step [expr {$tap_x > $root_x ? $repeater_distance : -$repeater_distance}]
     set count [expr {abs($tap_x - $root_x) / $repeater_distance}]
@@ -115,11 +113,9 @@ foreach clock {gclk sclk} {
   }
 }
 
-# Put a strong buffer beside each clock gate whose registers centre far from it
-# The gates are ICGx1 cells from the RTL. The input FIFO's port gate drove its tree's root buffer,
-# which the builder put 45 um away towards the gate's registers, whose centre lay 73 um off: 170
-# ps of slew at SS at sign-off (run R5). A gate whose registers centre over 40 um off now drives
-# a buffer beside it, and the tree is built below that buffer.
+# Buffer clock gates whose registers centre far away
+# An ICGx1 gate driving a distant root buffer broke the slew limit (run R5), so a gate whose
+# registers centre over 40 um off drives a BUFx16f beside it.
 set gate_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set gates_buffered 0
 set gate_trees [dict create]
@@ -159,9 +155,7 @@ foreach inst [$block getInsts] {
   dict set gate_buffers [$inst getName] $name
   incr gates_buffered
 }
-# The gate stays where it is and its buffer takes the nearest free place beside it; both are
-# then fixed. Left to the legalizer, the gate had moved 53 um off its buffer by global route, in
-# the crowded west cap, and the gate's slew rose to 200 ps (run R6).
+# Fix each gate and its buffer side by side, since the legalizer moved a gate 53 um off (run R6).
 dict for {gate_name buffer_name} $gate_buffers {
   [$block findInst $gate_name] setPlacementStatus FIRM
 }
@@ -176,8 +170,8 @@ dict for {gate_name buffer_name} $gate_buffers {
 }
 puts "cts: $gates_buffered clock gates given an output buffer"
 
-# Build a tree under each tap and each clock gate
-# The tree builder looks the names up one by one, so they go in as plain text, not as a Tcl list.
+# Build a tree under each tap and gate
+# Pass the net names as plain text, not a Tcl list, since the builder looks them up one by one.
 set tree_nets [lmap net $tap_nets {$net getName}]
 foreach inst [$block getInsts] {
   if {[dict exists $gate_trees [$inst getName]]} {
@@ -198,11 +192,8 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # Split leaves that reach far from their driver
-# The tree builder passes its cluster diameter now and then: in run R13's tree one leaf of the
-# input FIFO's port clock reached 67 um up the west edge on M3, and its far registers saw 47.7 ps
-# of clock slew at TT at sign-off (SO24, limit 50 ps). In a leaf whose registers span more than
-# 60 um, those more than 30 um from the driver move to a copy of it placed among them and fed
-# from the driver's own input net, so that they keep their depth in the tree.
+# The builder passes its cluster diameter now and then (run R13, SO24). Registers over 30 um out
+# in a leaf spanning over 60 um move to a copy of the driver fed from its input net.
 set leaf_span [expr {round(60.0 * $dbu)}]
 set leaf_reach [expr {round(30.0 * $dbu)}]
 set split_leaves {}
@@ -265,12 +256,11 @@ foreach entry $split_leaves {
 }
 puts "cts: [llength $split_leaves] leaves split"
 
-# Tree walk and delay buffers, shared with the finishing stage's clock balance
+# Load the shared tree procs
 source $::env(REPO_DIR)/flow/scripts/clock_tree_procs.tcl
 
-# Balance the taps and clock gates by delay buffers ahead of the early ones
-# Trees built under separate roots are not balanced against each other. Register taps are
-# delayed before any early clock gate. A gate tap has no registers of its own and is never delayed.
+# Balance taps and clock gates with delay buffers
+# Delay register taps before any gate. A gate tap has no registers of its own and is never delayed.
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach clock {gclk sclk} {
   for {set round 0} {$round < 40} {incr round} {
@@ -281,7 +271,7 @@ foreach clock {gclk sclk} {
       dict set times [string map {\\ ""} [get_full_name $pin]] [expr {[dict get $corners SS] * 1e12}]
     }
 
-    # Mean arrival below each tap and each clock gate
+    # Mean arrival of each group
     set groups {}
     foreach inst [$block getInsts] {
       if {[string match "${clock}_*_tap" [$inst getName]]} {
@@ -305,8 +295,8 @@ foreach clock {gclk sclk} {
       }
     }
 
-    # Delay the early taps, or else the early gates, to the latest group at the start
-    # The target stays fixed, so a group that overshoots by one buffer sets off no chase.
+    # Delay early taps, else early gates
+    # Fix the target in the first round, so one buffer of overshoot sets off no chase.
     if {$round == 0} {
       set target [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 2}]]
     }
@@ -332,7 +322,7 @@ foreach clock {gclk sclk} {
   }
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its own tree
+# Hang each SRAM on its leaf
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_net
   set leaf [nearest_leaf $root_net $iterm]
@@ -340,21 +330,15 @@ foreach entry $macro_clock_pins {
   puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]"
 }
 
-# Give each SRAM clock pin a buffer of its own beside its leaf's driver
-# The top takes no ECO round, where the lane gets this, and a FIFO macro's read clock pin on a
-# shared leaf saw 125 ps of slew at sign-off (run R4).
+# Give each SRAM clock pin its own buffer
+# The top takes no ECO round, where the lane gets this, and a shared leaf broke the slew limit
+# (run R4).
 source $::env(REPO_DIR)/flow/scripts/clock_upsize.tcl
 split_macro_clock_pins
 
 # Build the lane tree in the north strip
-# One root buffer feeds one branch buffer midway between each pair of lanes, through a repeater
-# halfway along, and each branch buffer feeds a buffer beside each of its two lane clock pins,
-# so all four pins sit at the same depth and wire distance from the root. In runs R17 and R18
-# the root drove the branch buffers over 146 um of M6 each way and each branch buffer drove its
-# two lane pins (9.8 fF each) over 73 um of M4: the branch buffers' inputs saw 61.6 to 70.5 ps
-# of slew at SS in R18's flow timing, and the lane pins 60.1 to 61.8 ps at TT at sign-off
-# (SO26), over the clock transition limit of 50 ps. No net of the tree is now longer than
-# 73 um, and a lane pin's net runs only from the strip to the pin.
+# Keep every net within 73 um and all four pins at one depth, since longer nets broke the clock
+# slew limit at the lane pins (runs R17 and R18, SO26).
 set lane_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set lane_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set lane_clock_pins [lsort -command {apply {{a b} {
@@ -404,12 +388,9 @@ foreach net $lane_tree_nets {
 }
 puts "cts: lane tree of [llength $lane_tree_nets] nets, root at [expr {$root_x / double($dbu)}] um"
 
-# The branch nets now end on buffers, so they are trunk nets, routed alone first on M6 and M7
-# like the others. The rule of twice the width and spacing that da9eaf1 gave them is gone: in
-# run R18 their extracted resistance was R17's (2,817 against 2,815 ohm) and the lane pins' slew
-# was unchanged.
+# The branch nets route as trunk nets, with no wide rule (run R18).
 
-# Read the lane's own mean insertion delay at SS from its clock tree report
+# Read the lane's insertion delay
 set lane_insertion ""
 set report [open $::env(LANE_CLOCK_REPORT)]
 while {[gets $report line] >= 0} {
@@ -423,15 +404,11 @@ if {$lane_insertion eq ""} {
 }
 
 # Aim the lead 26 ps short of it
-# Both figures here are estimates that routing moves. In run R5 the lane's registers averaged
-# 340.7 ps behind its pin at sign-off against 357.7 ps in this report, and the routed top's
-# registers came 46.5 ps earlier than their estimate here while its lane pins came 55.8 ps
-# earlier. The lead this loop reached (365.5 ps) thus left the lanes' registers 33.8 ps ahead of
-# the top's (484 against 450 ps at SS across the hierarchy, 117 ps of skew there). Aiming 26 ps
-# short of the report's figure centres the two on those numbers.
+# Routing moves both estimates, and the full lead left the lanes' registers 33.8 ps ahead of the
+# top's (run R5).
 set lane_lead [expr {$lane_insertion - 26.0}]
 
-# Measure the lane pins and the top's gclk registers at SS, in ps
+# Measure lane pins and top registers
 proc lane_and_register_arrivals {lane_pins} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -449,9 +426,8 @@ proc lane_and_register_arrivals {lane_pins} {
   return [list $lane_times $register_mean]
 }
 
-# Delay the register tree or the lane tree until the lanes' registers meet the top's
-# The lane pins must lead the top's registers by the lane's insertion delay, less the correction. Each step puts one
-# buffer (about 25 ps at SS) ahead of whichever tree is early, so half a step is the tolerance.
+# Delay the early tree until the lead fits
+# Each step adds one buffer (about 25 ps at SS), so half a step is the tolerance.
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set register_root [[$block findInst gclk_trunk_root] findITerm A]
 for {set step 0} {$step < 24} {incr step} {
@@ -470,23 +446,19 @@ for {set step 0} {$step < 24} {incr step} {
   }
 }
 
-# Bring early sclk port registers towards the clock's mean
-# Port budgets count from the mean arrival over a clock's registers, and sign-off allows a port
-# register within 5% of the period of it. The sclk tree left in_ready's register and one more
-# 48.7 ps early at SS (run R5, limit 45.5 ps), on short branches next to the west tap. Each sclk
-# register on a port path that is more than 20 ps ahead of the mean gets a delay buffer (about
-# 25 ps at SS) on its clock pin, up to three in turn. gclk's port registers were within 43.5 ps
-# of 55.6 ps there and are left as built.
+# Delay early sclk port registers
+# Sign-off allows a port register 5% of the period from the clock's mean, which in_ready's
+# register missed (run R5). gclk's port registers met it and are left as built.
 proc port_register_pins {block} {
   set registers [dict create]
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set net [$bterm getNet]
-    # Clocks and the static test inputs carry no port budget in func mode
+    # Skip clocks and static test inputs
     if {$name in {gclk sclk test_mode scan_en} || $net eq "NULL"} {
       continue
     }
-    # Follow the logic from an input forwards, or into an output backwards, to the registers
+    # Walk the logic to the registers
     set input [expr {[$bterm getIoType] eq "INPUT"}]
     set nets [list $net]
     set seen [dict create [$net getId] 1]

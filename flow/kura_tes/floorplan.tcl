@@ -42,7 +42,7 @@ initialize_floorplan -site $::env(PLACE_SITE) \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 source $::env(MAKE_TRACKS)
 
-# Place the lanes in a row, all R0, on the south margin
+# Place the lanes in a row
 set x $cap_width
 foreach lane $lanes {
   place_macro -macro_name [$lane getName] -location [list $x $south_margin] -orientation R0
@@ -50,9 +50,8 @@ foreach lane $lanes {
 }
 set strip_y [expr {$south_margin + $lane_height}]
 
-# Keep the channels between lanes plain
-# Top logic placed there would drive long wires over the lanes, where no buffer can stand, so
-# every net across the die runs through the north strip instead.
+# Block the channels between lanes
+# Logic there would drive long wires over the lanes, where no buffer can stand.
 set channels {}
 set x [expr {$cap_width + $lane_width}]
 for {set k 1} {$k < $lane_count} {incr k} {
@@ -63,20 +62,16 @@ for {set k 1} {$k < $lane_count} {incr k} {
   set x [expr {$x + $lane_width + $channel_width}]
 }
 
-# Place the header queue in the south-east of the west cap, its pins facing the cap's logic
+# Place the header queue
 set queue [lindex $queue_macros 0]
 set queue_width [expr {double([[$queue getMaster] getWidth]) / $dbu}]
 set queue_height [expr {double([[$queue getMaster] getHeight]) / $dbu}]
 set queue_x [expr {$cap_width - 2.16 - $queue_width}]
 place_macro -macro_name [$queue getName] -location [list $queue_x $margin_y] -orientation R0
 
-# Place the FIFO macros above the queue's logic, as two mirrored columns around a shared pin channel
-# Two halos part the block from the queue's corner and its two rows from each other: where they
-# abutted, global routing overflowed at the corner (a trial after run R2), and stacked macros
-# leave the router a pin beside an obstruction, as at the lane's bank seams.
-# The west column is mirrored so that all sixteen pin edges face the channel. The block clears the
-# queue sideways, so it starts at the queue's top and ends under the north strip. Macro pins sit
-# on M4 tracks only when the macro's origin is on the 0.048 um grid.
+# Place the FIFO macros as two mirrored columns
+# Keep halos between the block, the queue and the two rows, since abutted macros overflowed
+# global routing (run R2). Origins sit on the 0.048 um grid, where macro pins meet M4 tracks.
 set fifo_master [[lindex $fifo_macros 0] getMaster]
 set fifo_width [expr {double([$fifo_master getWidth]) / $dbu}]
 set fifo_height [expr {double([$fifo_master getHeight]) / $dbu}]
@@ -98,7 +93,7 @@ foreach macro $fifo_macros site $fifo_sites {
   place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
 }
 
-# Place the output macros in the east cap, mirrored about a central logic channel
+# Place the output macros
 set output_master [[lindex $output_macros 0] getMaster]
 set output_width [expr {double([$output_master getWidth]) / $dbu}]
 set logic_channel 10.8
@@ -108,11 +103,9 @@ place_macro -macro_name [[lindex $output_macros 0] getName] -location [list $out
 place_macro -macro_name [[lindex $output_macros 1] getName] \
   -location [list [expr {$output_x + $output_width + $logic_channel}] $margin_y] -orientation R0
 
-# Place the stream pins in bit order, inputs on the west edge and outputs on the east edge
-# The inputs take the west edge below and above the FIFO block, alternately on M4 and M6, so that
-# each pin meets its input register without crossing the macros. Packed below the block on M4 only,
-# they overflowed global routing 7,028 times (run R2); spread beside the block, their registers
-# still gathered below it and the input paths missed setup by up to 143.6 ps (run R4).
+# Place the stream pins in bit order
+# Spread the inputs above and below the FIFO block, alternately on M4 and M6, since packed below
+# it on M4 they overflowed global routing (run R2) and missed setup (run R4).
 suppress_message PPL 70
 set track_pitch 0.048
 set track_offset 0.012
@@ -142,7 +135,7 @@ foreach {edge names} {west {in_valid in_ready in_data} east {out_valid out_ready
     }
   }
 
-  # Spread the pins evenly over the edge's free ranges, from the top down
+  # Spread the pins over the free ranges
   set edge_x [expr {$edge eq "west" ? 0 : $die_width}]
   set ranges [expr {$edge eq "west" ? $west_ranges : $east_ranges}]
   set free 0.0
@@ -174,13 +167,13 @@ foreach {edge names} {west {in_valid in_ready in_data} east {out_valid out_ready
   }
 }
 
-# Put clocks, resets and scan at the north centre, above the middle channel
+# Place clock, reset and scan pins
 set centre [expr {$die_width / 2}]
 set_io_pin_constraint -region "top:[expr {$centre - 20}]-[expr {$centre + 20}]" \
   -pin_names {gclk sclk gclk_rst_n sclk_rst_n scan_en test_mode scan_in* scan_out*}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
 
-# Rows cut around the lanes and macros, and taps
+# Insert tap cells
 set halo_x 2.0
 set halo_y 2.16
 tapcell -distance 25 \
@@ -189,9 +182,8 @@ tapcell -distance 25 \
   -halo_width_x $halo_x \
   -halo_width_y $halo_y
 
-# Take the taps and rows out of the plain channels, where no cell will stand
-# A channel row keeps no tap once its taps are gone, and sign-off counts such rows against the tap
-# rule, so the rows go too.
+# Remove taps and rows from the channels
+# Sign-off counts a row without taps against the tap rule, so the rows go too.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(TAP_CELL_NAME)} {
     continue

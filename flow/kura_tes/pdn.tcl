@@ -1,19 +1,15 @@
 # Top power grid
 
-# Rails and straps over the top's own rows, with supply pins on M9
+# Rails and straps over the top's rows
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 to M9 over the whole die, lanes included
-# The via arrays between M6 and M7 and between M8 and M9 need wider cut pitches than the
-# defaults to meet the via spacing rules.
-# Pitches: with M7 at 10.8 um and M8 and M9 at 21.6 um, the drop reached 1.1% at the lanes'
-# centres and, with the SRAMs reached by one M5 strap each, 3.0% at the FIFO register files
-# (run R5, SO3). M7 at 5.4 um and M8 and M9 at 10.8 um halve the paths from the M9 pins; M7
-# carried 2.9% of the top's signal wire at global route, M8 and M9 none.
+# M7 to M9 over the whole die
+# The M6-M7 and M8-M9 via arrays take wider cut pitches to meet the via spacing rules. The
+# pitches are half those that left the drop at 1.1% at the lanes' centres (run R5, SO3).
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 5.0
@@ -24,8 +20,7 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Lanes: their M6 supply pins up to the M7 straps
-# SRAMs: their M4 supply pins up to the M5 straps
+# Macro grids for the lanes and SRAMs
 set block [ord::get_db_block]
 set lane_masters {}
 set sram_masters {}
@@ -47,10 +42,8 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid lanes -layers {M7 M8}
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
   -halo {2.0 2.16 2.0 2.16}
-# Each SRAM's supply pins are M4 rails across its width. One 0.12 um M5 strap of the top grid
-# crossed a register file's rails, and its 9 mA then ran along that strap to the M6 straps, 3.0%
-# of drop at sign-off (run R5). Straps of 0.216 um every 1.08 um over each macro, tied to the
-# M6 straps above, give each rail several vias.
+# Give each SRAM rail several vias
+# One M5 strap of the top grid fed a whole register file, 3.0% of drop at sign-off (run R5).
 add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.3 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

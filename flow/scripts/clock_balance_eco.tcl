@@ -1,24 +1,14 @@
-# Clock balance on the extracted wires, sourced by the hold ECO
+# Clock balance on the routed wires
 
-# Where the level's settings give CLOCK_BALANCE_WINDOW, early gclk registers are delayed
-# The hierarchy's skew target is 100 ps per domain over the flops and SRAMs of both levels at SS.
-# Run R10H2 met it at the lane alone (418.3 to 510.3 ps across the hierarchy) but not with the
-# top: its trees, balanced on placement estimates at the clock tree stage, came out of the route
-# with the output buffer's queue gates at 418 to 437 ps and one register at 396.2 ps, against
-# SRAM clock pins at up to 514.0 ps (117.9 ps of skew). The estimates had the gate trees within
-# 8 ps of the strip taps, which the route then moved 50 to 75 ps apart. Here, on the routed and
-# extracted wires, each clock gate or tap whose earliest register lies more than the window
-# ahead of the level's latest gclk sink (SRAMs included) gets a delay buffer on its clock
-# input, round by round, and then each register still ahead gets one on its own clock pin. The
-# window of 85 ps keeps the top's sinks inside the 100 ps that the lanes leave, with 15 ps for
-# the extraction and derate differences between this session and the flat check.
+# Delay early gclk trees on the extracted wires
+# Trees balanced on placement estimates came out of the route 50 to 75 ps apart (run R10H2).
 source $::env(REPO_DIR)/flow/scripts/clock_tree_procs.tcl
 set balance_window $::env(CLOCK_BALANCE_WINDOW)
 set balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
-# Arrival at SS in ps of each gclk register clock pin, and of the latest gclk sink
-# Register arrivals are midway between early and late, as the port budgets count them. SRAM
-# clock pins are not registers there, so they are read one by one.
+# Measure gclk arrivals at SS
+# Take registers midway between early and late, as the port budgets do, and read SRAM clock pins
+# one by one, since they are not registers there.
 proc balance_arrivals {} {
   set_propagated_clock [all_clocks]
   set times [dict create]
@@ -46,7 +36,7 @@ proc balance_arrivals {} {
   return [list $times $pins $latest]
 }
 
-# Tree roots: each gclk tap and each clock gate, with the registers that hang on it directly
+# List tree roots and their registers
 proc balance_groups {} {
   set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -63,12 +53,9 @@ proc balance_groups {} {
   return $groups
 }
 
-# Give a register on a branch net far from its driver a buffer of its own
-# The tree builder can hang a register on a net that drives leaf buffers. In run R11 the output
-# buffer's slot_free register sat 67.3 um from its BUFx24 on such a net (the next was 5.6 um
-# away) and saw 60.4 ps of clock slew at TT at sign-off, over the 50 ps limit. A BUFx2 beside
-# a register pin more than 30 um from the driver of a net that also drives clock buffers takes
-# the long wire on its input, whose limit is 90 ps, and drives the clock pin over a short one.
+# Buffer registers far out on branch nets
+# A register 67.3 um out on a net that drives clock buffers broke the clock slew limit (run R11).
+# A BUFx2 beside it takes the long wire on its input, whose limit is 90 ps.
 set balance_cells 0
 set dbu [$block getDbUnitsPerMicron]
 foreach net [$block getNets] {
@@ -104,13 +91,9 @@ foreach net [$block getNets] {
   }
 }
 
-# Take balance buffers out of an sclk tap whose registers come late
-# The tree stage balances each sclk tap on placement estimates with a chain of BUFx2 ahead of
-# it. With the trunks routed on M6 and M7 (run R16), the strip tap's 16 buffers left its
-# registers up to 53.2 ps after the mean of the sclk registers at SS, where sign-off allows a
-# port register 45.5 ps (5% of the period). While a tap's latest register lies more than
-# CLOCK_BALANCE_SCLK_LATE after that mean, the chain's last buffer is taken out, and its input
-# net takes the tap and is routed again.
+# Take balance buffers off late sclk taps
+# Remove a chain's last buffer while the tap's latest register is over CLOCK_BALANCE_SCLK_LATE
+# after the sclk mean, since the tree stage's chains left a port register late (run R16).
 proc sclk_times {} {
   set_propagated_clock [all_clocks]
   set times [dict create]
@@ -174,11 +157,9 @@ if {[info exists ::env(CLOCK_BALANCE_SCLK_LATE)]} {
 
 lassign [balance_arrivals] times pins latest
 
-# Delay the lanes' tree while the lanes' earliest register lies ahead of the top's registers
-# A BUFx2 ahead of the lanes' root buffer moves all four lane pins together. It goes in only
-# while it narrows the span from the earliest to the latest sink of both levels (about 20 ps a
-# buffer), and comes out again where the worst setup slack at SS falls under
-# CLOCK_BALANCE_SETUP_FLOOR and below its value before (runs R11 and R15, probe Q8).
+# Delay the lane tree while it leads
+# Add a BUFx2 ahead of the lanes' root only while it narrows the span of both levels, and take
+# it out where setup at SS falls under CLOCK_BALANCE_SETUP_FLOOR (runs R11 and R15, probe Q8).
 proc lane_window {lane_low_ps lane_high_ps {corner SS}} {
   set low 1e9
   set high -1e9
@@ -198,9 +179,7 @@ proc worst_setup_ps {} {
   return [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
 }
 
-# Read the lane's clock window at a corner from its views
-# The views' session drives the lane's clock port at the transition that this level's lane pin
-# buffers deliver, with the derates, so the window counts from the lane's clock pin.
+# Read the lane's clock window from its views
 proc read_lane_window {corner} {
   set path [string map [list _SS_ _${corner}_] $::env(LANE_CLOCK_WINDOW)]
   set report [open $path]
@@ -266,9 +245,8 @@ set floor [expr {$latest - $balance_window}]
 puts [format "clock_balance: latest gclk sink %.1f ps at SS, floor %.1f ps, earliest register %.1f ps" \
   $latest $floor [tcl::mathfunc::min {*}[dict values $times]]]
 
-# Delay whole trees while their earliest register is under the floor
-# A tree whose latest register would pass the latest sink by one buffer (about 20 ps) is left
-# for the register step.
+# Delay whole trees under the floor
+# Leave a tree whose latest register would pass the latest sink by one buffer (about 20 ps).
 set groups [balance_groups]
 for {set round 0} {$round < 4} {incr round} {
   set delayed 0
@@ -298,7 +276,7 @@ for {set round 0} {$round < 4} {incr round} {
   lassign [balance_arrivals] times pins latest
 }
 
-# Then each register still under the floor
+# Delay registers still under the floor
 for {set round 0} {$round < 3} {incr round} {
   set delayed 0
   dict for {name time} $times {

@@ -3,12 +3,11 @@
 # Libraries of both corners
 source $::env(REPO_DIR)/flow/scripts/corners.tcl
 
-# Open the detailed route with the built tree's constraints
+# Open the routed database
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb
 
-# Pass the route on unchanged beyond the level's number of rounds
-# A round routes the whole level again. At the top that moved the input paths from -7.7 ps to
-# -143.6 ps (run R4), so the top takes none.
+# Skip rounds beyond the level's count
+# A round routes the whole level again, which cost the top's input paths 136 ps (run R4).
 set round [dict get {5_3_eco 1 5_4_eco 2 5_5_eco 3} $::env(ECO_OUTPUT)]
 if {$round > $::env(ECO_ROUNDS)} {
   puts "eco: round $round skipped, the level takes $::env(ECO_ROUNDS)"
@@ -22,7 +21,7 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(REPO_DIR)/flow/scripts/clock_upsize.tcl
 
-# Extract the routed wires and time them
+# Extract and time the route
 proc extract_and_read {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
@@ -33,8 +32,7 @@ extract_and_read $::env(ECO_OUTPUT)_before
 report_corners $::env(ECO_OUTPUT)_before
 
 # Decide whether a round is needed
-# The ECO runs on extracted wires only where the routed design breaks a limit at either corner,
-# or a register's clock pin passes 45 ps, 5 ps inside the limit.
+# Register clock pins count from 45 ps, 5 ps inside the limit.
 proc violations {} {
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   foreach corner {SS FF} {
@@ -57,10 +55,9 @@ if {[violations] == 0} {
   exit
 }
 
-# Upsize the drivers of slow clock-buffer inputs
-# The rule for register clock pins does not see the tree's own branch wires: in a rebuild from
-# a clean checkout (run R8) the lane's rounds left 20 leaf-buffer inputs at 92 to 105 ps at SS.
-# Each call moves every such driver one step up its ladder.
+# Upsize drivers of slow clock-buffer inputs
+# The register clock pin rule misses the tree's own branch wires (run R8). Each call moves every
+# such driver one step up its ladder.
 proc upsize_clock_buffer_drivers {limit_ps} {
   set ladder {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   set drivers [dict create]
@@ -100,7 +97,7 @@ proc upsize_clock_buffer_drivers {limit_ps} {
 }
 
 # Repair on the extracted wires
-# Unchanged cells are locked so that legalization moves only new and resized ones.
+# Lock unchanged cells so that only new and resized ones move.
 remove_fillers
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -108,8 +105,7 @@ foreach inst [$block getInsts] {
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-# The banks' buffers hang one level up, at the depth of the registers' leaves; the top's SRAM
-# pins have theirs from the tree stage already and are passed over
+# Bank clock buffers hang one level up, at the registers' leaf depth.
 split_macro_clock_pins 1
 upsize_clock_drivers 35
 upsize_clock_buffer_drivers 70
@@ -134,10 +130,9 @@ foreach inst $unchanged {
 check_placement -verbose
 global_connect
 
-# Route again from the repaired placement
-# An incremental global route on the routed database kept no guides for the untouched nets, and
-# the detailed router then stopped on them (a trial on run R1's lane), so every signal wire is
-# taken off and the level is routed again.
+# Route the whole level again
+# An incremental route kept no guides for untouched nets, and the detailed router stopped on
+# them (run R1).
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -152,7 +147,7 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets rerouted"
 source $::env(REPO_DIR)/flow/scripts/routing_layers.tcl
 pin_access
-# A level can route its clock trunks alone first (see the clock route script)
+# Route clock trunks first, if asked
 if {[info exists ::env(CLOCK_TRUNKS_FIRST)] && $::env(CLOCK_TRUNKS_FIRST)} {
   source $::env(REPO_DIR)/flow/scripts/clock_route.tcl
   global_route_trunks_first $::env(REPORTS_DIR)/$::env(ECO_OUTPUT)_congestion_trunks.rpt \

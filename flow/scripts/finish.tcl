@@ -6,7 +6,7 @@ source $::env(REPO_DIR)/flow/scripts/corners.tcl
 # Open the repaired route
 read_db $::env(RESULTS_DIR)/5_5_eco.odb
 
-# Apply the threshold-voltage swaps, which keep each cell's outline and pins
+# Apply threshold-voltage swaps
 set swap_file [open $::env(RESULTS_DIR)/5_6_vt.txt]
 set swapped 0
 while {[gets $swap_file line] >= 0} {
@@ -28,13 +28,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
-# Hold buffers on the routed wires, at a level whose settings ask for them
+# Hold ECO, if asked
 if {[info exists ::env(HOLD_ECO_MARGIN)]} {
   source $::env(REPO_DIR)/flow/scripts/hold_eco.tcl
 }
 
-# Fill every row gap with filler cells
-# Decap cells are left out: placed after routing, their M1 can break spacing to the wires.
+# Fill row gaps
+# Leave out decap cells, since after routing their M1 can break spacing to the wires.
 set fillers {}
 foreach cell $::env(FILL_CELLS) {
   if {[string match FILLER* $cell]} {
@@ -45,24 +45,23 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# Save the final database, netlist, constraints and DEF
-# Both are written ahead of extraction, which drops the router's patches.
+# Save the final views
+# Write them ahead of extraction, which drops the router's patches.
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 
-# Extract each corner and time it
+# Extract and time both corners
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner SS $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner FF $::env(RESULTS_DIR)/6_final.spef
-# The SDC is read again on the extracted wires, since its port budgets follow the registers'
-# mean clock arrival, as sign-off reads it after its parasitics
+# Read the SDC again after the wires, as sign-off does, since the port budgets follow the
+# registers' mean clock arrival.
 read_sdc $::env(SDC_FILE)
-# The clock arrivals at every register and SRAM clock pin, which the top's clock balance reads
-# for the lane, with each clock port's own arrival (the SDC's driving cell), which the top
-# replaces by its own tree, on a line of its own
+# Report clock arrivals for the top's clock balance
+# Each clock port's own arrival goes on a line of its own, since the top replaces it by its tree.
 report_clock_arrivals 6_final
 set clock_file [open $::env(REPORTS_DIR)/6_final_clock.txt a]
 foreach clock [all_clocks] {
@@ -75,7 +74,7 @@ foreach clock [all_clocks] {
     }
   }
 }
-# and the SRAM clock pins on a line of their own, in case the register list leaves them out
+# Report SRAM clock pins apart
 set macro_times [dict create]
 foreach cell [get_cells -hierarchical *] {
   if {![get_property $cell is_memory]} {

@@ -1,37 +1,31 @@
-# Hold ECO on the routed database, sourced by the finishing stage
+# Hold ECO on the routed wires
 
-# Where the level's settings give HOLD_ECO_MARGIN, hold buffers go in on the routed wires
-# The top routes once and takes no full ECO round, since a full route moved its input paths
-# from -7.7 ps to -143.6 ps (run R4). Its rebuild from a clean checkout (run R10) then missed
-# hold by up to 3.0 ps at SS on three endpoints at sign-off (SO11), where the route had taken
-# up to 11.5 ps from the margin that the global-route stage left. Here the threshold-voltage
-# stage's extraction of the same wires (the swaps keep every outline) times both corners, the
-# resizer repairs slew and adds hold buffers to the endpoints under the margin, only the new and
-# resized cells are legalized, and only their nets are routed again: the other wires, and the router's patches on them, stay.
+# Time the extracted wires at both corners
+# Repair hold here rather than in a full ECO round, which moved the top's input paths by 136 ps
+# (run R4). Only new and resized cells move, and only their nets are routed again (run R10).
 set hold_margin $::env(HOLD_ECO_MARGIN)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef -corner SS $::env(RESULTS_DIR)/5_6_vt_before.spef
 read_spef -corner FF $::env(RESULTS_DIR)/5_6_vt_before.spef
-# The SDC is read again on the extracted wires, since it counts the port budgets from the
-# registers' mean clock arrival: read before the wires, it left out_ready to slot_free at +8 ps
-# of hold here, where sign-off, which reads the SDC after its parasitics, found -3.0 ps (SO12).
+# Read the SDC after the wires, as sign-off does, since the port budgets follow the registers'
+# mean clock arrival (SO12).
 read_sdc $::env(SDC_FILE)
 report_corners 6_hold_before
 
-# Keep the names and masters of the cells that the route already serves
+# Record the routed cells
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair hold on the extracted wires, with the scan enable released as in the earlier stages
+# Open an incremental global route
 source $::env(REPO_DIR)/flow/scripts/routing_layers.tcl
 global_route -start_incremental
 
-# Delay the early clock trees first, where the level asks for it, and read the SDC once more,
-# since the port budgets follow the registers' mean arrival
+# Balance the clock trees first, if asked
+# Read the SDC again afterwards, since the port budgets follow the registers' mean arrival.
 set ::clock_balance_nets {}
 if {[info exists ::env(CLOCK_BALANCE_WINDOW)]} {
   source $::env(REPO_DIR)/flow/scripts/clock_balance_eco.tcl
@@ -40,13 +34,11 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW)]} {
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-# A slew repair first: the same rebuild left one pin 0.4 ps over the 90 ps limit at SS.
+# Repair slew, then hold (run R10)
 repair_design -slew_margin 5 -cap_margin 5
-# Repair the lanes' inputs to a wider hold margin, where the level asks for it
-# The lane's fast view gives its inputs less hold than flat timing of both netlists does: in
-# run R16, scan_in[16] into lane 1 had 26.6 ps of hold at FF on the views and -3.3 ps flat. A
-# hold uncertainty on the lanes' clock pins raises the margin of those checks alone, and is
-# taken off again before the constraints are written.
+# Widen the lanes' input hold margin, if asked
+# A hold uncertainty on the lane clock pins covers the views' optimism at the lanes' inputs
+# (run R16). It is removed again before the constraints are written.
 set lane_clock_pins {}
 if {[info exists ::env(LANE_PIN_HOLD_UNCERTAINTY)]} {
   foreach cell [get_cells * -filter "ref_name == kura_lane"] {
@@ -61,7 +53,7 @@ if {[llength $lane_clock_pins]} {
 }
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize the new and resized cells only
+# Legalize new and resized cells
 set new_insts {}
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -82,7 +74,7 @@ foreach inst $unchanged {
 check_placement -verbose
 puts "hold_eco: [llength $new_insts] new or resized cells for a hold margin of $hold_margin ps"
 
-# Route the nets of the new and resized cells again
+# Route their nets again
 set touched [dict create]
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {

@@ -1,6 +1,6 @@
 # Hand-off SDC of one mode and corner
 
-# Name the level, the mode, the corner and the output
+# Level, mode and corner
 set level $::env(DESIGN_NAME)
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(SIGNOFF_CORNER)
@@ -10,9 +10,8 @@ set ::SIGNOFF_CORNER $corner
 unset -nocomplain ::env(WRITE_VIEWS)
 
 # Read the routed level at the corner
-# The mean clock arrival is taken as sign-off takes it: on the routed database with its extracted
-# wires, clocks propagated and the corner's derates applied. Each corner needs its own SDC, since
-# the clock arrives 120 to 210 ps earlier at FF than at SS (run R20).
+# Time it as sign-off does. Each corner needs its own SDC, since the clock arrives 120 to 210 ps
+# earlier at FF than at SS (run R20).
 source $::env(PLATFORM_TCL)
 set corner_libs [dict get [list SS $::env(WC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]
 foreach lib_file $::env(ADDITIONAL_LIBS) {
@@ -36,7 +35,7 @@ report_worst_slack -min
 set effective_file $::env(RESULTS_DIR)/${level}_${mode}_${corner}_effective.sdc
 write_sdc -no_timestamp $effective_file
 
-# Arrival of a clock's rising edge at a register clock pin, early (min) or late (max)
+# Find a reference pin's arrival
 proc reference_arrival {pin_name clock side} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   set found {}
@@ -58,9 +57,9 @@ proc reference_arrival {pin_name clock side} {
   return $found
 }
 
-# Replace each reference pin by its arrival
-# OpenSTA adds the reference pin's arrival of the same side to an input delay and takes it from an
-# output delay's required time, so the delay becomes that sum, counted from the ideal clock edge.
+# Resolve each reference pin to a delay
+# OpenSTA adds the pin's arrival to an input delay and takes it from an output delay, so the
+# resolved delay counts from the ideal clock edge.
 set lines {}
 set references [dict create]
 set resolved 0
@@ -92,7 +91,7 @@ if {!$resolved} {
   error "mode_sdc: no port delay with a reference pin in $effective_file"
 }
 
-# Write the header and the constraints
+# Write the SDC
 file mkdir [file dirname $output]
 set file [open $output w]
 puts $file "# $level constraints in $mode mode at $corner, for chip integration"

@@ -6,8 +6,7 @@ source $::env(REPO_DIR)/flow/scripts/open_design.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Give every constant input its own tie cell
-# Synthesis leaves one tie cell for each constant, which repair leaves alone. The new tie cells
-# sit on their loads until global placement moves them.
+# Synthesis leaves one shared tie cell per constant, which repair would not split.
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
   lassign $tie tie_cell tie_port
   set tie_library [get_name [get_property [lindex [get_lib_cells $tie_cell] 0] library]]
@@ -15,14 +14,13 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 }
 
 # Place for timing
-# Padding leaves room for the hold and repair buffers that later stages add.
+# Pad cells to leave room for later hold and repair buffers.
 global_placement -timing_driven -routability_driven \
   -density $::env(PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 
-# Buffer every switching port, then repair slew, capacitance and fanout
-# Case analysis holds the test controls constant, and both commands skip constant nets, so the
-# controls are released while their trees are built. The flow runs in func mode, where both are 0.
+# Buffer ports and repair
+# Release the test controls meanwhile, since both commands skip nets that case analysis holds.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
@@ -38,6 +36,6 @@ check_placement -verbose
 # Save
 write_db $::env(RESULTS_DIR)/4_place.odb
 
-# Report placed timing at the slow corner
+# Report placed timing
 estimate_parasitics -placement
 source $::env(REPO_DIR)/flow/scripts/report_placed.tcl

@@ -1,7 +1,7 @@
 # Aging timing report
 
 # Pick the level, mode and corner
-# One corner a session, since OpenSTA mixes the delays of corners loaded together.
+# Use one corner a session, since OpenSTA mixes the delays of corners loaded together.
 set check_name timing_report
 set level $::env(REPORT_LEVEL)
 set mode $::env(REPORT_MODE)
@@ -27,8 +27,7 @@ if {$level eq "hierarchy"} {
 }
 
 # Load a level alone
-# The lane brings its bank macro. The top brings its SRAMs and the lane's view of this corner, as
-# sign-off times it.
+# Time the top on the lane's view of this corner, as sign-off does.
 if {$level ne "hierarchy"} {
   set corner_libs [dict get [list SS $::env(WC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]
   if {$level eq "kura_lane"} {
@@ -52,7 +51,7 @@ if {$level ne "hierarchy"} {
   }
   puts "$check_name: [llength $corner_libs] libraries read at $corner"
 
-  # Link, leaving only fillers, decaps and taps as black boxes
+  # Link the netlist
   sta::redirect_string_begin
   read_verilog $netlist
   set linked [link_design $level]
@@ -68,7 +67,7 @@ if {$level ne "hierarchy"} {
     error "$check_name: linking $level raised $link_problems problems"
   }
 
-  # Read the parasitics, with no warning allowed
+  # Read parasitics
   sta::redirect_string_begin
   read_spef $spef
   set spef_log [sta::redirect_string_end]
@@ -80,7 +79,7 @@ if {$level ne "hierarchy"} {
     error "$check_name: reading $spef raised [expr {[llength $spef_warnings] / 2}] warnings"
   }
 
-  # Allow only drivers whose net has no load, such as the last lane's open spine outputs
+  # Reject loaded nets without parasitics
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation_log [sta::redirect_string_end]
@@ -107,9 +106,9 @@ if {$level ne "hierarchy"} {
     error "$check_name: $loaded_unannotated loaded nets without parasitics"
   }
   puts "$check_name: parasitics read, $unannotated_count drivers without a load have none"
-  # Read the constraints after the parasitics, with drivers and derates
-  # The port budgets follow the registers' mean clock arrival, as sign-off reads it on the
-  # extracted wires.
+  # Read the SDC
+  # Read it after the parasitics, as sign-off does, since the port budgets follow the registers'
+  # mean clock arrival.
   unset -nocomplain ::env(WRITE_VIEWS)
   set ::clock_tree_built 1
   sta::redirect_string_begin
@@ -127,7 +126,7 @@ if {$level ne "hierarchy"} {
 }
 sta::set_thread_count 1
 
-# Read back the derates and uncertainties that the session applied
+# Read back applied derates
 set sdc_copy $::env(RESULTS_DIR)/[file rootname [file tail $report_file]]_applied.sdc
 write_sdc -no_timestamp -digits 4 $sdc_copy
 set applied {}
@@ -148,8 +147,7 @@ foreach variable {ocv sram_margin aging capture_aging} {
   }
 }
 
-# Count the registers that no clock reaches
-# Their paths are timed by nothing in this mode, which the report must say.
+# Count unclocked registers
 set clock_pins [all_registers -clock_pins]
 set unclocked {}
 foreach pin $clock_pins {
@@ -164,7 +162,7 @@ if {[llength $unclocked]} {
 }
 puts "$check_name: $unclocked_line"
 
-# Collect the lanes' pins but their clock
+# Collect lane pins
 set lane_pins {}
 foreach pin [get_pins -quiet u_lane*/*] {
   if {![string match */gclk [get_full_name $pin]]} {
@@ -172,7 +170,7 @@ foreach pin [get_pins -quiet u_lane*/*] {
   }
 }
 
-# Collect the registers by clock
+# Collect registers by clock
 set registers [dict create]
 foreach clock [all_clocks] {
   set cells {}
@@ -213,9 +211,8 @@ proc named_registers {patterns} {
   return $cells
 }
 
-# Define the interface groups
-# Each group is a list of searches, and the worst path at each endpoint of any of them counts.
-# Groups can share paths: a reset into a lane is also a lane hop.
+# Define interface groups
+# Groups can share paths (a reset into a lane is also a lane hop).
 set groups {}
 set required [dict create]
 proc add_group {name searches setup_modes hold_modes} {
@@ -243,7 +240,7 @@ add_group "input stream" [list [list -from $stream_inputs] [list -to $stream_out
 lassign [port_ends out_*] stream_inputs stream_outputs
 add_group "output stream" [list [list -from $stream_inputs] [list -to $stream_outputs]] $stream_modes $stream_modes
 
-# Lane hops: the lane's spine and result ports, or every lane pin but the clock above it
+# Lane hops
 if {$level eq "kura_lane"} {
   lassign [port_ends {spine_* result_*}] hop_inputs hop_outputs
   add_group "lane hops" [list [list -from $hop_inputs] [list -to $hop_outputs]] {func shift} {func shift}
@@ -251,7 +248,7 @@ if {$level eq "kura_lane"} {
   add_group "lane hops" [list [list -through $lane_pins]] {func shift} {func shift}
 }
 
-# Crossings end on the synchronizers under their set_max_delay bound, and hold is false there
+# Crossing bounds, setup only
 if {$level ne "kura_lane"} {
   add_group "crossing bounds" [list \
     [list -from [dict get $registers sclk] -to [get_clocks gclk]] \
@@ -260,7 +257,7 @@ if {$level ne "kura_lane"} {
   add_group "crossing bounds" {} {} {}
 }
 
-# Resets: the pins and every path from a reset synchronizer
+# Resets
 if {$level eq "kura_lane"} {
   set reset_ports [get_ports rst_n]
   set reset_registers [named_registers {lane_rst_n*}]
@@ -278,9 +275,8 @@ foreach clock [dict keys $registers] {
   add_group "internal $clock" [list [list -from $cells -to $cells]] {func shift} {func shift}
 }
 
-# Check the groups on one side
-# The worst path of each group is written out at once, because a later search frees the paths of
-# the earlier one.
+# Check one side
+# Report each group's worst path at once, because a later search frees the earlier paths.
 set path_options {-format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1}
 sta::parse_report_path_options $check_name path_options full 0
 set failures {}
@@ -359,7 +355,7 @@ proc check_side {side} {
     return
   }
 
-  # A violation is reported, not judged: sign-off and flat timing are the checks
+  # Report violations without failing, since sign-off and flat timing judge slack
   set line [format "worst %s slack at %s, %s mode: %.1f ps" $check $corner $mode $side_worst]
   if {[dict size $side_failing]} {
     set count [dict size $side_failing]
@@ -368,13 +364,13 @@ proc check_side {side} {
   lappend worst_lines $line
 }
 
-# Setup and hold at SS, hold alone at FF
+# Setup and hold at SS, hold at FF
 set sides [dict get {SS {max min} FF {min}} $corner]
 foreach side $sides {
   check_side $side
 }
 
-# Write the report, and keep a failed one under another name
+# Write the report
 set title [dict get {kura_lane "kura_lane alone" kura_tes "kura_tes alone, on the lane's views" hierarchy "kura_tes flat with its four lanes"} $level]
 set lines [list "Aging timing report: $title, $mode mode, $corner corner" \
   "Generated by flow/scripts/timing_report.tcl (make handoff-reports) in OpenSTA [sta::version]." ""]

@@ -1,7 +1,7 @@
-# Timing views and abstract of a routed level
+# Level timing views and abstract
 
-# Libraries of one corner
-# Each corner gets a session of its own, or the fast view takes the slow clock-to-output.
+# Read one corner's libraries
+# Use one session per corner, or the fast view takes the slow clock-to-output.
 source $::env(PLATFORM_TCL)
 set corner $::env(SIGNOFF_CORNER)
 set corner_libs [dict get [list SS $::env(WC_NLDM_LIB_FILES) TT $::env(TC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]
@@ -16,10 +16,9 @@ foreach lib_file $corner_libs {
   read_liberty $lib_file
 }
 
-# Level with its own constraints
-# WRITE_VIEWS leaves out the input drivers, which would add the clock port's driving cell to every
-# arc, and the derates, which the top applies to the view. A routed level brings its built tree
-# and extracted wires; a placed one gives early views, with ideal clocks and estimated wires.
+# Open the level with its constraints
+# WRITE_VIEWS drops the input drivers, which would add the clock port's driving cell to every arc,
+# and the derates, which the parent applies.
 read_db $::env(VIEWS_DB)
 if {$::env(VIEWS_SPEF) ne ""} {
   set ::clock_tree_built 1
@@ -31,8 +30,8 @@ if {$::env(VIEWS_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Drive the clock ports at the transition that the parent's tree delivers
-# The view's check arcs are scalars, so the clock pin's slew at the parent does not reach them.
+# Drive clock ports at the parent's slew
+# The view's check arcs are scalars, so the parent's clock pin slew never reaches them.
 if {[info exists ::env(VIEWS_CLOCK_TRANSITION)]} {
   set clock_transition [dict get $::env(VIEWS_CLOCK_TRANSITION) $corner]
   foreach clock [all_clocks] {
@@ -43,7 +42,7 @@ if {[info exists ::env(VIEWS_CLOCK_TRANSITION)]} {
   puts "views: clock ports driven at $clock_transition ps"
 }
 
-# Write the Liberty view of this corner, and the abstract once
+# Write the Liberty view and abstract
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 set view_file $views_dir/$::env(DESIGN_NAME)_$corner.lib
@@ -53,12 +52,9 @@ if {$corner eq "SS"} {
 }
 puts "views: $::env(DESIGN_NAME)_$corner.lib written"
 
-# Add the level's own derates to the view's setup and hold arcs
-# write_timing_model ignores set_timing_derate (its views came out byte-identical with and
-# without the derates, probe Q12), while the parent's derates reach only a view's delay arcs.
-# Each data input is timed with and without the derates, and the change in its requirement
-# is added to its check arcs, rising and falling data apart. The requirement counts from the
-# port's own arrival, since its input delay follows a register's clock, which the derates move.
+# Add the level's derates to the check arcs
+# write_timing_model ignores set_timing_derate (probe Q12), and the parent derates only delay arcs.
+# The change in each input's requirement is counted from its own arrival, which the derates move.
 if {[info exists ::env(VIEWS_CHECK_DERATES)]} {
   set data_inputs [all_inputs -no_clocks]
   proc port_requirements {ports} {
@@ -85,7 +81,7 @@ if {[info exists ::env(VIEWS_CHECK_DERATES)]} {
   source $::env(REPO_DIR)/flow/constraints/derate.tcl
   set derated [port_requirements $data_inputs]
 
-  # Rewrite the constraint values, pin by pin
+  # Rewrite the check values
   set file [open $view_file]
   set lines [split [read $file] "\n"]
   close $file
@@ -120,9 +116,8 @@ if {[info exists ::env(VIEWS_CHECK_DERATES)]} {
   puts [format "views: derates added to %d check values, at most %.1f ps" $changed $largest]
 }
 
-# Report the clock window behind each clock port, derates applied
-# The parent's clock balance reads it: the earliest and latest register or SRAM clock pin after
-# the port, each the midpoint of its early and late arrival.
+# Report the clock window for the parent's clock balance
+# Each sink counts at the midpoint of its early and late arrival.
 if {[info exists ::env(VIEWS_CHECK_DERATES)]} {
   set window_file [open $views_dir/$::env(DESIGN_NAME)_${corner}_clock.txt w]
   puts $window_file [format "%-6s %-4s %8s %8s %8s %8s" clock corner sinks port_ps low_ps high_ps]
