@@ -461,23 +461,30 @@ replace the global one, so every figure in the script is the full product.
 Note that the global derates reach every cell of your run. If your own cells
 take other figures, set the block's figures on its library cell instead.
 
-The Liberty views are written without derates and without input drivers, so
-that the level that reads them applies its own. A derate reaches only a
-view's delay arcs, not its setup and hold checks.
+The Liberty views are written without input drivers, so that you time the
+nets into their pins yourself. Their setup and hold arcs carry the level's
+own derates of the corner. ``write_timing_model`` ignores derates, so the
+views stage adds each input's change in requirement under the derates to
+its check arcs. Their delay arcs carry none, and your run's derates apply to
+them as to any cell, so no derate counts twice. The lane's views are written
+with the clock port driven at the slew that the top's lane pin buffers give
+(19 ps at SS, 14 ps at TT, 12 ps at FF); the top's with an ideal clock port,
+since your tree's slew at the block's pins is not known here.
 
 How the lanes were signed off
 -----------------------------
 
 The lane was signed off alone against its own budgets (SO28, SIGNOFF PASS).
-The top's sign-off (SO29) times the four lanes by their Liberty views, whose
-setup and hold checks carry no derate. Timed alone at FF, the lane's hold at
-its scan inputs falls by 28 to 31 ps when the derates apply (probes Q6 and
-Q6b), so the views are not the judge of the paths between the top and the
-lanes. Flat timing is: both levels' final netlists and parasitics, linked as
-one design, with the top's SDC and the derates of the corner
-(``make flat-timing``, ``flow/checks/flat_timing.tcl``). The top's hold ECO
-repairs the lanes' inputs against 60 ps of hold uncertainty on their clock
-pins to cover the gap (Kura-TES physical design, "Routing and ECO").
+The top's sign-off times the four lanes by their Liberty views, with the
+lane's derates in their check arcs. A view's clock-to-output arc holds one
+delay, that of the latest path to the output, so on the hops from lane to
+lane the views read hold up to 16.2 ps better at SS and 8.4 ps at FF than
+flat timing (probe Q12). The top's hold ECO therefore repairs the lanes'
+inputs against 25 ps of hold uncertainty on their clock pins, and
+``make lane-inputs`` checks that residual. Flat timing is the judge of the
+paths between the top and the lanes: both levels' final netlists and
+parasitics, linked as one design, with the top's SDC and the derates of the
+corner (``make flat-timing``, ``flow/checks/flat_timing.tcl``).
 
 .. list-table:: Hops between the levels, flat timing (R20, worst slack in ps)
    :header-rows: 1
@@ -504,7 +511,7 @@ pins to cover the gap (Kura-TES physical design, "Routing and ECO").
      - +8.8
 
 The lanes' clock pins lie within 8.1 ps of each other at SS and 4.9 ps at FF
-(R20, limit 10 ps). The same gap applies to the ``kura_tes`` views at your
-level: their checks at the block's pins carry no derate. That gap was not
-measured for the top, so time the block's port paths with a margin of your
-own or flat.
+(R20, limit 10 ps). The ``kura_tes`` views have the same single
+clock-to-output delay an arc, so hold into your logic from the block's
+outputs reads better on the views than on the block's netlist. Time the
+block's output paths flat, or with a hold margin of your own.
