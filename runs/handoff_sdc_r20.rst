@@ -203,10 +203,28 @@ slacks did not move, so the warning count is what caught it.
 Sign-off timing with the new SDCs
 ---------------------------------
 
-``signoff run signoff/kura_lane.toml --only timing -j 2`` read the lane's SDC
+``signoff run signoff/NAME.toml --only timing -j 2`` read each level's SDC
 with ``limits.tcl`` from the repository root, into a folder of its own. All
-8 timing checks passed (among them ``sdc`` with 22 items and ``slack`` with
-36), with setup +38.084 ps and hold +7.406 ps, as in SO28.
+8 timing checks passed at both levels, with the figures of SO28 and SO29:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``sdc`` items
+     - ``slack`` items
+     - Setup (ps)
+     - Hold (ps)
+   * - kura_lane
+     - 22
+     - 36
+     - +38.084
+     - +7.406
+   * - kura_tes
+     - 23
+     - 36
+     - +6.818
+     - +8.789
 
 Not run
 -------
