@@ -69,6 +69,25 @@ and are not kept.
        (run R4), and a lane SPEF read while the flow rewrote it
      - ``linking kura_tes raised 8 problems``; ``syntax error``; exit 2 (a
        check that cannot run fails)
+   * - ``make lane-inputs`` (``flow/checks/lane_inputs_compare.py``)
+     - probe Q12's reports of R20 compared with a margin of 10 ps in place of
+       17 ps
+     - ``lane_inputs: failed: SS u_lane3 result: views overstate hold by
+       16.2 ps, over the 10 ps margin`` and five more such lines,
+       ``lane_inputs: FAIL``; exit 1
+   * - ``make handoff-reports`` (``flow/scripts/timing_report.tcl``)
+     - the lane's SDC with the scan ports false-pathed; an empty lane SPEF;
+       a lane SPEF with one net removed
+     - ``scan has no setup path in shift mode``, ``missing or empty`` and
+       ``no parasitics on the loaded net of ...``; exit 2 each
+       (record of the hand-off timing reports of R20)
+   * - ``make handoff-reports`` (``flow/checks/clock_layers.tcl`` report)
+     - ``sclk`` given as a clock port of the lane
+     - ``no clock port sclk``; exit 2
+   * - ``make handoff-sdc`` (``flow/checks/handoff_sdc.tcl``)
+     - the lane's func SDC with ``lane_idd[0]`` in place of ``lane_id[0]``
+     - ``[WARNING STA-0366] port 'lane_idd[0]' not found.`` three times,
+       then ``3 warnings`` and FAIL; exit 2 (record of the hand-off SDC of R20)
 
 The top-level bench is judged by ``signoff``'s mutant check, which plants
 faults in the RTL itself (``runs/function_checks.rst``).

@@ -87,24 +87,18 @@ Open, each with its figure and cause:
 - `NUM_FMA` is 1 by the sizing rule, so the bench needs 11.42 cycles a point.
   Under SO29's limits (8.2, the figure for two units) this kept the top at
   SIGNOFF OPEN. The RTL-freeze limits bound it at 16.4, and SO31 passes it.
-- The lane's views carry no derate in their setup and hold checks. They are
-  written without derates so that the top applies its own, but a derate
-  reaches only a view's delay arcs. Timed alone at FF, the lane's hold at its
-  scan inputs falls by 28 to 31 ps when the derates apply (probes Q6 and
-  Q6b), and flat timing found the views 45 ps too kind on lane 1's scan
-  inputs in R18. The cause of the other 15 ps was not traced. The top's hold
-  ECO repairs the lanes' inputs against 60 ps of hold uncertainty on their
-  clock pins, sign-off times the top on the views, and flat timing is the
-  judge of the paths into the lanes.
-- The top's finishing stage places the lanes' clock window 25 ps earlier
-  than the lane's own report gives (`LANE_CLOCK_EARLY`), a figure read off
-  flat timing in probe Q8 (15 ps in R19, before the lane tree had pin
-  buffers). It is measured, not derived, so a lane or tree that changes needs
-  it measured again. The gclk skew across the hierarchy is 90.3 ps against
-  100 ps (R20).
-- Margins are thin at sign-off: top setup +6.8 ps (SO29, the sclk input
-  `in_data[99]` into the input FIFO behind six hold buffers) and lane hold
-  +7.4 ps at FF (SO28).
+- The lane's views hold one clock-to-output delay an arc, that of the
+  latest path, so the top's sign-off reads hold on the hops from lane to lane
+  up to 16.2 ps better at SS (8.4 ps at FF) than flat timing (probe Q12).
+  The views now carry the lane's own derates in their check arcs, since
+  `write_timing_model` ignores `set_timing_derate`, and the top's hold ECO
+  repairs the lanes' inputs against 25 ps of hold uncertainty on their clock
+  pins. `make lane-inputs` holds that residual to the margin, and flat timing
+  remains the judge of the paths between the levels.
+- The hand-off timing reports in shift mode time only the registers that a
+  clock reaches in OpenSTA: a clock gate whose test enable is held at 1 passes
+  no clock edge there, which leaves 5,319 of the lane's 6,390 registers
+  untimed (R20). The sign-off command times them.
 - Runs at a fixed thread count need not repeat to the bit. The lanes of R10
   and R11 had identical files through placement and parted in the tree stage,
   as did those of R12 and R13. R20's lane repeated R18's final netlist, and
