@@ -49,9 +49,12 @@ proc violations {} {
   return $count
 }
 
+# Pass the routed database on unchanged when nothing breaks a limit
+# A database written after extraction has lost the router's patches, which left 13,353
+# minimum-area faults on M2 in the lane's GDS when its third round had nothing to do (run R21).
 if {[violations] == 0} {
   puts "eco: nothing to repair"
-  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
   exit
 }
 
