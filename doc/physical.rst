@@ -509,6 +509,10 @@ round costs a full route. The top's hold ECO below starts its incremental
 global route before its edits, and there the guides of the untouched nets
 were kept; the lane's rounds were not changed to that order, since they
 were not run again after it was found.
+A round that finds nothing to repair passes its input database on as a
+copy: written after its extraction, the database lost the router's patches,
+and in run R21 the lane's third round left 13,353 minimum-area faults on M2
+that failed sign-off's routing, LVS and DRC checks.
 The lane takes up to three rounds and the top none (``ECO_ROUNDS`` in each
 level's settings): at the top a full route moved the input paths from -7.7 ps
 to -143.6 ps (run R4). The top instead gives its SRAM clock pins their own
