@@ -52,9 +52,13 @@ proc violations {} {
 # Pass the routed database on unchanged when nothing breaks a limit
 # A database written after extraction has lost the router's patches, which left 13,353
 # minimum-area faults on M2 in the lane's GDS when its third round had nothing to do (run R21).
+# The copy takes the current time, since file copy keeps the input's and make would then
+# take the copy for older than its input.
 if {[violations] == 0} {
   puts "eco: nothing to repair"
-  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  set output $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT).odb $output
+  file mtime $output [clock seconds]
   exit
 }
 
