@@ -174,3 +174,104 @@ cells) and the parser's (865). The band within 16 um of the west edge is at
 45.5%, and 3,574 of its cells are hold buffers on the input paths. The input
 paths' length traces to that padding, not to the caps' sizes, so the caps
 were not resized.
+
+Run R21
+-------
+
+R21 built both levels with ``make signoff`` in a fresh clone beside the
+project's folder, ``build`` a link to an empty folder, at eight stage
+threads.
+
+- 03:24: clone of 29d92f7, ``make signoff`` started.
+- 04:37: lane GDS. 04:51: the lane's sign-off (SO32) failed routing, LVS and
+  DRC: 13,353 minimum-area faults on M2, thousands of corner-spacing faults on
+  M2 to M5, and four M2 shapes of the database missing from the GDS.
+- Cause: the lane's second ECO round cleared every limit, so the third found
+  nothing to repair and wrote its database after its extraction, which drops
+  the router's patches (the trap of run R7). R20's third round had repaired
+  and routed again, so it never took that path.
+- 04:53: the run was stopped, and the clone fast-forwarded to 65c53d0, whose
+  ``eco.tcl`` passes the routed database on as a copy. The commits between
+  29d92f7 and 65c53d0 change comments, records and that branch only. Every
+  built file was kept but the lane's third round and all after it (the lane's
+  threshold-voltage list, final database, GDS and views, and the whole top);
+  the kept files were touched so that make would take them as current, and
+  ``make signoff`` was started again.
+- 04:55: Tcl's ``file copy`` had given the copy its input's time, truncated
+  to the second, so make took the copy for older than its input. Its time was
+  set one second later by hand, so that the own checks' make runs would not
+  rebuild the lane (d940f48 now sets it in the script).
+- 05:13: lane sign-off SO33. 05:53: top GDS. 06:33: top sign-off SO35. The
+  own checks then ran, all passing, and ``make handoff`` wrote every
+  hand-off item (its SDC read-back in a second make, which d940f48 now does
+  itself). ``signoff run --release`` passed at both levels (SO34, SO36).
+
+R21 is thus the flow of 65c53d0 at both levels, but it is not one
+uninterrupted run from a clean checkout, so it cannot serve as the release
+run. Its lane's files up to the second ECO round come from 29d92f7, whose
+flow scripts differ from 65c53d0's in comments only.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R20 (SO28, SO29, own checks)
+     - R21 (SO33, SO35, own checks)
+   * - lane sign-off
+     - PASS; setup +38.1 ps, hold +7.4 ps
+     - PASS (28 checks); setup +34.8 ps, hold +8.9 ps
+   * - lane clock skew, latency, slew
+     - 64.8 ps, 355.0 ps, 30.0 ps
+     - 61.0 ps, 352.9 ps, 30.5 ps
+   * - top sign-off
+     - OPEN on the old workload bound; setup +6.8 ps, hold +8.8 ps
+     - PASS (29 checks); setup +11.7 ps, hold +9.2 ps
+   * - top's worst setup path
+     - ``in_data[99]`` into the input FIFO
+     - ``out_ready`` into the output buffer; input stream +39.1 ps in
+       the hand-off report (+11.9 ps on R20 there)
+   * - top clock skew, latency, slew at TT
+     - 83.5 ps, 475.3 ps, 35.2 ps
+     - 80.0 ps, 464.4 ps, 25.2 ps
+   * - top IR drop, power
+     - 0.62%, 158.04 mW
+     - 0.69%, 157.98 mW
+   * - hold buffers in the top's tree and global-route stages
+     - 7,134 and 81
+     - 5,838 and 1,580
+   * - lane delay buffers, hold ECO cells (finishing stage)
+     - one, 91 cells at 60 ps
+     - none, 35 cells at 25 ps
+   * - flat timing
+     - setup +11.9 ps, hold +23.0 ps at SS, hold +8.8 ps at FF
+     - setup +21.3 ps, hold +17.7 ps at SS, hold +9.2 ps at FF
+   * - gclk across the hierarchy at SS
+     - 436.8 to 527.1 ps, skew 90.3 ps
+     - 429.4 to 509.5 ps, skew 80.0 ps
+   * - lanes' sinks: finishing stage against flat, SS
+     - 448.2 to 525.2 against 450.2 to 527.1 ps (with the 25 ps constant)
+     - 435.3 to 505.0 against 433.5 to 503.4 ps
+   * - the same at FF
+     - not estimated
+     - 266.7 to 314.8 against 264.3 to 312.5 ps
+   * - views less flat at the lanes' inputs
+     - up to 57.1 ps at SS (R20's views)
+     - up to 14.9 ps at SS and 6.9 ps at FF
+   * - clock layers (lane, top)
+     - 94.2%, 93.3%
+     - 94.1%, 93.8%
+   * - SLVT share (lane, top)
+     - 9.7%, 12.2%
+     - 9.7%, 11.9%
+
+The finishing stage's estimate of the lanes' window lies within 1.8 ps of
+flat timing at SS and 2.4 ps at FF, inside the 5 ps asked of it. The
+top's tree stage still took more hold buffers than in Q11, since the lanes'
+views now ask more hold of the lanes' inputs; the global-route stage then
+added 1,580, mostly on the input stream.
+
+Not done: a ``make signoff`` of the closing commit from a clean checkout in
+one uninterrupted run. The release run waits for it.

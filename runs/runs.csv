@@ -87,3 +87,10 @@ SO31,2026-12-25,d327d06 (R20's databases of 0d63c28),kura_tes,sign-off (whole ru
 Q12,2026-12-25,working tree of f150e60 (views.tcl and the lane-inputs check),both,lane views written again from R20's routed lane and timed against flat (probe),,,,,,,views written with and without set_timing_derate came out byte-identical; with the lane's derates added to the check arcs (at most 64.9 ps at SS and 26.5 ps at FF) and the clock port driven at 19 / 14 / 12 ps the views' hold at the lanes' inputs less flat went from 44.2 to 57.1 ps at SS and 4.6 to 27.4 ps at FF to -10.5 to 16.2 ps at SS and -18.3 to 8.4 ps at FF; the residual is on the hops from lane to lane (the views' one clock-to-output delay per arc: 406.6 ps on the view against 386.4 ps flat into u_lane1/result_in_data[0] at SS); lane clock window from the views' session 295.6 to 365.0 ps at SS and 180.4 to 230.0 ps at FF
 Q13,2026-12-25,f150e60,kura_tes,finishing stage again on R20's top with the Q12 views (probe),8.5 (flow),0.0,23.0 (SS) / 8.0 (FF) (flow),,,,clock balance estimated the lanes at 449.6 to 526.5 ps at SS and 274.3 to 328.6 ps at FF against flat 450.2 to 527.1 ps and 273.4 to 327.7 ps (R20's tree; no LANE_CLOCK_EARLY); one lane delay buffer as in R20; hold ECO at 25 ps of lane pin uncertainty: 75 cells (R20 at 60 ps: 91); flat timing setup +11.9 ps and hold +23.0 ps at SS and +8.8 ps at FF; make lane-inputs PASS (largest excess of the views 16.2 ps at SS against a 17 ps margin)
 Q11,2026-12-25,f150e60,kura_tes,tree stage and global route on R20's top placement with the Q12 views (probe),0.0 (flow at global route),0.0,0.0 (flow at global route),0,,,the tree stage's hold repair left the 514 input stream nets alone: 5491 hold buffers there (R20 7134) and 1538 at global route (R20 81); 7029 in all against 7215; worst setup on the input stream ports at global route on placement parasitics +122.6 ps (R20's global route in the same session +92.7 ps); kept
+R21,2026-12-25,65c53d0 (clone of 29d92f7 stopped after the lane's sign-off and fast-forwarded; see the record),both,GDS of both levels in make signoff (restarted once),33.8 (lane flow) / 12.6 (top flow),0.0,4.0 (lane FF) / 8.7 (top FF) (flow),0,0,16994 / 98561,first lane GDS failed sign-off (SO32) after its third ECO round found nothing to repair and wrote the database after extraction; the run was restarted from that round with 65c53d0's eco.tcl; lane GDS 1 h 13 min after the start; the top's tree stage left the input stream to the routed stages (5838 hold buffers there and 1580 at global route); no lane delay buffer; hold ECO 35 cells at 25 ps of lane pin uncertainty
+SO32,2026-12-25,29d92f7,kura_lane,sign-off (whole run) on R21's first lane,34.8,0.0,8.9,0,13353 minimum-area markers on M2 (routing),16994,SIGNOFF FAIL: routing (Min_Area and Corner_Spacing on M2 to M6); LVS and DRC (four M2 shapes missing from the GDS; M2.S.6 and M3.S.6); the other 25 checks passed
+SO33,2026-12-25,65c53d0,kura_lane,sign-off (whole run) on R21,34.8,0.0,8.9,0,0,16994,SIGNOFF PASS: 28 checks; skew 61.0 ps; latency 352.9 ps; clock slew 30.5 ps; port skew 31.2 ps; IR 0.57%; 26.99 mW; recorded
+SO34,2026-12-25,65c53d0,kura_lane,sign-off with --release on R21,34.8,0.0,8.9,0,0,16994,SIGNOFF PASS: 29 checks with the release bars
+SO35,2026-12-25,65c53d0,kura_tes,sign-off (whole run) on R21,11.7,0.0,9.2,0,0,98561,SIGNOFF PASS: 29 checks (workload 11.42 against 16.4; die area); worst setup out_ready into the output buffer; skew 80.0 ps; latency 464.4 ps; clock slew 25.2 ps at TT; port skew 42.7 ps; IR 0.69%; 157.98 mW; 38940 cells; recorded
+SO36,2026-12-25,65c53d0,kura_tes,sign-off with --release on R21,11.7,0.0,9.2,0,0,98561,SIGNOFF PASS: 30 checks with the release bars
+R21 checks,2026-12-25,65c53d0,both,own checks on R21 and make handoff,21.3 (flat SS),0.0,17.7 (flat SS) / 9.2 (flat FF),,,98561,every own check passes: flat timing setup +21.3 ps and hold +17.7 ps at SS and +9.2 ps at FF; lane clock pins within 6.0 / 4.0 ps; hier-clock gclk skew 80.0 ps at SS and 52.9 ps at FF (insertion 509.5 ps) and sclk 28.4 ps; lane-inputs PASS (views above flat by at most 14.9 ps at SS and 6.9 ps at FF; margin 17 ps); clock layers 94.1% and 93.8%; SLVT 9.7% and 11.9%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; make handoff wrote views, SDC by mode and corner (eight read back with no warning), derate and limit scripts, aging timing reports and clock-layer reports
