@@ -232,7 +232,7 @@ Results
    * - top's worst setup path
      - ``in_data[99]`` into the input FIFO
      - ``out_ready`` into the output buffer; input stream +39.1 ps in
-       the hand-off report (+11.9 ps on R20 there)
+       the hand-off timing report of the top
    * - top clock skew, latency, slew at TT
      - 83.5 ps, 475.3 ps, 35.2 ps
      - 80.0 ps, 464.4 ps, 25.2 ps

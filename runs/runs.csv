@@ -88,7 +88,7 @@ Q12,2026-12-25,working tree of f150e60 (views.tcl and the lane-inputs check),bot
 Q13,2026-12-25,f150e60,kura_tes,finishing stage again on R20's top with the Q12 views (probe),8.5 (flow),0.0,23.0 (SS) / 8.0 (FF) (flow),,,,clock balance estimated the lanes at 449.6 to 526.5 ps at SS and 274.3 to 328.6 ps at FF against flat 450.2 to 527.1 ps and 273.4 to 327.7 ps (R20's tree; no LANE_CLOCK_EARLY); one lane delay buffer as in R20; hold ECO at 25 ps of lane pin uncertainty: 75 cells (R20 at 60 ps: 91); flat timing setup +11.9 ps and hold +23.0 ps at SS and +8.8 ps at FF; make lane-inputs PASS (largest excess of the views 16.2 ps at SS against a 17 ps margin)
 Q11,2026-12-25,f150e60,kura_tes,tree stage and global route on R20's top placement with the Q12 views (probe),0.0 (flow at global route),0.0,0.0 (flow at global route),0,,,the tree stage's hold repair left the 514 input stream nets alone: 5491 hold buffers there (R20 7134) and 1538 at global route (R20 81); 7029 in all against 7215; worst setup on the input stream ports at global route on placement parasitics +122.6 ps (R20's global route in the same session +92.7 ps); kept
 R21,2026-12-25,65c53d0 (clone of 29d92f7 stopped after the lane's sign-off and fast-forwarded; see the record),both,GDS of both levels in make signoff (restarted once),33.8 (lane flow) / 12.6 (top flow),0.0,4.0 (lane FF) / 8.7 (top FF) (flow),0,0,16994 / 98561,first lane GDS failed sign-off (SO32) after its third ECO round found nothing to repair and wrote the database after extraction; the run was restarted from that round with 65c53d0's eco.tcl; lane GDS 1 h 13 min after the start; the top's tree stage left the input stream to the routed stages (5838 hold buffers there and 1580 at global route); no lane delay buffer; hold ECO 35 cells at 25 ps of lane pin uncertainty
-SO32,2026-12-25,29d92f7,kura_lane,sign-off (whole run) on R21's first lane,34.8,0.0,8.9,0,13353 minimum-area markers on M2 (routing),16994,SIGNOFF FAIL: routing (Min_Area and Corner_Spacing on M2 to M6); LVS and DRC (four M2 shapes missing from the GDS; M2.S.6 and M3.S.6); the other 25 checks passed
+SO32,2026-12-25,29d92f7,kura_lane,sign-off (whole run) on R21's first lane,,,,0,13353 minimum-area markers on M2 (routing),16994,SIGNOFF FAIL: routing (Min_Area and Corner_Spacing on M2 to M6); LVS and DRC (four M2 shapes missing from the GDS; M2.S.6 and M3.S.6); the other 25 checks passed
 SO33,2026-12-25,65c53d0,kura_lane,sign-off (whole run) on R21,34.8,0.0,8.9,0,0,16994,SIGNOFF PASS: 28 checks; skew 61.0 ps; latency 352.9 ps; clock slew 30.5 ps; port skew 31.2 ps; IR 0.57%; 26.99 mW; recorded
 SO34,2026-12-25,65c53d0,kura_lane,sign-off with --release on R21,34.8,0.0,8.9,0,0,16994,SIGNOFF PASS: 29 checks with the release bars
 SO35,2026-12-25,65c53d0,kura_tes,sign-off (whole run) on R21,11.7,0.0,9.2,0,0,98561,SIGNOFF PASS: 29 checks (workload 11.42 against 16.4; die area); worst setup out_ready into the output buffer; skew 80.0 ps; latency 464.4 ps; clock slew 25.2 ps at TT; port skew 42.7 ps; IR 0.69%; 157.98 mW; 38940 cells; recorded
