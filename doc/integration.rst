@@ -366,41 +366,40 @@ Views and corners
 
    * - View
      - Corners or modes
-     - In R20's hand-off
-   * - GDS (``kura_tes.gds``, ``kura_lane.gds``)
+     - Files under ``build/handoff/``
+   * - GDS
      -
-     - yes
+     - ``kura_tes/kura_tes.gds``, ``kura_lane/kura_lane.gds``
    * - abstract LEF
      -
-     - yes
+     - ``<level>/<level>.lef``
    * - Liberty timing views
      - SS, TT, FF
-     - yes
-   * - netlist
+     - ``<level>/<level>_<corner>.lib``
+   * - netlist and SPEF
      -
-     - yes
-   * - SPEF
-     -
-     - yes
+     - ``<level>/<level>.v``, ``<level>/<level>.spef``
    * - SDC
-     - func, shift
-     - func only
-   * - derate script (``flow/constraints/derate.tcl``)
+     - func and shift, at SS and FF
+     - ``<level>/<level>_<mode>.sdc`` (SS) and ``<level>_<mode>_FF.sdc``
+   * - derate and limit scripts
      - SS, TT, FF
-     - in the repository
-   * - limit script (``flow/constraints/limits.tcl``)
-     -
-     - no
+     - ``constraints/derate.tcl``, ``constraints/limits.tcl``
    * - aging timing reports
-     - SS, FF
-     - no
-   * - clock-layer report
+     - func and shift; setup at SS, hold at SS and FF
+     - ``reports/<level>_timing_<mode>_<corner>.txt`` for the lane, the top
+       on the lane views, and the flat hierarchy
+   * - clock-layer reports
      -
-     - no
+     - ``reports/<level>_clock_layers.txt``
 
-The shift SDC is the level's SDC in ``flow/constraints/`` read with
-``SIGNOFF_MODE=shift``. R20's hand-off SDC is for func mode at SS, with the
-slow corner's derates written in.
+Each SDC by mode is self-contained: its port delays are resolved to numbers
+for its corner on the routed database, and it names no script. It was read
+back on the hand-off netlist and SPEF with no warning, and its worst slacks
+equal the level's own SDC's to 0.001 ps (R21). The derates stay in
+``derate.tcl``. Each level also ships ``<level>.sdc``, the flow's own
+constraints as written at the finishing stage, whose port budgets are not
+resolved; use the SDC by mode instead.
 
 The SRAM macros have typical views only, and they serve every corner under an
 extra 10% margin. Every setup or hold figure of a path that starts or ends at
