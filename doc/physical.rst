@@ -652,7 +652,10 @@ slew. The top took 25 ps off it (``LANE_CLOCK_EARLY``, read off flat timing
 in probe Q8). Timed from the pin at the top's slew, the window needs no such
 constant: on R20, flat timing puts the lanes' sinks 291.0 to 360.5 ps after
 the first clock buffer's input at SS and 175.9 to 225.4 ps at FF, which lies
-a few ps of wire after the pin.
+a few ps of wire after the pin. In run R21 the finishing stage estimated the
+lanes at 435.3 to 505.0 ps at SS and 266.7 to 314.8 ps at FF, and flat timing
+found them at 433.5 to 503.4 ps and 264.3 to 312.5 ps; gclk skew across the
+hierarchy was 80.0 ps at SS.
 
 Scan
 ----
