@@ -18,7 +18,7 @@ R4,2026-12-23,07ade67 stage scripts on a placement of 02:40,kura_tes,GDS,-144.5,
 T1,2026-12-23,d9f3574 floorplan on the R4 netlist,kura_tes,global route,19.4,0.0,17.3 (SS) / 10.0 (FF),0,not routed,98561,input pins below and above the FIFO block; 19 slew misses after global-route repair; stopped for run R5
 R5,2026-12-23,d9f3574 stages with the tree script of f63a7c4,kura_tes,GDS,14.6,0.0,12.6 (SS) / 4.9 (FF),0,0,98561,top synthesized on the routed lane's views; T1's pin plan; no ECO round; 6969 hold buffers; lane clock pins 163.9 to 165.7 ps
 SO3,2026-12-23,f63a7c4 with the SDC and crossing list of the next commit,kura_tes,sign-off (whole run),24.5,0.0,6.4,0,0,98561,SIGNOFF FAIL: ir 3.0%; clocks (sclk port skew 48.7 ps); electrical (10 slew pins); 25 checks passed incl. DRC and LVS; power 157.8 mW
-SO4,2026-12-23,1a1ae89,kura_tes,sign-off (whole run),24.5,0.0,6.4,0,0,98561,SIGNOFF OPEN on R5's GDS: 26 checks passed incl. record; ir, clocks, electrical and the workload goal open on their pending rows
+SO4,2026-12-23,1a1ae89,kura_tes,sign-off (whole run),24.5,0.0,6.4,0,0,98561,"SIGNOFF OPEN on R5's GDS: 26 checks passed incl. record; ir, clocks, electrical and the workload goal open on their pending rows"
 R6,2026-12-23,working tree before 0b6e84e (gate buffers not fixed in place),kura_tes,GDS,-14.4,-41.7,-5.9 (SS) / -6.6 (FF),0,0,98561,new grid (M7 5.4 um; M8 and M9 10.8 um; M5 over each SRAM); gate buffers drifted 53 um from their gates; 16 slew misses at global route
 SO5,2026-12-23,working tree before 0b6e84e,kura_tes,sign-off (--only ir drc clocks electrical slack routing grid),-23.3,,-5.9,0,0,98561,ir 0.56% / 0.64% (3.0% in SO3); drc and routing pass on the new grid; clocks pass; electrical 17 pins (gate buffer input 199.5 ps); slack fails on in_data and a lane credit output
 R7,2026-12-23,0b6e84e,kura_tes,GDS,0.2,0.0,-1.1 (SS) / 2.5 (FF),0,0,98561,gates fixed with their buffers 1.2 to 1.4 um away; lane lead aimed 26 ps short; 40 min to GDS on four threads
@@ -53,7 +53,7 @@ R13,2026-12-24,41b2ad0,both,GDS and every check (clean checkout; one make signof
 SO20,2026-12-24,41b2ad0,kura_lane,sign-off (whole run),33.8,0.0,9.8,0,0,16994,SIGNOFF PASS 26 checks; skew 70.2 ps; latency 350.9 ps; clock slew 31.1 ps; IR 0.59%; 26.98 mW; recorded
 SO21,2026-12-24,41b2ad0,kura_tes,sign-off (whole run),3.3,0.0,9.0,0,0,98561,SIGNOFF OPEN: 27 checks passed incl. slack electrical drc lvs ir (0.79%) clocks (skew 65.8 ps; latency 475.0 ps; slew 36.7 ps); only the workload goal open; worst setup in_data[144] to the input FIFO's port register; 157.94 mW; recorded
 R14,2026-12-24,5076414,kura_tes,detailed route (stopped),-3.6 (global route),-7.6,11.0 (SS) / 5.9 (FF) at global route,0,,98561,R13's lane and top tree with a full global route after the global-route stage's repairs: trunk share on M6-M7 88.6% in the guides (R13 88.9%) and 80.3% after the detailed route (R13 79.8%); stopped and the change taken out (b50fddf)
-Q2,2026-12-24,5076414 (probe script outside the repository),kura_tes,global route (probe),,,,,,98561,R14's global route reopened: every trunk net's driver pin disconnected and connected again, and in a second try each driver moved in place, inside an incremental route with only M6-M7 open; the router took no net up again and the guides stayed at 88.6%; the same on a fresh route of R14's tree (90.7% before and after)
+Q2,2026-12-24,5076414 (probe script outside the repository),kura_tes,global route (probe),,,,,,98561,"R14's global route reopened: every trunk net's driver pin disconnected and connected again, and in a second try each driver moved in place, inside an incremental route with only M6-M7 open; the router took no net up again and the guides stayed at 88.6%; the same on a fresh route of R14's tree (90.7% before and after)"
 Q3,2026-12-24,41b2ad0 and 5076414 (probe script outside the repository),kura_tes,detailed route (probe),,,,,,98561,trunk nets of R13's and R14's detailed routes by wire below M6: R13 1152 um in all (238 um on nets under 20 um); gclk_trunk 162 um on M4 in both; clknet_0_u_input_fifo.port_clk 66 um on M3 (R13); tap and gate branch nets with their vertical runs on M5
 Q4,2026-12-24,41b2ad0 and cbb8c00 (probe scripts outside the repository),kura_tes,global and detailed route (probe),,,,0 / 2 (trunks alone),0,98561,R13's top tree and global route: trunk guides below M6 came from the first route too (gclk_trunk 159 um on M4; east tap 29.6 um on M5); routed alone with M6-M7 as the signal range as well: 100.0% of trunk guides on M6-M7 (two gcells over by one track); a detailed route of R13's global route with those guides restored: 93.1% of trunk wire on M6-M7 and 0 violations in 12.6 min at 7 threads; trunks routed first in detail with M3-M5 blocked outside their cells: stopped after 25 min in its first iteration
 R15,2026-12-24,cbb8c00,kura_tes,GDS and own checks (top from R13's lane and tree),5.4 (flow),0.0,11.2 (SS) / 7.3 (FF) (flow),0,0,98561,trunks routed globally alone first: top clock layers 93.1% (R13 79.8%); clock balance left the lanes in place (431.9 ps against the top's 444.5 ps); flat timing missed setup by 7.4 ps at SS on scan_in[53] into lane 3 (miss); hier-clock gclk skew 95.6 ps at SS (pass); not signed off
@@ -75,7 +75,7 @@ Q6b,2026-12-24,33308e1 (probe script outside the repository),kura_lane,timing of
 R19,2026-12-24,33308e1,kura_tes,GDS (R18's top finishing stage run again in a copy of R18's build),11.9 (flow),0.0,8.4 (SS) / 5.8 (FF) (flow),0,0,98561,hold ECO against 60 ps of hold uncertainty on the lane clock pins (R18 38 ps): 120 new or resized cells and 228 nets routed again (R18 92 and 185); finish stage 11 min
 R19 checks,2026-12-24,33308e1,both,own checks on R19 with R18's lane,14.1 (flat SS),0.0,3.0 (flat SS) / 7.4 (flat FF),,,98561,every own check run passes: flat timing setup +14.1 ps and hold +3.0 ps at SS and +7.4 ps at FF (the lane scan inputs no longer among the worst); register to register setup +41.8 ps and hold +18.8 / +9.0 ps; lane clock pins within 6.2 / 5.3 ps; hier-clock gclk skew 81.4 ps at SS and 63.0 ps at FF (insertion 502.1 ps) and sclk 35.8 ps; top clock layers 93.3%; SLVT 9.7% and 12.2%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; the lane's clock layers and the four-state run are R18's
 SO27,2026-12-24,33308e1,kura_tes,sign-off (whole run) on R19,10.5,0.0,9.0,0,0,98561,SIGNOFF OPEN: 27 checks passed (lock not applicable in the clone); only the workload goal open on its pending row; skew 78.3 ps; latency 456.4 ps; clock slew 35.0 ps at TT; lane clock pins 60.1 to 61.8 ps at TT (not judged by sign-off); IR 0.62%; 157.98 mW; 47 min; recorded
-Q8,2026-12-24,511ded4,kura_tes,detailed route of a deeper lane tree on R18's placement (probe),0.0 (flow at global route),0.0,0.0 (flow at global route),0,0,,tree stage and global route of 511ded4 at six threads on R18's top placement: lane clock pins 20.0 to 20.9 ps of slew at SS on the global-route estimate (R18's global route read the same way: 76.5 to 78.1 ps); lane tree buffer inputs at most 46.6 ps (R18's branch buffers 101.0 to 102.5 ps); lane tree nets on M6 and M7 but the four pin nets (3 um each); lane pins 173.2 to 174.7 ps at SS against R18's 165.4 to 167.2 ps in the tree stage's estimate; one more delay buffer on the register tree (top registers 522.6 ps against 497.5 ps there); flow slew violations 0 at global route (R18 2); the detailed route ended with no violation at its 6th iteration, the lane tree's nets with 99% of their wire on M6 but the pin nets (M5 and M3, 3 um each); ECO rounds and finishing stage of 511ded4 then gave flow setup +8.5 ps at SS and hold +8.0 ps at FF; flat timing (R18's lane) setup +11.9 ps and hold +1.5 ps at SS, hold +8.8 ps at FF; hier-clock gclk skew 96.0 ps at SS (top's registers 441.7 to 525.9 ps, lanes 429.9 to 506.9 ps; R19 81.4 ps) and 65.4 ps at FF; insertion 525.9 ps; lane clock pin spread 8.1 ps at SS (R19 6.2 ps); the finishing stage had estimated the lanes at 455.3 to 532.3 ps and put no lane delay buffer in
+Q8,2026-12-24,511ded4,kura_tes,detailed route of a deeper lane tree on R18's placement (probe),0.0 (flow at global route),0.0,0.0 (flow at global route),0,0,,"tree stage and global route of 511ded4 at six threads on R18's top placement: lane clock pins 20.0 to 20.9 ps of slew at SS on the global-route estimate (R18's global route read the same way: 76.5 to 78.1 ps); lane tree buffer inputs at most 46.6 ps (R18's branch buffers 101.0 to 102.5 ps); lane tree nets on M6 and M7 but the four pin nets (3 um each); lane pins 173.2 to 174.7 ps at SS against R18's 165.4 to 167.2 ps in the tree stage's estimate; one more delay buffer on the register tree (top registers 522.6 ps against 497.5 ps there); flow slew violations 0 at global route (R18 2); the detailed route ended with no violation at its 6th iteration, the lane tree's nets with 99% of their wire on M6 but the pin nets (M5 and M3, 3 um each); ECO rounds and finishing stage of 511ded4 then gave flow setup +8.5 ps at SS and hold +8.0 ps at FF; flat timing (R18's lane) setup +11.9 ps and hold +1.5 ps at SS, hold +8.8 ps at FF; hier-clock gclk skew 96.0 ps at SS (top's registers 441.7 to 525.9 ps, lanes 429.9 to 506.9 ps; R19 81.4 ps) and 65.4 ps at FF; insertion 525.9 ps; lane clock pin spread 8.1 ps at SS (R19 6.2 ps); the finishing stage had estimated the lanes at 455.3 to 532.3 ps and put no lane delay buffer in"
 Q9,2026-12-24,working tree of the next commit (clock_balance_eco.tcl and the top's stages.mk),kura_tes,finishing stage again on Q8's routed top with R18's lane (probe),8.5 (flow),0.0,23.0 (SS) / 8.0 (FF) (flow),0,,,the lanes' clock window taken 25 ps off the lane's report (LANE_CLOCK_EARLY) and a lane delay buffer put in wherever it narrows the span of both levels: one buffer went in (estimated lanes 430.3 to 507.3 ps became 448.2 to 525.2 ps; flat 450.2 to 527.1 ps); flat timing setup +11.9 ps at SS and hold +23.0 ps at SS and +8.8 ps at FF; hier-clock gclk skew 90.3 ps at SS (Q8 with the earlier rule: 96.0 ps) and 58.7 ps at FF; insertion 527.1 ps; lane clock pin spread 8.1 ps at SS and 4.9 ps at FF (limit 10 ps)
 R20,2026-12-24,0d63c28 (clone of 2257a09 fast-forwarded twice and restarted once; see the record),both,GDS of both levels from a clean checkout in one make signoff,39.0 (lane flow) / 8.5 (top flow),0.0,2.8 (lane FF) / 8.0 (top FF) (flow),0,0,16994 / 98561,lane final netlist the same file as R18's; top final netlist the same file as probe Q9's; lane GDS 1 h 47 min after the start; top GDS 42 min after the restart at 23:22; the top's tree stage took one more register-tree delay buffer than R18 and the finishing stage one lane delay buffer; hold ECO 91 cells and 163 nets
 SO28,2026-12-24,0d63c28,kura_lane,sign-off (whole run) on R20,38.1,0.0,7.4,0,0,16994,SIGNOFF PASS: 27 checks passed (the lock check among them); every figure equal to SO25's: skew 64.8 ps; latency 355.0 ps; clock slew 30.0 ps; port skew 35.8 ps; IR 0.57%; 27.00 mW; recorded
@@ -93,4 +93,10 @@ SO33,2026-12-25,65c53d0,kura_lane,sign-off (whole run) on R21,34.8,0.0,8.9,0,0,1
 SO34,2026-12-25,65c53d0,kura_lane,sign-off with --release on R21,34.8,0.0,8.9,0,0,16994,SIGNOFF PASS: 29 checks with the release bars
 SO35,2026-12-25,65c53d0,kura_tes,sign-off (whole run) on R21,11.7,0.0,9.2,0,0,98561,SIGNOFF PASS: 29 checks (workload 11.42 against 16.4; die area); worst setup out_ready into the output buffer; skew 80.0 ps; latency 464.4 ps; clock slew 25.2 ps at TT; port skew 42.7 ps; IR 0.69%; 157.98 mW; 38940 cells; recorded
 SO36,2026-12-25,65c53d0,kura_tes,sign-off with --release on R21,11.7,0.0,9.2,0,0,98561,SIGNOFF PASS: 30 checks with the release bars
-R21 checks,2026-12-25,65c53d0,both,own checks on R21 and make handoff,21.3 (flat SS),0.0,17.7 (flat SS) / 9.2 (flat FF),,,98561,every own check passes: flat timing setup +21.3 ps and hold +17.7 ps at SS and +9.2 ps at FF; lane clock pins within 6.0 / 4.0 ps; hier-clock gclk skew 80.0 ps at SS and 52.9 ps at FF (insertion 509.5 ps) and sclk 28.4 ps; lane-inputs PASS (views above flat by at most 14.9 ps at SS and 6.9 ps at FF; margin 17 ps); clock layers 94.1% and 93.8%; SLVT 9.7% and 11.9%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; make handoff wrote views, SDC by mode and corner (eight read back with no warning), derate and limit scripts, aging timing reports and clock-layer reports
+R21 checks,2026-12-25,65c53d0,both,own checks on R21 and make handoff,21.3 (flat SS),0.0,17.7 (flat SS) / 9.2 (flat FF),,,98561,"every own check passes: flat timing setup +21.3 ps and hold +17.7 ps at SS and +9.2 ps at FF; lane clock pins within 6.0 / 4.0 ps; hier-clock gclk skew 80.0 ps at SS and 52.9 ps at FF (insertion 509.5 ps) and sclk 28.4 ps; lane-inputs PASS (views above flat by at most 14.9 ps at SS and 6.9 ps at FF; margin 17 ps); clock layers 94.1% and 93.8%; SLVT 9.7% and 11.9%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; make handoff wrote views, SDC by mode and corner (eight read back with no warning), derate and limit scripts, aging timing reports and clock-layer reports"
+R22,2026-12-25,8359e61 (clean clone; release run),both,GDS of both levels in one uninterrupted make signoff,39.0 (lane flow) / 33.2 (top flow),0.0,2.8 (lane FF) / 8.0 (top FF) (flow),0,0,16994 / 98561,release run of release 1.0: make signoff 07:25 to 10:27 (3 h 2 min) with exit status 0 and every summary line PASS; lane GDS 1 h 17 min after the start and top GDS 46 min after it; lane final netlist and DEF byte-identical to R20's (GDS and SPEF differ in time stamps only) and different from R21's from the tree stage on; top netlist differs from R21's; top tree stage 5772 hold buffers and global route 1534; no lane delay buffer; hold ECO 76 cells at 25 ps of lane pin uncertainty
+SO37,2026-12-25,8359e61,kura_lane,sign-off (whole run) on R22,38.1,0.0,7.4,0,0,16994,SIGNOFF PASS: 28 checks; skew 64.8 ps; latency 355.0 ps; clock slew 30.0 ps; port skew 35.8 ps; IR 0.57%; 27.00 mW; every figure equal to SO28's; recorded
+SO38,2026-12-25,8359e61,kura_lane,sign-off with --release on R22,38.1,0.0,7.4,0,0,16994,SIGNOFF PASS: 29 checks with the release bars (record: 18 of 18 figures)
+SO39,2026-12-25,8359e61,kura_tes,sign-off (whole run) on R22,33.2,0.0,8.6,0,0,98561,SIGNOFF PASS: 29 checks (workload 11.42 against 16.4; die area); worst setup u_input_fifo.in_ready into the scan input of u_reset_ctrl.hold_count[1]; skew 62.5 ps; latency 466.8 ps; clock slew 28.5 ps; port skew 33.6 ps; IR 0.68%; 158.03 mW; 38970 cells; recorded
+SO40,2026-12-25,8359e61,kura_tes,sign-off with --release on R22,33.2,0.0,8.6,0,0,98561,SIGNOFF PASS: 30 checks with the release bars
+R22 checks,2026-12-25,8359e61,both,own checks on R22 and make handoff,22.5 (flat SS),0.0,9.6 (flat SS) / 8.6 (flat FF),,,98561,every own check passes: flat timing setup +22.5 ps and hold +9.6 ps at SS and +8.6 ps at FF; lane clock pins within 5.9 / 3.7 ps; hier-clock gclk skew 75.1 ps at SS and 53.1 ps at FF (insertion 503.1 ps) and sclk 34.6 / 23.3 ps; lane-inputs PASS (views above flat by at most 16.1 ps at SS and 8.2 ps at FF; margin 17 ps); clock layers 94.2% and 93.5%; SLVT 9.7% and 12.1%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; make handoff wrote every item and read back the eight SDCs with PASS
