@@ -156,7 +156,8 @@ changed the plan or the flow, and each names the test or run that covers it. The
        the top's pin slew. The residual, at most 16.2 ps on the hops from
        lane to lane, comes from the views' single clock-to-output delay and
        sets the hold uncertainty on the lane pins (25 ps).
-     - ``make lane-inputs`` (probe Q12 on R20, run R21); flat timing
+     - ``make lane-inputs`` (probe Q12 on R20, runs R21 and R22: at most
+       16.1 ps in R22); flat timing
    * - P2
      - The top's clock balance took the lanes' clock window 25 ps earlier than
        the lane's report gave, a constant read off flat timing. With gclk
@@ -166,7 +167,8 @@ changed the plan or the flow, and each names the test or run that covers it. The
      - The lane's views session reports the window from the clock pin at the
        top's pin slew, with the derates, and the constant is gone. On R20 the
        estimate came within 1 ps of flat timing at SS and FF.
-     - probe Q13 on R20; ``make hier-clock`` (run R21)
+     - probe Q13 on R20; ``make hier-clock`` (runs R21 and R22: gclk skew
+       75.1 ps in R22)
    * - P3
      - The top's worst setup path is an ``sclk`` input into the input FIFO's
        port register, at +6.8 ps (R20) behind six hold buffers, of which
@@ -175,4 +177,5 @@ changed the plan or the flow, and each names the test or run that covers it. The
      - medium
      - The tree stage leaves the input stream's port paths to the hold
        repair of the global-route stage and the routed hold ECO.
-     - probe Q11; top sign-off (run R21)
+     - probe Q11; top sign-off (runs R21 and R22: input stream +39.2 ps in
+       R22's hand-off report)

@@ -9,18 +9,19 @@ shader cluster's crossbar on ``sclk`` and enters on the west edge. Its output
 stream goes to the adjacent primitive setup unit on ``gclk`` and leaves on the
 east edge. Clocks, resets and scan enter at the north centre.
 
-The figures on this page come from run R20, the routed databases of both
-levels built by the flow of commit 0d63c28, and from its sign-off runs SO28
-(lane) and SO29 (top).
+The figures on this page come from run R22, the release run of release 1.0:
+the routed databases of both levels built from a clean checkout of commit
+8359e61, its sign-off runs SO37 (lane) and SO39 (top), and its ``make
+handoff``.
 
 Pins
 ----
 
-Positions are measured from the block's south-west corner, read from R20's
-hand-off LEF. The abstract obstructs M1 to M9 over the whole block, so no
-wire of yours can cross it.
+Positions are measured from the block's south-west corner, read from R22's
+hand-off LEF, whose pins are those of R20 and R21. The abstract obstructs
+M1 to M9 over the whole block, so no wire of yours can cross it.
 
-.. list-table:: Signal pins of ``kura_tes`` (R20)
+.. list-table:: Signal pins of ``kura_tes`` (R22)
    :header-rows: 1
 
    * - Edge
@@ -57,7 +58,7 @@ The lane's own pins matter only if you time the lane's views. Its spine and
 result chain inputs are on M4 on the west edge and each output is on M4 on the
 east edge at exactly the height of its input (y = 24.88 to 123.18 um). Its
 clock, reset, lane number, credit and scan pins are on M5 on the north edge
-(R20, ``kura_lane.lef``).
+(R22, ``kura_lane.lef``).
 
 Clocks
 ------
@@ -67,13 +68,14 @@ Both must run while either reset is asserted, because every register uses a
 synchronous reset.
 
 The table gives the insertion delay from each clock pin to every register and
-SRAM clock pin of both levels. It was measured on R20's final netlists and
+SRAM clock pin of both levels. It was measured on R22's final netlists and
 parasitics, linked as one design and timed with the top's SDC and the
-corner's derates, and it agrees with R20's ``make hier-clock`` reports. A
+corner's derates (a probe session on the flat-timing set-up), and it agrees
+with R22's ``make hier-clock`` reports. A
 sink's arrival is the midpoint of its early and late arrival, and early and
 late carry the derates.
 
-.. list-table:: Clock insertion from the pins (R20, flat, ps)
+.. list-table:: Clock insertion from the pins (R22, flat, ps)
    :header-rows: 1
 
    * - Clock
@@ -87,60 +89,70 @@ late carry the derates.
    * - ``gclk``
      - SS
      - 30,180
-     - 391.1
-     - 436.8
-     - 487.6
-     - 527.1
-     - 579.8
+     - 385.2
+     - 428.0
+     - 466.8
+     - 503.1
+     - 554.8
    * - ``gclk``
      - FF
      - 30,180
-     - 245.6
-     - 268.9
-     - 295.6
-     - 327.7
-     - 355.2
+     - 239.1
+     - 261.1
+     - 284.1
+     - 314.3
+     - 340.7
    * - ``sclk``
      - SS
      - 309
-     - 319.2
-     - 358.0
-     - 370.8
-     - 397.1
-     - 438.0
+     - 315.8
+     - 354.1
+     - 364.8
+     - 388.7
+     - 428.9
    * - ``sclk``
      - FF
      - 309
-     - 200.4
-     - 219.1
-     - 233.0
-     - 241.6
-     - 263.5
+     - 194.9
+     - 213.1
+     - 227.8
+     - 236.4
+     - 257.7
 
-The spread of the midpoints is the skew across the hierarchy: 90.3 ps at SS
-and 58.7 ps at FF on ``gclk``, 39.1 ps and 22.5 ps on ``sclk``, against the
+The spread of the midpoints is the skew across the hierarchy: 75.1 ps at SS
+and 53.1 ps at FF on ``gclk``, 34.6 ps and 23.3 ps on ``sclk``, against the
 specification's 100 ps.
 
 The port budgets count from the clock at one register of the top, the
-reference pin that the hand-off SDC names for each clock. Balance your tree so
-that your registers on the block's ports are clocked together with those
-reference pins.
+reference pin that the hand-off SDC names for each clock and corner: the
+register whose clock arrives nearest the mean. Balance your tree so that your
+registers on the block's ports are clocked together with those reference
+pins. Each hand-off SDC names its pins and their early and late arrivals in
+its header.
 
-.. list-table:: Clock at the hand-off SDC's reference pins (R20, flat, ps)
+.. list-table:: Clock at the hand-off SDC's reference pins (R22, ps)
    :header-rows: 1
 
    * - Clock
+     - Corner
      - Reference pin
-     - SS, midpoint
-     - FF, midpoint
+     - Midpoint
    * - ``gclk``
-     - ``u_domain_gen.v_mirror[10]$_SDFFE_PP0P_/CLK``
-     - 475.0
-     - 291.1
+     - SS
+     - ``u_output_buffer.g_queue_entry[1].beat[130]$_DFF_P_/CLK``
+     - 466.5
+   * - ``gclk``
+     - FF
+     - ``u_distributor.spine_fill_data[117]$_DFFE_PP_/CLK``
+     - 285.1
    * - ``sclk``
-     - ``u_input_fifo.port_data[161]$_DFF_P_/CLK``
-     - 369.3
-     - 234.4
+     - SS
+     - ``u_input_fifo.port_data[87]$_DFF_P_/CLK``
+     - 364.6
+   * - ``sclk``
+     - FF
+     - ``u_input_fifo.port_data[186]$_DFF_P_/CLK``
+     - 227.8
 
 Port budgets
 ------------
@@ -273,7 +285,7 @@ Test
 The block has full scan in one mode, shift. Every chain holds the flops of
 one clock domain only.
 
-.. list-table:: Scan chains (R20, the flow's stitching reports)
+.. list-table:: Scan chains (R22, the flow's stitching reports)
    :header-rows: 1
 
    * - Chains
@@ -294,7 +306,7 @@ one clock domain only.
      - 309
 
 The specification allows at most 500 flops a chain. The shift simulation
-passed through all 67 chains on R20's final netlists (``make scan-sim``).
+passed through all 67 chains on R22's final netlists (``make scan-sim``).
 
 Drive ``scan_en`` and ``test_mode`` as follows:
 
@@ -311,7 +323,7 @@ Power
 
 The block has one supply, VDD and VSS. Its supply pins are 65 vertical M9
 straps of each net, 1.6 um wide at a pitch of 10.8 um, from y = 1.07 to
-139.33 um (R20, ``kura_tes.lef``).
+139.33 um (R22, ``kura_tes.lef``).
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -346,12 +358,12 @@ Your grid's drop ahead of the M9 pins is not in these figures.
      - 27.00 mW a lane
      - 0.57%
      - 1.5%
-     - SO28
+     - SO37
    * - ``kura_tes`` with its four lanes
-     - 158.04 mW
-     - 0.62%
+     - 158.03 mW
+     - 0.68%
      - 1.0%
-     - SO29
+     - SO39
 
 Power and drop take the SRAMs' share from the specification's per-macro
 figures at full clock, not from a model, so both are estimates.
@@ -396,7 +408,7 @@ Views and corners
 Each SDC by mode is self-contained: its port delays are resolved to numbers
 for its corner on the routed database, and it names no script. It was read
 back on the hand-off netlist and SPEF with no warning, and its worst slacks
-equal the level's own SDC's to 0.001 ps (R21). The derates stay in
+equal the level's own SDC's to 0.0005 ps (R22). The derates stay in
 ``derate.tcl``. Each level also ships ``<level>.sdc``, the flow's own
 constraints as written at the finishing stage, whose port budgets are not
 resolved; use the SDC by mode instead.
@@ -473,19 +485,19 @@ since your tree's slew at the block's pins is not known here.
 How the lanes were signed off
 -----------------------------
 
-The lane was signed off alone against its own budgets (SO28, SIGNOFF PASS).
+The lane was signed off alone against its own budgets (SO37, SIGNOFF PASS).
 The top's sign-off times the four lanes by their Liberty views, with the
 lane's derates in their check arcs. A view's clock-to-output arc holds one
 delay, that of the latest path to the output, so on the hops from lane to
-lane the views read hold up to 16.2 ps better at SS and 8.4 ps at FF than
-flat timing (probe Q12). The top's hold ECO therefore repairs the lanes'
+lane the views read hold up to 16.1 ps better at SS and 8.2 ps at FF than
+flat timing (R22; 16.2 and 8.4 ps in probe Q12). The top's hold ECO therefore repairs the lanes'
 inputs against 25 ps of hold uncertainty on their clock pins, and
 ``make lane-inputs`` checks that residual. Flat timing is the judge of the
 paths between the top and the lanes: both levels' final netlists and
 parasitics, linked as one design, with the top's SDC and the derates of the
 corner (``make flat-timing``, ``flow/checks/flat_timing.tcl``).
 
-.. list-table:: Hops between the levels, flat timing (R20, worst slack in ps)
+.. list-table:: Hops between the levels, flat timing (R22, worst slack in ps)
    :header-rows: 1
 
    * - Hop
@@ -493,24 +505,24 @@ corner (``make flat-timing``, ``flow/checks/flat_timing.tcl``).
      - Hold, SS
      - Hold, FF
    * - top into the lanes
-     - +73.0
-     - +137.2
-     - +61.2
+     - +55.9
+     - +146.4
+     - +65.3
    * - lane into the next lane
-     - +244.3
-     - +158.9
-     - +76.8
+     - +246.2
+     - +157.5
+     - +75.9
    * - lanes into the top
-     - +216.4
-     - +37.0
-     - +25.6
+     - +235.6
+     - +15.6
+     - +9.3
    * - whole block, ports included
-     - +11.9
-     - +23.0
-     - +8.8
+     - +22.5
+     - +9.6
+     - +8.6
 
-The lanes' clock pins lie within 8.1 ps of each other at SS and 4.9 ps at FF
-(R20, limit 10 ps). The ``kura_tes`` views have the same single
+The lanes' clock pins lie within 5.9 ps of each other at SS and 3.7 ps at FF
+(R22, limit 10 ps). The ``kura_tes`` views have the same single
 clock-to-output delay an arc, so hold into your logic from the block's
 outputs reads better on the views than on the block's netlist. Time the
 block's output paths flat, or with a hold margin of your own.

@@ -655,7 +655,9 @@ the first clock buffer's input at SS and 175.9 to 225.4 ps at FF, which lies
 a few ps of wire after the pin. In run R21 the finishing stage estimated the
 lanes at 435.3 to 505.0 ps at SS and 266.7 to 314.8 ps at FF, and flat timing
 found them at 433.5 to 503.4 ps and 264.3 to 312.5 ps; gclk skew across the
-hierarchy was 80.0 ps at SS.
+hierarchy was 80.0 ps at SS. In the release run R22 the estimate was 429.9 to 504.8 ps
+at SS and 263.5 to 316.6 ps at FF against flat 428.0 to 503.1 ps and 261.1
+to 314.3 ps, and the skew 75.1 ps.
 
 Scan
 ----

@@ -8,28 +8,24 @@ order to primitive setup on a second 256-bit stream (`gclk`, 0.9 GHz). It is
 built for ASAP7 under long-life derates as a top level (`kura_tes`) with four
 copies of one hardened lane partition (`kura_lane`).
 
-![Routed top level, run R21](runs/kura_tes_route.png)
+![Routed top level, run R22](runs/kura_tes_route.png)
 
-## Status: both levels signed off in run R21; release 1.0 not yet made
+## Status: release 1.0, commit 8359e61, release run R22
 
-Run R21 built both levels with `make signoff` from a clone beside the
-project's folder, then ran `make handoff`. It is the flow of 65c53d0 at both
-levels, but it was stopped once: its first lane failed sign-off, because an
-ECO round with nothing to repair wrote its database after extraction. The
-clone was fast-forwarded to the fix and the run restarted from that round
-(record of the closure run R21 under `runs/`).
+Release 1.0 is commit 8359e61. Run R22 built both levels from a clean
+checkout of it in one uninterrupted `make signoff` (3 h 2 min at eight stage
+threads), then ran `signoff run --release` at both levels and
+`make handoff` (record of the release run R22 under `runs/`).
 
-- `kura_lane`: **SIGNOFF PASS** (SO33, 28 checks; SO34 with the release bars,
+- `kura_lane`: **SIGNOFF PASS** (SO37, 28 checks; SO38 with the release bars,
   29 checks).
-- `kura_tes`: **SIGNOFF PASS** (SO35, 29 checks, the workload goal of 16.4
-  cycles a point and the die-area goal among them; SO36 with the release
+- `kura_tes`: **SIGNOFF PASS** (SO39, 29 checks, the workload goal of 16.4
+  cycles a point and the die-area goal among them; SO40 with the release
   bars, 30 checks).
-- Every project check passes on R21, and `make handoff` wrote every
-  hand-off item.
+- Every project check passes on R22, and `make handoff` wrote every
+  hand-off item, its eight SDCs read back with PASS.
 
-Release 1.0 needs one uninterrupted `make signoff` of a clean checkout, so
-R21 does not count as the release run. No such run has been made since the
-fix, and release 1.0 is not declared.
+The commits after 8359e61 change records and notes only.
 
 The RTL is frozen at commit fe7962b, the last commit that changed `rtl/`.
 After the freeze an RTL change needs a reason from a report, a review or a
@@ -37,32 +33,32 @@ failing test.
 
 ## Targets and measured figures
 
-R21 is the flow of commit 65c53d0. SO33 and SO35 are its sign-off runs, and
-the own checks (`make` targets) ran on its databases. SS is the slow corner
-with every derate and the uncertainty.
+Every figure comes from the release run R22 of commit 8359e61. SO37 and
+SO39 are its sign-off runs, and the own checks (`make` targets) ran on its
+databases. SS is the slow corner with every derate and the uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks (29 with the release bars) | SO33, SO34 on R21 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks (30 with the release bars) | SO35, SO36 on R21 |
-| gclk period, lane | 1,111 ps, no setup or hold miss | setup +34.8 ps, hold +8.9 ps (all corners, both modes) | SO33 on R21 |
-| gclk and sclk periods, top | 1,111 ps and 909 ps, no miss | setup +11.7 ps, hold +9.2 ps (all corners, both modes, on the lane views) | SO35 on R21 |
-| Sustained workload | at most 16.4 cycles a point | 11.42 cycles a point at one unit a lane | SO33, SO35 on R21 |
-| Die area | 16,994 um2 (lane), 98,561 um2 (top) | 16,994 um2, 98,560.8 um2 | SO33, SO35 on R21 |
-| Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 61.0 ps, latency 352.9 ps, clock slew 30.5 ps | SO33 on R21 |
-| Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 80.0 ps, latency 464.4 ps, clock slew 25.2 ps at TT | SO35 on R21 |
-| Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 80.0 ps at SS (429.4 to 509.5 ps) and 52.9 ps at FF; sclk skew 28.4 ps | `make hier-clock` on R21 |
-| Flat timing, both netlists | no miss | setup +21.3 ps and hold +17.7 ps at SS, hold +9.2 ps at FF; lane clock pins within 6.0 ps at SS (limit 10 ps) | `make flat-timing` on R21 |
-| Lanes' inputs, views against flat | views above flat by at most 17 ps | 14.9 ps at SS, 6.9 ps at FF | `make lane-inputs` on R21 |
-| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 94.1% of 5,285 um (lane), 93.8% of 6,128 um (top) | `make lane-clock-layers top-clock-layers` on R21 |
-| Static IR drop | 1.5% (lane), 1.0% (top) | 0.57% (lane), 0.69% (top) | SO33, SO35 on R21 |
-| Power on the workload | | 26.99 mW a lane, 157.98 mW for the top with its lanes | SO33, SO35 on R21 |
-| SLVT share | at most 25% of cells | 9.7% (lane), 11.9% (top) | `make slvt-share` on R21 |
-| Cells | planned 27,000 (lane), 15,000 (top) | 41,022 and 24,959 after synthesis; 55,663 and 38,940 placed and routed | SO33, SO35 on R21 |
-| Utilization | 54% at the lane's floorplan | lane 54.0% at the floorplan and 62.4% routed; top 81.0% with the lanes | P3; `make utilization-check` on R21 |
-| Die aspect and channels | 5:1, channels at most 12 um | 702.00 x 140.40 um, channels 10.8 um | P4; `make utilization-check` on R21 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% of lines and branches | every item passes; 28 of 30 and 18 of 20 (top), 29 of 30 and 18 of 20 (lane); lines 99.1% and 99.5% | SO35, SO33 on R21 |
-| Scan | chains of at most 500 flops, shifted through | 14 chains a lane, 67 at the top, all shift through | `make scan-sim` on R21 |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks (29 with the release bars) | SO37, SO38 on R22 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks (30 with the release bars) | SO39, SO40 on R22 |
+| gclk period, lane | 1,111 ps, no setup or hold miss | setup +38.1 ps, hold +7.4 ps (all corners, both modes) | SO37 on R22 |
+| gclk and sclk periods, top | 1,111 ps and 909 ps, no miss | setup +33.2 ps, hold +8.6 ps (all corners, both modes, on the lane views) | SO39 on R22 |
+| Sustained workload | at most 16.4 cycles a point | 11.42 cycles a point at one unit a lane | SO37, SO39 on R22 |
+| Die area | 16,994 um2 (lane), 98,561 um2 (top) | 16,994 um2, 98,560.8 um2 | SO37, SO39 on R22 |
+| Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 64.8 ps, latency 355.0 ps, clock slew 30.0 ps | SO37 on R22 |
+| Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 62.5 ps, latency 466.8 ps, clock slew 28.5 ps | SO39 on R22 |
+| Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 75.1 ps at SS (428.0 to 503.1 ps) and 53.1 ps at FF; sclk skew 34.6 ps at SS and 23.3 ps at FF | `make hier-clock` on R22 |
+| Flat timing, both netlists | no miss | setup +22.5 ps and hold +9.6 ps at SS, hold +8.6 ps at FF; lane clock pins within 5.9 ps at SS (limit 10 ps) | `make flat-timing` on R22 |
+| Lanes' inputs, views against flat | views above flat by at most 17 ps | 16.1 ps at SS, 8.2 ps at FF | `make lane-inputs` on R22 |
+| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 94.2% of 5,291 um (lane), 93.5% of 5,974 um (top) | `make lane-clock-layers top-clock-layers` on R22 |
+| Static IR drop | 1.5% (lane), 1.0% (top) | 0.57% (lane), 0.68% (top) | SO37, SO39 on R22 |
+| Power on the workload | | 27.00 mW a lane, 158.03 mW for the top with its lanes | SO37, SO39 on R22 |
+| SLVT share | at most 25% of cells | 9.7% (lane), 12.1% (top) | `make slvt-share` on R22 |
+| Cells | planned 27,000 (lane), 15,000 (top) | 41,022 and 24,959 after synthesis; 55,691 and 38,970 placed and routed | SO37, SO39 on R22 |
+| Utilization | 54% at the lane's floorplan | lane 54.0% at the floorplan and 62.4% routed; top 81.0% with the lanes | P3; `make utilization-check` on R22 |
+| Die aspect and channels | 5:1, channels at most 12 um | 702.00 x 140.40 um, channels 10.8 um | P4; `make utilization-check` on R22 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% of lines and branches | every item passes; 28 of 30 and 18 of 20 (top), 29 of 30 and 18 of 20 (lane); lines 99.1% and 99.5% | SO39, SO37 on R22 |
+| Scan | chains of at most 500 flops, shifted through | 14 chains a lane, 67 at the top, all shift through | `make scan-sim` on R22 |
 
 ## What is closed and what is open
 
@@ -70,34 +66,37 @@ Closed: the specification, interface description and integration notes; the
 bit-exact reference model; the RTL at its chosen size; the bench with its
 runs, mutants and coverage; constraints by mode and corner with the derate
 and limit scripts; both levels to GDS and SIGNOFF PASS under the RTL-freeze
-limits (R21); the lane views with the lane's own derates in their check
-arcs and the top's pin slew on their clock port (probe Q12); the lane clock
-window read from the views, within 2.4 ps of flat timing (R21); the input
-stream's hold buffers left to the routed stages, which took its setup from
-+6.8 ps (SO29) to +39.1 ps (R21's hand-off report); and the hand-off items of
-`make handoff`: views, SDC by mode and corner read back, derate and limit
-scripts, aging timing reports and clock-layer reports. Each own check was
-seen to fail on a bad input (record of the own checks under `runs/`).
+limits in the release run R22; the lane views with the lane's own derates in
+their check arcs and the top's pin slew on their clock port (probe Q12); the
+lane clock window read from the views, within 2.4 ps of flat timing (R22);
+the input stream's hold buffers left to the routed stages, which took its
+setup from +6.8 ps (SO29) to +39.2 ps (R22's hand-off report); and the
+hand-off items of `make handoff`: views, SDC by mode and corner read back,
+derate and limit scripts, aging timing reports and clock-layer reports. Each
+own check was seen to fail on a bad input (record of the own checks under
+`runs/`).
 
 Open, each with its figure and cause:
 
-- Release 1.0: one uninterrupted `make signoff` of a clean checkout of the
-  closing commit, then `signoff run --release` at both levels and
-  `make handoff`, has not been run. R21 was restarted once (see above).
 - The lane's views hold one clock-to-output delay an arc, that of the
-  latest path, so the top's sign-off reads hold on the hops from lane to lane
-  up to 14.9 ps better at SS (6.9 ps at FF) than flat timing (R21). The top's
-  hold ECO repairs the lanes' inputs against 25 ps of hold uncertainty on
-  their clock pins, `make lane-inputs` holds the residual to that margin,
-  and flat timing remains the judge of the paths between the levels.
-- Hold margins are thin at FF: +8.9 ps in the lane (SO33) and +9.2 ps at the
-  top (SO35), each against the 8 ps uncertainty already in the figure.
+  latest path, so the top's sign-off reads hold on the hops from lane to
+  lane up to 16.1 ps better at SS (8.2 ps at FF) than flat timing (R22),
+  0.9 ps inside the 17 ps margin. The top's hold ECO repairs the lanes'
+  inputs against 25 ps of hold uncertainty on their clock pins,
+  `make lane-inputs` holds the residual to that margin, and flat timing
+  remains the judge of the paths between the levels.
+- Hold margins are thin at FF: +7.4 ps in the lane (SO37) and +8.6 ps at the
+  top (SO39), each against the 8 ps uncertainty already in the figure. Flat
+  timing reads +9.6 ps of hold at SS on `scan_in[62]`, where the top's
+  sign-off reads +18.6 ps.
 - The hand-off timing reports in shift mode time only the registers that a
   clock reaches in OpenSTA: a clock gate whose test enable is held at 1 passes
   no clock edge there, which leaves most of the lane's registers untimed. The
   sign-off command times them.
-- Runs at a fixed thread count need not repeat to the bit. R21's lane parted
-  from R20's in the tree stage.
+- Runs at a fixed thread count need not repeat to the bit. R22's lane is the
+  same netlist as R20's, while R21's, from a run that was stopped and
+  started again, parted from both in the tree stage. The top of R22 differs
+  from R21's, which was built on that other lane.
 - Some surviving mutants are reached by no port-level test. They are listed,
   with the reasons, in the record of the function checks under `runs/`.
 - `duplicates` finds the four lane instances of `kura_tes` written out by
