@@ -162,12 +162,24 @@ Compared byte for byte with ``cmp`` against the two earlier clean builds:
   changed in f150e60.
 
 The lane therefore repeats at a fixed thread count in two of three clean
-runs, and the top cannot be compared with an earlier run on the same inputs.
+runs.
+
+Probe Q14 built the top again from R22's placement: a second clone of
+8359e61 with its files dated before R22's build, a copy of R22's lane and
+top files up to the top's placement, and ``make top-final`` at eight
+threads (11:21 to 12:05). The tree stage's database equals R22's, and so do
+the final netlist and DEF; the SPEF differs only in its ``*DATE`` line and
+the GDS only in 232 time-stamp records. The databases of the global-route,
+detailed-route and first ECO stages differ as files, but the hold buffers
+(5,772 and 1,534) and the flow's final slacks are the same, and the final
+result is the same design.
 
 What was not run
 ----------------
 
-- No second release run to show that the top repeats.
+- No second release run from a clean checkout: the top's repeat (Q14)
+  started from R22's placement, and synthesis and placement of the top were
+  not repeated.
 - The placement pictures under ``runs/`` belong to the early placement
   records and were not drawn again (``make pictures`` draws the routed levels
   only).

@@ -96,7 +96,8 @@ Open, each with its figure and cause:
 - Runs at a fixed thread count need not repeat to the bit. R22's lane is the
   same netlist as R20's, while R21's, from a run that was stopped and
   started again, parted from both in the tree stage. The top of R22 differs
-  from R21's, which was built on that other lane.
+  from R21's, which was built on that other lane; built again from R22's
+  placement (probe Q14) it gave the same final netlist and DEF.
 - Some surviving mutants are reached by no port-level test. They are listed,
   with the reasons, in the record of the function checks under `runs/`.
 - `duplicates` finds the four lane instances of `kura_tes` written out by
@@ -119,7 +120,7 @@ It runs the model's self-tests, the four-state reset run, the function checks
 of `signoff` (lock, design, bench, mutants and coverage) at both levels, the
 flow through placement of the lane and the top (the top on early lane views
 from the placed lane) with the flow and floorplan checks, and the early
-sign-off runs of both levels. It takes about 16 minutes (16 min 1 s on d940f48). Other targets:
+sign-off runs of both levels. It takes about 16 minutes (15 min 21 s on 69b45ac). Other targets:
 
 | Target | What it does |
 |---|---|
