@@ -6,6 +6,9 @@ BUILD := $(CURDIR)/build
 NUM_CORES := 8
 export REPO_DIR := $(CURDIR)
 
+# Scripts of the placement and tree stages' cell mirroring
+mirror_scripts = flow/scripts/mirror_cells.tcl flow/scripts/mirror_session.tcl
+
 # Flops map to DFFHQN so that every one has a scan twin (SDFH)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -56,7 +59,7 @@ $(BUILD)/kura_lane/3_pdn.odb: $(BUILD)/kura_lane/2_floorplan.odb flow/scripts/pd
 
 lane-place: $(BUILD)/kura_lane/4_place.odb
 
-$(BUILD)/kura_lane/4_place.odb: $(BUILD)/kura_lane/3_pdn.odb flow/scripts/place.tcl
+$(BUILD)/kura_lane/4_place.odb: $(BUILD)/kura_lane/3_pdn.odb flow/scripts/place.tcl $(mirror_scripts)
 	$(call stage,kura_lane,place,4_place)
 
 # Lane timing views and abstract
@@ -117,7 +120,7 @@ $(BUILD)/kura_tes/3_pdn.odb: $(BUILD)/kura_tes/2_floorplan.odb flow/scripts/pdn.
 
 top-place: $(BUILD)/kura_tes/4_place.odb
 
-$(BUILD)/kura_tes/4_place.odb: $(BUILD)/kura_tes/3_pdn.odb flow/scripts/place.tcl
+$(BUILD)/kura_tes/4_place.odb: $(BUILD)/kura_tes/3_pdn.odb flow/scripts/place.tcl $(mirror_scripts)
 	$(call stage,kura_tes,place,4_place)
 
 # Checks on a placed design, the lane unless CHECK_DESIGN names the top

@@ -119,7 +119,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Legalize
 detailed_placement
-optimize_mirroring
+source $::env(REPO_DIR)/flow/scripts/mirror_cells.tcl
+mirror_cells
 check_placement -verbose
 
 # Save

@@ -30,7 +30,8 @@ global_connect
 
 # Legalize
 detailed_placement
-optimize_mirroring
+source $::env(REPO_DIR)/flow/scripts/mirror_cells.tcl
+mirror_cells
 check_placement -verbose
 
 # Save
