@@ -64,7 +64,9 @@ you can restart from any of them.
        each level
      - ``build/handoff/``
    * - ``make pictures``
-     - the layout pictures of the routed levels
+     - the layout pictures of the routed levels, with standard cells coloured
+       by unit, macros as blocks and signal wires by layer, and for the lane a
+       magnified window that shows the rows (``PICTURE_HOME`` sets the folder)
      - ``runs/kura_lane_route.png``, ``runs/kura_tes_route.png``
    * - ``make lane-sizes``
      - synthesis of the lane at one, two and three multiply-add units

@@ -130,9 +130,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 picture_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(subst $(eval) ,$(comma),$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BUILD)/kura_lane/views/kura_lane.lef)
 comma := ,
 .PHONY: pictures
+PICTURE_HOME ?= runs
+
+# The lane's magnified window sits at the west edge of bank 1, where the rows stop at the halo.
 pictures: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.gds
 	klayout -zz -r flow/pictures/layout_picture.py -rd def=$(STAGE_HOME)/kura_lane/6_final.def \
-	  -rd lefs=$(picture_lefs) -rd show=OUTLINE,M6 -rd width=1000 -rd height=924 \
-	  -rd out=runs/kura_lane_route.png
-	python3 flow/pictures/placement_picture.py $(STAGE_HOME)/kura_tes/6_final.def runs/kura_tes_route.png \
-	  $(foreach lef,$(subst $(comma), ,$(picture_lefs)),--lef $(lef)) --width 1400
+	  -rd lefs=$(picture_lefs) -rd layers=M1,M2,M3,M4,M5,M6 -rd detail=34,58,5 -rd width=1600 \
+	  -rd out=$(PICTURE_HOME)/kura_lane_route.png
+	klayout -zz -r flow/pictures/layout_picture.py -rd def=$(STAGE_HOME)/kura_tes/6_final.def \
+	  -rd lefs=$(picture_lefs) -rd layers=M1,M2,M3,M4,M5,M6,M7 -rd width=1600 \
+	  -rd out=$(PICTURE_HOME)/kura_tes_route.png
