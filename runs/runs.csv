@@ -101,3 +101,7 @@ SO39,2026-12-25,8359e61,kura_tes,sign-off (whole run) on R22,33.2,0.0,8.6,0,0,98
 SO40,2026-12-25,8359e61,kura_tes,sign-off with --release on R22,33.2,0.0,8.6,0,0,98561,SIGNOFF PASS: 30 checks with the release bars
 R22 checks,2026-12-25,8359e61,both,own checks on R22 and make handoff,22.5 (flat SS),0.0,9.6 (flat SS) / 8.6 (flat FF),,,98561,every own check passes: flat timing setup +22.5 ps and hold +9.6 ps at SS and +8.6 ps at FF; lane clock pins within 5.9 / 3.7 ps; hier-clock gclk skew 75.1 ps at SS and 53.1 ps at FF (insertion 503.1 ps) and sclk 34.6 / 23.3 ps; lane-inputs PASS (views above flat by at most 16.1 ps at SS and 8.2 ps at FF; margin 17 ps); clock layers 94.2% and 93.5%; SLVT 9.7% and 12.1%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; make handoff wrote every item and read back the eight SDCs with PASS
 Q14,2026-12-25,8359e61 (second clone; R22's files up to the top's placement),kura_tes,GDS of the top again from R22's placement (probe),33.2 (flow),0.0,17.4 (SS) / 8.0 (FF) (flow),0,0,98561,make top-final at eight threads in 44 min; tree-stage database equal to R22's; final netlist and DEF byte-identical to R22's (SPEF differs in its date line and GDS in 232 time-stamp records); global-route and later intermediate databases differ as files with the same hold buffer counts (5772 and 1534)
+Q15,2026-12-25,8359e61 (R22's placed lane),kura_lane,tree stage four times (probe),,,,,,,"eight threads, two at a time: copies a and c mirrored 20555 instances, b and d 20554; 4_cts.odb of a equals R21's, of b and d R20's and R22's, of c a third; c and d without address randomization"
+Q16,2026-12-25,8359e61 (database written just before the mirroring),kura_lane,optimize_mirroring in fresh sessions (probe),,,,,,,"nine sessions at one, four and eight threads, side by side and alone, with and without address randomization: the same orientation of every instance (20555 mirrored)"
+Q17,2026-12-25,de4ca2a (working tree),kura_lane,tree stage twice side by side (probe),,,,,,,mirroring in a session of its own: both 4_cts.odb md5 345399a03b86 (R21's)
+Q18,2026-12-25,de4ca2a (working tree),kura_lane,placement stage (probe),,,,,,,mirroring in a session of its own: 4_place.odb md5 341d9f787a0f as in every earlier build
