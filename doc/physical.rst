@@ -78,14 +78,14 @@ you can restart from any of them.
 
 Placement runs with eight threads and the later stages with
 ``STAGE_THREADS`` (eight unless given; four up to run R8). Runs at other
-thread counts differ, and even at the same count they need not repeat to the
-bit: the lanes of runs R10 and R11, both built from a clean checkout at eight
-threads, had identical files up to placement, and the tree stage's
-legalization then differed by 0.2 um of wire length (279,479.0 against
-279,478.8 um), so their routes and slacks differ by a few ps. The lanes of
-runs R12 and R13 (clean checkouts of 1f423d3 and 41b2ad0, whose lane stages
-agree up to the tree stage) likewise had identical synthesis and placement
-databases and parted in the tree stage.
+thread counts differ. At one count, the cell mirroring of the placement and
+tree stages runs in a session of its own, so that a clean build can repeat to
+the bit. ``optimize_mirroring`` breaks ties by the order of its
+objects in memory, which after a stage's threaded repair changes from run to
+run, and up to release 1.0 the lanes of clean builds parted there (R10 and
+R11, R12 and R13, R21 and R22: 279,479.0 against 279,479.3 um of wire after
+the tree stage). The record of probes Q15 to Q18 gives the evidence.
+
 ``LANE_VIEWS_FROM=place`` writes early
 lane views from the placed lane, so that the top can be placed without
 routing the lane, as CI does. A stage reads the SDC of its level, so
