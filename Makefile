@@ -200,6 +200,20 @@ own-checks: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.g
 	$(call status,slvt_share,$(MAKE) --no-print-directory slvt-share)
 	$(call status,utilization_check,$(MAKE) --no-print-directory utilization-check)
 
+# SEQ Liberty for shift-mode timing
+# A copy of each Vt of the level settings (ASAP7_USE_VT) at every corner, without the condition
+# on the clock gates' GCLK arc, as sign-off reads them.
+SEQ_LIBERTY_DIR ?= $(BUILD)/seq_liberty
+seq_liberty_files = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,\
+  $(1)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+.PHONY: seq-liberty
+seq-liberty: $(call seq_liberty_files,$(SEQ_LIBERTY_DIR))
+
+$(SEQ_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/scripts/seq_liberty.py
+	mkdir -p $(dir $@)
+	python3 flow/scripts/seq_liberty.py $< $@
+
 # Hierarchy checks on both levels' final databases
 # Each file they read is a prerequisite, so a missing one stops make.
 HIER_HOME ?= $(BUILD)/hier
@@ -224,19 +238,19 @@ hier_check = $(call orfs,kura_tes) run \
   RUN_SCRIPT=$(CURDIR)/flow/checks/$(1) \
   RUN_LOG_NAME_STEM=$(2) $(3)
 
-# Run a flat check at SS and FF, the second even when the first fails
+# Run a flat check at SS and FF on the SEQ copies, the second even when the first fails
 hier_corners = status=0; for corner in SS FF; do \
-  $(call hier_check,$(1).tcl,$(1)_$$corner,SIGNOFF_CORNER=$$corner OPENROAD_EXE=$$(command -v sta)) || status=1; \
+  $(call hier_check,$(1).tcl,$(1)_$$corner,SIGNOFF_CORNER=$$corner OPENROAD_EXE=$$(command -v sta) SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR)) || status=1; \
   done; exit $$status
 
 FLAT_INPUTS = $(HIER_LANE)/6_final.v $(HIER_LANE)/6_final.spef $(HIER_TOP)/6_final.v $(HIER_TOP)/6_final.spef $(HIER_SDC)
 
 .PHONY: flat-timing hier-clock slvt-share utilization-check hier-checks lane-inputs
 
-flat-timing: $(FLAT_INPUTS)
+flat-timing: $(FLAT_INPUTS) $(call seq_liberty_files,$(SEQ_LIBERTY_DIR))
 	$(call hier_corners,flat_timing)
 
-hier-clock: $(FLAT_INPUTS)
+hier-clock: $(FLAT_INPUTS) $(call seq_liberty_files,$(SEQ_LIBERTY_DIR))
 	$(call hier_corners,hier_clock)
 
 slvt-share: $(HIER_LANE)/6_final.odb $(HIER_TOP)/6_final.odb
@@ -246,10 +260,11 @@ utilization-check: $(HIER_LANE)/6_final.odb $(HIER_TOP)/6_final.odb
 	$(call hier_check,utilization_check.tcl,utilization_check)
 
 # Lane inputs, views against flat
-# The views may overstate hold by no more than the top's repair adds at the lane pins.
+# The views may overstate hold by no more than the top's repair adds at the lane pins. Both sides
+# read the stock SEQ files, as the views are written from them.
 lane-inputs: $(FLAT_INPUTS) $(BUILD)/kura_lane/views/kura_lane.lef
 	status=0; for corner in SS FF; do for source in views flat; do \
-	  $(call hier_check,lane_inputs.tcl,lane_inputs_$${source}_$$corner,SIGNOFF_CORNER=$$corner LANE_INPUTS_SOURCE=$$source OPENROAD_EXE=$$(command -v sta)) || status=1; \
+	  $(call hier_check,lane_inputs.tcl,lane_inputs_$${source}_$$corner,SIGNOFF_CORNER=$$corner LANE_INPUTS_SOURCE=$$source OPENROAD_EXE=$$(command -v sta) SEQ_LIBERTY_DIR=) || status=1; \
 	done; done; [ $$status = 0 ] && python3 flow/checks/lane_inputs_compare.py --reports $(HIER_HOME)/reports \
 	  --margin $$(( $(LANE_PIN_HOLD_UNCERTAINTY) - 8 ))
 

@@ -25,6 +25,7 @@ timing_session = $(call report_session,kura_tes,flow/scripts/timing_report.tcl,$
   REPORT_MODE=$(word 1,$(subst _, ,$(2))) \
   SIGNOFF_CORNER=$(word 2,$(subst _, ,$(2))) \
   REPORT_FILE=$@ \
+  SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) \
   LANE_NETLIST=$(HIER_LANE)/6_final.v \
   LANE_SPEF=$(HIER_LANE)/6_final.spef \
   LANE_SDC=$(LANE_SDC) \
@@ -33,7 +34,8 @@ timing_session = $(call report_session,kura_tes,flow/scripts/timing_report.tcl,$
   TOP_SPEF=$(HIER_TOP)/6_final.spef \
   TOP_SDC=$(HIER_SDC))
 
-timing_scripts = flow/scripts/timing_report.tcl flow/checks/flat_design.tcl flow/constraints/derate.tcl
+timing_scripts = flow/scripts/timing_report.tcl flow/checks/flat_design.tcl flow/constraints/derate.tcl \
+  flow/scripts/seq_liberty.tcl $(call seq_liberty_files,$(SEQ_LIBERTY_DIR))
 
 $(HANDOFF_REPORTS)/kura_lane_timing_%.txt: $(HIER_LANE)/6_final.v $(HIER_LANE)/6_final.spef $(LANE_SDC) $(timing_scripts)
 	$(call timing_session,kura_lane,$*)

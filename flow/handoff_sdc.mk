@@ -18,6 +18,7 @@ sdc_session = $(call orfs,$(1)) run \
   NUM_CORES=2 \
   SIGNOFF_MODE=$(2) \
   SIGNOFF_CORNER=$(3) \
+  SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) \
   RUN_SCRIPT=$(CURDIR)/flow/$(4) \
   RUN_LOG_NAME_STEM=$(5) $(6)
 
@@ -33,7 +34,8 @@ $(HANDOFF)/constraints/%.tcl: flow/constraints/%.tcl
 # Write one SDC from the routed level
 # The FF rules have the shorter stem, so make takes them for the _FF names.
 mode_sdc_inputs = $(STAGE_HOME)/$(1)/6_final.odb $(STAGE_HOME)/$(1)/6_final.spef \
-  flow/constraints/$(1).sdc flow/constraints/limits.tcl flow/constraints/derate.tcl flow/scripts/mode_sdc.tcl
+  flow/constraints/$(1).sdc flow/constraints/limits.tcl flow/constraints/derate.tcl flow/scripts/mode_sdc.tcl \
+  flow/scripts/seq_liberty.tcl $(call seq_liberty_files,$(SEQ_LIBERTY_DIR))
 mode_sdc = $(call sdc_session,$(1),$(2),$(3),scripts/mode_sdc.tcl,mode_sdc_$(2)_$(3), \
   MODE_SDC=$(4) MODE_SDC_DB=$(STAGE_HOME)/$(1)/6_final.odb MODE_SDC_SPEF=$(STAGE_HOME)/$(1)/6_final.spef)
 
@@ -52,7 +54,8 @@ $(HANDOFF)/kura_tes/kura_tes_%_FF.sdc: $(call mode_sdc_inputs,kura_tes) $(BUILD)
 # Read one SDC back beside the level's own
 # The hand-off SDC must meet the own SDC's slacks to 0.1 ps.
 readback_inputs = $(HANDOFF)/$(1)/$(2).sdc $(HANDOFF)/constraints/derate.tcl \
-  $(SDC_CHECK_DIR)/$(1)/$(1).v $(SDC_CHECK_DIR)/$(1)/$(1).spef flow/checks/handoff_sdc.tcl
+  $(SDC_CHECK_DIR)/$(1)/$(1).v $(SDC_CHECK_DIR)/$(1)/$(1).spef flow/checks/handoff_sdc.tcl \
+  flow/scripts/seq_liberty.tcl $(call seq_liberty_files,$(SEQ_LIBERTY_DIR))
 readback = \
   $(call sdc_session,$(1),$(2),$(3),checks/handoff_sdc.tcl,own_sdc_$(2)_$(3), \
     CHECK_SDC=$(CURDIR)/flow/constraints/$(1).sdc CHECK_DERATES= CHECK_REFERENCE= \

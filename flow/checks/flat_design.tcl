@@ -48,13 +48,22 @@ foreach variable {TOP_NETLIST TOP_SPEF LANE_NETLIST LANE_SPEF TOP_SDC} {
 # Read the cells of the corner and the SRAM views
 # The SRAMs have a typical view only, so their paths are estimates at either corner.
 set corner_libs [dict get [list SS $::env(WC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]
+
+# Read the SEQ copies where the caller names them
+# Checks that compare with views written from the stock files leave SEQ_LIBERTY_DIR unset.
+set seq_source stock
+if {[info exists ::env(SEQ_LIBERTY_DIR)] && $::env(SEQ_LIBERTY_DIR) ne ""} {
+  source $::env(REPO_DIR)/flow/scripts/seq_liberty.tcl
+  set corner_libs [seq_liberty_copies $corner_libs]
+  set seq_source $::env(SEQ_LIBERTY_DIR)
+}
 foreach lib_file $corner_libs {
   read_liberty $lib_file
 }
 foreach macro {fakeregfile_64x64 fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
   read_liberty $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
 }
-say "[llength $corner_libs] cell libraries at $corner and 4 SRAM views read"
+say "[llength $corner_libs] cell libraries at $corner and 4 SRAM views read, SEQ cells from $seq_source"
 
 # Link the top with the lane's netlist
 # Fillers, decaps and taps become black boxes, and any other missing module fails the check.

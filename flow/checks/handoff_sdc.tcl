@@ -31,7 +31,8 @@ foreach lef_file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef_file
 }
 source $::env(PLATFORM_TCL)
-set corner_libs [dict get [list SS $::env(WC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]
+source $::env(REPO_DIR)/flow/scripts/seq_liberty.tcl
+set corner_libs [seq_liberty_copies [dict get [list SS $::env(WC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]]
 foreach lib_file $::env(ADDITIONAL_LIBS) {
   set corner_file [string map [list _SS.lib _$corner.lib] $lib_file]
   if {[file exists $corner_file]} {

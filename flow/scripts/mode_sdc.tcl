@@ -13,7 +13,8 @@ unset -nocomplain ::env(WRITE_VIEWS)
 # Time it as sign-off does. Each corner needs its own SDC, since the clock arrives 120 to 210 ps
 # earlier at FF than at SS (run R20).
 source $::env(PLATFORM_TCL)
-set corner_libs [dict get [list SS $::env(WC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]
+source $::env(REPO_DIR)/flow/scripts/seq_liberty.tcl
+set corner_libs [seq_liberty_copies [dict get [list SS $::env(WC_NLDM_LIB_FILES) FF $::env(BC_NLDM_LIB_FILES)] $corner]]
 foreach lib_file $::env(ADDITIONAL_LIBS) {
   set corner_file [string map [list _SS.lib _$corner.lib] $lib_file]
   if {[file exists $corner_file]} {
