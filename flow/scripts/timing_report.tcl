@@ -166,6 +166,7 @@ foreach pin $clock_pins {
 set unclocked_line "registers with no clock arrival: [llength $unclocked] of [llength $clock_pins] clock pins"
 if {[llength $unclocked]} {
   append unclocked_line " (for example [lindex [lsort $unclocked] 0]), so their paths are not timed in $mode mode"
+  lappend failures "[llength $unclocked] registers with no clock arrival in $mode mode"
 }
 puts "$check_name: $unclocked_line"
 
