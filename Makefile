@@ -282,9 +282,10 @@ signoff-summary:
 HANDOFF := $(BUILD)/handoff
 include flow/handoff_sdc.mk
 
-# The SDC read-back needs the copied netlists and SPEF, which make learns of only in a new run.
+# The SDC read-back and the clock sinks need the copied netlists and SPEF, which make learns of
+# only in a new run.
 handoff: $(HANDOFF)/kura_lane/kura_lane.gds $(HANDOFF)/kura_tes/kura_tes.gds handoff-reports
-	$(MAKE) --no-print-directory handoff-sdc
+	$(MAKE) --no-print-directory handoff-sdc handoff-clocks
 
 $(HANDOFF)/kura_lane/kura_lane.gds: $(BUILD)/kura_lane/views/kura_lane.lef
 	mkdir -p $(dir $@)

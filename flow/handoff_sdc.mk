@@ -24,7 +24,8 @@ sdc_session = $(call orfs,$(1)) run \
 
 .PHONY: handoff-sdc
 handoff-sdc: $(call readback_reports,kura_lane) $(call readback_reports,kura_tes) \
-  $(HANDOFF)/constraints/derate.tcl $(HANDOFF)/constraints/limits.tcl
+  $(HANDOFF)/constraints/derate.tcl $(HANDOFF)/constraints/limits.tcl \
+  $(call seq_liberty_files,$(HANDOFF)/liberty)
 
 # Derate and limit scripts, which the integrator sources
 $(HANDOFF)/constraints/%.tcl: flow/constraints/%.tcl
@@ -81,3 +82,38 @@ $(HANDOFF_SDC_HOME)/kura_tes/reports/readback_%_SS.txt: $(call readback_inputs,k
 $(HANDOFF_SDC_HOME)/kura_tes/reports/readback_%_FF.txt: $(call readback_inputs,kura_tes,kura_tes_%_FF) \
   $(SDC_CHECK_DIR)/kura_lane/kura_lane_FF.lib $(SDC_CHECK_DIR)/kura_lane/kura_lane.lef
 	$(call readback,kura_tes,$*,FF,$(HANDOFF)/kura_tes/kura_tes_$*_FF.sdc,$(top_check))
+
+# SEQ copies for the integrator
+$(HANDOFF)/liberty/%.lib: $(SEQ_LIBERTY_DIR)/%.lib
+	mkdir -p $(dir $@)
+	cp $< $@
+
+# Count the clock sinks of each hand-off SDC on the hand-off netlist and SPEF
+# Every register must have a clock in both modes. The session reads the SEQ copies from the
+# hand-off, as you would.
+clock_sink_reports = $(foreach mode,func shift,$(foreach corner,SS FF, \
+  $(HANDOFF_SDC_HOME)/$(1)/reports/clock_sinks_$(mode)_$(corner).txt))
+clock_sink_inputs = $(HANDOFF)/$(1)/$(2).sdc $(HANDOFF)/constraints/derate.tcl \
+  $(SDC_CHECK_DIR)/$(1)/$(1).v $(SDC_CHECK_DIR)/$(1)/$(1).spef flow/checks/handoff_clocks.tcl \
+  flow/scripts/seq_liberty.tcl $(call seq_liberty_files,$(HANDOFF)/liberty)
+clock_sinks = $(call sdc_session,$(1),$(2),$(3),checks/handoff_clocks.tcl,clock_sinks_$(2)_$(3), \
+  OPENROAD_EXE=$$(command -v sta) SEQ_LIBERTY_DIR=$(HANDOFF)/liberty CHECK_SDC=$(4) \
+  CHECK_DERATES=$(HANDOFF)/constraints/derate.tcl CHECK_REPORT=$@ $(5))
+
+.PHONY: handoff-clocks
+handoff-clocks: $(call clock_sink_reports,kura_lane) $(call clock_sink_reports,kura_tes)
+	cat $^
+
+$(HANDOFF_SDC_HOME)/kura_lane/reports/clock_sinks_%_SS.txt: $(call clock_sink_inputs,kura_lane,kura_lane_%)
+	$(call clock_sinks,kura_lane,$*,SS,$(HANDOFF)/kura_lane/kura_lane_$*.sdc,$(lane_check))
+
+$(HANDOFF_SDC_HOME)/kura_lane/reports/clock_sinks_%_FF.txt: $(call clock_sink_inputs,kura_lane,kura_lane_%_FF)
+	$(call clock_sinks,kura_lane,$*,FF,$(HANDOFF)/kura_lane/kura_lane_$*_FF.sdc,$(lane_check))
+
+$(HANDOFF_SDC_HOME)/kura_tes/reports/clock_sinks_%_SS.txt: $(call clock_sink_inputs,kura_tes,kura_tes_%) \
+  $(SDC_CHECK_DIR)/kura_lane/kura_lane_SS.lib
+	$(call clock_sinks,kura_tes,$*,SS,$(HANDOFF)/kura_tes/kura_tes_$*.sdc,$(top_check))
+
+$(HANDOFF_SDC_HOME)/kura_tes/reports/clock_sinks_%_FF.txt: $(call clock_sink_inputs,kura_tes,kura_tes_%_FF) \
+  $(SDC_CHECK_DIR)/kura_lane/kura_lane_FF.lib
+	$(call clock_sinks,kura_tes,$*,FF,$(HANDOFF)/kura_tes/kura_tes_$*_FF.sdc,$(top_check))
