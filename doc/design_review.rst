@@ -4,7 +4,8 @@ Design review record
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan later added three cases (S1 to S3), and a reading of the signed-off
-layout's scripts and records added three more (P1 to P3). Every finding below
+layout's scripts and records added three more (P1 to P3), and a reading of
+the hand-off timing reports one more (P4). Every finding below
 changed the plan or the flow, and each names the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/kura_tes_tb.sv``; the model tests are in
 ``model/test_model.py``.
@@ -179,3 +180,18 @@ changed the plan or the flow, and each names the test or run that covers it. The
        repair of the global-route stage and the routed hold ECO.
      - probe Q11; top sign-off (runs R21 and R22: input stream +39.2 ps in
        R22's hand-off report)
+   * - P4
+     - Shift-mode timing of every register. The hand-off timing reports of
+       R22 read the kit's SEQ Liberty, whose clock gates pass no clock in
+       OpenSTA while ``SE`` is held at 1, and left 5,319 of the lane's 6,390
+       registers without a clock in shift mode, yet each report was
+       COMPLETE.
+     - medium
+     - The own timing sessions read copies of the SEQ files without the
+       condition on the gates' GCLK arc, as sign-off does, and a timing
+       report fails on any register without a clock. The hand-off carries
+       the copies, and ``make handoff-clocks`` counts the clocks that reach
+       each register with every hand-off SDC.
+     - ``make handoff-reports`` and ``make handoff-clocks`` (runs H2 and H4
+       on R22's databases: no register without a clock); the release run's
+       ``make handoff``: to be run in the release run

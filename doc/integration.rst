@@ -12,7 +12,9 @@ east edge. Clocks, resets and scan enter at the north centre.
 The figures on this page come from run R22, the release run of release 1.0:
 the routed databases of both levels built from a clean checkout of commit
 8359e61, its sign-off runs SO37 (lane) and SO39 (top), and its ``make
-handoff``.
+handoff``. The shift-mode figures under "Clock gates in shift mode" come from
+runs H2 and H4, which ran the hand-off reports and SDCs again on R22's
+databases with the SEQ copies.
 
 Pins
 ----
@@ -318,6 +320,66 @@ Drive ``scan_en`` and ``test_mode`` as follows:
 No capture mode is constrained, so at-speed capture was neither timed nor
 signed off.
 
+Clock gates in shift mode
+-------------------------
+
+In shift mode ``scan_en`` and ``test_mode`` are held at 1, which holds the
+test enable (``SE``) of every clock gate at 1, so every gate passes its clock.
+The ASAP7 PDK's SEQ Liberty files put the condition ``when : "(ENA) + (!ENA *
+SE)";`` on the GCLK timing arc from ``CLK`` of each of their ten ICG cells.
+OpenSTA then passes no clock edge through a gate whose ``SE`` is held at 1.
+Read with the stock files, 5,319 of the lane's 6,390 registers and 22,949 of
+the block's 30,489 have no clock in shift mode, and their paths are left out
+without an error (R22's hand-off reports).
+
+You must read the SEQ Liberty as the block was signed off: with that line
+removed from the GCLK timing arc of each ICG cell and nothing else changed.
+``make handoff`` delivers such copies for LVT, RVT and SLVT at SS, TT and FF
+under ``liberty/``. Read them in place of the stock SEQ files in both modes.
+They were written by ``flow/scripts/seq_liberty.py``, which removes exactly
+ten lines from each file and fails on any other count, so you can write them
+from your own copy of the PDK the same way. Func-mode timing does not change
+with them. The func reports of all three levels are unchanged apart from the
+line that names the files (run H2), and the func SDCs are identical (run H4).
+
+With the copies, each hand-off SDC, the derate script and the hand-off netlist
+and SPEF give every register clock pin a clock in both modes (run H4,
+``make handoff-clocks``). The SRAM clock pins are counted with the flops, and
+the top's four lane clock pins stand for the lanes' views.
+
+.. list-table:: Register clock pins reached by each clock, hand-off SDCs (H4)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Corners
+     - Registers
+     - ``gclk``
+     - ``sclk``
+     - No clock
+   * - ``kura_lane``
+     - func, shift
+     - SS, FF
+     - 6,390
+     - 6,390
+     - none
+     - 0
+   * - ``kura_tes`` on the lane views
+     - func, shift
+     - SS, FF
+     - 4,933
+     - 4,624
+     - 309
+     - 0
+
+The shift-mode SDCs are written from sessions that read the same copies, so
+their port delays count from the mean clock arrival over every register. Each
+names the same reference pins as the sign-off's shift sessions (SO37, SO39),
+and at the top the same pins as in func mode (run H4). R22's own shift SDCs
+were written from the stock files and take their reference pins from the
+clocked registers only. Use the shift SDCs of a hand-off that holds
+``liberty/``.
+
 Power
 -----
 
@@ -404,6 +466,9 @@ Views and corners
    * - clock-layer reports
      -
      - ``reports/<level>_clock_layers.txt``
+   * - SEQ Liberty for both modes
+     - SS, TT, FF
+     - ``liberty/asap7sc7p5t_SEQ_<Vt>_<corner>_nldm_220123.lib``
 
 Each SDC by mode is self-contained: its port delays are resolved to numbers
 for its corner on the routed database, and it names no script. It was read

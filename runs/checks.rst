@@ -88,6 +88,19 @@ and are not kept.
      - the lane's func SDC with ``lane_idd[0]`` in place of ``lane_id[0]``
      - ``[WARNING STA-0366] port 'lane_idd[0]' not found.`` three times,
        then ``3 warnings`` and FAIL; exit 2 (record of the hand-off SDC of R20)
+   * - ``make seq-liberty`` (``flow/scripts/seq_liberty.py``)
+     - the stock RVT SS SEQ file with one clock gate condition deleted, and
+       the sign-off's copy with all ten blanked
+     - ``has 9 GCLK arc conditions, not 10`` and ``has 0 GCLK arc
+       conditions, not 10``; exit 1 (run H3)
+   * - ``make handoff-reports`` (``flow/scripts/timing_report.tcl``)
+     - the stock SEQ files in place of the copies, lane in shift mode
+     - ``failed: 5319 registers with no clock arrival in shift mode``,
+       ``FAIL``; exit 2 (run H3)
+   * - ``make handoff-clocks`` (``flow/checks/handoff_clocks.tcl``)
+     - R22's lane shift SDC read with the stock SEQ files
+     - ``failed: 5319 of 6390 registers have no clock``, ``FAIL``; exit 2
+       (run H3)
 
 The top-level bench is judged by ``signoff``'s mutant check, which plants
 faults in the RTL itself (``runs/function_checks.rst``).

@@ -101,3 +101,8 @@ SO39,2026-12-25,8359e61,kura_tes,sign-off (whole run) on R22,33.2,0.0,8.6,0,0,98
 SO40,2026-12-25,8359e61,kura_tes,sign-off with --release on R22,33.2,0.0,8.6,0,0,98561,SIGNOFF PASS: 30 checks with the release bars
 R22 checks,2026-12-25,8359e61,both,own checks on R22 and make handoff,22.5 (flat SS),0.0,9.6 (flat SS) / 8.6 (flat FF),,,98561,every own check passes: flat timing setup +22.5 ps and hold +9.6 ps at SS and +8.6 ps at FF; lane clock pins within 5.9 / 3.7 ps; hier-clock gclk skew 75.1 ps at SS and 53.1 ps at FF (insertion 503.1 ps) and sclk 34.6 / 23.3 ps; lane-inputs PASS (views above flat by at most 16.1 ps at SS and 8.2 ps at FF; margin 17 ps); clock layers 94.2% and 93.5%; SLVT 9.7% and 12.1%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; make handoff wrote every item and read back the eight SDCs with PASS
 Q14,2026-12-25,8359e61 (second clone; R22's files up to the top's placement),kura_tes,GDS of the top again from R22's placement (probe),33.2 (flow),0.0,17.4 (SS) / 8.0 (FF) (flow),0,0,98561,make top-final at eight threads in 44 min; tree-stage database equal to R22's; final netlist and DEF byte-identical to R22's (SPEF differs in its date line and GDS in 232 time-stamp records); global-route and later intermediate databases differ as files with the same hold buffer counts (5772 and 1534)
+H1,2026-12-25,49ccabb,kura_lane,probe: shift-mode clock arrival on R22's lane netlist at FF (no parasitics),,,,,,,5319 of 6390 register clock pins without a clock in shift mode with the stock SEQ files and 0 with sign-off's copies; 0 in func mode with either
+H2,2026-12-25,384d3ea,both,twelve hand-off timing reports on R22's databases with the SEQ copies,22.5 (flat SS),0.0,9.6 (flat SS) / 8.6 (flat FF),,,,every report COMPLETE with no register lacking a clock (R22: 5319 lane / 1673 top / 22949 flat in shift mode); shift hold at SS lane 31.9 to 23.6 ps and flat 15.3 to 9.6 ps; shift hold at FF lane 10.9 to 7.7 ps; func reports equal to R22's apart from the line naming the SEQ files; nine copies equal to sign-off's apart from blank lines
+H3,2026-12-25,bb33572 to 786917d,kura_lane,own checks on bad inputs (SEQ generator; timing report and hand-off clock sinks on the stock SEQ files),,,,,,,seq_liberty.py FAIL on 9 and on 0 conditions; lane shift SS report FAIL with 5319 registers without a clock; handoff_clocks FAIL on R22's lane shift SDC with 5319 registers without a clock
+H4,2026-12-25,786917d,both,hand-off SDCs again on R22's databases with the SEQ copies; read-back and clock sinks,,,,,,,func SDCs byte-identical to R22's; shift SDCs take the reference pins of sign-off's shift sessions; eight read-backs PASS within 0.0005 ps; clock sinks PASS in all eight sessions: lane 6390 of 6390 on gclk and top 4624 gclk + 309 sclk of 4933
+H5,2026-12-25,786917d,both,make hier-clock on R22's databases with the SEQ copies,,,,,,,PASS at SS and FF; gclk skew 75.1 ps at SS and 53.1 ps at FF and sclk 34.6 / 23.3 ps over 30180 and 309 sinks as in R22

@@ -89,10 +89,18 @@ Open, each with its figure and cause:
   top (SO39), each against the 8 ps uncertainty already in the figure. Flat
   timing reads +9.6 ps of hold at SS on `scan_in[62]`, where the top's
   sign-off reads +18.6 ps.
-- The hand-off timing reports in shift mode time only the registers that a
-  clock reaches in OpenSTA: a clock gate whose test enable is held at 1 passes
-  no clock edge there, which leaves most of the lane's registers untimed. The
-  sign-off command times them.
+- In shift mode every register is timed. The sign-off command reads the
+  kit's SEQ Liberty with the condition on the clock gates' GCLK arc removed,
+  and every register row of its shift sessions on R22 is marked clocked: all
+  6,390 of the lane (SO37: 6,386 `gclk` sinks and 4 SRAM clock pins) and all
+  4,933 of the top (SO39: 4,613 `gclk` and 309 `sclk` sinks, 7 SRAM and 4
+  lane clock pins), at SS and at FF. The project's own timing sessions now
+  read copies made the same way (`make seq-liberty`), and a timing report
+  fails on any register without a clock. On R22's databases no register is
+  left without a clock in either mode (runs H2 and H4). R22's own hand-off
+  predates this, so its shift reports leave 5,319 of the lane's registers
+  untimed, and its shift SDCs take their reference pins from the clocked
+  registers only.
 - Runs at a fixed thread count need not repeat to the bit. R22's lane is the
   same netlist as R20's, while R21's, from a run that was stopped and
   started again, parted from both in the tree stage. The top of R22 differs
@@ -127,7 +135,7 @@ sign-off runs of both levels. It takes about 16 minutes (15 min 21 s on 69b45ac)
 | `make signoff` | both levels to GDS, `signoff run` on the lane beside the top's build and then on the top (`--record`), and every own check; `make signoff-summary` lists the verdicts |
 | `make lane-final`, `make top-final` | a level to GDS: clock tree, global and detailed route, ECO rounds, threshold-voltage ECO, fill, extraction, GDS |
 | `make lane-views` | the lane's abstract and Liberty views at SS, TT and FF, from the routed lane, one corner a session |
-| `make handoff` | under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; SDC by mode (func, shift) and corner (SS, FF), each read back on the netlist and SPEF (`make handoff-sdc`); the derate and limit scripts; aging timing reports and clock-layer reports (`make handoff-reports`) |
+| `make handoff` | under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; SDC by mode (func, shift) and corner (SS, FF), each read back on the netlist and SPEF (`make handoff-sdc`), with the clocks that reach each register counted (`make handoff-clocks`); the derate and limit scripts; the SEQ Liberty copies for shift mode; aging timing reports and clock-layer reports (`make handoff-reports`) |
 | `make flat-timing hier-clock lane-inputs slvt-share utilization-check` | the hierarchy checks on the final databases |
 | `make scan-sim`, `make lane-clock-layers top-clock-layers` | scan shift through every chain; clock wire by layer |
 | `make lane`, `make top` | a level through placement (`lane-synth` and so on for one stage) |
