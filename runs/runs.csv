@@ -105,3 +105,8 @@ Q15,2026-12-25,8359e61 (R22's placed lane),kura_lane,tree stage four times (prob
 Q16,2026-12-25,8359e61 (database written just before the mirroring),kura_lane,optimize_mirroring in fresh sessions (probe),,,,,,,"nine sessions at one, four and eight threads, side by side and alone, with and without address randomization: the same orientation of every instance (20555 mirrored)"
 Q17,2026-12-25,de4ca2a (working tree),kura_lane,tree stage twice side by side (probe),,,,,,,mirroring in a session of its own: both 4_cts.odb md5 345399a03b86 (R21's)
 Q18,2026-12-25,de4ca2a (working tree),kura_lane,placement stage (probe),,,,,,,mirroring in a session of its own: 4_place.odb md5 341d9f787a0f as in every earlier build
+H1,2026-12-25,49ccabb,kura_lane,probe: shift-mode clock arrival on R22's lane netlist at FF (no parasitics),,,,,,,5319 of 6390 register clock pins without a clock in shift mode with the stock SEQ files and 0 with sign-off's copies; 0 in func mode with either
+H2,2026-12-25,384d3ea,both,twelve hand-off timing reports on R22's databases with the SEQ copies,22.5 (flat SS),0.0,9.6 (flat SS) / 8.6 (flat FF),,,,every report COMPLETE with no register lacking a clock (R22: 5319 lane / 1673 top / 22949 flat in shift mode); shift hold at SS lane 31.9 to 23.6 ps and flat 15.3 to 9.6 ps; shift hold at FF lane 10.9 to 7.7 ps; func reports equal to R22's apart from the line naming the SEQ files; nine copies equal to sign-off's apart from blank lines
+H3,2026-12-25,bb33572 to 786917d,kura_lane,own checks on bad inputs (SEQ generator; timing report and hand-off clock sinks on the stock SEQ files),,,,,,,seq_liberty.py FAIL on 9 and on 0 conditions; lane shift SS report FAIL with 5319 registers without a clock; handoff_clocks FAIL on R22's lane shift SDC with 5319 registers without a clock
+H4,2026-12-25,786917d,both,hand-off SDCs again on R22's databases with the SEQ copies; read-back and clock sinks,,,,,,,func SDCs byte-identical to R22's; shift SDCs take the reference pins of sign-off's shift sessions; eight read-backs PASS within 0.0005 ps; clock sinks PASS in all eight sessions: lane 6390 of 6390 on gclk and top 4624 gclk + 309 sclk of 4933
+H5,2026-12-25,786917d,both,make hier-clock on R22's databases with the SEQ copies,,,,,,,PASS at SS and FF; gclk skew 75.1 ps at SS and 53.1 ps at FF and sclk 34.6 / 23.3 ps over 30180 and 309 sinks as in R22
