@@ -253,7 +253,20 @@ lane-inputs: $(FLAT_INPUTS) $(BUILD)/kura_lane/views/kura_lane.lef
 	done; done; [ $$status = 0 ] && python3 flow/checks/lane_inputs_compare.py --reports $(HIER_HOME)/reports \
 	  --margin $$(( $(LANE_PIN_HOLD_UNCERTAINTY) - 8 ))
 
-hier-checks: flat-timing hier-clock slvt-share utilization-check lane-inputs
+# Clock to output of both levels, views against flat
+# A view may read no output later than flat timing at its earliest, nor earlier at its latest.
+VIEWS_LANE ?= $(BUILD)/kura_lane/views
+VIEWS_TOP ?= $(BUILD)/handoff/kura_tes
+VIEW_OUTPUTS_TOLERANCE ?= 0.5
+
+.PHONY: view-outputs
+view-outputs: $(FLAT_INPUTS) $(VIEWS_LANE)/kura_lane_SS.lib $(VIEWS_LANE)/kura_lane_FF.lib $(VIEWS_TOP)/kura_tes_SS.lib $(VIEWS_TOP)/kura_tes_FF.lib
+	status=0; for corner in SS FF; do for source in views flat; do \
+	  $(call hier_check,view_outputs.tcl,view_outputs_$${source}_$$corner,SIGNOFF_CORNER=$$corner VIEW_OUTPUTS_SOURCE=$$source LANE_VIEWS=$(VIEWS_LANE) TOP_VIEWS=$(VIEWS_TOP) OPENROAD_EXE=$$(command -v sta)) || status=1; \
+	done; done; [ $$status = 0 ] && python3 flow/checks/view_outputs_compare.py --reports $(HIER_HOME)/reports \
+	  --tolerance $(VIEW_OUTPUTS_TOLERANCE)
+
+hier-checks: flat-timing hier-clock slvt-share utilization-check lane-inputs view-outputs
 
 signoff-summary:
 	@failed=0; \
