@@ -52,6 +52,117 @@ if {$corner eq "SS"} {
 }
 puts "views: $::env(DESIGN_NAME)_$corner.lib written"
 
+# Add an early arc to each clock-to-output arc
+# write_timing_model gives an output the delay of its latest path alone, which reads hold too
+# kindly. The early arc is the late table less the spread between the latest and earliest arrival
+# at the port, which is exact where one cell drives the port. Max analysis takes the later of two
+# arcs and min analysis the earlier. OpenSTA merges a second unconditional arc between the same
+# pins into the first, so the early arc carries an sdf_cond label, with no when condition.
+proc arrival_spread {clock port} {
+  set spread [dict create]
+  foreach edge {rise fall} {
+    set arrivals {}
+    foreach side {max min} {
+      set end [lindex [find_timing_paths -from $clock -${edge}_to $port -path_delay $side] 0]
+      if {$end eq ""} {
+        break
+      }
+      lappend arrivals [sta::time_sta_ui [$end data_arrival_time]]
+    }
+    if {[llength $arrivals] == 2} {
+      dict set spread $edge [expr {max(0.0, [lindex $arrivals 0] - [lindex $arrivals 1])}]
+    }
+  }
+  return $spread
+}
+
+# Find each output port and clock by name
+set output_ports [dict create]
+foreach port [all_outputs] {
+  dict set output_ports [get_full_name $port] $port
+}
+set clock_sources [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict lappend clock_sources [get_full_name $source] $clock
+  }
+}
+
+# Copy each clock-to-output arc as an early arc
+set file [open $view_file]
+set lines [split [read $file] "\n"]
+close $file
+set output {}
+set pin ""
+set block {}
+set depth 0
+set early_arcs 0
+set widest 0.0
+foreach line $lines {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if {![llength $block] && [regexp {^\s*timing\(\)\s*\{} $line]} {
+    set block [list $line]
+    set depth 1
+    continue
+  }
+  if {![llength $block]} {
+    lappend output $line
+    continue
+  }
+  lappend block $line
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth > 0} {
+    continue
+  }
+  lappend output {*}$block
+  set text [join $block "\n"]
+  if {[regexp {timing_type : (rising|falling)_edge;} $text] && [regexp {related_pin : "([^"]+)";} $text -> clock_pin]} {
+    if {![dict exists $output_ports $pin] || ![dict exists $clock_sources $clock_pin]} {
+      error "views: no output port $pin or clock at $clock_pin"
+    }
+    set port [dict get $output_ports $pin]
+    set drivers {}
+    foreach net [get_nets -quiet $pin] {
+      lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+    if {[llength $drivers] != 1} {
+      error "views: output $pin has [llength $drivers] drivers, so its early arc would not be exact"
+    }
+    set spread [arrival_spread [dict get $clock_sources $clock_pin] $port]
+    if {![dict exists $spread rise] || ![dict exists $spread fall]} {
+      error "views: output $pin has a clock arc but no timed path from $clock_pin"
+    }
+    if {max([dict get $spread rise], [dict get $spread fall]) >= 0.01} {
+      set table ""
+      set early {}
+      foreach block_line $block {
+        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)} $block_line -> table
+        if {[regexp {^\s*timing_type : } $block_line]} {
+          lappend early $block_line [regsub {timing_type : .*$} $block_line {sdf_cond : "early";}]
+          continue
+        }
+        if {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $block_line -> head values tail]} {
+          set shift [dict get $spread [dict get {cell_rise rise cell_fall fall} $table]]
+          set shifted {}
+          foreach value [split $values ,] {
+            lappend shifted [format %.5f [expr {[string trim $value] - $shift}]]
+          }
+          set block_line "$head[join $shifted ,]$tail"
+        }
+        lappend early $block_line
+      }
+      lappend output {*}$early
+      set widest [expr {max($widest, [dict get $spread rise], [dict get $spread fall])}]
+      incr early_arcs
+    }
+  }
+  set block {}
+}
+set file [open $view_file w]
+puts -nonewline $file [join $output "\n"]
+close $file
+puts [format "views: early arcs added to %d outputs, at most %.1f ps before the late arc" $early_arcs $widest]
+
 # Add the level's derates to the check arcs
 # write_timing_model ignores set_timing_derate (probe Q12), and the parent derates only delay arcs.
 # The change in each input's requirement is counted from its own arrival, which the derates move.
