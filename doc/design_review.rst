@@ -4,7 +4,8 @@ Design review record
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan later added three cases (S1 to S3), and a reading of the signed-off
-layout's scripts and records added three more (P1 to P3). Every finding below
+layout's scripts and records added three more (P1 to P3), and a
+measurement of the views against flat timing a fourth (P4). Every finding below
 changed the plan or the flow, and each names the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/kura_tes_tb.sv``; the model tests are in
 ``model/test_model.py``.
@@ -179,3 +180,18 @@ changed the plan or the flow, and each names the test or run that covers it. The
        repair of the global-route stage and the routed hold ECO.
      - probe Q11; top sign-off (runs R21 and R22: input stream +39.2 ps in
        R22's hand-off report)
+   * - P4
+     - Views must read no kinder than flat timing, but a view's
+       clock-to-output arc gives every output the delay of its latest path,
+       so the views read hold kinder than flat timing on every
+       path they drive: up to 21.5 ps at SS and 12.7 ps at FF from the lanes'
+       outputs, and up to 13.2 ps from the top's (``in_ready`` at SS), on
+       R22's databases (run V1).
+     - high
+     - Each output gets a second, early arc: the late table less the spread
+       of arrivals at the port, exact with the one driver that every output
+       has. The lane's excess falls to 2.3 ps and the lane pins' hold
+       uncertainty to 13 ps (runs V2 and V3). The top's view still reads
+       setup up to 14.9 ps kinder at SS, which stays open.
+     - ``make view-outputs`` and ``make lane-inputs`` (runs V1 to V4 on
+       R22's databases; to be run in the release run)

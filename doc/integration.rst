@@ -472,6 +472,18 @@ replace the global one, so every figure in the script is the full product.
 Note that the global derates reach every cell of your run. If your own cells
 take other figures, set the block's figures on its library cell instead.
 
+Each output of a Liberty view has two clock-to-output arcs from the same clock
+pin. The first gives the delay of the latest path to the output, as
+``write_timing_model`` writes it. The second, labelled ``sdf_cond : "early"``
+and with no ``when`` condition, is the first one's table less the spread
+between the latest and earliest arrival at the output, measured in the same
+session for each output edge. Your setup analysis takes the later arc and your
+hold analysis the earlier one, so you read the files as they are, one for
+each corner. The label is there because OpenSTA folds a second unconditional
+arc between the same two pins into the first. The shift is exact where one
+cell drives the output, and the views stage stops on any output with another
+driver. Every output of both levels has one.
+
 The Liberty views are written without input drivers, so that you time the
 nets into their pins yourself. Their setup and hold arcs carry the level's
 own derates of the corner. ``write_timing_model`` ignores derates, so the
@@ -487,15 +499,22 @@ How the lanes were signed off
 
 The lane was signed off alone against its own budgets (SO37, SIGNOFF PASS).
 The top's sign-off times the four lanes by their Liberty views, with the
-lane's derates in their check arcs. A view's clock-to-output arc holds one
-delay, that of the latest path to the output, so on the hops from lane to
-lane the views read hold up to 16.1 ps better at SS and 8.2 ps at FF than
-flat timing (R22; 16.2 and 8.4 ps in probe Q12). The top's hold ECO therefore repairs the lanes'
-inputs against 25 ps of hold uncertainty on their clock pins, and
-``make lane-inputs`` checks that residual. Flat timing is the judge of the
+lane's derates in their check arcs and an early arc on every output. Views
+written from R22's routed lane in this form were measured against flat timing
+on R22's databases (runs V1 to V4). On the hops from lane to lane they read
+hold 1.5 to 6.2 ps worse than flat timing, where R22's views, with one
+clock-to-output arc, read it up to 16.1 ps better at SS and 8.2 ps at FF. The
+largest excess left at a lane input is 2.9 ps at SS and 2.5 ps at FF, on a
+scan input driven from the top, and it comes from the check arcs. The top's
+hold ECO repairs the lanes' inputs against 13 ps of hold uncertainty on their
+clock pins, which is the SDC's 8 ps, that excess rounded up to 3 ps, and 2 ps
+for its change from one build to the next. ``make lane-inputs`` holds the
+excess to the 5 ps above the SDC's uncertainty. Flat timing is the judge of the
 paths between the top and the lanes: both levels' final netlists and
 parasitics, linked as one design, with the top's SDC and the derates of the
-corner (``make flat-timing``, ``flow/checks/flat_timing.tcl``).
+corner (``make flat-timing``, ``flow/checks/flat_timing.tcl``). Note that the
+top's build reads the lane views, so the figures of the table below are R22's,
+built with the older views and 25 ps at the lane pins.
 
 .. list-table:: Hops between the levels, flat timing (R22, worst slack in ps)
    :header-rows: 1
@@ -522,7 +541,92 @@ corner (``make flat-timing``, ``flow/checks/flat_timing.tcl``).
      - +8.6
 
 The lanes' clock pins lie within 5.9 ps of each other at SS and 3.7 ps at FF
-(R22, limit 10 ps). The ``kura_tes`` views have the same single
-clock-to-output delay an arc, so hold into your logic from the block's
-outputs reads better on the views than on the block's netlist. Time the
-block's output paths flat, or with a hold margin of your own.
+(R22, limit 10 ps).
+
+``make view-outputs`` compares every output group's earliest and latest
+clock-to-output on the views with flat timing, at SS and FF. On the views it
+links the top's netlist with the lane views, and a wrapper around the
+``kura_tes`` view with the top's clocks, loads and derates. Flat, it reads the
+lane's outputs at their driver cells and the lane clock at the first cells on
+its pin's net, and the top's outputs at its ports. The table gives the largest
+excess of each group over the four lanes, that is how much later the view's
+earliest output is than flat (hold) and how much earlier its latest output is
+(setup, which counts at SS alone). A negative figure is pessimistic.
+
+.. list-table:: Views against flat timing, clock to output (R22's databases, ps)
+   :header-rows: 1
+
+   * - Level
+     - Outputs
+     - Hold, SS, one arc (V1)
+     - Hold, SS, two arcs (V2)
+     - Hold, FF, one arc (V1)
+     - Hold, FF, two arcs (V2)
+     - Setup, SS (V1, V2)
+   * - ``kura_lane``
+     - ``spine_out_*``
+     - 19.3
+     - 2.3
+     - 11.1
+     - 2.0
+     - -5.4
+   * - ``kura_lane``
+     - ``result_out_*``
+     - 19.4
+     - 2.2
+     - 11.5
+     - 1.7
+     - -3.8
+   * - ``kura_lane``
+     - ``credit_*``
+     - 18.5
+     - 2.2
+     - 10.8
+     - 2.0
+     - -4.6
+   * - ``kura_lane``
+     - ``scan_out*``
+     - 21.5
+     - 1.9
+     - 12.7
+     - 1.9
+     - -4.2
+   * - ``kura_tes``
+     - ``out_*``
+     - 10.5
+     - -15.1
+     - 6.7
+     - -7.0
+     - 14.9
+   * - ``kura_tes``
+     - ``in_ready``
+     - 13.2
+     - -10.1
+     - 7.0
+     - -5.1
+     - 10.5
+   * - ``kura_tes``
+     - ``scan_out[65:0]``
+     - 4.8
+     - -15.2
+     - 2.3
+     - -7.2
+     - 11.2
+   * - ``kura_tes``
+     - ``scan_out[66]``
+     - 4.7
+     - -10.0
+     - 1.8
+     - -4.9
+     - 12.7
+
+Two differences are left. The lane's outputs read about 2 ps kinder for hold
+than flat timing, and the top alone on the new lane views reads the worst
+hold from the lanes into the top at +17.5 ps at SS and +10.6 ps at FF, against
++15.6 ps and +9.3 ps flat (V4). The ``kura_tes`` view reads setup 10.5 to
+14.9 ps kinder than flat timing at SS, with one arc or two. The likely cause,
+not yet checked, is its clock ports, which the views stage drives ideally while
+flat timing drives them from the SDC's ``BUFx4`` cell. Until both
+are closed, ``make view-outputs`` fails, and you should time hold from the
+block's outputs with 3 ps of margin of your own and setup with 15 ps, or time
+those paths flat.

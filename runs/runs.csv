@@ -101,3 +101,7 @@ SO39,2026-12-25,8359e61,kura_tes,sign-off (whole run) on R22,33.2,0.0,8.6,0,0,98
 SO40,2026-12-25,8359e61,kura_tes,sign-off with --release on R22,33.2,0.0,8.6,0,0,98561,SIGNOFF PASS: 30 checks with the release bars
 R22 checks,2026-12-25,8359e61,both,own checks on R22 and make handoff,22.5 (flat SS),0.0,9.6 (flat SS) / 8.6 (flat FF),,,98561,every own check passes: flat timing setup +22.5 ps and hold +9.6 ps at SS and +8.6 ps at FF; lane clock pins within 5.9 / 3.7 ps; hier-clock gclk skew 75.1 ps at SS and 53.1 ps at FF (insertion 503.1 ps) and sclk 34.6 / 23.3 ps; lane-inputs PASS (views above flat by at most 16.1 ps at SS and 8.2 ps at FF; margin 17 ps); clock layers 94.2% and 93.5%; SLVT 9.7% and 12.1%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; make handoff wrote every item and read back the eight SDCs with PASS
 Q14,2026-12-25,8359e61 (second clone; R22's files up to the top's placement),kura_tes,GDS of the top again from R22's placement (probe),33.2 (flow),0.0,17.4 (SS) / 8.0 (FF) (flow),0,0,98561,make top-final at eight threads in 44 min; tree-stage database equal to R22's; final netlist and DEF byte-identical to R22's (SPEF differs in its date line and GDS in 232 time-stamp records); global-route and later intermediate databases differ as files with the same hold buffer counts (5772 and 1534)
+V1,2026-12-25,working tree before a998cca (R22's views),both,view-outputs on R22's databases and views (measurement),,,,,,,make view-outputs FAIL as expected on R22's views: lane outputs read hold up to 21.5 ps kinder than flat at SS and 12.7 ps at FF; top outputs up to 13.2 ps at SS and 7.0 ps at FF; top view reads setup up to 14.9 ps kinder at SS
+V2,2026-12-25,b5528f6,both,lane views from R22's routed lane and top views from R22's routed top with early arcs; view-outputs,,,,,,,early arcs on 532 lane and 325 top outputs (at most 29.5 ps before the late arc at SS); lane outputs up to 2.3 ps kinder than flat at SS and 2.0 ps at FF; top outputs 4.9 to 15.2 ps pessimistic for hold; top setup excess 14.9 ps at SS unchanged; make view-outputs FAIL on both
+V3,2026-12-25,b5528f6 (margin from cf42461),both,lane-inputs on R22's databases with V2's lane views,,,2.9 (views above flat SS) / 2.5 (FF),,,,"lane-inputs PASS at the 5 ps margin of 13 ps lane pin uncertainty: hops from lane to lane 1.5 to 6.2 ps below flat (16.1 / 8.2 ps above in R22); largest excess u_lane1 scan_in[3] from the top, 2.9 ps at SS and 2.5 ps at FF"
+V4,2026-12-25,b5528f6,kura_tes,"top alone on V2's lane views, hand-off timing reports func SS and FF",33.2 (SS),0.0,17.1 (SS) / 8.6 (FF),,,,"lane hops: setup +38.6 ps at SS as on R22's views; hold +17.5 ps at SS (33.8 on R22's views, 15.6 flat) and +10.6 ps at FF (19.3 on R22's views, 9.3 flat)"

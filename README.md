@@ -49,7 +49,7 @@ databases. SS is the slow corner with every derate and the uncertainty.
 | Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 62.5 ps, latency 466.8 ps, clock slew 28.5 ps | SO39 on R22 |
 | Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 75.1 ps at SS (428.0 to 503.1 ps) and 53.1 ps at FF; sclk skew 34.6 ps at SS and 23.3 ps at FF | `make hier-clock` on R22 |
 | Flat timing, both netlists | no miss | setup +22.5 ps and hold +9.6 ps at SS, hold +8.6 ps at FF; lane clock pins within 5.9 ps at SS (limit 10 ps) | `make flat-timing` on R22 |
-| Lanes' inputs, views against flat | views above flat by at most 17 ps | 16.1 ps at SS, 8.2 ps at FF | `make lane-inputs` on R22 |
+| Lanes' inputs, views against flat | views above flat by at most 5 ps | 2.9 ps at SS, 2.5 ps at FF | `make lane-inputs` with early output arcs on R22's databases (V3) |
 | Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 94.2% of 5,291 um (lane), 93.5% of 5,974 um (top) | `make lane-clock-layers top-clock-layers` on R22 |
 | Static IR drop | 1.5% (lane), 1.0% (top) | 0.57% (lane), 0.68% (top) | SO37, SO39 on R22 |
 | Power on the workload | | 27.00 mW a lane, 158.03 mW for the top with its lanes | SO37, SO39 on R22 |
@@ -78,13 +78,13 @@ own check was seen to fail on a bad input (record of the own checks under
 
 Open, each with its figure and cause:
 
-- The lane's views hold one clock-to-output delay an arc, that of the
-  latest path, so the top's sign-off reads hold on the hops from lane to
-  lane up to 16.1 ps better at SS (8.2 ps at FF) than flat timing (R22),
-  0.9 ps inside the 17 ps margin. The top's hold ECO repairs the lanes'
-  inputs against 25 ps of hold uncertainty on their clock pins,
-  `make lane-inputs` holds the residual to that margin, and flat timing
-  remains the judge of the paths between the levels.
+- The views now carry an early clock-to-output arc on every output, and
+  the lane pins' hold uncertainty is 13 ps instead of 25 ps (runs V1 to V4
+  on R22's databases). The top has not been rebuilt with them, which is
+  left to the release run. `make view-outputs` still fails: the lane's
+  outputs read hold up to 2.3 ps kinder than flat timing, and the top's view
+  reads setup up to 14.9 ps kinder at SS, likely from its ideal clock ports.
+  Flat timing remains the judge of the paths between the levels.
 - Hold margins are thin at FF: +7.4 ps in the lane (SO37) and +8.6 ps at the
   top (SO39), each against the 8 ps uncertainty already in the figure. Flat
   timing reads +9.6 ps of hold at SS on `scan_in[62]`, where the top's
@@ -129,6 +129,7 @@ sign-off runs of both levels. It takes about 16 minutes (15 min 21 s on 69b45ac)
 | `make lane-views` | the lane's abstract and Liberty views at SS, TT and FF, from the routed lane, one corner a session |
 | `make handoff` | under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; SDC by mode (func, shift) and corner (SS, FF), each read back on the netlist and SPEF (`make handoff-sdc`); the derate and limit scripts; aging timing reports and clock-layer reports (`make handoff-reports`) |
 | `make flat-timing hier-clock lane-inputs slvt-share utilization-check` | the hierarchy checks on the final databases |
+| `make view-outputs` | clock to output of both levels' views against flat timing, at SS and FF, after `make handoff` |
 | `make scan-sim`, `make lane-clock-layers top-clock-layers` | scan shift through every chain; clock wire by layer |
 | `make lane`, `make top` | a level through placement (`lane-synth` and so on for one stage) |
 | `make pictures` | the layout pictures under `runs/` |
