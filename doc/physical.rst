@@ -607,6 +607,15 @@ rounded up. Before this change it was 60 ps, set from the 45 ps gap of R18.
 17 ps above the SDC's, or flat hold at a lane input is negative. Flat timing
 stays the judge of the paths into the lanes.
 
+The views now give every output an early arc as well, the late table less the
+spread of arrivals at the port, and on R22's databases the hops from lane to
+lane read hold 1.5 to 6.2 ps worse than flat timing (run V3). What is left,
+2.9 ps at SS and 2.5 ps at FF on a scan input from the top, comes from the
+check arcs. The uncertainty is now 13 ps, the SDC's 8 ps, 3 ps for that
+excess and 2 ps for its change between builds (1.3 ps from R21 to R22), and
+``make lane-inputs`` allows 5 ps above the SDC's. The top is rebuilt with
+them in the next release run.
+
 Ahead of the hold repair, the top's finishing stage balances its clock on
 the same extracted wires (``flow/scripts/clock_balance_eco.tcl``, asked for
 by ``CLOCK_BALANCE_WINDOW`` in the top's ``stages.mk``). The tree stage
