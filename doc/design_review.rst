@@ -4,8 +4,8 @@ Design review record
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan later added three cases (S1 to S3), and a reading of the signed-off
-layout's scripts and records added three more (P1 to P3), and a reading of
-the hand-off timing reports one more (P4). Every finding below
+layout's scripts and records added three more (P1 to P3). Release 1.0's
+hand-off and a second clean build added three more (P4 to P6). Every finding below
 changed the plan or the flow, and each names the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/kura_tes_tb.sv``; the model tests are in
 ``model/test_model.py``.
@@ -195,3 +195,18 @@ changed the plan or the flow, and each names the test or run that covers it. The
      - ``make handoff-reports`` and ``make handoff-clocks`` (runs H2 and H4
        on R22's databases: no register without a clock); the release run's
        ``make handoff``: to be run in the release run
+   * - P5
+     - Views must read no kinder than flat timing, but a view's
+       clock-to-output arc gives every output the delay of its latest path,
+       so the views read hold kinder than flat timing on every
+       path they drive: up to 21.5 ps at SS and 12.7 ps at FF from the lanes'
+       outputs, and up to 13.2 ps from the top's (``in_ready`` at SS), on
+       R22's databases (run V1).
+     - high
+     - Each output gets a second, early arc: the late table less the spread
+       of arrivals at the port, exact with the one driver that every output
+       has. The lane's excess falls to 2.3 ps and the lane pins' hold
+       uncertainty to 13 ps (runs V2 and V3). The top's view still reads
+       setup up to 14.9 ps kinder at SS, which stays open.
+     - ``make view-outputs`` and ``make lane-inputs`` (runs V1 to V4 on
+       R22's databases; to be run in the release run)

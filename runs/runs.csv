@@ -110,3 +110,7 @@ H2,2026-12-25,384d3ea,both,twelve hand-off timing reports on R22's databases wit
 H3,2026-12-25,bb33572 to 786917d,kura_lane,own checks on bad inputs (SEQ generator; timing report and hand-off clock sinks on the stock SEQ files),,,,,,,seq_liberty.py FAIL on 9 and on 0 conditions; lane shift SS report FAIL with 5319 registers without a clock; handoff_clocks FAIL on R22's lane shift SDC with 5319 registers without a clock
 H4,2026-12-25,786917d,both,hand-off SDCs again on R22's databases with the SEQ copies; read-back and clock sinks,,,,,,,func SDCs byte-identical to R22's; shift SDCs take the reference pins of sign-off's shift sessions; eight read-backs PASS within 0.0005 ps; clock sinks PASS in all eight sessions: lane 6390 of 6390 on gclk and top 4624 gclk + 309 sclk of 4933
 H5,2026-12-25,786917d,both,make hier-clock on R22's databases with the SEQ copies,,,,,,,PASS at SS and FF; gclk skew 75.1 ps at SS and 53.1 ps at FF and sclk 34.6 / 23.3 ps over 30180 and 309 sinks as in R22
+V1,2026-12-25,working tree before a998cca (R22's views),both,view-outputs on R22's databases and views (measurement),,,,,,,make view-outputs FAIL as expected on R22's views: lane outputs read hold up to 21.5 ps kinder than flat at SS and 12.7 ps at FF; top outputs up to 13.2 ps at SS and 7.0 ps at FF; top view reads setup up to 14.9 ps kinder at SS
+V2,2026-12-25,b5528f6,both,lane views from R22's routed lane and top views from R22's routed top with early arcs; view-outputs,,,,,,,early arcs on 532 lane and 325 top outputs (at most 29.5 ps before the late arc at SS); lane outputs up to 2.3 ps kinder than flat at SS and 2.0 ps at FF; top outputs 4.9 to 15.2 ps pessimistic for hold; top setup excess 14.9 ps at SS unchanged; make view-outputs FAIL on both
+V3,2026-12-25,b5528f6 (margin from cf42461),both,lane-inputs on R22's databases with V2's lane views,,,2.9 (views above flat SS) / 2.5 (FF),,,,"lane-inputs PASS at the 5 ps margin of 13 ps lane pin uncertainty: hops from lane to lane 1.5 to 6.2 ps below flat (16.1 / 8.2 ps above in R22); largest excess u_lane1 scan_in[3] from the top, 2.9 ps at SS and 2.5 ps at FF"
+V4,2026-12-25,b5528f6,kura_tes,"top alone on V2's lane views, hand-off timing reports func SS and FF",33.2 (SS),0.0,17.1 (SS) / 8.6 (FF),,,,"lane hops: setup +38.6 ps at SS as on R22's views; hold +17.5 ps at SS (33.8 on R22's views, 15.6 flat) and +10.6 ps at FF (19.3 on R22's views, 9.3 flat)"
