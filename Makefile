@@ -79,11 +79,15 @@ endif
 # Lane clock pin slew at the top (run R20, probe Q10)
 LANE_CLOCK_PIN_TRANSITION := SS 19 TT 14 FF 12
 
+# Guards on the lane's output arcs (runs V2 and V5)
+LANE_VIEWS_EARLY_GUARD := SS 3 TT 3 FF 3
+LANE_VIEWS_LATE_GUARD := SS 0 TT 0 FF 6
+
 lane-views: $(BUILD)/kura_lane/views/kura_lane.lef
 
 $(BUILD)/kura_lane/views/kura_lane.lef: $(lane_views_input) flow/scripts/views.tcl flow/constraints/derate.tcl
 	for corner in SS TT FF; do \
-	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_lane,views,7_views_$$corner,VIEWS_DIR=$(BUILD)/kura_lane/views VIEWS_DB=$(lane_views_db) VIEWS_SPEF=$(lane_views_spef) VIEWS_CHECK_DERATES=1 VIEWS_CLOCK_TRANSITION='$(LANE_CLOCK_PIN_TRANSITION)') || exit 1; \
+	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_lane,views,7_views_$$corner,VIEWS_DIR=$(BUILD)/kura_lane/views VIEWS_DB=$(lane_views_db) VIEWS_SPEF=$(lane_views_spef) VIEWS_CHECK_DERATES=1 VIEWS_CLOCK_TRANSITION='$(LANE_CLOCK_PIN_TRANSITION)' VIEWS_EARLY_GUARD='$(LANE_VIEWS_EARLY_GUARD)' VIEWS_LATE_GUARD='$(LANE_VIEWS_LATE_GUARD)') || exit 1; \
 	done
 	echo "$(LANE_VIEWS_FROM)" > $(BUILD)/kura_lane/views/source.txt
 
@@ -311,10 +315,15 @@ $(HANDOFF)/kura_lane/kura_lane.gds: $(BUILD)/kura_lane/views/kura_lane.lef
 	cp $(STAGE_HOME)/kura_lane/6_final.sdc $(dir $@)/kura_lane.sdc
 	cp $(STAGE_HOME)/kura_lane/6_final.gds $@
 
+# Top clock port slew from the SDC's BUFx4 driver, and late guard on the top's output arcs
+# (R22, run V5)
+TOP_CLOCK_PORT_TRANSITION := SS {gclk 29 sclk 21} TT {gclk 19 sclk 14} FF {gclk 14 sclk 11}
+TOP_VIEWS_LATE_GUARD := SS 6 TT 6 FF 15
+
 $(HANDOFF)/kura_tes/kura_tes.gds: $(STAGE_HOME)/kura_tes/6_final.gds flow/scripts/views.tcl
 	mkdir -p $(dir $@)
 	for corner in SS TT FF; do \
-	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_tes,views,7_views_$$corner,VIEWS_DIR=$(dir $@) VIEWS_DB=$(STAGE_HOME)/kura_tes/6_final.odb VIEWS_SPEF=$(STAGE_HOME)/kura_tes/6_final.spef VIEWS_CHECK_DERATES=1) || exit 1; \
+	  SIGNOFF_CORNER=$$corner WRITE_VIEWS=1 $(call route_stage,kura_tes,views,7_views_$$corner,VIEWS_DIR=$(dir $@) VIEWS_DB=$(STAGE_HOME)/kura_tes/6_final.odb VIEWS_SPEF=$(STAGE_HOME)/kura_tes/6_final.spef VIEWS_CHECK_DERATES=1 VIEWS_CLOCK_TRANSITION='$(TOP_CLOCK_PORT_TRANSITION)' VIEWS_LATE_GUARD='$(TOP_VIEWS_LATE_GUARD)') || exit 1; \
 	done
 	cp $(STAGE_HOME)/kura_tes/6_final.v $(dir $@)/kura_tes.v
 	cp $(STAGE_HOME)/kura_tes/6_final.spef $(dir $@)/kura_tes.spef

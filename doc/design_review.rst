@@ -205,8 +205,10 @@ changed the plan or the flow, and each names the test or run that covers it. The
      - high
      - Each output gets a second, early arc: the late table less the spread
        of arrivals at the port, exact with the one driver that every output
-       has. The lane's excess falls to 2.3 ps and the lane pins' hold
-       uncertainty to 13 ps (runs V2 and V3). The top's view still reads
-       setup up to 14.9 ps kinder at SS, which stays open.
-     - ``make view-outputs`` and ``make lane-inputs`` (runs V1 to V4 on
+       has. The top's views are written with the clock ports at the
+       ``BUFx4`` slew of its SDC, and the arcs carry a guard a corner for
+       the rest (at most 3 ps early and 15 ps late). No group then reads
+       kinder than flat, and the lane pins' hold uncertainty falls to
+       13 ps (runs V2, V3 and V5).
+     - ``make view-outputs`` and ``make lane-inputs`` (runs V1 to V5 on
        R22's databases; to be run in the release run)

@@ -556,8 +556,17 @@ views stage adds each input's change in requirement under the derates to
 its check arcs. Their delay arcs carry none, and your run's derates apply to
 them as to any cell, so no derate counts twice. The lane's views are written
 with the clock port driven at the slew that the top's lane pin buffers give
-(19 ps at SS, 14 ps at TT, 12 ps at FF); the top's with an ideal clock port,
-since your tree's slew at the block's pins is not known here.
+(19 ps at SS, 14 ps at TT, 12 ps at FF). The top's are written with its clock
+ports driven at the slew that the SDC's ``BUFx4`` driver gives them: ``gclk``
+29, 19 and 14 ps and ``sclk`` 21, 14 and 11 ps at SS, TT and FF. Their
+clock-to-output arcs hold for that slew, so drive the block's clock pins at
+it or faster, or time the outputs flat.
+
+Each view's clock-to-output arcs carry a guard a corner, so that no view reads
+kinder than flat timing: the lanes' early arcs lie 3 ps earlier and their late
+arcs 6 ps later at FF, and the top's late arcs lie 6 ps later at SS and TT and
+15 ps at FF. At FF the clock cells' capture-aging derate (1.04) lengthens the
+tree inside every arc, which a view, derated as data, does not follow.
 
 How the lanes were signed off
 -----------------------------
@@ -566,7 +575,7 @@ The lane was signed off alone against its own budgets (SO37, SIGNOFF PASS).
 The top's sign-off times the four lanes by their Liberty views, with the
 lane's derates in their check arcs and an early arc on every output. Views
 written from R22's routed lane in this form were measured against flat timing
-on R22's databases (runs V1 to V4). On the hops from lane to lane they read
+on R22's databases (runs V1 to V5). On the hops from lane to lane they read
 hold 1.5 to 6.2 ps worse than flat timing, where R22's views, with one
 clock-to-output arc, read it up to 16.1 ps better at SS and 8.2 ps at FF. The
 largest excess left at a lane input is 2.9 ps at SS and 2.5 ps at FF, on a
@@ -616,7 +625,8 @@ lane's outputs at their driver cells and the lane clock at the first cells on
 its pin's net, and the top's outputs at its ports. The table gives the largest
 excess of each group over the four lanes, that is how much later the view's
 earliest output is than flat (hold) and how much earlier its latest output is
-(setup, which counts at SS alone). A negative figure is pessimistic.
+(setup). A negative figure is pessimistic. V1 and V2 are the views before the
+clock port slew and the guards, so the check failed there.
 
 .. list-table:: Views against flat timing, clock to output (R22's databases, ps)
    :header-rows: 1
@@ -685,13 +695,11 @@ earliest output is than flat (hold) and how much earlier its latest output is
      - -4.9
      - 12.7
 
-Two differences are left. The lane's outputs read about 2 ps kinder for hold
-than flat timing, and the top alone on the new lane views reads the worst
-hold from the lanes into the top at +17.5 ps at SS and +10.6 ps at FF, against
-+15.6 ps and +9.3 ps flat (V4). The ``kura_tes`` view reads setup 10.5 to
-14.9 ps kinder than flat timing at SS, with one arc or two. The likely cause,
-not yet checked, is its clock ports, which the views stage drives ideally while
-flat timing drives them from the SDC's ``BUFx4`` cell. Until both
-are closed, ``make view-outputs`` fails, and you should time hold from the
-block's outputs with 3 ps of margin of your own and setup with 15 ps, or time
-those paths flat.
+V2 left two differences. The lane's outputs read about 2 ps kinder for hold
+than flat timing, partly from the short wires that flat timing leaves out
+inside the lane, and the ``kura_tes`` view read setup 10.5 to 14.9 ps kinder
+at SS, since it was written with ideal clock ports. With the top's clock ports
+driven at the ``BUFx4`` slew and the guards above (V5), every group reads no
+kinder than flat at SS and FF: the largest excess left is -0.5 ps (lane hold,
+SS), -0.8 ps (lane hold, FF), -0.5 ps (lane setup, FF) and -0.9 ps (top
+setup, SS), and ``make view-outputs`` passes.

@@ -44,8 +44,7 @@ def main():
             name = f"{corner} {key[0]} {key[1]} ({key[2]})"
             if hold_excess > args.tolerance:
                 failures.append(f"{name}: the view's earliest output is {hold_excess:.1f} ps later than flat")
-            # Setup is signed off at SS alone, so the late side counts there only.
-            if corner == "SS" and setup_excess > args.tolerance:
+            if setup_excess > args.tolerance:
                 failures.append(f"{name}: the view's latest output is {setup_excess:.1f} ps earlier than flat")
     for failure in failures:
         print(f"view_outputs: failed: {failure}")

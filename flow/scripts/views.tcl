@@ -35,11 +35,15 @@ if {$::env(VIEWS_SPEF) ne ""} {
 if {[info exists ::env(VIEWS_CLOCK_TRANSITION)]} {
   set clock_transition [dict get $::env(VIEWS_CLOCK_TRANSITION) $corner]
   foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      set_input_transition $clock_transition [get_ports [get_full_name $source]]
+    set transition $clock_transition
+    if {[llength $clock_transition] > 1} {
+      set transition [dict get $clock_transition [get_name $clock]]
     }
+    foreach source [get_property $clock sources] {
+      set_input_transition $transition [get_ports [get_full_name $source]]
+    }
+    puts "views: [get_name $clock] port driven at $transition ps"
   }
-  puts "views: clock ports driven at $clock_transition ps"
 }
 
 # Write the Liberty view and abstract
@@ -88,7 +92,47 @@ foreach clock [all_clocks] {
   }
 }
 
-# Copy each clock-to-output arc as an early arc
+# Move an arc's delay tables by an edge's shift, as an early arc if asked
+proc shift_arc {block shifts early} {
+  set table ""
+  set result {}
+  foreach line $block {
+    regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)} $line -> table
+    if {$early && [regexp {^\s*timing_type : } $line]} {
+      lappend result $line [regsub {timing_type : .*$} $line {sdf_cond : "early";}]
+      continue
+    }
+    if {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head values tail]} {
+      set shift [dict get $shifts [dict get {cell_rise rise cell_fall fall} $table]]
+      if {$shift != 0} {
+        set shifted {}
+        foreach value [split $values ,] {
+          lappend shifted [format %.5f [expr {[string trim $value] + $shift}]]
+        }
+        set line "$head[join $shifted ,]$tail"
+      }
+    }
+    lappend result $line
+  }
+  return $result
+}
+
+# Guards on the output arcs
+# Flat timing read the lanes' earliest outputs up to 2.3 ps before their views' early arcs, and the
+# latest outputs up to 5.8 ps after the views at FF (lanes) and 5.8 and 14.3 ps at SS and FF (top),
+# where the clock cells' own aging derate lengthens the tree inside the arc (runs V2 and V5). Each
+# guard moves its arcs by the corner's figure rounded up.
+set early_guard 0.0
+set late_guard 0.0
+if {[info exists ::env(VIEWS_EARLY_GUARD)]} {
+  set early_guard [dict get $::env(VIEWS_EARLY_GUARD) $corner]
+}
+if {[info exists ::env(VIEWS_LATE_GUARD)]} {
+  set late_guard [dict get $::env(VIEWS_LATE_GUARD) $corner]
+}
+puts "views: output arcs guarded by $early_guard ps early and $late_guard ps late"
+
+# Copy each clock-to-output arc as an early arc, and guard both
 set file [open $view_file]
 set lines [split [read $file] "\n"]
 close $file
@@ -114,47 +158,36 @@ foreach line $lines {
   if {$depth > 0} {
     continue
   }
-  lappend output {*}$block
   set text [join $block "\n"]
-  if {[regexp {timing_type : (rising|falling)_edge;} $text] && [regexp {related_pin : "([^"]+)";} $text -> clock_pin]} {
-    if {![dict exists $output_ports $pin] || ![dict exists $clock_sources $clock_pin]} {
-      error "views: no output port $pin or clock at $clock_pin"
-    }
-    set port [dict get $output_ports $pin]
-    set drivers {}
-    foreach net [get_nets -quiet $pin] {
-      lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
-    }
-    if {[llength $drivers] != 1} {
-      error "views: output $pin has [llength $drivers] drivers, so its early arc would not be exact"
-    }
-    set spread [arrival_spread [dict get $clock_sources $clock_pin] $port]
-    if {![dict exists $spread rise] || ![dict exists $spread fall]} {
-      error "views: output $pin has a clock arc but no timed path from $clock_pin"
-    }
-    if {max([dict get $spread rise], [dict get $spread fall]) >= 0.01} {
-      set table ""
-      set early {}
-      foreach block_line $block {
-        regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)} $block_line -> table
-        if {[regexp {^\s*timing_type : } $block_line]} {
-          lappend early $block_line [regsub {timing_type : .*$} $block_line {sdf_cond : "early";}]
-          continue
-        }
-        if {$table in {cell_rise cell_fall} && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $block_line -> head values tail]} {
-          set shift [dict get $spread [dict get {cell_rise rise cell_fall fall} $table]]
-          set shifted {}
-          foreach value [split $values ,] {
-            lappend shifted [format %.5f [expr {[string trim $value] - $shift}]]
-          }
-          set block_line "$head[join $shifted ,]$tail"
-        }
-        lappend early $block_line
-      }
-      lappend output {*}$early
-      set widest [expr {max($widest, [dict get $spread rise], [dict get $spread fall])}]
-      incr early_arcs
-    }
+  if {![regexp {timing_type : (rising|falling)_edge;} $text] || ![regexp {related_pin : "([^"]+)";} $text -> clock_pin]} {
+    lappend output {*}$block
+    set block {}
+    continue
+  }
+  if {![dict exists $output_ports $pin] || ![dict exists $clock_sources $clock_pin]} {
+    error "views: no output port $pin or clock at $clock_pin"
+  }
+  set port [dict get $output_ports $pin]
+  set drivers {}
+  foreach net [get_nets -quiet $pin] {
+    lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+  }
+  if {[llength $drivers] != 1} {
+    error "views: output $pin has [llength $drivers] drivers, so its early arc would not be exact"
+  }
+  set spread [arrival_spread [dict get $clock_sources $clock_pin] $port]
+  if {![dict exists $spread rise] || ![dict exists $spread fall]} {
+    error "views: output $pin has a clock arc but no timed path from $clock_pin"
+  }
+  lappend output {*}[shift_arc $block [dict create rise $late_guard fall $late_guard] 0]
+  set early_shift [dict create]
+  foreach edge {rise fall} {
+    dict set early_shift $edge [expr {-[dict get $spread $edge] - $early_guard}]
+  }
+  if {max(-[dict get $early_shift rise], -[dict get $early_shift fall]) >= 0.01} {
+    lappend output {*}[shift_arc $block $early_shift 1]
+    set widest [expr {max($widest, -[dict get $early_shift rise], -[dict get $early_shift fall])}]
+    incr early_arcs
   }
   set block {}
 }

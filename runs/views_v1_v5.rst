@@ -1,4 +1,4 @@
-Views against flat timing, runs V1 to V4
+Views against flat timing, runs V1 to V5
 ========================================
 
 A Liberty view written by ``write_timing_model`` gives each output one
@@ -203,6 +203,51 @@ The worst lane-hop hold path runs from a lane into the top, where no lane
 pin uncertainty applies, and reads 1.9 ps (SS) and 1.3 ps (FF) kinder than
 flat, in line with the lane outputs' excess in V2. Flat timing stays the
 judge of these paths.
+
+Clock port slew and guards (V5)
+-------------------------------
+
+V2 left two excesses. The lanes' earliest outputs read up to 2.3 ps later on
+the views than flat (part of it from the short wires that flat timing leaves
+out inside the lane), and the top's view read its latest outputs up to
+14.9 ps earlier at SS, since the top's views were written with ideal clock
+ports while its SDC drives them from a ``BUFx4``. On R22's top that driver
+gives the ports a slew of 28.8 ps (``gclk``) and 21.0 ps (``sclk``) at SS,
+19.1 and 14.1 ps at TT, and 14.2 and 10.7 ps at FF. The top's views are now
+written with the ports driven at 29 and 21, 19 and 14, and 14 and 11 ps,
+which took the top's excess at SS to 5.8 ps. At FF the clock cells'
+capture-aging derate (1.04) lengthens the tree inside every arc, which a
+view, derated as data, cannot follow: 14.3 ps at the top and 5.8 ps at the
+lanes.
+
+The views stage now moves the early arcs earlier and the late arcs later by a
+guard a corner, each figure rounded up: lanes 3 ps early at every corner and
+6 ps late at FF; the top 6 ps late at SS and TT and 15 ps late at FF. The check
+now judges the late side at FF too. On R22's databases, with V2's flat
+reports, it passes (largest excess over flat, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Hold SS
+     - Hold FF
+     - Setup SS
+     - Setup FF
+   * - lanes
+     - -0.5
+     - -0.8
+     - -3.8
+     - -0.5
+   * - top
+     - -4.2
+     - -2.4
+     - -0.9
+     - -1.4
+
+::
+
+    view_outputs: PASS
 
 Not run
 -------

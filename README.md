@@ -78,13 +78,12 @@ own check was seen to fail on a bad input (record of the own checks under
 
 Open, each with its figure and cause:
 
-- The views now carry an early clock-to-output arc on every output, and
-  the lane pins' hold uncertainty is 13 ps instead of 25 ps (runs V1 to V4
-  on R22's databases). The top has not been rebuilt with them, which is
-  left to the release run. `make view-outputs` still fails: the lane's
-  outputs read hold up to 2.3 ps kinder than flat timing, and the top's view
-  reads setup up to 14.9 ps kinder at SS, likely from its ideal clock ports.
-  Flat timing remains the judge of the paths between the levels.
+- The views now carry an early clock-to-output arc on every output, the
+  top's views are written at its clock ports' driven slew, and every output
+  arc carries a guard a corner; no view then reads kinder than flat timing on
+  R22's databases (`make view-outputs`, run V5), and the lane pins' hold
+  uncertainty is 13 ps instead of 25 ps (V3). The top has not been built on
+  these views yet, which is left to the release run.
 - Hold margins are thin at FF: +7.4 ps in the lane (SO37) and +8.6 ps at the
   top (SO39), each against the 8 ps uncertainty already in the figure. Flat
   timing reads +9.6 ps of hold at SS on `scan_in[62]`, where the top's
