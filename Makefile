@@ -276,7 +276,8 @@ lane-inputs: $(FLAT_INPUTS) $(BUILD)/kura_lane/views/kura_lane.lef
 	  --margin $$(( $(LANE_PIN_HOLD_UNCERTAINTY) - 8 ))
 
 # Clock to output of both levels, views against flat
-# A view may read no output later than flat timing at its earliest, nor earlier at its latest.
+# A view may read no output later than flat timing at its earliest, nor earlier at its latest. Both
+# sides read the stock SEQ files, as the views are written from them.
 VIEWS_LANE ?= $(BUILD)/kura_lane/views
 VIEWS_TOP ?= $(BUILD)/handoff/kura_tes
 VIEW_OUTPUTS_TOLERANCE ?= 0.5
@@ -284,7 +285,7 @@ VIEW_OUTPUTS_TOLERANCE ?= 0.5
 .PHONY: view-outputs
 view-outputs: $(FLAT_INPUTS) $(VIEWS_LANE)/kura_lane_SS.lib $(VIEWS_LANE)/kura_lane_FF.lib $(VIEWS_TOP)/kura_tes_SS.lib $(VIEWS_TOP)/kura_tes_FF.lib
 	status=0; for corner in SS FF; do for source in views flat; do \
-	  $(call hier_check,view_outputs.tcl,view_outputs_$${source}_$$corner,SIGNOFF_CORNER=$$corner VIEW_OUTPUTS_SOURCE=$$source LANE_VIEWS=$(VIEWS_LANE) TOP_VIEWS=$(VIEWS_TOP) OPENROAD_EXE=$$(command -v sta)) || status=1; \
+	  $(call hier_check,view_outputs.tcl,view_outputs_$${source}_$$corner,SIGNOFF_CORNER=$$corner VIEW_OUTPUTS_SOURCE=$$source LANE_VIEWS=$(VIEWS_LANE) TOP_VIEWS=$(VIEWS_TOP) OPENROAD_EXE=$$(command -v sta) SEQ_LIBERTY_DIR=) || status=1; \
 	done; done; [ $$status = 0 ] && python3 flow/checks/view_outputs_compare.py --reports $(HIER_HOME)/reports \
 	  --tolerance $(VIEW_OUTPUTS_TOLERANCE)
 
@@ -302,10 +303,10 @@ signoff-summary:
 HANDOFF := $(BUILD)/handoff
 include flow/handoff_sdc.mk
 
-# The SDC read-back and the clock sinks need the copied netlists and SPEF, which make learns of
-# only in a new run.
+# The SDC read-back, the clock sinks and the views against flat timing need the copied netlists,
+# SPEF and views, which make learns of only in a new run.
 handoff: $(HANDOFF)/kura_lane/kura_lane.gds $(HANDOFF)/kura_tes/kura_tes.gds handoff-reports
-	$(MAKE) --no-print-directory handoff-sdc handoff-clocks
+	$(MAKE) --no-print-directory handoff-sdc handoff-clocks view-outputs
 
 $(HANDOFF)/kura_lane/kura_lane.gds: $(BUILD)/kura_lane/views/kura_lane.lef
 	mkdir -p $(dir $@)

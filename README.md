@@ -136,7 +136,7 @@ sign-off runs of both levels. It takes about 16 minutes (15 min 21 s on 69b45ac)
 | `make lane-views` | the lane's abstract and Liberty views at SS, TT and FF, from the routed lane, one corner a session |
 | `make handoff` | under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; SDC by mode (func, shift) and corner (SS, FF), each read back on the netlist and SPEF (`make handoff-sdc`), with the clocks that reach each register counted (`make handoff-clocks`); the derate and limit scripts; the SEQ Liberty copies for shift mode; aging timing reports and clock-layer reports (`make handoff-reports`) |
 | `make flat-timing hier-clock lane-inputs slvt-share utilization-check` | the hierarchy checks on the final databases |
-| `make view-outputs` | clock to output of both levels' views against flat timing, at SS and FF, after `make handoff` |
+| `make view-outputs` | clock to output of both levels' views against flat timing, at SS and FF (run by `make handoff`) |
 | `make scan-sim`, `make lane-clock-layers top-clock-layers` | scan shift through every chain; clock wire by layer |
 | `make lane`, `make top` | a level through placement (`lane-synth` and so on for one stage) |
 | `make pictures` | the layout pictures under `runs/` |
