@@ -25,7 +25,13 @@ threads), then ran `signoff run --release` at both levels and
 - Every project check passes on R22, and `make handoff` wrote every
   hand-off item, its eight SDCs read back with PASS.
 
-The commits after 8359e61 change records and notes only.
+Release 1.1 is in preparation and not declared. It changes the flow after
+8359e61 at three points: the cell mirroring runs in a session of its own,
+so that clean builds repeat (probes Q15 to Q18); the own timing sessions read
+the clock gates' Liberty as sign-off does, so that shift mode times every
+register (runs H1 to H5); and the views carry early and guarded
+clock-to-output arcs, so that no view reads kinder than flat timing (runs V1
+to V5). The figures below are release 1.0's until its release run.
 
 The RTL is frozen at commit fe7962b, the last commit that changed `rtl/`.
 After the freeze an RTL change needs a reason from a report, a review or a
@@ -100,11 +106,12 @@ Open, each with its figure and cause:
   predates this, so its shift reports leave 5,319 of the lane's registers
   untimed, and its shift SDCs take their reference pins from the clocked
   registers only.
-- Runs at a fixed thread count need not repeat to the bit. R22's lane is the
-  same netlist as R20's, while R21's, from a run that was stopped and
-  started again, parted from both in the tree stage. The top of R22 differs
-  from R21's, which was built on that other lane; built again from R22's
-  placement (probe Q14) it gave the same final netlist and DEF.
+- Two clean builds of release 1.0 gave two different lanes (R20 and R22
+  against R21 and a build on a second machine), since the tree stage's cell
+  mirroring broke ties by memory order. The mirroring now runs in a session
+  of its own, and the tree stage gave one database in every probe (Q15 to
+  Q18). Two clean builds side by side are still to be compared, in the
+  release run of release 1.1.
 - Some surviving mutants are reached by no port-level test. They are listed,
   with the reasons, in the record of the function checks under `runs/`.
 - `duplicates` finds the four lane instances of `kura_tes` written out by
