@@ -212,3 +212,14 @@ changed the plan or the flow, and each names the test or run that covers it. The
        13 ps (runs V2, V3 and V5).
      - ``make view-outputs`` and ``make lane-inputs`` (runs V1 to V5 on
        R22's databases; to be run in the release run)
+   * - P6
+     - Two clean builds of one commit gave two different blocks (R20 and R22
+       against R21 and a build on a second machine), with the top's setup
+       margin at +33.2 or +11.7 ps, so the README could not say which one a
+       user gets. The lanes parted in the tree stage's cell mirroring, which
+       breaks ties by the order of objects in memory.
+     - medium
+     - The placement and tree stages run ``optimize_mirroring`` in a session
+       of its own and copy the orientations back.
+     - probes Q15 to Q18; two clean builds side by side in the release run
+       of release 1.1: to be run
