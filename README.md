@@ -134,7 +134,7 @@ It runs the model's self-tests, the four-state reset run, the function checks
 of `signoff` (lock, design, bench, mutants and coverage) at both levels, the
 flow through placement of the lane and the top (the top on early lane views
 from the placed lane) with the flow and floorplan checks, and the early
-sign-off runs of both levels. It takes about 16 minutes (15 min 21 s on 69b45ac). Other targets:
+sign-off runs of both levels. It takes about 15 minutes (13 min 35 s on a3492e1). Other targets:
 
 | Target | What it does |
 |---|---|
