@@ -221,5 +221,6 @@ changed the plan or the flow, and each names the test or run that covers it. The
      - medium
      - The placement and tree stages run ``optimize_mirroring`` in a session
        of its own and copy the orientations back.
-     - probes Q15 to Q18; two clean builds side by side in the release run
+     - probes Q15 to Q18 and run R23 (the lane equal to the second
+       machine's build); two clean builds side by side in the release run
        of release 1.1: to be run

@@ -84,7 +84,7 @@ the bit. ``optimize_mirroring`` breaks ties by the order of its
 objects in memory, which after a stage's threaded repair changes from run to
 run, and up to release 1.0 the lanes of clean builds parted there (R10 and
 R11, R12 and R13, R21 and R22: 279,479.0 against 279,479.3 um of wire after
-the tree stage). The record of probes Q15 to Q18 gives the evidence.
+the tree stage). The record of probes Q15 to Q18 and run R23 gives the evidence.
 
 ``LANE_VIEWS_FROM=place`` writes early
 lane views from the placed lane, so that the top can be placed without

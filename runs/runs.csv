@@ -115,3 +115,4 @@ V2,2026-12-25,b5528f6,both,lane views from R22's routed lane and top views from 
 V3,2026-12-25,b5528f6 (margin from cf42461),both,lane-inputs on R22's databases with V2's lane views,,,2.9 (views above flat SS) / 2.5 (FF),,,,"lane-inputs PASS at the 5 ps margin of 13 ps lane pin uncertainty: hops from lane to lane 1.5 to 6.2 ps below flat (16.1 / 8.2 ps above in R22); largest excess u_lane1 scan_in[3] from the top, 2.9 ps at SS and 2.5 ps at FF"
 V4,2026-12-25,b5528f6,kura_tes,"top alone on V2's lane views, hand-off timing reports func SS and FF",33.2 (SS),0.0,17.1 (SS) / 8.6 (FF),,,,"lane hops: setup +38.6 ps at SS as on R22's views; hold +17.5 ps at SS (33.8 on R22's views, 15.6 flat) and +10.6 ps at FF (19.3 on R22's views, 9.3 flat)"
 V5,2026-12-25,c2f18db (working tree),both,views again from R22's routed levels with the top's clock ports at the BUFx4 slew and output arc guards; make view-outputs on V2's flat reports,,,,,,,"top clock port slew from R22's SDC driver: gclk 28.8 / 19.1 / 14.2 ps and sclk 21.0 / 14.1 / 10.7 ps at SS / TT / FF; the top's setup excess at SS fell from 14.9 to 5.8 ps with the slew alone; with guards (lanes 3 ps early, 6 ps late at FF; top 6 / 6 / 15 ps late) every group reads no kinder than flat: largest excess -0.5 ps (lane hold SS), -0.8 (lane hold FF), -0.5 (lane setup FF), -0.9 (top setup SS); view_outputs: PASS"
+R23,2026-12-25,918f0b0,kura_lane,GDS from a clean clone (make lane-final),33.8 (flow),0.0,12.5 (SS) / 4.0 (FF) (flow),,,16994,"eight threads, 18:56 to 19:54 beside other work; 4_place.odb 341d9f787a0f and 4_cts.odb 345399a03b86 as in Q17 and Q18; final netlist md5 a2ffcc12c79f3073264fef3d1d46ebe4 and DEF md5 4de45dbfaf68388f3af50ac40734a615, byte-identical to R21's and to the second machine's build of 49ccabb"

@@ -1,5 +1,5 @@
-Repeatable builds, probes Q15 to Q18
-====================================
+Repeatable builds, probes Q15 to Q18 and run R23
+================================================
 
 Release 1.0 was built twice more from clean checkouts of one commit. R21 on
 this machine and a later build on a second machine of the same kind gave the
@@ -78,8 +78,25 @@ mirroring in the stage's own session can change its result.
 Every later stage of the lane repeated exactly in the earlier builds once its
 input was the same: R20 and R22 from one tree database, and R21 and the
 second machine from the other, gave byte-identical final netlists and DEFs.
-The lane should therefore come out as R21's from now on. The top's stages
-had repeated from one placement in probe Q14.
+The top's stages had repeated from one placement in probe Q14.
+
+Run R23 built the lane from a clean clone of 918f0b0, which holds the fix, to
+GDS (``make lane-final`` at eight threads, 58 min beside other work). Its
+placed and tree databases are those of Q18 and Q17, and its final files match
+R21's and the second machine's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - R23
+     - Second machine (49ccabb)
+   * - ``6_final.v``
+     - a2ffcc12c79f3073264fef3d1d46ebe4
+     - a2ffcc12c79f3073264fef3d1d46ebe4
+   * - ``6_final.def``
+     - 4de45dbfaf68388f3af50ac40734a615
+     - 4de45dbfaf68388f3af50ac40734a615
 
 Not yet shown
 -------------
