@@ -193,8 +193,8 @@ changed the plan or the flow, and each names the test or run that covers it. The
        the copies, and ``make handoff-clocks`` counts the clocks that reach
        each register with every hand-off SDC.
      - ``make handoff-reports`` and ``make handoff-clocks`` (runs H2 and H4
-       on R22's databases: no register without a clock); the release run's
-       ``make handoff``: to be run in the release run
+       on R22's databases; release run R24: no register without a clock in
+       the twelve reports or the eight clock sessions)
    * - P5
      - Views must read no kinder than flat timing, but a view's
        clock-to-output arc gives every output the delay of its latest path,
@@ -211,7 +211,8 @@ changed the plan or the flow, and each names the test or run that covers it. The
        kinder than flat, and the lane pins' hold uncertainty falls to
        13 ps (runs V2, V3 and V5).
      - ``make view-outputs`` and ``make lane-inputs`` (runs V1 to V5 on
-       R22's databases; to be run in the release run)
+       R22's databases; release run R24: both PASS, views below flat at every
+       lane input, smallest output margin 0.0 ps)
    * - P6
      - Two clean builds of one commit gave two different blocks (R20 and R22
        against R21 and a build on a second machine), with the top's setup
@@ -222,5 +223,5 @@ changed the plan or the flow, and each names the test or run that covers it. The
      - The placement and tree stages run ``optimize_mirroring`` in a session
        of its own and copy the orientations back.
      - probes Q15 to Q18 and run R23 (the lane equal to the second
-       machine's build); two clean builds side by side in the release run
-       of release 1.1: to be run
+       machine's build); release run R24 and second build R25, side by
+       side: final netlists and DEFs of both levels byte-identical

@@ -98,9 +98,9 @@ R21's and the second machine's:
      - 4de45dbfaf68388f3af50ac40734a615
      - 4de45dbfaf68388f3af50ac40734a615
 
-Not yet shown
--------------
+Two clean builds side by side
+-----------------------------
 
-Two clean builds of one commit run side by side, compared at both levels
-with each other and with the second machine's md5 sums, belong to the release
-run of release 1.1 and are recorded there.
+The release run R24 and a second clean build R25 of b2267dd, run side by side
+on one machine, gave byte-identical final netlists and DEFs at both levels,
+and the same lane as the second machine (record of the release run R24).

@@ -116,3 +116,10 @@ V3,2026-12-25,b5528f6 (margin from cf42461),both,lane-inputs on R22's databases 
 V4,2026-12-25,b5528f6,kura_tes,"top alone on V2's lane views, hand-off timing reports func SS and FF",33.2 (SS),0.0,17.1 (SS) / 8.6 (FF),,,,"lane hops: setup +38.6 ps at SS as on R22's views; hold +17.5 ps at SS (33.8 on R22's views, 15.6 flat) and +10.6 ps at FF (19.3 on R22's views, 9.3 flat)"
 V5,2026-12-25,c2f18db (working tree),both,views again from R22's routed levels with the top's clock ports at the BUFx4 slew and output arc guards; make view-outputs on V2's flat reports,,,,,,,"top clock port slew from R22's SDC driver: gclk 28.8 / 19.1 / 14.2 ps and sclk 21.0 / 14.1 / 10.7 ps at SS / TT / FF; the top's setup excess at SS fell from 14.9 to 5.8 ps with the slew alone; with guards (lanes 3 ps early, 6 ps late at FF; top 6 / 6 / 15 ps late) every group reads no kinder than flat: largest excess -0.5 ps (lane hold SS), -0.8 (lane hold FF), -0.5 (lane setup FF), -0.9 (top setup SS); view_outputs: PASS"
 R23,2026-12-25,918f0b0,kura_lane,GDS from a clean clone (make lane-final),33.8 (flow),0.0,12.5 (SS) / 4.0 (FF) (flow),,,16994,"eight threads, 18:56 to 19:54 beside other work; 4_place.odb 341d9f787a0f and 4_cts.odb 345399a03b86 as in Q17 and Q18; final netlist md5 a2ffcc12c79f3073264fef3d1d46ebe4 and DEF md5 4de45dbfaf68388f3af50ac40734a615, byte-identical to R21's and to the second machine's build of 49ccabb"
+R25,2026-12-25,b2267dd,both,GDS of both levels from a second clean clone beside release run R24 (make lane-final top-final),19.1 (top flow),0.0,21.3 (SS) / 8.2 (FF) (top flow),0,0,98561,"eight threads, 19:49 to 21:33, side by side with R24 on one machine; final netlists and DEFs of both levels byte-identical to R24's (lane 6_final.v a2ffcc12c79f3073264fef3d1d46ebe4 and DEF 4de45dbfaf68388f3af50ac40734a615, as on the second machine; top 6_final.v ec2f61f3db495787bf94cb740ecdd6d5 and DEF 9cef485939388d9ae5150654a4715b08); SPEF differ only in the date line and GDS only in time-stamp records (182 and 230); global-route and later intermediate databases differ as files with logs equal apart from CPU times"
+R24,2026-12-25,b2267dd,both,release run of release 1.1: make signoff from a clean clone in one uninterrupted run (2 h 32 min) then make handoff and make pictures,18.0 (top sign-off),0.0,8.8 (top sign-off),0,0,98561,"release 1.1; eight stage threads, side by side with R25; lane GDS at 1 h 1 min, top GDS at 1 h 45 min; every line of make signoff-summary PASS; final netlists and DEFs of both levels byte-identical to R25's; lane equal to the second machine's build of 49ccabb"
+SO41,2026-12-25,b2267dd,kura_lane,sign-off (whole run) on R24,34.8,0.0,8.9,0,0,16994,"SIGNOFF PASS: 28 checks; skew 61.0 ps; latency 352.9 ps; clock slew 30.5 ps; port skew 31.2 ps; IR 0.57%; 26.99 mW; 55663 cells; recorded"
+SO42,2026-12-25,b2267dd,kura_lane,sign-off with --release on R24,34.8,0.0,8.9,0,0,16994,SIGNOFF PASS: 29 checks with the release bars (record: 18 of 18 figures)
+SO43,2026-12-25,b2267dd,kura_tes,sign-off (whole run) on R24,18.0,0.0,8.8,0,0,98561,"SIGNOFF PASS: 29 checks (workload 11.42 against 16.4; die area); worst setup out_ready into u_output_buffer.out_data[226]; skew 70.2 ps; latency 467.6 ps; clock slew 22.2 ps; port skew 36.0 ps; IR 0.74%; 158.00 mW; 38983 cells; recorded"
+SO44,2026-12-25,b2267dd,kura_tes,sign-off with --release on R24,18.0,0.0,8.8,0,0,98561,SIGNOFF PASS: 30 checks with the release bars (record: 19 of 19 figures)
+R24 checks,2026-12-25,b2267dd,both,own checks on R24 and make handoff,23.4 (flat SS),0.0,21.3 (flat SS) / 8.8 (flat FF),,,98561,"every own check passes: flat timing setup +23.4 ps and hold +21.3 ps at SS and +8.8 ps at FF; lane clock pins within 7.6 / 4.8 ps; hier-clock gclk skew 79.7 ps at SS and 50.9 ps at FF (insertion 514.6 ps) and sclk 31.7 / 24.3 ps; lane-inputs PASS (views below flat at every input, by at least 5.3 ps at SS and 4.6 ps at FF; margin 5 ps); clock layers 94.1% and 93.1%; SLVT 9.7% and 12.1%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; make handoff: eight SDCs read back with PASS, no register without a clock in the twelve timing reports or the eight clock sessions, view-outputs PASS (smallest margin 0.0 ps on the top's out_* setup at SS)"

@@ -297,8 +297,10 @@ Checks on bad inputs (H3)
 Not covered
 -----------
 
-The release run has not run these targets yet, and R22's hand-off folder is
-unchanged. ``make flat-timing`` was not run with the copies. It times func
+These runs left R22's hand-off folder unchanged. The release run R24 ran
+every target above on its own databases, with no register left without a
+clock (record of the release run R24). ``make flat-timing`` was not run with
+the copies in these runs. It times func
 mode, where the reports above show no change. The lane's views are written
 from the stock files by the views stage, which was left as it is. The top
 takes each view's clock pin as one register, so this changes no count at the

@@ -252,7 +252,8 @@ reports, it passes (largest excess over flat, ps):
 Not run
 -------
 
-The top was not rebuilt with the new views and the 13 ps uncertainty, so
-``make flat-timing``, ``make lane-inputs``, ``make view-outputs`` and the
-top's sign-off on a top built that way are to be run in the release run. The
-TT views were written but not measured, since no check runs at TT.
+These runs did not rebuild the top with the new views and the 13 ps
+uncertainty. The release run R24 did, and there ``make flat-timing``,
+``make lane-inputs``, ``make view-outputs`` and the top's sign-off all
+passed (record of the release run R24). The TT views were written but not
+measured, since no check runs at TT.
