@@ -9,12 +9,13 @@ shader cluster's crossbar on ``sclk`` and enters on the west edge. Its output
 stream goes to the adjacent primitive setup unit on ``gclk`` and leaves on the
 east edge. Clocks, resets and scan enter at the north centre.
 
-The figures on this page come from run R22, the release run of release 1.0:
-the routed databases of both levels built from a clean checkout of commit
-8359e61, its sign-off runs SO37 (lane) and SO39 (top), and its ``make
-handoff``. The shift-mode figures under "Clock gates in shift mode" come from
-runs H2 and H4, which ran the hand-off reports and SDCs again on R22's
-databases with the SEQ copies.
+The delivered views, netlists and SDCs are those of run R24, the release run
+of release 1.1 (commit b2267dd, sign-off runs SO41 and SO43, and its ``make
+handoff``). Each figure on this page names its run. Figures marked R22 come
+from the release run of release 1.0 (commit 8359e61). Its floorplan, pins and
+clock trees are built by the same scripts, while its top was built on the
+older views. The shift-mode figures under "Clock gates in shift mode" come
+from runs H2 and H4 on R22's databases and from R24's hand-off.
 
 Pins
 ----
@@ -571,26 +572,24 @@ tree inside every arc, which a view, derated as data, does not follow.
 How the lanes were signed off
 -----------------------------
 
-The lane was signed off alone against its own budgets (SO37, SIGNOFF PASS).
-The top's sign-off times the four lanes by their Liberty views, with the
-lane's derates in their check arcs and an early arc on every output. Views
-written from R22's routed lane in this form were measured against flat timing
-on R22's databases (runs V1 to V5). On the hops from lane to lane they read
-hold 1.5 to 6.2 ps worse than flat timing, where R22's views, with one
-clock-to-output arc, read it up to 16.1 ps better at SS and 8.2 ps at FF. The
-largest excess left at a lane input is 2.9 ps at SS and 2.5 ps at FF, on a
-scan input driven from the top, and it comes from the check arcs. The top's
-hold ECO repairs the lanes' inputs against 13 ps of hold uncertainty on their
-clock pins, which is the SDC's 8 ps, that excess rounded up to 3 ps, and 2 ps
-for its change from one build to the next. ``make lane-inputs`` holds the
-excess to the 5 ps above the SDC's uncertainty. Flat timing is the judge of the
-paths between the top and the lanes: both levels' final netlists and
-parasitics, linked as one design, with the top's SDC and the derates of the
-corner (``make flat-timing``, ``flow/checks/flat_timing.tcl``). Note that the
-top's build reads the lane views, so the figures of the table below are R22's,
-built with the older views and 25 ps at the lane pins.
+The lane was signed off alone against its own budgets (SO41, SIGNOFF PASS).
+The top's sign-off (SO43) times the four lanes by their Liberty views, with
+the lane's derates in their check arcs and an early, guarded arc on every
+output. Views in this form were first measured against flat timing on R22's
+databases (runs V1 to V5), where R22's views, with one clock-to-output arc,
+had read hold up to 16.1 ps better than flat at SS and 8.2 ps at FF. In R24
+the views read hold at every lane input below flat timing, by 5.3 to 20.5 ps
+at SS and 4.6 to 10.5 ps at FF. The top's hold ECO repairs the lanes' inputs
+against 13 ps of hold uncertainty on their clock pins, which is the SDC's
+8 ps, the largest excess measured on R22 (2.9 ps at SS, on a scan input
+driven from the top) rounded up to 3 ps, and 2 ps for its change from one
+build to the next. ``make lane-inputs`` holds the excess to the 5 ps above
+the SDC's uncertainty. Flat timing is the judge of the paths between the top
+and the lanes: both levels' final netlists and parasitics, linked as one
+design, with the top's SDC and the derates of the corner
+(``make flat-timing``, ``flow/checks/flat_timing.tcl``).
 
-.. list-table:: Hops between the levels, flat timing (R22, worst slack in ps)
+.. list-table:: Hops between the levels, flat timing (R24, worst slack in ps)
    :header-rows: 1
 
    * - Hop
@@ -598,24 +597,26 @@ built with the older views and 25 ps at the lane pins.
      - Hold, SS
      - Hold, FF
    * - top into the lanes
-     - +55.9
-     - +146.4
-     - +65.3
+     - +68.9
+     - +146.5
+     - +65.0
    * - lane into the next lane
-     - +246.2
-     - +157.5
-     - +75.9
+     - +253.8
+     - +172.8
+     - +84.7
    * - lanes into the top
-     - +235.6
-     - +15.6
-     - +9.3
+     - +254.2
+     - +43.7
+     - +29.9
    * - whole block, ports included
-     - +22.5
-     - +9.6
-     - +8.6
+     - +23.4
+     - +21.3
+     - +8.8
 
-The lanes' clock pins lie within 5.9 ps of each other at SS and 3.7 ps at FF
-(R22, limit 10 ps).
+With the early arcs the top's hold repair sees the lanes' earliest outputs,
+and the hold from the lanes into the top rose from +15.6 ps at SS and +9.3 ps
+at FF (R22) to +43.7 ps and +29.9 ps. The lanes' clock pins lie within
+7.6 ps of each other at SS and 4.8 ps at FF (R24, limit 10 ps).
 
 ``make view-outputs`` compares every output group's earliest and latest
 clock-to-output on the views with flat timing, at SS and FF. On the views it
@@ -702,4 +703,7 @@ at SS, since it was written with ideal clock ports. With the top's clock ports
 driven at the ``BUFx4`` slew and the guards above (V5), every group reads no
 kinder than flat at SS and FF: the largest excess left is -0.5 ps (lane hold,
 SS), -0.8 ps (lane hold, FF), -0.5 ps (lane setup, FF) and -0.9 ps (top
-setup, SS), and ``make view-outputs`` passes.
+setup, SS), and ``make view-outputs`` passes. On the delivered views of R24
+it passes too. The largest excess there is 0.0 ps on the top's ``out_*``
+setup at SS, where view and flat timing both read 931.2 ps, then -0.4 ps on a
+lane's latest output at FF and -0.6 ps on a lane's earliest output at SS.
