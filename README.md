@@ -118,10 +118,13 @@ Open, each with its figure and cause:
 - `duplicates` finds the four lane instances of `kura_tes` written out by
   hand, where a generate loop would serve; they are left, since the bench,
   the flow and the sign-off configuration use the instance names. It also
-  pairs the corner library loading of the views, hand-off SDC and read-back
-  scripts, and a few clock-buffer steps of the upsizing script and the ECO
-  rounds; they were left apart, since a shared script restarts the stages of
-  both levels.
+  pairs the corner library loading of the views, hand-off SDC, read-back and
+  hand-off clock scripts, and a few clock-buffer steps of the upsizing script
+  and the ECO rounds; they were left apart, since a shared script restarts
+  the stages of both levels. Release 1.1 adds two more pairs, left for the
+  same reason and because they are scripts of the release commit: the design
+  loading of the views-against-flat and lane-inputs checks, and their two
+  comparison scripts.
 
 ## Building and testing
 
