@@ -8,7 +8,7 @@ order to primitive setup on a second 256-bit stream (`gclk`, 0.9 GHz). It is
 built for ASAP7 under long-life derates as a top level (`kura_tes`) with four
 copies of one hardened lane partition (`kura_lane`).
 
-![Routed top level, run R22](runs/kura_tes_route.png)
+![Routed top level, run R24](runs/kura_tes_route.png)
 
 ## Status: release 1.1, commit b2267dd, release run R24
 
