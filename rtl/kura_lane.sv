@@ -119,6 +119,8 @@ module kura_lane
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     lane_bank_ram u_bank (
       .clk(gclk),
+      .rst_n(lane_rst_n),
+      .test_en(test_en),
       .read_en(bank_read_en[bank]),
       .write_en(bank_write_en[bank]),
       .address(bank_address[bank]),

@@ -120,6 +120,7 @@ module kura_tes
     .gclk(gclk),
     .gclk_rst_n(fifo_read_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .rd_valid(beat_valid),
     .rd_data(beat_data),
     .rd_ready(beat_ready)
@@ -151,6 +152,7 @@ module kura_tes
   tes_header_queue u_header_queue (
     .gclk(gclk),
     .rst_n(gclk_rst_int_n),
+    .test_en(scan_en | test_mode),
     .wr_valid(header_write_valid),
     .wr_entry(header_write_entry),
     .wr_ready(header_write_ready),

@@ -5,6 +5,7 @@ module tes_header_queue
 (
   input  logic gclk,
   input  logic rst_n,
+  input  logic test_en,
   input  logic wr_valid,
   input  header_entry_t wr_entry,
   output logic wr_ready,
@@ -39,6 +40,8 @@ module tes_header_queue
 
   tes_header_ram u_ram (
     .clk(gclk),
+    .rst_n(rst_n),
+    .test_en(test_en),
     .read_en(ram_read),
     .write_en(ram_write),
     .address(ram_write ? write_pointer[5:0] : read_pointer[5:0]),

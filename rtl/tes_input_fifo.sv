@@ -9,6 +9,7 @@ module tes_input_fifo (
   input  logic gclk,
   input  logic gclk_rst_n,
   input  logic test_mode,
+  input  logic scan_en,
   output logic rd_valid,
   output logic [255:0] rd_data,
   input  logic rd_ready
@@ -109,12 +110,18 @@ module tes_input_fifo (
   end
 
   // Storage
+  // The write side's gate takes test_mode only, as the port gate does; the read side's gate also
+  // takes scan_en, as every gclk gate does.
   tes_fifo_ram u_ram (
     .wclk(sclk),
+    .wclk_rst_n(sclk_rst_n),
+    .wclk_test_en(test_mode),
     .write_en(write_en),
     .write_address(write_pointer[5:0]),
     .write_data(port_data),
     .rclk(gclk),
+    .rclk_rst_n(gclk_rst_n),
+    .rclk_test_en(scan_en | test_mode),
     .read_en(read_en),
     .read_address(read_pointer[5:0]),
     .read_data(rd_data)

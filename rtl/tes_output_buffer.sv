@@ -155,6 +155,8 @@ module tes_output_buffer
   // Beat store
   tes_out_ram u_out_ram (
     .clk(gclk),
+    .rst_n(rst_n),
+    .test_en(test_enable),
     .read_en(issue),
     .read_address(read_pointer),
     .read_data(read_data),

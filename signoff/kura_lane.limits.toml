@@ -49,3 +49,10 @@ fakeram_256x64 = 1.5
 [[goal]]
 figure = "die_area_um2"
 max = 16994
+
+# Power on the sustained workload at the typical corner. Release 1.1 measured 26.99 mW a lane, of which
+# the four banks' clock pins took about 9.7 mW on every edge, while each bank is read on at most a
+# quarter of the cycles at one multiply-add unit.
+[[goal]]
+figure = "power_mw"
+max = 22.0

@@ -99,3 +99,10 @@ max = 16.4
 [[goal]]
 figure = "die_area_um2"
 max = 98561
+
+# Power on the sustained workload at the typical corner, the top with its four lanes. Release 1.1
+# measured 158.0 mW, of which the top's seven macros' eleven clock pins took about 29 mW on every edge.
+# Four lanes at their bound leave 37 mW for the top's own logic and macros.
+[[goal]]
+figure = "power_mw"
+max = 125.0

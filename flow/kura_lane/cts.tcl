@@ -1,20 +1,18 @@
 # Lane clock plan
 
-# Take the bank clock pins off the tree
-# The builder would give macros a tree of their own, apart from their registers.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend macro_clock_pins [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
-  }
+# Take the bank clock gates off the tree
+# The builder would give them a tree of their own, apart from their registers. Each gate moves
+# beside its bank's clock pin and drives it through a buffer.
+source $::env(REPO_DIR)/flow/scripts/macro_gates.tcl
+set bank_gates [macro_gates $block]
+buffer_macro_gates $block $bank_gates
+set gate_clock_pins {}
+dict for {gate_name pins} $bank_gates {
+  set iterm [[$block findInst $gate_name] findITerm CLK]
+  lappend gate_clock_pins [list $iterm [$iterm getNet]]
+  $iterm disconnect
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+puts "cts: [llength $gate_clock_pins] bank clock gates taken off the tree"
 
 # Build the register tree
 # Small clusters keep the clock pins near the slew limit at SS. Dummy loads are left out, since
@@ -95,10 +93,63 @@ foreach net [$block getNets] {
 }
 puts "cts: $far_buffers far-end buffers on long branch nets"
 
-# Hang each bank on its leaf
-foreach entry $macro_clock_pins {
+# Hang each bank's gate one level above its leaf
+foreach entry $gate_clock_pins {
   lassign $entry iterm root_net
   set leaf [nearest_leaf $root_net $iterm]
-  $iterm connect $leaf
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]"
+  set feed $leaf
+  set leaf_driver [$leaf getFirstOutput]
+  if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+    set feed [[[$leaf_driver getInst] findITerm A] getNet]
+  }
+  $iterm connect $feed
+  puts "cts: [[$iterm getInst] getName]/CLK joins [$feed getName] above leaf [$leaf getName]"
+}
+
+# Move each gate to the level that brings its bank nearest the registers
+# A gate and its buffer took 60 to 100 ps, where a leaf buffer takes about 30 (run R26). The
+# target is 10 ps ahead of the registers' mean, since an early bank clock costs only setup into
+# the bank, which has hundreds of ps to spare.
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] gclk SS] * 1e12}]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] gclk] {
+  if {[string match */CLK [get_full_name $pin]]} {
+    lappend register_times [expr {[dict get $corners SS] * 1e12}]
+  }
+}
+set bank_target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - 10.0}]
+dict for {gate_name pins} $bank_gates {
+  set gate [$block findInst $gate_name]
+  set iterm [$gate findITerm CLK]
+  set macro_pin [lindex $pins 0]
+  set sta_pin [get_pins "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
+  set bank_time [expr {[dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] gclk SS] * 1e12}]
+  set gate_delay [expr {$bank_time - [net_arrival [$iterm getNet]]}]
+  set best [$iterm getNet]
+  set best_error 1e9
+  set net [nearest_leaf [[$block findBTerm gclk] getNet] $iterm]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set error [expr {abs([net_arrival $net] + $gate_delay - $bank_target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  puts [format "cts: %s/CLK on %s, bank at %.1f ps with the gate %.1f ps, estimated %.1f ps against %.1f" \
+    $gate_name [$best getName] $bank_time $gate_delay [expr {[net_arrival $best] + $gate_delay}] $bank_target]
 }

@@ -1,8 +1,20 @@
 # Top clock plan
 
-# Take SRAM and lane clock pins off the tree
-# The builder would give macros a tree of their own. The SRAMs join the register tree later, and
-# the lanes get a balanced tree below.
+# Put each SRAM clock gate beside its SRAM pins
+source $::env(REPO_DIR)/flow/scripts/macro_gates.tcl
+set sram_gates [macro_gates $block]
+buffer_macro_gates $block $sram_gates
+set gated_pins [dict create]
+dict for {gate_name pins} $sram_gates {
+  foreach pin $pins {
+    dict set gated_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $gate_name
+  }
+}
+
+# Take ungated SRAM and lane clock pins off the tree
+# The builder would give macros a tree of their own. Ungated SRAMs join the register tree later,
+# and the lanes get a balanced tree below. Gated SRAMs stay behind their gates, which take taps
+# as every gate does.
 set macro_clock_pins {}
 set lane_clock_pins {}
 foreach inst [$block getInsts] {
@@ -12,6 +24,9 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {![string match *clk [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[dict exists $gated_pins "[$inst getName]/[[$iterm getMTerm] getName]"]} {
       continue
     }
     if {[$master getName] eq "kura_lane"} {
@@ -176,7 +191,7 @@ set tree_nets [lmap net $tap_nets {$net getName}]
 foreach inst [$block getInsts] {
   if {[dict exists $gate_trees [$inst getName]]} {
     lappend tree_nets [dict get $gate_trees [$inst getName]]
-  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+  } elseif {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $sram_gates [$inst getName]]} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -284,7 +299,7 @@ foreach clock {gclk sclk} {
         continue
       }
       set values {}
-      foreach name [tree_registers [[$inst getFirstOutput] getNet]] {
+      foreach name [tree_registers [[$inst getFirstOutput] getNet] 1] {
         set name [string map {\\ ""} $name]
         if {[dict exists $times $name]} {
           lappend values [dict get $times $name]

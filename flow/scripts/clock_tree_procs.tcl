@@ -1,8 +1,8 @@
 # Clock tree procedures of the top
 
 # Find registers below a root
-# Only buffers and inverters are followed.
-proc tree_registers {net} {
+# Only buffers and inverters are followed. With macros set, SRAM clock pins count too.
+proc tree_registers {net {macros 0}} {
   set registers {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -19,7 +19,7 @@ proc tree_registers {net} {
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
         }
-      } elseif {[string match SDFH* $master_name]} {
+      } elseif {[string match SDFH* $master_name] || ($macros && [[$inst getMaster] isBlock])} {
         lappend registers [$iterm getName]
       }
     }

@@ -30,6 +30,7 @@ module tb_header_queue;
   tes_header_queue dut (
     .gclk(gclk),
     .rst_n(rst_n),
+    .test_en(1'b0),
     .wr_valid(wr_valid),
     .wr_entry(wr_entry),
     .wr_ready(wr_ready),

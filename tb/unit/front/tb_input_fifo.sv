@@ -42,6 +42,7 @@ module tb_input_fifo;
     .gclk(gclk),
     .gclk_rst_n(gclk_rst_n),
     .test_mode(1'b0),
+    .scan_en(1'b0),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
     .rd_ready(rd_ready)

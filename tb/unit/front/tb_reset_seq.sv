@@ -75,6 +75,7 @@ module tb_reset_seq;
     .gclk(gclk),
     .gclk_rst_n(fifo_read_rst_n),
     .test_mode(test_mode),
+    .scan_en(1'b0),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
     .rd_ready(rd_ready)

@@ -41,6 +41,7 @@ module tb_reset_xstate;
     .gclk(gclk),
     .gclk_rst_n(gclk_rst_int_n & ~gclk_flush),
     .test_mode(test_mode),
+    .scan_en(1'b0),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
     .rd_ready(rd_ready)
