@@ -78,10 +78,12 @@ proc nearest_leaf {root_net iterm} {
 source $::env(REPO_DIR)/flow/$::env(DESIGN_NAME)/cts.tcl
 
 # Time the built tree
-# The SDC read again moves the port budgets onto the registers' mean clock arrival.
+# The SDC read again moves the port budgets onto the register nearest the mean clock arrival at
+# both corners. Read it after the wire estimate, since on ideal wires it took a register 30 ps
+# ahead of the mean at FF, and the spine inputs got ten hold buffers each (run R26).
 set ::clock_tree_built 1
-read_sdc $constraints
 estimate_parasitics -placement
+read_sdc $constraints
 source $::env(REPO_DIR)/flow/scripts/clock_upsize.tcl
 upsize_clock_drivers 35
 estimate_parasitics -placement

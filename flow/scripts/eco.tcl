@@ -29,6 +29,7 @@ proc extract_and_read {name} {
   read_spef -corner FF $::env(RESULTS_DIR)/$name.spef
 }
 extract_and_read $::env(ECO_OUTPUT)_before
+read_sdc $::env(SDC_FILE)
 report_corners $::env(ECO_OUTPUT)_before
 
 # Decide whether a round is needed

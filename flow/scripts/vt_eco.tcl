@@ -36,6 +36,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_6_vt_before.spef
 read_spef -corner SS $::env(RESULTS_DIR)/5_6_vt_before.spef
 read_spef -corner FF $::env(RESULTS_DIR)/5_6_vt_before.spef
+read_sdc $::env(SDC_FILE)
 report_corners 5_6_vt_before
 
 # Next faster flavour
