@@ -543,6 +543,39 @@ flop with an asynchronous reset. ``tes_clock_gate`` ORs its domain's reset
 into the gate enable, so gated registers see clock edges while reset is
 asserted.
 
+Every SRAM clock pin is gated by its access. Each wrapper holds a
+``tes_clock_gate`` for each clock of its macros, enabled by the same signal
+that drives the macros' enable pins, so a macro sees a clock edge only in a
+cycle with an access, during reset, and with the test enable high. A macro
+whose clock stops keeps its read data, as it does with its enable low, and
+nothing outside a wrapper depends on its read data changing without an
+access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Gates
+     - Enable
+   * - ``lane_bank_ram``
+     - one on ``gclk``
+     - the bank's read or write
+   * - ``tes_fifo_ram``
+     - one on ``sclk`` for the four write clocks, one on ``gclk`` for the
+       four read clocks
+     - the write; the read
+   * - ``tes_header_ram``
+     - one on ``gclk``
+     - the read or write
+   * - ``tes_out_ram``
+     - one on ``gclk`` for each of the two macros
+     - that macro's write, or the read
+
+Each FIFO gate belongs to its own side's domain and takes its enable and
+reset from that side only. The write side's gate takes ``test_mode`` as its
+test enable, as the port register's gate does; every ``gclk`` gate takes
+``scan_en`` or ``test_mode``.
+
 The reset sequence of ``tes_reset_ctrl`` is given in the interface
 description, with each reset's minimum length. Full scan uses ``SDFH``
 flops swapped in by script, with chains of one clock domain each and at most

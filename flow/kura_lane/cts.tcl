@@ -6,13 +6,13 @@
 source $::env(REPO_DIR)/flow/scripts/macro_gates.tcl
 set bank_gates [macro_gates $block]
 buffer_macro_gates $block $bank_gates
-set gate_clock_pins {}
+set gate_roots [dict create]
 dict for {gate_name pins} $bank_gates {
   set iterm [[$block findInst $gate_name] findITerm CLK]
-  lappend gate_clock_pins [list $iterm [$iterm getNet]]
+  dict set gate_roots $gate_name [$iterm getNet]
   $iterm disconnect
 }
-puts "cts: [llength $gate_clock_pins] bank clock gates taken off the tree"
+puts "cts: [dict size $gate_roots] bank clock gates taken off the tree"
 
 # Build the register tree
 # Small clusters keep the clock pins near the slew limit at SS. Dummy loads are left out, since
@@ -93,63 +93,56 @@ foreach net [$block getNets] {
 }
 puts "cts: $far_buffers far-end buffers on long branch nets"
 
-# Hang each bank's gate one level above its leaf
-foreach entry $gate_clock_pins {
-  lassign $entry iterm root_net
-  set leaf [nearest_leaf $root_net $iterm]
-  set feed $leaf
-  set leaf_driver [$leaf getFirstOutput]
-  if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
-    set feed [[[$leaf_driver getInst] findITerm A] getNet]
-  }
-  $iterm connect $feed
-  puts "cts: [[$iterm getInst] getName]/CLK joins [$feed getName] above leaf [$leaf getName]"
-}
+# Hang each bank's gate
+hang_macro_gates $block $bank_gates $gate_roots
 
-# Move each gate to the level that brings its bank nearest the registers
-# A gate and its buffer took 60 to 100 ps, where a leaf buffer takes about 30 (run R26). The
-# target is 10 ps ahead of the registers' mean, since an early bank clock costs only setup into
-# the bank, which has hundreds of ps to spare.
-proc net_arrival {net} {
-  set driver [$net getFirstOutput]
-  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] gclk SS] * 1e12}]
-}
-set_propagated_clock [all_clocks]
+# Delay the earliest leaves
+# The builder left a few compute-clock leaves and single registers up to 97 ps ahead of the
+# latest register (run R26), while the 100 ps skew budget across both levels leaves the lane
+# about 80 ps: the top added 19 ps to the lane's 61 ps in R24. A BUFx2 ahead of a leaf buffer
+# whose registers all sit more than 75 ps ahead of the latest, or ahead of each such register
+# elsewhere, brings them into the window.
+source $::env(REPO_DIR)/flow/scripts/clock_tree_procs.tcl
+set early_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 estimate_parasitics -placement
-set register_times {}
+set leaf_times [dict create]
 dict for {pin corners} [dict get [::clock_arrival::latencies] gclk] {
   if {[string match */CLK [get_full_name $pin]]} {
-    lappend register_times [expr {[dict get $corners SS] * 1e12}]
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaf_times [[$iterm getNet] getName] [list $iterm [expr {[dict get $corners SS] * 1e12}]]
   }
 }
-set bank_target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - 10.0}]
-dict for {gate_name pins} $bank_gates {
-  set gate [$block findInst $gate_name]
-  set iterm [$gate findITerm CLK]
-  set macro_pin [lindex $pins 0]
-  set sta_pin [get_pins "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"]
-  set bank_time [expr {[dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] gclk SS] * 1e12}]
-  set gate_delay [expr {$bank_time - [net_arrival [$iterm getNet]]}]
-  set best [$iterm getNet]
-  set best_error 1e9
-  set net [nearest_leaf [[$block findBTerm gclk] getNet] $iterm]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set error [expr {abs([net_arrival $net] + $gate_delay - $bank_target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+set latest -1e9
+dict for {name entries} $leaf_times {
+  foreach entry $entries {
+    set latest [expr {max($latest, [lindex $entry 1])}]
   }
-  if {$best ne [$iterm getNet]} {
-    $iterm disconnect
-    $iterm connect $best
-  }
-  puts [format "cts: %s/CLK on %s, bank at %.1f ps with the gate %.1f ps, estimated %.1f ps against %.1f" \
-    $gate_name [$best getName] $bank_time $gate_delay [expr {[net_arrival $best] + $gate_delay}] $bank_target]
 }
+set floor [expr {$latest - 75.0}]
+set delayed_leaves 0
+set delayed_registers 0
+dict for {name entries} $leaf_times {
+  set early [lmap entry $entries {expr {[lindex $entry 1] < $floor ? [lindex $entry 0] : [continue]}}]
+  if {![llength $early]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {[llength $early] == $loads && [string match BUF* [[$driver getMaster] getName]]} {
+    delay_pin $block [$driver findITerm A] $early_master [regsub -all {[^A-Za-z0-9_]} $name _]_early
+    incr delayed_leaves
+  } else {
+    foreach iterm $early {
+      delay_pin $block $iterm $early_master [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]_early
+      incr delayed_registers
+    }
+  }
+}
+puts [format "cts: latest register %.1f ps at SS, %d leaves and %d registers under %.1f ps delayed" \
+  $latest $delayed_leaves $delayed_registers $floor]

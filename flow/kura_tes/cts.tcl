@@ -1,20 +1,26 @@
 # Top clock plan
 
-# Put each SRAM clock gate beside its SRAM pins
+# Take the SRAM clock gates off the tree
+# Each gate moves beside its SRAM pins and drives them through buffers. It joins the register
+# tree after the balance, as in the lane.
 source $::env(REPO_DIR)/flow/scripts/macro_gates.tcl
 set sram_gates [macro_gates $block]
 buffer_macro_gates $block $sram_gates
 set gated_pins [dict create]
+set gate_roots [dict create]
 dict for {gate_name pins} $sram_gates {
   foreach pin $pins {
     dict set gated_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $gate_name
   }
+  set iterm [[$block findInst $gate_name] findITerm CLK]
+  dict set gate_roots $gate_name [$iterm getNet]
+  $iterm disconnect
 }
+puts "cts: [dict size $gate_roots] SRAM clock gates taken off the tree"
 
 # Take ungated SRAM and lane clock pins off the tree
 # The builder would give macros a tree of their own. Ungated SRAMs join the register tree later,
-# and the lanes get a balanced tree below. Gated SRAMs stay behind their gates, which take taps
-# as every gate does.
+# and the lanes get a balanced tree below.
 set macro_clock_pins {}
 set lane_clock_pins {}
 foreach inst [$block getInsts] {
@@ -299,7 +305,7 @@ foreach clock {gclk sclk} {
         continue
       }
       set values {}
-      foreach name [tree_registers [[$inst getFirstOutput] getNet] 1] {
+      foreach name [tree_registers [[$inst getFirstOutput] getNet]] {
         set name [string map {\\ ""} $name]
         if {[dict exists $times $name]} {
           lappend values [dict get $times $name]
@@ -337,7 +343,8 @@ foreach clock {gclk sclk} {
   }
 }
 
-# Hang each SRAM on its leaf
+# Hang each SRAM gate, and each ungated SRAM on its leaf
+hang_macro_gates $block $sram_gates $gate_roots
 foreach entry $macro_clock_pins {
   lassign $entry iterm root_net
   set leaf [nearest_leaf $root_net $iterm]

@@ -1,8 +1,8 @@
 # Clock tree procedures of the top
 
 # Find registers below a root
-# Only buffers and inverters are followed. With macros set, SRAM clock pins count too.
-proc tree_registers {net {macros 0}} {
+# Only buffers and inverters are followed.
+proc tree_registers {net} {
   set registers {}
   set nets [list $net]
   while {[llength $nets]} {
@@ -19,7 +19,7 @@ proc tree_registers {net {macros 0}} {
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend nets [$output getNet]
         }
-      } elseif {[string match SDFH* $master_name] || ($macros && [[$inst getMaster] isBlock])} {
+      } elseif {[string match SDFH* $master_name]} {
         lappend registers [$iterm getName]
       }
     }

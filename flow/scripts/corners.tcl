@@ -21,6 +21,18 @@ foreach lib_file $::env(ADDITIONAL_LIBS) {
 }
 set_thread_count $::env(STAGE_THREADS)
 
+# Repair hold with the kit's delay cells
+# An HB4xp67 gives about three times a BUFx2's delay at FF for 1.4 times its area, so a padded
+# path needs a third of the cells. The spine inputs' chains of ten BUFx2 crowded the lane's west
+# edge until global route failed (run R26). The delay cells stay barred for every other repair,
+# since their drive is fractional.
+proc repair_hold {args} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $delay_cells
+}
+
 # Report slack and rules by corner
 proc report_corners {stage} {
   set file [open $::env(REPORTS_DIR)/${stage}_timing.txt w]

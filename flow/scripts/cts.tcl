@@ -113,7 +113,7 @@ if {[llength $deferred_nets]} {
   set_dont_touch $deferred_nets
   puts "cts: hold repair leaves [llength $deferred_nets] input stream nets to the routed stages"
 }
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
+repair_hold -hold_margin 10 -max_buffer_percent 30 -verbose
 if {[llength $deferred_nets]} {
   unset_dont_touch $deferred_nets
 }

@@ -120,7 +120,7 @@ upsize_clock_buffer_drivers 70
 buffer_far_port_loads 60
 repair_design -slew_margin 25 -cap_margin 25
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 set unchanged {}
 foreach inst [$block getInsts] {

@@ -47,7 +47,7 @@ if {[info exists ::env(LANE_PIN_HOLD_UNCERTAINTY)]} {
   set_clock_uncertainty -hold $::env(LANE_PIN_HOLD_UNCERTAINTY) $lane_clock_pins
   puts "hold_eco: hold uncertainty of $::env(LANE_PIN_HOLD_UNCERTAINTY) ps at [llength $lane_clock_pins] lane clock pins"
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold -hold_margin $hold_margin -verbose
 if {[llength $lane_clock_pins]} {
   unset_clock_uncertainty -hold $lane_clock_pins
 }

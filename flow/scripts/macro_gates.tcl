@@ -84,3 +84,76 @@ proc buffer_macro_gates {block gates} {
   }
   return $placed
 }
+
+# Hang each gate on the tree level that brings its SRAM pins nearest its registers
+# A gate and its buffers take 60 to 100 ps, where a leaf buffer takes about 30 (run R26), so a
+# gate hangs one or more levels above the leaf nearest to it. The target is 10 ps ahead of the
+# mean register arrival of the gate's clock, since an early SRAM clock costs only setup into the
+# SRAM, which has hundreds of ps to spare.
+proc pin_arrival {pin_name clock} {
+  set pin [get_pins $pin_name]
+  return [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock SS] * 1e12}]
+}
+proc net_arrival {net clock} {
+  set driver [$net getFirstOutput]
+  return [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $clock]
+}
+proc hang_macro_gates {block gates gate_roots} {
+  # Start one level above the nearest leaf
+  dict for {gate_name root_net} $gate_roots {
+    set iterm [[$block findInst $gate_name] findITerm CLK]
+    set feed [nearest_leaf $root_net $iterm]
+    set leaf_driver [$feed getFirstOutput]
+    if {$leaf_driver ne "NULL" && [string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+      set feed [[[$leaf_driver getInst] findITerm A] getNet]
+    }
+    $iterm connect $feed
+  }
+
+  # Measure the registers' mean by clock
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set targets [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set times {}
+    dict for {pin corners} $pins {
+      if {[string match */CLK [get_full_name $pin]]} {
+        lappend times [expr {[dict get $corners SS] * 1e12}]
+      }
+    }
+    dict set targets $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times] - 10.0}]
+  }
+
+  # Move each gate to its best level
+  dict for {gate_name root_net} $gate_roots {
+    set clock [[lindex [$root_net getBTerms] 0] getName]
+    set iterm [[$block findInst $gate_name] findITerm CLK]
+    set pin_times [lmap pin [dict get $gates $gate_name] {
+      pin_arrival "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $clock
+    }]
+    set macro_time [expr {[tcl::mathop::+ {*}$pin_times] / [llength $pin_times]}]
+    set gate_delay [expr {$macro_time - [net_arrival [$iterm getNet] $clock]}]
+    set target [dict get $targets $clock]
+    set best [$iterm getNet]
+    set best_error 1e9
+    set net [nearest_leaf $root_net $iterm]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set error [expr {abs([net_arrival $net $clock] + $gate_delay - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$best ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $best
+    }
+    puts [format "macro_gates: %s on %s, SRAM pins at %.1f ps with the gate %.1f ps, estimated %.1f ps against %.1f ps" \
+      $gate_name [$best getName] $macro_time $gate_delay [expr {[net_arrival $best $clock] + $gate_delay}] $target]
+  }
+}

@@ -45,7 +45,7 @@ if {$step eq "global"} {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 20 -repair_tns 100
-  repair_timing -hold -hold_margin 10
+  repair_hold -hold_margin 10
   # Repair slew again after hold where the level asks, since the top's hold buffers broke the
   # slew limit (run R5).
   if {[info exists ::env(GRT_REPAIR_AFTER_HOLD)] && $::env(GRT_REPAIR_AFTER_HOLD)} {
