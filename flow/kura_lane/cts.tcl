@@ -97,52 +97,53 @@ puts "cts: $far_buffers far-end buffers on long branch nets"
 hang_macro_gates $block $bank_gates $gate_roots
 
 # Delay the earliest leaves
-# The builder left a few compute-clock leaves and single registers up to 97 ps ahead of the
-# latest register (run R26), while the 100 ps skew budget across both levels leaves the lane
-# about 80 ps: the top added 19 ps to the lane's 61 ps in R24. A BUFx2 ahead of a leaf buffer
-# whose registers all sit more than 75 ps ahead of the latest, or ahead of each such register
-# elsewhere, brings them into the window.
+# The builder left compute-clock leaves and single registers up to 97 ps ahead of the latest
+# register (run R26), while the 100 ps skew budget across both levels leaves the lane about
+# 80 ps (the top added 19 ps to the lane's 61 ps in R24). Result port registers behind a far-end
+# buffer stood 55 ps after the registers' mean, at the edge of sign-off's port window (probe
+# Q21). A BUFx2 goes ahead of each leaf buffer whose registers all sit more than 55 ps ahead of
+# the latest, or ahead of each such register where its leaf also drives later ones, in two
+# passes, so the early side closes up and the mean moves toward the port registers.
 source $::env(REPO_DIR)/flow/scripts/clock_tree_procs.tcl
 set early_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-estimate_parasitics -placement
-set leaf_times [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies] gclk] {
-  if {[string match */CLK [get_full_name $pin]]} {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend leaf_times [[$iterm getNet] getName] [list $iterm [expr {[dict get $corners SS] * 1e12}]]
-  }
-}
-set latest -1e9
-dict for {name entries} $leaf_times {
-  foreach entry $entries {
-    set latest [expr {max($latest, [lindex $entry 1])}]
-  }
-}
-set floor [expr {$latest - 75.0}]
 set delayed_leaves 0
 set delayed_registers 0
-dict for {name entries} $leaf_times {
-  set early [lmap entry $entries {expr {[lindex $entry 1] < $floor ? [lindex $entry 0] : [continue]}}]
-  if {![llength $early]} {
-    continue
-  }
-  set net [$block findNet $name]
-  set driver [[$net getFirstOutput] getInst]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
+foreach {pass margin} {1 0.0 2 5.0} {
+  estimate_parasitics -placement
+  set leaf_times [dict create]
+  set latest -1e9
+  dict for {pin corners} [dict get [::clock_arrival::latencies] gclk] {
+    if {[string match */CLK [get_full_name $pin]]} {
+      set iterm [sta::sta_to_db_pin $pin]
+      set time [expr {[dict get $corners SS] * 1e12}]
+      dict lappend leaf_times [[$iterm getNet] getName] [list $iterm $time]
+      set latest [expr {max($latest, $time)}]
     }
   }
-  if {[llength $early] == $loads && [string match BUF* [[$driver getMaster] getName]]} {
-    delay_pin $block [$driver findITerm A] $early_master [regsub -all {[^A-Za-z0-9_]} $name _]_early
-    incr delayed_leaves
-  } else {
-    foreach iterm $early {
-      delay_pin $block $iterm $early_master [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]_early
-      incr delayed_registers
+  set floor [expr {$latest - 55.0 - $margin}]
+  dict for {name entries} $leaf_times {
+    set early [lmap entry $entries {expr {[lindex $entry 1] < $floor ? [lindex $entry 0] : [continue]}}]
+    if {![llength $early]} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {[llength $early] == $loads && [string match BUF* [[$driver getMaster] getName]]} {
+      delay_pin $block [$driver findITerm A] $early_master [regsub -all {[^A-Za-z0-9_]} $name _]_early_$pass
+      incr delayed_leaves
+    } else {
+      foreach iterm $early {
+        delay_pin $block $iterm $early_master [regsub -all {[^A-Za-z0-9_]} [[$iterm getInst] getName] _]_early_$pass
+        incr delayed_registers
+      }
     }
   }
+  puts [format "cts: pass %d, latest register %.1f ps at SS, %d leaves and %d registers delayed under %.1f ps so far" \
+    $pass $latest $delayed_leaves $delayed_registers $floor]
 }
-puts [format "cts: latest register %.1f ps at SS, %d leaves and %d registers under %.1f ps delayed" \
-  $latest $delayed_leaves $delayed_registers $floor]
