@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan later added three cases (S1 to S3), and a reading of the signed-off
 layout's scripts and records added three more (P1 to P3). Release 1.0's
-hand-off and a second clean build added three more (P4 to P6). Every finding below
+hand-off and a second clean build added three more (P4 to P6). Release 1.2's
+power recovery added R11 from a review of the memory clock-gating plan and
+three findings of its own account (P7 to P9). Every finding below
 changed the plan or the flow, and each names the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/kura_tes_tb.sv``; the model tests are in
 ``model/test_model.py``.
@@ -225,3 +227,56 @@ changed the plan or the flow, and each names the test or run that covers it. The
      - probes Q15 to Q18 and run R23 (the lane equal to the second
        machine's build); release run R24 and second build R25, side by
        side: final netlists and DEFs of both levels byte-identical
+   * - R11
+     - An ``ICGx1`` driving one 25 fF bank clock pin gives about 357 ps of
+       transition and 184 ps of delay at SS, seven times the 50 ps clock slew
+       limit. One gate for the FIFO's four write pins is 100 fF, over the
+       cell's 46 fF maximum, and one gate shared by both output macros
+       reaches a macro from outside its wrapper.
+     - medium
+     - The tree stage moves each SRAM gate beside its pins and drives them
+       through buffers: a BUFx16f beside the gate, and for the FIFO's four
+       pins a BUFx12f beside each pin. Each ``tes_out_ram`` macro has a gate
+       of its own. Each gate hangs on the tree level that brings its pins
+       10 ps ahead of its registers' mean, so the gate's 79 to 114 ps count
+       in the insertion delay.
+     - sign-off clock slew at both levels and ``make hier-clock`` and
+       ``make flat-timing`` on release run R30; the gated SRAM clock nets
+       with their slew and insertion at SS in the record of release run R30
+   * - P7
+     - The kit's SRAM views charge 1.345 pJ on every edge of a macro clock
+       pin, accessed or not: 9.69 mW of a lane's 26.99 mW and 28.79 mW of
+       the top's own 50.05 mW in R24, while a bank is accessed on 25.2% of
+       the cycles, the FIFO on under 1%, the header queue on 0.2% and each
+       output macro on 17.3% (run A1).
+     - high
+     - Every SRAM clock is gated by the macro's own access, with the
+       domain's reset and the test enable (specification, "Clocks, resets
+       and test").
+     - bench, mutants and coverage at both levels on release 1.2's RTL;
+       sign-off power on release run R30; record of the power account of
+       release 1.1
+   * - P8
+     - Hold padding: the lane's tree stage put in 7,246 hold buffers and the
+       top's 5,832 in R24, 14.5% and 19.2% of the placed cells with the later
+       stages'. With release 1.2's RTL the lane's tree stage needed 6,195,
+       chains of ten ``BUFx2`` on many spine inputs, which crowded the west
+       edge until global route overflowed (runs R26 and R27).
+     - medium
+     - Every hold repair uses the kit's HB delay cells, a third of the cells
+       for the same delay, and each repairing stage reads the SDC after its
+       wires. The remaining causes and what other changes would save are in
+       the record of R24's hold buffers.
+     - hold buffers and placed cells per level in release run R30 against
+       R24; sign-off hold at SS and FF
+   * - P9
+     - The lane's multiply-add unit stands in two groups on either side of
+       the banks, so its product crosses the lane: 145 nets, 2,816 um of
+       wire.
+     - low
+     - None. The adder with all four stages of the accumulation loop sits in
+       one group, the worst crossing path keeps +88.7 ps against the lane's
+       +34.8 ps at SS, and the crossing nets switch 57.6 uW, 0.2% of the
+       lane's power. The placer follows the data from the gather unit to the
+       result unit.
+     - record of the multiply-add unit's placement (runs B14 to B16 on R24)

@@ -361,17 +361,37 @@ Clock trees
 
 The lane's tree is built by the tree builder from BUFx16f and BUFx12f
 buffers, in clusters of 16 sinks at most 25 um across, with the wire estimate
-set to M5's resistance. The four bank clock pins are taken off before the
-tree is built and hung on the nearest register leaf after it, so that they
-are clocked with the registers that feed them; the first ECO round gives each
-its own buffer beside that leaf's driver, which keeps the bank's wire off the
-registers' leaf. That buffer hangs on the net that feeds the leaf's driver,
-one level up, so that the bank sits at its registers' depth: hung on the leaf
-itself, the banks came one buffer after the registers (run R12: registers
-and banks 312.7 to 399.0 ps at SS after the lane's clock pin, the banks at
-358.0 to 399.0 ps); one level up, run R13's banks came at 335.2 to 379.9 ps
-inside a window of 315.8 to 386.0 ps (70.2 ps). Drivers of clock pins over
-35 ps at SS are upsized.
+set to M5's resistance. Drivers of clock pins over 35 ps at SS are upsized.
+
+Each bank's clock pin is driven by the bank's clock gate, which takes the
+bank's read or write as its enable (specification, "Clocks, resets and
+test"). An ``ICGx1`` meets the 50 ps clock slew limit only up to about 3 fF,
+and a bank's clock pin is 25 fF, so the tree stage moves each gate beside its
+bank's pin, puts a BUFx16f beside the gate to drive the pin, and fixes both
+in place once legal. The gates are taken off the tree before it is built, so
+that the builder does not give them a tree of their own, and hung on it
+afterwards. A gate and its buffer take 80 to 96 ps at SS, where a leaf
+buffer takes about 30 ps, so each gate is hung on the tree level whose
+arrival, plus the gate's own delay, comes nearest to 10 ps ahead of the
+registers' mean (``hang_macro_gates``). An early bank clock costs only setup
+into the bank, which has hundreds of ps to spare, and gives the bank's
+address and data inputs hold margin. In probe Q21 all four gates went two
+levels above their nearest leaf, with the banks estimated at 325.7 to
+340.1 ps against a target of 328.9 ps at SS. The bank-read path keeps its
+one cycle: from the bank's clock pin to the gather's operand register it
+had +490.9 ps at SS on the tree stage's wires in run R26.
+
+The tree builder left compute-clock leaves and single registers up to 97 ps
+ahead of the latest register (run R26), while the 100 ps skew budget across
+both levels leaves the lane about 80 ps: the top added 19 ps to the lane's
+61 ps in R24. The result port registers behind a far-end buffer (below) stood
+55.4 ps after the registers' mean at SS, at the edge of sign-off's port
+window of 5% of the period (probe Q21). A BUFx2 now goes ahead of each leaf
+buffer whose registers all sit more than 55 ps ahead of the latest register,
+or ahead of each such register where its leaf also drives later ones, in two
+passes. In probe Q23 that was 293 leaves and 120 registers: the arrivals at
+SS went from 298.4 to 394.8 ps to 328.4 to 394.8 ps, the mean from 339.1 to
+346.7 ps, and the worst port register from 55.4 to 47.9 ps after the mean.
 
 The tree builder puts each level's buffer at the centre of its half of the
 tree, so a branch whose leaf buffers sit in one corner carries up to 86 um of
@@ -406,8 +426,13 @@ each lane pin, so all four pins sit at one depth and one wire distance and
 no net of the tree runs over 73 um. That trunk or the register tree is
 then delayed until the lanes' pins lead the top's registers by the lane's
 own mean insertion delay at SS, read from the lane's global-route report.
-The SRAM clock pins join the register tree as in the lane, each with a buffer
-of its own beside its leaf's driver. A clock gate whose registers centre more
+The SRAM clock gates are handled as in the lane: each gate is taken off the
+tree, moved beside its pins and hung after the balance on the level that
+brings its pins 10 ps ahead of its clock's register mean. A gate with one
+pin drives it through a BUFx16f beside the gate. The input FIFO's two gates
+each drive four pins (100 fF), so each drives a BUFx16f beside it and that
+a BUFx12f beside each pin. The gates and their buffers take 79 to 114 ps at
+SS (probe Q22). A clock gate whose registers centre more
 than 40 um away gets a BUFx16f beside its output before the tree is built, and
 both are then fixed in place: the ICGx1 gates drove their trees' root buffers,
 and the input FIFO's, 45 um away, broke the slew limit at 170 ps (run R5);
@@ -494,7 +519,28 @@ their delay at SS made an input path the top's worst setup path (+6.8 ps in
 SO29). With the paths left out (probe Q11 on R20's placement), the tree
 stage inserted 5,491 hold buffers instead of 7,134 and the global-route stage
 1,538 instead of 81; the input stream's worst setup at global route rose from
-+92.7 to +122.6 ps in the same session. At the top the
++92.7 to +122.6 ps in the same session.
+
+Every hold repair uses the kit's HB delay cells (``HB1xp67`` to
+``HB4xp67``, threshold R), which stay barred for every other repair, since
+their drive is fractional. An ``HB4xp67`` gives about 42 ps at FF into a
+light load, three times a ``BUFx2``, for 1.4 times its area. With ``BUFx2``
+alone, the lane of release 1.2's RTL needed 6,195 hold buffers in the tree
+stage, chains of ten on many spine inputs, and 648 of them crowded the west
+edge beside the spine pins until the global route overflowed there (runs R26
+and R27). With the delay cells the same stage inserted 1,483 and the global
+route passed without overflow (probe Q20).
+
+Each repairing stage reads the SDC again once its wires are estimated or
+extracted, since the port budgets count from the register nearest the mean
+clock arrival at both corners (``at_mean_arrival``), which sign-off chooses
+on the extracted wires. Chosen on ideal wires, the lane's reference register
+sat 30 ps ahead of the mean at FF once the wires were in (run R26). Chosen on
+the estimated wires it sat 20 ps ahead, the nearest that any register came
+to both corners' means, and the tree stage's hold buffers fell only from
+6,195 to 6,166 (run R27).
+
+At the top the
 global-route stage repairs slew and capacitance once more after its hold
 repair (``GRT_REPAIR_AFTER_HOLD``), since eight hold buffers' pins and loads
 were still over the slew limit at sign-off in run R5. After the
@@ -517,8 +563,8 @@ and in run R21 the lane's third round left 13,353 minimum-area faults on M2
 that failed sign-off's routing, LVS and DRC checks.
 The lane takes up to three rounds and the top none (``ECO_ROUNDS`` in each
 level's settings): at the top a full route moved the input paths from -7.7 ps
-to -143.6 ps (run R4). The top instead gives its SRAM clock pins their own
-buffers in the tree stage.
+to -143.6 ps (run R4). The SRAM clock pins of both levels get their buffers
+in the tree stage, behind their gates.
 
 Last, a level whose settings give ``VT_ECO_SETUP_MARGIN`` takes a threshold-voltage ECO
 on the extracted route (``flow/scripts/vt_eco.tcl``, stage ``5_6_vt``): for

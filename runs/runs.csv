@@ -123,3 +123,18 @@ SO42,2026-12-25,b2267dd,kura_lane,sign-off with --release on R24,34.8,0.0,8.9,0,
 SO43,2026-12-25,b2267dd,kura_tes,sign-off (whole run) on R24,18.0,0.0,8.8,0,0,98561,"SIGNOFF PASS: 29 checks (workload 11.42 against 16.4; die area); worst setup out_ready into u_output_buffer.out_data[226]; skew 70.2 ps; latency 467.6 ps; clock slew 22.2 ps; port skew 36.0 ps; IR 0.74%; 158.00 mW; 38983 cells; recorded"
 SO44,2026-12-25,b2267dd,kura_tes,sign-off with --release on R24,18.0,0.0,8.8,0,0,98561,SIGNOFF PASS: 30 checks with the release bars (record: 19 of 19 figures)
 R24 checks,2026-12-25,b2267dd,both,own checks on R24 and make handoff,23.4 (flat SS),0.0,21.3 (flat SS) / 8.8 (flat FF),,,98561,"every own check passes: flat timing setup +23.4 ps and hold +21.3 ps at SS and +8.8 ps at FF; lane clock pins within 7.6 / 4.8 ps; hier-clock gclk skew 79.7 ps at SS and 50.9 ps at FF (insertion 514.6 ps) and sclk 31.7 / 24.3 ps; lane-inputs PASS (views below flat at every input, by at least 5.3 ps at SS and 4.6 ps at FF; margin 5 ps); clock layers 94.1% and 93.1%; SLVT 9.7% and 12.1%; utilization 62.4% and 81.0%; scan shift through 14 and 67 chains; make handoff: eight SDCs read back with PASS, no register without a clock in the twelve timing reports or the eight clock sessions, view-outputs PASS (smallest margin 0.0 ps on the top's out_* setup at SS)"
+A1,2026-12-26,b2267dd,both,RTL simulation of the sustained workload with access counters bound in (power account),,,,,,,"SRAM accesses over the whole run (37457 gclk and 45780 sclk edges): each lane bank 25.20%, FIFO write clock 0.79%, FIFO read clock 0.96%, header queue 0.21%, each output-buffer macro 17.30%; clock-gate open shares by unit (record: power account of release 1.1)"
+R26,2026-12-26,f5ac682,kura_lane,global route (stopped),-19.0 (global route),-171.4,-7.8 (FF),GRT-0232,,16994,"SRAM clocks gated; tree stage 6195 hold buffers (BUFx2), 648 of them within 14 um of the west edge's north end on the spine inputs (chains of ten); the incremental route after the global-route stage's repairs overflowed there by up to 3 tracks and the stage stopped; the clean-clone release attempt of f5ac682 and its second build were stopped"
+R27,2026-12-26,a1d2fa5,kura_lane,global route (stopped),-19.0 (global route),-82.8,0.0,GRT-0116,,16994,"SDC read after the parasitics and incremental routes allowed to keep overflow: tree stage 6166 hold buffers; the final full route with 30 congestion iterations still ended with congestion and the stage stopped"
+Q19,2026-12-26,a1d2fa5 (working tree),kura_lane,tree stage with -balance_levels (probe),,,,,,,"the option is obsolete in this OpenROAD (CTS-0132) and changed nothing: arrivals 298.4 to 394.8 ps at SS"
+Q20,2026-12-26,0da50cf (working tree before),kura_lane,tree stage and global route with the HB delay cells freed for hold repair (probe),0.0 (global route),0.0,0.0,0,,16994,"tree stage 1483 hold buffers against 6166; global route without overflow"
+Q21,2026-12-26,0da50cf (working tree before),kura_lane,tree stage with the gates hung by arrival and the earliest leaves delayed (probe),-17.5 (tree stage),-30.6,0.0,,,16994,"bank gates two levels above their leaves, banks estimated 325.7 to 340.1 ps against 328.9 ps; 8 leaves and 24 registers delayed; arrivals 317.2 to 394.8 ps at SS (298.4 to 394.8 before); 1513 hold buffers"
+Q22,2026-12-26,0da50cf (working tree before),kura_tes,tree stage on lane views from placement (probe),,,,,,,"five SRAM gates hung at their targets: gate and buffers 78.8 to 113.8 ps, pins estimated 400.5 to 440.3 ps against 394.9 (sclk) and 436.0 ps (gclk); the register tree is not representative, since views from the placed lane have no lane tree"
+R28,2026-12-26,0da50cf,both,release attempt from a clean clone (stopped in the lane's global route),,,,,,,"stopped once probe Q21 (the same tree-stage database, md5 f28faaa2) showed result port registers 55.4 ps after the registers' mean at SS, against sign-off's 55.5 ps port window; its second build was stopped with it"
+Q23,2026-12-26,fea77ed (working tree before),kura_lane,tree stage with the earliest leaves delayed in two passes within 55 ps of the latest (probe),0.0 (tree stage),0.0,0.0,,,16994,"293 leaves and 120 registers delayed; arrivals 328.4 to 394.8 ps at SS (mean 346.7) and 184.7 to 238.5 ps at FF; worst port register 47.9 ps after the mean at SS (34.2 ps at FF); 1271 hold buffers"
+R31,2026-12-26,fea77ed,both,GDS of both levels from a second clean clone beside release attempt R30 (make lane-final top-final),-2.4 (top flow),-2.4,21.8 (SS) / 8.0 (FF) (top flow),0,0,98561,"eight threads, 01:46 to 03:32, side by side with R30; final netlists and DEFs of both levels byte-identical to R30's (lane 6_final.v bcc5c037, top 71e280ca); SPEF equal apart from the date line; GDS equal apart from 179 and 224 time-stamp records"
+SO45,2026-12-26,fea77ed,kura_lane,sign-off (whole run) on R30,13.5,0.0,10.2,0,0,16994,"SIGNOFF PASS: 28 checks (goals: die area, power 19.80 mW against 22.0); skew 52.2 ps; latency 340.0 ps; clock slew 32.5 ps; port skew 29.0 ps; IR 0.39%; 51553 cells; power by kind 9.95 / 3.22 / 0.63 mW (internal, switching, leakage); recorded"
+SO46,2026-12-26,fea77ed,kura_lane,sign-off with --release on R30,13.5,0.0,10.2,0,0,16994,SIGNOFF PASS: 29 checks with the release bars (record: 18 of 18 figures)
+SO47,2026-12-26,fea77ed,kura_tes,sign-off (whole run) on R30,-2.0,-2.0,8.5,0,0,98561,"SIGNOFF FAIL: 26 checks pass, goals among them (workload 11.42 against 16.4; die area; power 101.10 mW against 125.0); failed: slack (setup -2.0 ps at SS, scan_in[52] into u_lane3/scan_in[10]), crossings (u_input_fifo.read_pointer[6] not listed), ir (VSS 2.87% against 1.0%, one M1 rail of the north strip); skew 64.3 ps; latency 445.0 ps; port skew 47.0 ps; 34293 cells; recorded"
+X1,2026-12-26,working tree after fea77ed,kura_tes,signoff --only crossings on R30's netlist with read_pointer[6] listed,,,,,,,PASS: every crossing listed; naming write_pointer[6] as well failed (matches no crossing)
+X2,2026-12-26,working tree after fea77ed (not committed),kura_tes,finishing stage again on a copy of R30's databases with a setup-driven BUFx2 ahead of the lanes' clock root,-1.9 (flow),,,,,,"worst setup -2.4 to -1.9 ps with the buffer, span of both levels' sinks 115.6 ps against 95 ps allowed, so the buffer was taken out; change not kept"

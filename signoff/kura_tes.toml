@@ -48,10 +48,12 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
 # The FIFO's Gray pointers cross between the clocks through two-flop synchronizers, which the
-# FIFO's open history (sclk side) or the gclk reset and flush (gclk side) clear
+# FIFO's open history (sclk side) or the gclk reset and flush (gclk side) clear. The Gray code's
+# top bit equals the binary pointer's, and synthesis can merge the two registers, as it did on
+# the read side in run R30.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_input_fifo.*gray*"]
+from = ["u_input_fifo.*gray*", "u_input_fifo.read_pointer[6]"]
 gated_by = ["u_input_fifo.open_history*", "u_reset_ctrl.gclk_flush_reg", "u_reset_ctrl.gclk_reset_reg_n"]
 reason = "Gray-coded FIFO pointers"
 

@@ -37,12 +37,71 @@ R23 to R25). The own timing sessions read the clock gates' Liberty as
 sign-off does, so that shift mode times every register (runs H1 to H5). The
 views carry early and guarded clock-to-output arcs, so that no view reads
 kinder than flat timing, and the lane pins' hold uncertainty falls from 25 ps
-to 13 ps (runs V1 to V5). The commits after b2267dd change records and notes
-only.
+to 13 ps (runs V1 to V5). Release 1.1 stays buildable from commit b2267dd;
+the commits after it carry the work on release 1.2 below.
 
-The RTL is frozen at commit fe7962b, the last commit that changed `rtl/`.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test.
+The RTL changed last at commit f5ac682, for the SRAM clock gates of release
+1.2, with the power account of release 1.1 (record under `runs/`) as its
+reason, and is frozen there. After the freeze an RTL change needs a reason
+from a report, a review or a failing test.
+
+## Release 1.2 in progress: commit fea77ed, run R30
+
+Release 1.2 gates every SRAM clock by its access, to bring power under the
+specification's goals of 22.0 mW a lane and 125.0 mW for the block. The
+kit's SRAM views charge every edge of a macro clock pin, accessed or not, and
+in R24 those edges took 9.7 mW of a lane's 27.0 mW and 28.8 mW of the top's
+own 50.1 mW, while a bank is accessed on a quarter of the cycles, each
+output macro on a sixth and the FIFO and header queue on under 1% (power
+account of release 1.1). Each SRAM wrapper now holds a clock gate enabled by
+the macro's own access. The tree stage places each gate beside its SRAM's
+pins, drives them through clock buffers and hangs the gate on the tree level
+that brings the pins to its registers' arrival. Every hold repair now uses
+the kit's delay cells. The function at the ports, the outline and every
+other target are unchanged, and the bench that measured release 1.1 passes
+unedited.
+
+Release run R30 built commit fea77ed from a clean checkout in one
+uninterrupted `make signoff`, and R31 built it again beside it (record of
+release attempt R30 under `runs/`).
+
+- `kura_lane`: **SIGNOFF PASS** (SO45, 28 checks, the power goal among them:
+  19.80 mW against 22.0 mW; SO46 with the release bars, 29 checks).
+- `kura_tes`: **SIGNOFF FAIL** (SO47) on three items, with every other check
+  passing and the power goal met (101.10 mW against 125.0 mW):
+  - setup: -2.0 ps at SS in func mode, from `scan_in[52]` into lane 3's
+    `scan_in[10]`, one endpoint of 12,678;
+  - crossings: synthesis merged the read pointer's Gray top bit with the
+    binary one, so the crossing leaves `u_input_fifo.read_pointer[6]`, which
+    the crossing list did not name. The list names it since, and the check
+    passes on R30's netlist (run X1);
+  - static IR drop: 2.87% on VSS against the top's 1.0%, along one M1 rail
+    of the north strip (y = 129.6 um, x = 200 to 340 um), where R24 read
+    under 0.1%.
+- R30 and R31 have byte-identical final netlists and DEFs at both levels;
+  their SPEF differ only in the date line and their GDS only in time-stamp
+  records (179 and 224).
+
+Release 1.2 is therefore not declared. The figures:
+
+| Figure | R24 (release 1.1) | R30 |
+|---|---|---|
+| Lane power on the workload, TT | 26.99 mW | 19.80 mW |
+| Top with its lanes | 158.00 mW | 101.10 mW |
+| Lane power by kind: internal, switching, leakage (Liberty) | 17.15, 3.20, 0.64 mW | 9.95, 3.22, 0.63 mW |
+| Lane by group: clock, sequential, combinational, SRAMs | 3.68, 4.52, 2.54, 16.24 mW | 3.82, 4.52, 2.45, 9.00 mW |
+| Top's own by kind: internal, switching, leakage (Liberty) | 35.24, 2.31, 1.00 mW | 7.29, 2.12, 0.99 mW |
+| Top's own by group: clock, sequential, combinational, SRAMs | 4.27, 4.08, 0.49, 41.21 mW | 3.97, 4.08, 0.40, 13.46 mW |
+| Lane setup and hold | +34.8 ps, +8.9 ps | +13.5 ps, +10.2 ps |
+| Top setup and hold | +18.0 ps, +8.8 ps | -2.0 ps, +8.5 ps |
+| Lane skew, latency, port skew | 61.0, 352.9, 31.2 ps | 52.2, 340.0, 29.0 ps |
+| Hold buffers in the final netlists (lane, top) | 8,048, 7,468 | 3,684, 2,741 |
+| Placed cells (lane, top) | 55,663, 38,983 | 51,553, 34,293 |
+
+The SRAM groups include the specification's per-macro power, 6.0 mW a lane
+and 11.5 mW at the top, which sign-off adds at full clock whatever the
+activity; the kinds leave it out. The top's total counts each lane at the
+lane's own figure.
 
 ## Targets and measured figures
 
@@ -125,6 +184,42 @@ Open, each with its figure and cause:
   same reason and because they are scripts of the release commit: the design
   loading of the views-against-flat and lane-inputs checks, and their two
   comparison scripts.
+
+Open in release 1.2 (commit fea77ed, run R30), each with its figure and cause:
+
+- The top's setup miss of 2.0 ps ends at lane 3's `scan_in[10]`, whose pin
+  sits at the lane's east end (x = 637.4 um), 277 um from the top's scan
+  port at the north centre; seven buffers take 234 ps of the budget. The
+  lane's pin placer may put its scan pins anywhere along the north edge.
+  Holding them to the middle of the edge would bring every lane's scan pins
+  within about 230 um of the centre; that was not built. A BUFx2 ahead of
+  the lanes' clock root in the finishing stage was tried on R30's databases
+  (run X2): it gained 0.5 ps and took the span of both levels' sinks to
+  115.6 ps, so it was taken out again and is not in the flow.
+- The top's static drop of 2.87% on one VSS rail of the north strip: the
+  power grid's shapes in that window and the cells' power there (0.49 mW
+  against 0.56 mW) match R24's, and the cause was not found.
+- The lane's setup margin fell from +34.8 ps to +13.5 ps. The worst paths are
+  the spine inputs, where three `HB4xp67` delay cells meet the FF hold need
+  with about 126 ps and take about 380 ps at SS.
+- The bank clock gates' outputs reach 41.8 to 43.9 ps of transition at SS
+  (limit 50 ps), since an `ICGx1` drives the 2.3 fF input of its BUFx16f.
+- The release record of R24 gives the top's tree stage 2,504 hold buffers,
+  the last of its three repair passes; the record of R24's hold buffers
+  counts 5,832.
+- The causes of hold padding that the record of R24's hold buffers lists
+  (scan order across clock leaves, the tree stage's margin and its SS clock
+  derate at FF, the SRAM views' flat 50 ps hold) were not acted on.
+- Power left after the gates: the specification's per-macro power, 6.0 mW a
+  lane and 11.5 mW at the top, which sign-off adds at full clock whatever the
+  activity, so no change to the design can remove it; the compute clock
+  gate, open on 99% of the workload's cycles; and the ungated registers of
+  the parser, distributor and factor processor, about 3.4 mW with their
+  clock branches in R24 (power account of release 1.1).
+- `duplicates` pairs the SRAM gate's placement with the top's tap centring
+  (both centre a group of pins), and the gate instances of the bank and
+  header wrappers. The wrappers are alike by design, since each wrapper
+  holds its own gate.
 
 ## Building and testing
 
