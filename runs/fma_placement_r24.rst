@@ -1,7 +1,7 @@
 Placement of the lane's multiply-add unit in R24 (runs B14 to B16)
 ===================================================================
 
-In the lane picture of release run R24 (``kura_lane_route.png``) the cells of
+In the lane picture of release run R24 (``kura_lane_route.png`` as release 1.1 committed it) the cells of
 ``g_fma[0]`` stand in two groups, at the south-west and south-east corners,
 with the four banks between them. Runs B14 to B16 measured on R24's final
 lane database what each group holds, which nets join them, and what the

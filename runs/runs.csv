@@ -138,3 +138,6 @@ SO46,2026-12-26,fea77ed,kura_lane,sign-off with --release on R30,13.5,0.0,10.2,0
 SO47,2026-12-26,fea77ed,kura_tes,sign-off (whole run) on R30,-2.0,-2.0,8.5,0,0,98561,"SIGNOFF FAIL: 26 checks pass, goals among them (workload 11.42 against 16.4; die area; power 101.10 mW against 125.0); failed: slack (setup -2.0 ps at SS, scan_in[52] into u_lane3/scan_in[10]), crossings (u_input_fifo.read_pointer[6] not listed), ir (VSS 2.87% against 1.0%, one M1 rail of the north strip); skew 64.3 ps; latency 445.0 ps; port skew 47.0 ps; 34293 cells; recorded"
 X1,2026-12-26,working tree after fea77ed,kura_tes,signoff --only crossings on R30's netlist with read_pointer[6] listed,,,,,,,PASS: every crossing listed; naming write_pointer[6] as well failed (matches no crossing)
 X2,2026-12-26,working tree after fea77ed (not committed),kura_tes,finishing stage again on a copy of R30's databases with a setup-driven BUFx2 ahead of the lanes' clock root,-1.9 (flow),,,,,,"worst setup -2.4 to -1.9 ps with the buffer, span of both levels' sinks 115.6 ps against 95 ps allowed, so the buffer was taken out; change not kept"
+R30,2026-12-26,fea77ed,both,release attempt of release 1.2: make signoff from a clean clone in one uninterrupted run (2 h 36 min) then make handoff and make pictures,-2.0 (top sign-off),-2.0,8.5 (top sign-off),0,0,98561,"lane SIGNOFF PASS (SO45, SO46) at 19.80 mW; top SIGNOFF FAIL (SO47) on slack, crossings and ir with the power goal met at 101.10 mW; eight stage threads, 01:46 to 04:23; hold buffers in the final netlists 3684 (lane) and 2741 (top) against 8048 and 7468 in R24; record: release attempt R30"
+R30 checks,2026-12-26,fea77ed,both,own checks on R30,-38.6 (flat SS),-65.6,15.3 (flat SS),,,98561,"every own check passes but flat_timing: setup -38.6 ps at SS from scan_in[52] into u_lane3's scan flops and lane clock pins 26.6 ps apart at SS (19.4 ps at FF) against 10 ps; hier-clock gclk skew 84.4 ps at SS (418.8 to 503.2 ps) and 65.6 ps at FF, sclk 42.7 / 24.5 ps; lane-inputs PASS (views below flat by 4.5 to 38.4 ps); clock layers 93.7% and 93.7%; SLVT 9.8% and 11.4%; utilization 61.1% and 80.7%; scan shift through 14 and 67 chains"
+SO48,2026-12-26,fea77ed,kura_tes,sign-off with --release on R30,-2.0,-2.0,8.5,0,0,98561,"SIGNOFF FAIL: 27 checks pass, record among them; failed: slack, crossings, ir, as in SO47"

@@ -8,7 +8,7 @@ order to primitive setup on a second 256-bit stream (`gclk`, 0.9 GHz). It is
 built for ASAP7 under long-life derates as a top level (`kura_tes`) with four
 copies of one hardened lane partition (`kura_lane`).
 
-![Routed top level, run R24](runs/kura_tes_route.png)
+![Routed top level, release attempt R30](runs/kura_tes_route.png)
 
 ## Status: release 1.1, commit b2267dd, release run R24
 
@@ -78,6 +78,10 @@ release attempt R30 under `runs/`).
   - static IR drop: 2.87% on VSS against the top's 1.0%, along one M1 rail
     of the north strip (y = 129.6 um, x = 200 to 340 um), where R24 read
     under 0.1%.
+- Own checks: every one passes but `make flat-timing`, which reads the same
+  scan-input path at -38.6 ps and the lanes' clock pins 26.6 ps apart at SS
+  (limit 10 ps); the west branch of the top's lane clock tree carries twice
+  R24's wire. `make hier-clock` passes with gclk skew 84.4 ps at SS.
 - R30 and R31 have byte-identical final netlists and DEFs at both levels;
   their SPEF differ only in the date line and their GDS only in time-stamp
   records (179 and 224).
@@ -196,6 +200,10 @@ Open in release 1.2 (commit fea77ed, run R30), each with its figure and cause:
   the lanes' clock root in the finishing stage was tried on R30's databases
   (run X2): it gained 0.5 ps and took the span of both levels' sinks to
   115.6 ps, so it was taken out again and is not in the flow.
+- Flat timing of R30 reads the top's scan-input path 36.6 ps worse than the
+  view-based sign-off does, and the lanes' clock pins 26.6 ps apart at SS,
+  where the west branch of the top's lane clock tree doubled its wire;
+  neither was looked into further.
 - The top's static drop of 2.87% on one VSS rail of the north strip: the
   power grid's shapes in that window and the cells' power there (0.49 mW
   against 0.56 mW) match R24's, and the cause was not found.
@@ -233,7 +241,7 @@ It runs the model's self-tests, the four-state reset run, the function checks
 of `signoff` (lock, design, bench, mutants and coverage) at both levels, the
 flow through placement of the lane and the top (the top on early lane views
 from the placed lane) with the flow and floorplan checks, and the early
-sign-off runs of both levels. It takes about 15 minutes (13 min 35 s on a3492e1). Other targets:
+sign-off runs of both levels. It takes about 17 minutes (16 min 48 s on 71e2095). Other targets:
 
 | Target | What it does |
 |---|---|
