@@ -211,6 +211,16 @@ module kura_tes
     .slot_free(slot_free)
   );
 
+  // Lane scan inputs, one stage flop a chain at the north centre
+  // A lane chain starts up to 280 um from its scan port, more than the port budget reaches, so
+  // its port feeds a flop beside it, which passes the bit on in both modes. The flow ties the
+  // flop's scan input to its data input and leaves it out of the top's chains.
+  logic [LANES*LANE_SCAN_CHAINS-1:0] scan_in_stage;
+
+  always_ff @(posedge gclk) begin
+    scan_in_stage <= scan_in[LANES*LANE_SCAN_CHAINS-1:0];
+  end
+
   // Lanes
   assign result_valid[0] = 1'b0;
   assign result_slot[0] = 8'd0;
@@ -223,7 +233,7 @@ module kura_tes
     .lane_id(2'd0),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_in(scan_in_stage[0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out(scan_out[0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .spine_in_fill_valid(spine_fill_valid[0]),
     .spine_in_fill_group(spine_fill_group[0]),
@@ -253,7 +263,7 @@ module kura_tes
     .lane_id(2'd1),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_in(scan_in_stage[1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out(scan_out[1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .spine_in_fill_valid(spine_fill_valid[1]),
     .spine_in_fill_group(spine_fill_group[1]),
@@ -283,7 +293,7 @@ module kura_tes
     .lane_id(2'd2),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_in(scan_in_stage[2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out(scan_out[2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .spine_in_fill_valid(spine_fill_valid[2]),
     .spine_in_fill_group(spine_fill_group[2]),
@@ -313,7 +323,7 @@ module kura_tes
     .lane_id(2'd3),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in(scan_in[3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
+    .scan_in(scan_in_stage[3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .scan_out(scan_out[3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
     .spine_in_fill_valid(spine_fill_valid[3]),
     .spine_in_fill_group(spine_fill_group[3]),

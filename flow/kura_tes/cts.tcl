@@ -410,7 +410,17 @@ foreach net $lane_tree_nets {
 }
 puts "cts: lane tree of [llength $lane_tree_nets] nets, root at [expr {$root_x / double($dbu)}] um"
 
-# The branch nets route as trunk nets, with no wide rule (run R18).
+# Keep other wires off the tree's trunk nets
+# The branch nets route as trunk nets, with no wide rule (run R18). Each feed runs beside its own
+# pair net for 73 um, and on neighbouring M6 tracks the west two doubled their capacitance and left
+# lanes 0 and 1 about 20 ps behind lanes 2 and 3 at SS (run R30), so M6 and M7 take four times
+# the spacing. The pin nets, 3 um each, keep the default rule.
+create_ndr -name lane_tree_spacing -spacing {M6:M7 *4}
+foreach net $lane_tree_nets {
+  if {![string match lane_clock_pin_* [$net getName]]} {
+    assign_ndr -ndr lane_tree_spacing -net [$net getName]
+  }
+}
 
 # Read the lane's insertion delay
 set lane_insertion ""

@@ -174,8 +174,11 @@ set_io_pin_constraint -region "top:[expr {$centre - 20}]-[expr {$centre + 20}]" 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.192
 
 # Insert tap cells
+# Rows start one row above the grid's halo over a macro: the M5 straps stop at the halo, so the
+# VSS rail on its edge is fed only from the channels, 146 um apart over a lane, and a clock buffer
+# on it over lane 1 dropped 2.87% of the supply at sign-off (run R30, SO47).
 set halo_x 2.0
-set halo_y 2.16
+set halo_y 2.43
 tapcell -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \

@@ -75,9 +75,18 @@ proc next_stage {net} {
 }
 
 # Sort the scan flops by clock
+# A lane chain's input stage at the top passes its port on in shift mode as in func mode: its
+# scan input takes its data input's net, and it joins no chain.
 set flops_by_clock [dict create]
+set input_stages [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^scan_in_stage\\?\[([0-9]+)\\?\]} [$inst getName] -> stage_port]} {
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+    dict set input_stages $stage_port [$inst getName]
     continue
   }
   set root [clock_root [[$inst findITerm CLK] getNet]]
@@ -85,6 +94,11 @@ foreach inst [$block getInsts] {
     error "scan_stitch: flop [$inst getName] is clocked from '$root', which has no chain"
   }
   dict lappend flops_by_clock $root $inst
+}
+
+set expected_stages [dict get {kura_lane 0 kura_tes 56} $::env(DESIGN_NAME)]
+if {[dict size $input_stages] != $expected_stages} {
+  error "scan_stitch: [dict size $input_stages] lane chain input stages found, $expected_stages expected"
 }
 
 # Keep each synchronizer's first stage just ahead of its second
@@ -275,5 +289,9 @@ foreach chain $chains {
   puts [format "scan_stitch: chain %2d on %s, %3d flops, from %s to %s" $port $clock [llength $order] \
     [[lindex $order 0] getName] [$previous getName]]
 }
+# List the lane chains' input stages
+dict for {stage_port name} $input_stages {
+  puts $chain_report "$stage_port stage 1"
+}
 close $chain_report
-puts "scan_stitch: [llength $chains] chains stitched"
+puts "scan_stitch: [llength $chains] chains stitched, [dict size $input_stages] lane chain input stages"

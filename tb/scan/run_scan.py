@@ -65,11 +65,19 @@ def physical_cells(build, netlists):
 
 
 def read_chains(path):
+    # Lines "PORT CLOCK LENGTH" give a chain; "PORT stage COUNT" the stage flops ahead of a lane chain
     chains = {}
+    stages = {}
     for line in Path(path).read_text().splitlines():
-        port, clock, length = line.split()
-        chains[int(port)] = int(length)
-    return chains
+        fields = line.split()
+        if len(fields) != 3:
+            sys.exit(f"scan: unreadable line in {path}: {line!r}")
+        port, kind, count = fields
+        if kind == "stage":
+            stages[int(port)] = int(count)
+        else:
+            chains[int(port)] = int(count)
+    return chains, stages
 
 
 def break_link(netlist, build):
@@ -103,13 +111,15 @@ def main():
         netlist = break_link(netlist, build)
 
     # Collect every chain of the level, the lanes' at the top too
-    chains = read_chains(arguments.chains)
+    chains, stages = read_chains(arguments.chains)
     sources = [netlist]
     if arguments.design == "kura_tes":
         ports = 67
         if not (arguments.lane_netlist and arguments.lane_chains):
             sys.exit("scan: the top needs --lane-netlist and --lane-chains")
-        lane_chains = read_chains(arguments.lane_chains)
+        lane_chains, lane_stages = read_chains(arguments.lane_chains)
+        if lane_stages:
+            sys.exit("scan: the lane lists input stages, which only the top has")
         for lane in range(4):
             for port, length in lane_chains.items():
                 chains[14 * lane + port] = length
@@ -119,12 +129,16 @@ def main():
     missing = [port for port in range(ports) if port not in chains]
     if missing:
         sys.exit(f"scan: no chain listed on ports {missing}")
+    # An input stage delays its chain by a cycle and, as in func mode, does not invert
+    delays = {port: chains[port] + stages.get(port, 0) for port in range(ports)}
     lengths = ", ".join(str(chains[port]) for port in range(ports))
+    delay_list = ", ".join(str(delays[port]) for port in range(ports))
     (build / "scan_chains.svh").write_text(
         f"localparam int PORTS = {ports};\n"
-        f"localparam int DEPTH = {max(chains.values())};\n"
-        f"localparam int LENGTHS [PORTS] = '{{{lengths}}};\n")
-    log(f"{ports} chains, longest {max(chains.values())} flops")
+        f"localparam int DEPTH = {max(delays.values())};\n"
+        f"localparam int LENGTHS [PORTS] = '{{{lengths}}};\n"
+        f"localparam int DELAYS [PORTS] = '{{{delay_list}}};\n")
+    log(f"{ports} chains, longest {max(chains.values())} flops, {len(stages)} with an input stage")
 
     # Compile the netlists with the cell, clock gate and SRAM models
     macros = sorted((REPO / "rtl/macros").glob("*.sv"))

@@ -61,16 +61,17 @@ module scan_shift_tb;
     $display("scan: flushing %0d chains with %0d cycles of random bits", PORTS, CYCLES);
 
     // Apply each bit after the falling edge and compare just before the rising edge
-    // Every SDFH passes on QN, so a chain of odd length returns its input inverted.
+    // Every SDFH passes on QN, so a chain of odd length returns its input inverted. A lane
+    // chain's input stage at the top adds a cycle and no inversion.
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge gclk);
       #1ns;
       for (int port = 0; port < PORTS; port++) begin
-        int length;
+        int delay;
         logic expected;
-        length = LENGTHS[port];
-        if (cycle >= length) begin
-          expected = pattern[cycle - length][port] ^ 1'(length % 2);
+        delay = DELAYS[port];
+        if (cycle >= delay) begin
+          expected = pattern[cycle - delay][port] ^ 1'(LENGTHS[port] % 2);
           checked[port]++;
           if (scan_out[port] !== expected) begin
             if (errors[port] == 0) begin
