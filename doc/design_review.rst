@@ -7,7 +7,8 @@ plan later added three cases (S1 to S3), and a reading of the signed-off
 layout's scripts and records added three more (P1 to P3). Release 1.0's
 hand-off and a second clean build added three more (P4 to P6). Release 1.2's
 power recovery added R11 from a review of the memory clock-gating plan and
-three findings of its own account (P7 to P9). Every finding below
+three findings of its own account (P7 to P9), and its first release attempt,
+R30, three more at the top (P10 to P12). Every finding below
 changed the plan or the flow, and each names the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/kura_tes_tb.sv``; the model tests are in
 ``model/test_model.py``.
@@ -280,3 +281,35 @@ changed the plan or the flow, and each names the test or run that covers it. The
        lane's power. The placer follows the data from the gather unit to the
        result unit.
      - record of the multiply-add unit's placement (runs B14 to B16 on R24)
+   * - P10
+     - A lane chain's scan input runs from the north-centre port to the
+       lane's scan pins at its north-east corner, up to 277 um, and through
+       the lane's two HB4 hold cells (235 ps at SS), all within the port's
+       656 ps: lane 3's ``scan_in[10]`` missed setup by 2.0 ps on the views
+       (SO47) and by 38.6 ps in flat timing (run R30).
+     - high
+     - A stage flop at the north centre takes each lane chain's scan input
+       in the RTL; the stitching ties its scan input to its data input and
+       leaves it out of the top's chains, so each lane chain is one cycle
+       longer at the top.
+     - sign-off slack and ``make flat-timing`` on release run R32;
+       ``make scan-sim`` on R32; equiv and rtl at the top
+   * - P11
+     - The top grid's M5 straps stop at the 2.16 um halo around each macro,
+       so over a lane the VSS rail on the halo's edge is fed only from the
+       channels, 146 um apart: with a clock buffer on it, sign-off read
+       2.87% of static drop against the top's 1.0% (SO47).
+     - high
+     - The tap cells and rows keep a halo of 2.43 um in y, one row more than
+       the grid's, so no cell stands on such a rail.
+     - sign-off ir on release run R32
+   * - P12
+     - The lane clock tree's feed and pair nets run side by side for 73 um on
+       each side; in R30 the west two took neighbouring M6 tracks, doubled
+       their capacitance and clocked lanes 0 and 1 about 20 ps after lanes 2
+       and 3, against flat timing's 10 ps limit on the lane pins.
+     - medium
+     - The trunk, feed and pair nets take four times the spacing on M6 and
+       M7.
+     - lane clock pin spread in ``make flat-timing`` and ``make hier-clock``
+       on release run R32

@@ -297,5 +297,7 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz. Chains hold at most 500 flops, each in one clock domain.
 ``scan_in`` bits 0 to 55 feed the four lanes' fourteen chains each (lane k
 owns bits 14 k to 14 k + 13), bits 56 to 65 the top's ``gclk`` chains and
-bit 66 its ``sclk`` chain. In ``func`` mode ``scan_en`` and ``test_mode``
-must be 0.
+bit 66 its ``sclk`` chain. Each lane chain's bit passes a stage flop at the
+top on its way in, so it leaves ``scan_out`` one cycle later than the lane's
+own chain length, uninverted by the stage. In ``func`` mode ``scan_en`` and
+``test_mode`` must be 0.

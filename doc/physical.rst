@@ -245,6 +245,17 @@ at 21.6 um and no SRAM grid (run R5), sign-off read 3.0% of static drop at
 the FIFO register files, whose 9 mA each ran up one 0.12 um M5 strap of the
 top grid, and 1.1% at the lanes' centres, against 1% at the top.
 
+The grid's M5 straps stop at the 2.16 um halo that it keeps around each
+macro, so a rail on the halo's edge gets no via from them. Over a lane that
+rail, the VSS rail at y = 129.6 um, is fed only from the channels, 146 um
+apart: in R30 two clock buffers and a dozen repeaters stood on it over lanes
+1 to 3, and sign-off read 2.87% of static drop at one of them (SO47), where
+R24, with other cells there, read 0.74% on the whole die. The tap cells and
+rows now keep a halo of 2.43 um in y, one row more than the grid's, so no
+cell stands on such a rail. The north strip is 12% full in R30, so the row
+costs no placement room that the strip needs. On run X4 sign-off read 0.31%
+(SO49), at the input FIFO's clock buffers in the west cap.
+
 Port budgets
 ------------
 
@@ -473,6 +484,16 @@ register tree took one more delay buffer to keep the lanes' lead. In run R20,
 on sign-off's database and parasitics (probe Q10), the lane pins saw 13.7 to
 14.1 ps at TT and 18.6 to 19.0 ps at SS, and the tree's buffer inputs at most
 37.3 ps at SS.
+
+Each repeater stands halfway between the root and its branch buffer, above a
+lane pin, so its feed net runs beside its branch's pair net for 73 um. In
+R30 the west feed and pair took neighbouring M6 tracks (y = 130.576 and
+130.512 um), their capacitance rose to 15.8 and 28.3 fF against 8.6 and
+17.3 fF in the east, and lanes 0 and 1 were clocked 18 to 24 ps after lanes 2
+and 3 at SS; flat timing read the lane pins 26.6 ps apart against its 10 ps
+limit. The trunk, feed and pair nets now take a rule of four times the
+spacing on M6 and M7 (``lane_tree_spacing``); the pin nets keep the default.
+On run X4 flat timing read the lane pins 4.7 ps apart at SS and 2.8 ps at FF.
 
 The lane trunk's lead is aimed 26 ps short of the lane's reported insertion
 delay. Both ends of that comparison are estimates at the tree stage: in run
@@ -728,6 +749,23 @@ data and scan inputs and drives the pin: the chains' far ends lie up to 350
 um away, and the port budget at gclk could not be met from there (263 ps
 short after a trial tree). The shift simulation (``make scan-sim``) flushes
 every chain of both levels on the final netlists.
+
+Each lane chain's input takes a stage flop at the top as well, since 1.2's
+RTL change (``scan_in_stage`` in ``kura_tes``): a lane's scan pins sit at its
+north-east corner, up to 277 um from the scan ports, and the lane holds each
+scan input for hold with two HB4 delay cells (235 ps at SS). From the port,
+with the 455 ps input budget, lane 3's ``scan_in[10]`` missed setup by
+2.0 ps on the views (SO47) and by 38.6 ps in flat timing (run R30). The
+stitching ties the stage's scan input to its data input and leaves it out of
+the top's chains, so in shift mode it passes the port on as in func mode: a
+lane chain is one cycle longer at the top, with no inversion, and the
+stitching report lists the stages for the shift simulation. A stage added
+by script after synthesis failed sign-off's equivalence check on all 56
+lane scan inputs (run X3), since it changes a macro input that the
+synthesised netlist drives from the port; in the RTL it is compared as a
+register. On the top rebuilt with it on R30's lane (run X4), sign-off's setup
+was +17.5 ps at SS (SO49) and flat timing's worst path into lane 3 from the
+top +54.8 ps.
 
 What is not done
 ----------------
