@@ -9,13 +9,15 @@ shader cluster's crossbar on ``sclk`` and enters on the west edge. Its output
 stream goes to the adjacent primitive setup unit on ``gclk`` and leaves on the
 east edge. Clocks, resets and scan enter at the north centre.
 
-The delivered views, netlists and SDCs are those of run R24, the release run
-of release 1.1 (commit b2267dd, sign-off runs SO41 and SO43, and its ``make
-handoff``). Each figure on this page names its run. Figures marked R22 come
-from the release run of release 1.0 (commit 8359e61). Its floorplan, pins and
-clock trees are built by the same scripts, while its top was built on the
-older views. The shift-mode figures under "Clock gates in shift mode" come
-from runs H2 and H4 on R22's databases and from R24's hand-off.
+The delivered views, netlists and SDCs are those of run R32, the release run
+of release 1.2 (commit a1952ce, sign-off runs SO50 and SO52, and its ``make
+handoff``). Each figure on this page names its run. Figures marked R24 come
+from the release run of release 1.1 (commit b2267dd) and figures marked R22
+from that of release 1.0 (commit 8359e61). Their floorplan, pins and clock
+trees are built by the same scripts, but without release 1.2's SRAM clock
+gates, so their clock insertion and hops differ from R32's. The shift-mode
+figures under "Clock gates in shift mode" come from runs H2 and H4 on R22's
+databases and from R24's hand-off.
 
 Pins
 ----
@@ -288,7 +290,7 @@ Test
 The block has full scan in one mode, shift. Every chain holds the flops of
 one clock domain only.
 
-.. list-table:: Scan chains (R22, the flow's stitching reports)
+.. list-table:: Scan chains (R32, the flow's stitching reports)
    :header-rows: 1
 
    * - Chains
@@ -298,7 +300,7 @@ one clock domain only.
    * - 14 in each lane, 56 in all
      - 0 to 55 (lane k owns 14 k to 14 k + 13)
      - ``gclk``
-     - 456 to 457
+     - 456 to 457, and at the top one stage flop ahead of each
    * - 10 in the top
      - 56 to 65
      - ``gclk``
@@ -308,8 +310,13 @@ one clock domain only.
      - ``sclk``
      - 309
 
-The specification allows at most 500 flops a chain. The shift simulation
-passed through all 67 chains on R22's final netlists (``make scan-sim``).
+The specification allows at most 500 flops a chain. A lane chain's stage
+flop sits beside the scan ports at the north centre and passes the bit on in
+both modes, so at the top a lane chain returns its bits one cycle later than
+its flop count, and the stage does not invert them; the chains themselves
+invert on every flop, since each ``SDFH`` passes its ``QN`` on. The shift
+simulation passed through all 67 chains on R32's final netlists (``make
+scan-sim``).
 
 Drive ``scan_en`` and ``test_mode`` as follows:
 
@@ -418,18 +425,22 @@ Your grid's drop ahead of the M9 pins is not in these figures.
      - Share of the 2.5%
      - Run
    * - ``kura_lane``
-     - 27.00 mW a lane
-     - 0.57%
+     - 19.80 mW a lane
+     - 0.39%
      - 1.5%
-     - SO37
+     - SO50 (R32)
    * - ``kura_tes`` with its four lanes
-     - 158.03 mW
-     - 0.68%
+     - 101.32 mW
+     - 0.43%
      - 1.0%
-     - SO39
+     - SO52 (R32)
 
 Power and drop take the SRAMs' share from the specification's per-macro
-figures at full clock, not from a model, so both are estimates.
+figures at full clock, not from a model, so both are estimates. Every SRAM
+clock is gated by the macro's own access since release 1.2, and the kit's
+views charge a macro clock pin on every edge that reaches it, so the power
+above follows the workload's access rates; the specification's per-macro
+figures come on top at full clock.
 
 Views and corners
 -----------------
@@ -572,14 +583,14 @@ tree inside every arc, which a view, derated as data, does not follow.
 How the lanes were signed off
 -----------------------------
 
-The lane was signed off alone against its own budgets (SO41, SIGNOFF PASS).
-The top's sign-off (SO43) times the four lanes by their Liberty views, with
+The lane was signed off alone against its own budgets (SO50, SIGNOFF PASS).
+The top's sign-off (SO52) times the four lanes by their Liberty views, with
 the lane's derates in their check arcs and an early, guarded arc on every
 output. Views in this form were first measured against flat timing on R22's
 databases (runs V1 to V5), where R22's views, with one clock-to-output arc,
-had read hold up to 16.1 ps better than flat at SS and 8.2 ps at FF. In R24
-the views read hold at every lane input below flat timing, by 5.3 to 20.5 ps
-at SS and 4.6 to 10.5 ps at FF. The top's hold ECO repairs the lanes' inputs
+had read hold up to 16.1 ps better than flat at SS and 8.2 ps at FF. In R32
+the views read hold at every lane input below flat timing, by 6.2 to 14.1 ps
+at SS and 3.1 to 8.7 ps at FF. The top's hold ECO repairs the lanes' inputs
 against 13 ps of hold uncertainty on their clock pins, which is the SDC's
 8 ps, the largest excess measured on R22 (2.9 ps at SS, on a scan input
 driven from the top) rounded up to 3 ps, and 2 ps for its change from one
@@ -589,7 +600,7 @@ and the lanes: both levels' final netlists and parasitics, linked as one
 design, with the top's SDC and the derates of the corner
 (``make flat-timing``, ``flow/checks/flat_timing.tcl``).
 
-.. list-table:: Hops between the levels, flat timing (R24, worst slack in ps)
+.. list-table:: Hops between the levels, flat timing (R32, worst slack in ps)
    :header-rows: 1
 
    * - Hop
@@ -597,26 +608,31 @@ design, with the top's SDC and the derates of the corner
      - Hold, SS
      - Hold, FF
    * - top into the lanes
-     - +68.9
-     - +146.5
-     - +65.0
+     - +54.8
+     - +114.5
+     - +42.3
    * - lane into the next lane
-     - +253.8
-     - +172.8
-     - +84.7
+     - +140.1
+     - +214.4
+     - +107.8
    * - lanes into the top
-     - +254.2
-     - +43.7
-     - +29.9
+     - +229.7
+     - +64.2
+     - +35.9
    * - whole block, ports included
-     - +23.4
-     - +21.3
-     - +8.8
+     - +18.0
+     - +13.5
+     - +3.3
 
 With the early arcs the top's hold repair sees the lanes' earliest outputs,
 and the hold from the lanes into the top rose from +15.6 ps at SS and +9.3 ps
-at FF (R22) to +43.7 ps and +29.9 ps. The lanes' clock pins lie within
-7.6 ps of each other at SS and 4.8 ps at FF (R24, limit 10 ps).
+at FF (R22) to +43.7 ps and +29.9 ps (R24), and stands at +64.2 ps and
++35.9 ps in R32. The top's paths into the lanes start at the top's
+registers, the lane chains' scan inputs at their stage flops since release
+1.2. The lanes' clock pins lie within 4.7 ps of each other at SS and 2.8 ps
+at FF (R32, limit 10 ps). The whole block's hold at FF, +3.3 ps, is from
+``out_ready``, with its minimum input delay of 0 ps, into the output
+register of ``out_data[230]``.
 
 ``make view-outputs`` compares every output group's earliest and latest
 clock-to-output on the views with flat timing, at SS and FF. On the views it

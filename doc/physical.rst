@@ -254,7 +254,9 @@ R24, with other cells there, read 0.74% on the whole die. The tap cells and
 rows now keep a halo of 2.43 um in y, one row more than the grid's, so no
 cell stands on such a rail. The north strip is 12% full in R30, so the row
 costs no placement room that the strip needs. On run X4 sign-off read 0.31%
-(SO49), at the input FIFO's clock buffers in the west cap.
+(SO49, a partial run whose power figure left the lanes out), at the input
+FIFO's clock buffers in the west cap, and in the release run R32 0.43% on
+VSS and 0.36% on VDD, at lane 2's and lane 0's pins (SO52).
 
 Port budgets
 ------------

@@ -579,7 +579,8 @@ test enable, as the port register's gate does; every ``gclk`` gate takes
 The reset sequence of ``tes_reset_ctrl`` is given in the interface
 description, with each reset's minimum length. Full scan uses ``SDFH``
 flops swapped in by script, with chains of one clock domain each and at most
-500 flops. Clock gates are ``ICG`` cells behind ``tes_clock_gate``, whose
+500 flops. The top registers each lane chain's scan input beside the scan
+ports (``scan_in_stage``), which adds one cycle to that chain at the top. Clock gates are ``ICG`` cells behind ``tes_clock_gate``, whose
 test enable is ``scan_en`` or ``test_mode``. In ``shift`` mode both clock
 ports run at 100 MHz and ``scan_en`` is 1. With ``test_mode`` high the reset
 synchronizers are bypassed by the pins.

@@ -19,16 +19,16 @@ kura_tes,bench_cycles,37456
 kura_tes,bench_cycles_per_point,11.422
 kura_tes,bench_steady_end_ns,36139
 kura_tes,bench_steady_start_ns,4286.6
-kura_tes,cell_area_um2,4754.38
+kura_tes,cell_area_um2,4829.03
 kura_tes,core_area_um2,96805.6
 kura_tes,die_area_um2,98560.8
 kura_tes,excepted_endpoints,6024
 kura_tes,exceptions,11
-kura_tes,hold_slack_ns,0.008526
+kura_tes,hold_slack_ns,0.008758
 kura_tes,max_delays_ns,10.909
 kura_tes,period_ns,1.111
-kura_tes,power_mw,101.104
-kura_tes,setup_slack_ns,-0.002015
-kura_tes,synth_cells,24967
-kura_tes,timed_endpoints,26006
-kura_tes,wire_length_um,282253
+kura_tes,power_mw,101.316
+kura_tes,setup_slack_ns,0.017549
+kura_tes,synth_cells,25361
+kura_tes,timed_endpoints,26230
+kura_tes,wire_length_um,290611

@@ -8,161 +8,170 @@ order to primitive setup on a second 256-bit stream (`gclk`, 0.9 GHz). It is
 built for ASAP7 under long-life derates as a top level (`kura_tes`) with four
 copies of one hardened lane partition (`kura_lane`).
 
-![Routed top level, release attempt R30](runs/kura_tes_route.png)
+![Routed top level, release run R32](runs/kura_tes_route.png)
 
-## Status: release 1.1, commit b2267dd, release run R24
+## Status: release 1.2, commit a1952ce, release run R32
 
-Release 1.1 is commit b2267dd. Run R24 built both levels from a clean
-checkout of it in one uninterrupted `make signoff` (2 h 32 min at eight stage
-threads), then ran `signoff run --release` at both levels, `make handoff` and
-`make pictures`. Run R25 built both levels again from a second clean checkout,
-side by side on the same machine (record of the release run R24 under
-`runs/`).
+Release 1.2 is commit a1952ce. Run R32 built both levels from a clean
+checkout of it in one uninterrupted `make signoff` (2 h 38 min at eight
+stage threads), then ran `signoff run --release` at both levels, `make
+handoff` and `make pictures`. Run R33 built both levels again from a second
+clean checkout, side by side on the same machine (record of the release run
+R32 under `runs/`).
 
-- `kura_lane`: **SIGNOFF PASS** (SO41, 28 checks; SO42 with the release bars,
-  29 checks).
-- `kura_tes`: **SIGNOFF PASS** (SO43, 29 checks, the workload goal of 16.4
-  cycles a point and the die-area goal among them; SO44 with the release
-  bars, 30 checks).
-- Every project check passes on R24, and `make handoff` wrote every
-  hand-off item: its eight SDCs read back with PASS, every register has a
-  clock in both modes, and no view reads kinder than flat timing.
-- R24 and R25 have byte-identical final netlists and DEFs at both levels, and
-  the lane equals a build of release 1.0's flow on a second machine.
-
-Release 1.1 changes the flow of release 1.0 (commit 8359e61, release run R22)
-at three points. The cell mirroring of the placement and tree stages runs in
-a session of its own, so that clean builds repeat (probes Q15 to Q18, runs
-R23 to R25). The own timing sessions read the clock gates' Liberty as
-sign-off does, so that shift mode times every register (runs H1 to H5). The
-views carry early and guarded clock-to-output arcs, so that no view reads
-kinder than flat timing, and the lane pins' hold uncertainty falls from 25 ps
-to 13 ps (runs V1 to V5). Release 1.1 stays buildable from commit b2267dd;
-the commits after it carry the work on release 1.2 below.
-
-The RTL changed last at commit f5ac682, for the SRAM clock gates of release
-1.2, with the power account of release 1.1 (record under `runs/`) as its
-reason, and is frozen there. After the freeze an RTL change needs a reason
-from a report, a review or a failing test.
-
-## Release 1.2 in progress: commit fea77ed, run R30
+- `kura_lane`: **SIGNOFF PASS** (SO50, 28 checks, the power goal among them:
+  19.80 mW against 22.0 mW; SO51 with the release bars, 29 checks).
+- `kura_tes`: **SIGNOFF PASS** (SO52, 29 checks, among them the
+  goals: power 101.32 mW with its lanes against 125.0 mW, the workload
+  at 11.42 against 16.4 cycles a point, and the die area; SO53 with the
+  release bars, 30 checks).
+- Every own check passes on R32, and `make handoff` wrote every hand-off
+  item: its eight SDCs read back with PASS, every register has a clock in
+  both modes, and no view reads kinder than flat timing beyond the 0.5 ps
+  tolerance of `make view-outputs`.
+- R32 and R33 have byte-identical final netlists and DEFs at both levels,
+  and R32's lane is byte-identical to that of the release attempt R30.
 
 Release 1.2 gates every SRAM clock by its access, to bring power under the
 specification's goals of 22.0 mW a lane and 125.0 mW for the block. The
-kit's SRAM views charge every edge of a macro clock pin, accessed or not, and
-in R24 those edges took 9.7 mW of a lane's 27.0 mW and 28.8 mW of the top's
-own 50.1 mW, while a bank is accessed on a quarter of the cycles, each
+kit's SRAM views charge every edge of a macro clock pin, accessed or not,
+and in R24 those edges took 9.7 mW of a lane's 27.0 mW and 28.8 mW of the
+top's own 50.1 mW, while a bank is accessed on a quarter of the cycles, each
 output macro on a sixth and the FIFO and header queue on under 1% (power
 account of release 1.1). Each SRAM wrapper now holds a clock gate enabled by
-the macro's own access. The tree stage places each gate beside its SRAM's
-pins, drives them through clock buffers and hangs the gate on the tree level
-that brings the pins to its registers' arrival. Every hold repair now uses
-the kit's delay cells. The function at the ports, the outline and every
-other target are unchanged, and the bench that measured release 1.1 passes
-unedited.
+the macro's own access (commit f5ac682). The tree stage places each gate
+beside its SRAM's pins, drives them through clock buffers and hangs the gate
+on the tree level that brings the pins to its registers' arrival, and every
+hold repair uses the kit's delay cells. The function at the ports, the
+outline and every other target are unchanged, and the bench that measured
+release 1.1 passes unedited.
 
-Release run R30 built commit fea77ed from a clean checkout in one
-uninterrupted `make signoff`, and R31 built it again beside it (record of
-release attempt R30 under `runs/`).
+The first release attempt, R30 of fea77ed, signed the lane off and failed at
+the top on three items (record of release attempt R30). Commit a1952ce
+mends each at its cause:
 
-- `kura_lane`: **SIGNOFF PASS** (SO45, 28 checks, the power goal among them:
-  19.80 mW against 22.0 mW; SO46 with the release bars, 29 checks).
-- `kura_tes`: **SIGNOFF FAIL** (SO47) on three items, with every other check
-  passing and the power goal met (101.10 mW against 125.0 mW):
-  - setup: -2.0 ps at SS in func mode, from `scan_in[52]` into lane 3's
-    `scan_in[10]`, one endpoint of 12,678;
-  - crossings: synthesis merged the read pointer's Gray top bit with the
-    binary one, so the crossing leaves `u_input_fifo.read_pointer[6]`, which
-    the crossing list did not name. The list names it since, and the check
-    passes on R30's netlist (run X1);
-  - static IR drop: 2.87% on VSS against the top's 1.0%, along one M1 rail
-    of the north strip (y = 129.6 um, x = 200 to 340 um), where R24 read
-    under 0.1%.
-- Own checks: every one passes but `make flat-timing`, which reads the same
-  scan-input path at -38.6 ps and the lanes' clock pins 26.6 ps apart at SS
-  (limit 10 ps); the west branch of the top's lane clock tree carries twice
-  R24's wire. `make hier-clock` passes with gclk skew 84.4 ps at SS.
-- R30 and R31 have byte-identical final netlists and DEFs at both levels;
-  their SPEF differ only in the date line and their GDS only in time-stamp
-  records (179 and 224).
+- Setup into lane 3's scan input (-2.0 ps at sign-off, -38.6 ps flat): the
+  path ran 277 um from the scan port to the lane's scan pin and through the
+  lane's two hold delay cells within the port's budget. Each lane chain's
+  input now takes a stage flop beside the scan ports (review row P10), so a
+  lane chain is one cycle longer at the top.
+- Static drop of 2.87% on one rail of the north strip: the grid's straps
+  stop at the lanes' halo, so the rail on its edge was fed only from the
+  channels. The rows now keep one row more of halo (P11).
+- The lanes' clock pins 26.6 ps apart in flat timing: the west feed and pair
+  nets of the lane tree took neighbouring tracks. They now keep four times
+  the spacing (P12).
+- The crossing list names the FIFO's merged Gray bit (71e2095, run X1).
 
-Release 1.2 is therefore not declared. The figures:
-
-| Figure | R24 (release 1.1) | R30 |
+| Figure | R24 (release 1.1) | R32 (release 1.2) |
 |---|---|---|
 | Lane power on the workload, TT | 26.99 mW | 19.80 mW |
-| Top with its lanes | 158.00 mW | 101.10 mW |
+| Top with its lanes | 158.00 mW | 101.32 mW |
 | Lane power by kind: internal, switching, leakage (Liberty) | 17.15, 3.20, 0.64 mW | 9.95, 3.22, 0.63 mW |
 | Lane by group: clock, sequential, combinational, SRAMs | 3.68, 4.52, 2.54, 16.24 mW | 3.82, 4.52, 2.45, 9.00 mW |
-| Top's own by kind: internal, switching, leakage (Liberty) | 35.24, 2.31, 1.00 mW | 7.29, 2.12, 0.99 mW |
-| Top's own by group: clock, sequential, combinational, SRAMs | 4.27, 4.08, 0.49, 41.21 mW | 3.97, 4.08, 0.40, 13.46 mW |
+| Top's own by kind: internal, switching, leakage (Liberty) | 35.24, 2.31, 1.00 mW | 7.46, 2.18, 0.99 mW |
+| Top's own by group: clock, sequential, combinational, SRAMs | 4.27, 4.08, 0.49, 41.21 mW | 4.12, 4.14, 0.40, 13.47 mW |
 | Lane setup and hold | +34.8 ps, +8.9 ps | +13.5 ps, +10.2 ps |
-| Top setup and hold | +18.0 ps, +8.8 ps | -2.0 ps, +8.5 ps |
+| Top setup and hold | +18.0 ps, +8.8 ps | +17.5 ps, +8.8 ps |
 | Lane skew, latency, port skew | 61.0, 352.9, 31.2 ps | 52.2, 340.0, 29.0 ps |
-| Hold buffers in the final netlists (lane, top) | 8,048, 7,468 | 3,684, 2,741 |
-| Placed cells (lane, top) | 55,663, 38,983 | 51,553, 34,293 |
+| Static IR drop (lane, top) | 0.57%, 0.74% | 0.39%, 0.43% |
+| Hold buffers in the final netlists (lane, top) | 8,048, 7,468 | 3,684, 3,068 |
+| Placed cells (lane, top) | 55,663, 38,983 | 51,553, 35,187 |
 
 The SRAM groups include the specification's per-macro power, 6.0 mW a lane
 and 11.5 mW at the top, which sign-off adds at full clock whatever the
 activity; the kinds leave it out. The top's total counts each lane at the
 lane's own figure.
 
+Release 1.1 is commit b2267dd with release run R24 (record of the release
+run R24), and release 1.0 is commit 8359e61 with release run R22; each stays
+buildable from its commit.
+
+The RTL changed last at commit a1952ce, for the lane chains' scan input
+stage, with sign-off's setup miss on R30 (SO47) and flat timing as its
+reason, and before that at f5ac682 for the SRAM clock gates, with the power
+account of release 1.1 as its reason. It is frozen there. After the freeze
+an RTL change needs a reason from a report, a review or a failing test.
+
 ## Targets and measured figures
 
-Every figure comes from the release run R24 of commit b2267dd. SO41 and
-SO43 are its sign-off runs, and the own checks (`make` targets) ran on its
+Every figure comes from the release run R32 of commit a1952ce. SO50 and
+SO52 are its sign-off runs, and the own checks (`make` targets) ran on its
 databases. SS is the slow corner with every derate and the uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks (29 with the release bars) | SO41, SO42 on R24 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks (30 with the release bars) | SO43, SO44 on R24 |
-| gclk period, lane | 1,111 ps, no setup or hold miss | setup +34.8 ps, hold +8.9 ps (all corners, both modes) | SO41 on R24 |
-| gclk and sclk periods, top | 1,111 ps and 909 ps, no miss | setup +18.0 ps, hold +8.8 ps (all corners, both modes, on the lane views) | SO43 on R24 |
-| Sustained workload | at most 16.4 cycles a point | 11.42 cycles a point at one unit a lane | SO41, SO43 on R24 |
-| Die area | 16,994 um2 (lane), 98,561 um2 (top) | 16,994 um2, 98,560.8 um2 | SO41, SO43 on R24 |
-| Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 61.0 ps, latency 352.9 ps, clock slew 30.5 ps | SO41 on R24 |
-| Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 70.2 ps, latency 467.6 ps, clock slew 22.2 ps | SO43 on R24 |
-| Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 79.7 ps at SS (434.9 to 514.6 ps) and 50.9 ps at FF; sclk skew 31.7 ps at SS and 24.3 ps at FF | `make hier-clock` on R24 |
-| Flat timing, both netlists | no miss | setup +23.4 ps and hold +21.3 ps at SS, hold +8.8 ps at FF; lane clock pins within 7.6 ps at SS (limit 10 ps) | `make flat-timing` on R24 |
-| Lanes' inputs, views against flat | views above flat by at most 5 ps | views below flat at every input: by at least 5.3 ps at SS and 4.6 ps at FF | `make lane-inputs` on R24 |
-| Views' outputs against flat | no view kinder than flat | every output group no kinder at SS and FF; smallest margin 0.0 ps (top `out_*` setup, SS) | `make view-outputs` on R24 |
-| Shift mode | every register timed | no register without a clock in any hand-off timing report or hand-off SDC session of either level | `make handoff` on R24 |
-| Repeatable build | two clean builds equal | final netlists and DEFs of both levels byte-identical | R24 and R25 |
-| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 94.1% of 5,285 um (lane), 93.1% of 6,027 um (top) | `make lane-clock-layers top-clock-layers` on R24 |
-| Static IR drop | 1.5% (lane), 1.0% (top) | 0.57% (lane), 0.74% (top) | SO41, SO43 on R24 |
-| Power on the workload | | 26.99 mW a lane, 158.00 mW for the top with its lanes | SO41, SO43 on R24 |
-| SLVT share | at most 25% of cells | 9.7% (lane), 12.1% (top) | `make slvt-share` on R24 |
-| Cells | planned 27,000 (lane), 15,000 (top) | 41,022 and 24,959 after synthesis; 55,663 and 38,983 placed and routed | SO41, SO43 on R24 |
-| Utilization | 54% at the lane's floorplan | lane 54.0% at the floorplan and 62.4% routed; top 81.0% with the lanes | P3; `make utilization-check` on R24 |
-| Die aspect and channels | 5:1, channels at most 12 um | 702.00 x 140.40 um, channels 10.8 um | P4; `make utilization-check` on R24 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% of lines and branches | every item passes; 28 of 30 and 18 of 20 (top), 29 of 30 and 18 of 20 (lane); lines 99.1% and 99.5% | SO43, SO41 on R24 |
-| Scan | chains of at most 500 flops, shifted through | 14 chains a lane, 67 at the top, all shift through | `make scan-sim` on R24 |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks (29 with the release bars) | SO50, SO51 on R32 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks (30 with the release bars) | SO52, SO53 on R32 |
+| Power on the workload | at most 22.0 mW a lane, 125.0 mW for the block | 19.80 mW a lane, 101.32 mW for the top with its lanes | SO50, SO52 on R32 |
+| gclk period, lane | 1,111 ps, no setup or hold miss | setup +13.5 ps, hold +10.2 ps (all corners, both modes) | SO50 on R32 |
+| gclk and sclk periods, top | 1,111 ps and 909 ps, no miss | setup +17.5 ps, hold +8.8 ps (all corners, both modes, on the lane views) | SO52 on R32 |
+| Sustained workload | at most 16.4 cycles a point | 11.42 cycles a point at one unit a lane | SO50, SO52 on R32 |
+| Die area | 16,994 um2 (lane), 98,561 um2 (top) | 16,994 um2, 98,560.8 um2 | SO50, SO52 on R32 |
+| Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 52.2 ps, latency 340.0 ps, clock slew 32.5 ps | SO50 on R32 |
+| Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 83.9 ps, latency 458.2 ps, clock slew 29.6 ps at the clock pins (TT) | SO52 on R32 |
+| Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 83.9 ps at SS (416.8 to 500.7 ps) and 53.4 ps at FF; sclk skew 42.1 ps at SS and 24.8 ps at FF | `make hier-clock` on R32 |
+| Flat timing, both netlists | no miss | setup +18.0 ps and hold +13.5 ps at SS, hold +3.3 ps at FF; lane clock pins within 4.7 ps at SS and 2.8 ps at FF (limit 10 ps) | `make flat-timing` on R32 |
+| Lanes' inputs, views against flat | views above flat by at most 5 ps | views below flat at every input: by at least 6.2 ps at SS and 3.1 ps at FF | `make lane-inputs` on R32 |
+| Views' outputs against flat | no view kinder than flat | every output group no kinder at SS and FF beyond the 0.5 ps tolerance; the top's `out_*` setup at SS reads 0.5 ps kinder on the view (893.0 against 893.5 ps) | `make view-outputs` on R32 |
+| Shift mode | every register timed | no register without a clock in any hand-off SDC session of either level (4,989 registers at the top in shift mode); all eight SDCs read back with PASS | `make handoff` on R32 |
+| Repeatable build | two clean builds equal | final netlists and DEFs of both levels byte-identical; SPEF equal but the date line, GDS but time-stamp records | R32 and R33 |
+| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 93.7% of 5,613 um (lane), 92.2% of 6,061 um (top) | `make lane-clock-layers top-clock-layers` on R32 |
+| Static IR drop | 1.5% (lane), 1.0% (top) | 0.39% (lane), 0.43% (top) | SO50, SO52 on R32 |
+| SLVT share | at most 25% of cells | 9.8% (lane), 10.6% (top) | `make slvt-share` on R32 |
+| Cells | planned 27,000 (lane), 15,000 (top) | 40,858 and 25,361 after synthesis; 51,553 and 35,187 placed and routed | SO50, SO52 on R32 |
+| Utilization | 54% at the lane's floorplan | lane 53.9% at the floorplan and 61.1% routed; top 80.8% with the lanes | P3; `make utilization-check` on R32 |
+| Die aspect and channels | 5:1, channels at most 12 um | 702.00 x 140.40 um, channels 10.8 um | P4; `make utilization-check` on R32 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% of lines and branches | every item passes; 28 of 30 and 18 of 20 (top), 29 of 30 and 18 of 20 (lane); lines 99.1% and 99.5% | SO52, SO50 on R32 |
+| Scan | chains of at most 500 flops, shifted through | 14 chains a lane, 67 at the top with a stage flop ahead of each lane chain, all shift through | `make scan-sim` on R32 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface description and integration notes; the
-bit-exact reference model; the RTL at its chosen size; the bench with its
-runs, mutants and coverage; constraints by mode and corner with the derate
-and limit scripts; both levels to GDS and SIGNOFF PASS under the RTL-freeze
-limits in the release run R24; a build that repeats, with two clean builds
-byte-identical at both levels (R24 and R25); the lane views with the lane's
+bit-exact reference model; the RTL at its chosen size, with every SRAM clock
+gated by its access; the bench with its runs, mutants and coverage;
+constraints by mode and corner with the derate and limit scripts; both levels
+to GDS and SIGNOFF PASS with the power goals under the RTL-freeze limits in
+the release run R32; a build that repeats, with two clean builds
+byte-identical at both levels (R32 and R33); the lane views with the lane's
 own derates in their check arcs, the top's pin slew on their clock port
 (probe Q12) and early and guarded clock-to-output arcs, so that no view reads
-kinder than flat timing (runs V1 to V5, R24); the top's views at its clock
-ports' driven slew; the lane clock window read from the views, within 2.4 ps
-of flat timing (R24); the input stream's hold buffers left to the routed
-stages (its setup +46.8 ps in R24's hand-off report); shift-mode timing of
-every register in the own sessions and the hand-off (runs H1 to H5, R24); and
-the hand-off items of `make handoff`: views, SDC by mode and corner read back,
-clock sinks by SDC, views against flat timing, derate and limit scripts, SEQ
-Liberty copies, aging timing reports and clock-layer reports. Each own check
-was seen to fail on a bad input (record of the own checks under `runs/`).
+kinder than flat timing beyond 0.5 ps (runs V1 to V5, R32); the top's views at its clock
+ports' driven slew; the lane clock window read from the views; shift-mode
+timing of every register in the own sessions and the hand-off (runs H1 to
+H5, R32); and the hand-off items of `make handoff`: views, SDC by mode and
+corner read back, clock sinks by SDC, views against flat timing, derate and
+limit scripts, SEQ Liberty copies, aging timing reports and clock-layer
+reports. Each own check was seen to fail on a bad input (record of the own
+checks under `runs/`).
 
 Open, each with its figure and cause:
 
-- Hold margins are thin at FF: +8.9 ps in the lane (SO41) and +8.8 ps at the
-  top (SO43), each against the 8 ps uncertainty already in the figure.
+- Hold margins are thin at FF: +10.2 ps in the lane (SO50) and +8.8 ps
+  at the top (SO52), each against the 8 ps uncertainty already in the
+  figure; flat timing reads +3.3 ps at FF from `out_ready` into the output
+  register of `out_data[230]`.
+- The lane's setup margin fell from +34.8 ps (R24) to +13.5 ps. The worst
+  paths are the spine inputs, where three `HB4xp67` delay cells meet the FF
+  hold need with about 126 ps and take about 380 ps at SS.
+- The lane still places its scan pins at the east end of its north edge and
+  holds each scan input with two `HB4xp67` cells (235 ps at SS). With the
+  top's stage flops the paths into the lanes keep +54.8 ps at SS in flat
+  timing, so the pins were left where they are. The top's clock skew rose
+  to 83.9 ps at SS from R30's 64.3 ps, with a stage flop as its latest port
+  register; the cause was not looked into.
+- Clock nets inside the trees: sign-off judges the specification's 50 ps on
+  clock nets at the registers' and SRAMs' clock pins at TT (29.6 ps at the
+  top, 32.5 ps in the lane), and its electrical check holds the other clock
+  pins to the 90 ps of data nets. A probe session on R32 with sign-off's
+  libraries and parasitics (probe Q26) found 27 of the top's 5,686 clock-net
+  input pins over 50 ps at TT, the worst 78.8 ps at the inputs of the east
+  register tree's leaf buffers, and 10 of the lane's 7,482, the worst
+  54.6 ps. At SS the SRAM clock gates' outputs reach 41 to 44 ps in the lane
+  (R30, the same lane) and 41 to 55.5 ps at the top (probe Q27), the
+  header queue's gate the worst, since an `ICGx1` drives its clock buffer.
+  No own check covers clock nets inside the trees, and R24 was not measured
+  so.
 - The view guards (3 ps early on the lanes' outputs, up to 6 ps late on the
   lanes' and 15 ps on the top's) are set from the excess measured on R22's
   databases (V2, V5). Their causes are known only in part: at FF the clock
@@ -170,64 +179,37 @@ Open, each with its figure and cause:
   and the short wires inside the lane that flat timing leaves out. The
   top's views assume its clock ports driven at the slew of a `BUFx4` (29 and
   21 ps at SS); a slower clock at the chip level needs flat timing.
-- `make view-outputs` passes on R24 with no margin left on the top's
-  `out_*` setup at SS (view and flat both 931.2 ps), inside its 0.5 ps
-  tolerance.
+- `make view-outputs` passes on R32 at the edge of its 0.5 ps tolerance:
+  the top's `out_*` setup at SS reads 893.0 ps on the view against 893.5 ps
+  flat.
 - The intermediate databases from the global-route stage on differ as files
   between two builds, while their logs and the final files are equal (R24
   and R25).
+- Power left after the gates: the specification's per-macro power, 6.0 mW a
+  lane and 11.5 mW at the top, which sign-off adds at full clock whatever the
+  activity, so no change to the design can remove it; the compute clock
+  gate, open on 99% of the workload's cycles; the ungated registers of the
+  parser, distributor and factor processor, about 3.4 mW with their clock
+  branches in R24 (power account of release 1.1); and the 56 scan input
+  stages, clocked on every cycle.
+- The causes of hold padding that the record of R24's hold buffers lists
+  (scan order across clock leaves, the tree stage's margin and its SS clock
+  derate at FF, the SRAM views' flat 50 ps hold) were not acted on. The
+  release record of R24 gives the top's tree stage 2,504 hold buffers, the
+  last of its three repair passes; the record of R24's hold buffers counts
+  5,832.
 - Some surviving mutants are reached by no port-level test. They are listed,
   with the reasons, in the record of the function checks under `runs/`.
 - `duplicates` finds the four lane instances of `kura_tes` written out by
   hand, where a generate loop would serve; they are left, since the bench,
   the flow and the sign-off configuration use the instance names. It also
   pairs the corner library loading of the views, hand-off SDC, read-back and
-  hand-off clock scripts, and a few clock-buffer steps of the upsizing script
-  and the ECO rounds; they were left apart, since a shared script restarts
-  the stages of both levels. Release 1.1 adds two more pairs, left for the
-  same reason and because they are scripts of the release commit: the design
-  loading of the views-against-flat and lane-inputs checks, and their two
-  comparison scripts.
-
-Open in release 1.2 (commit fea77ed, run R30), each with its figure and cause:
-
-- The top's setup miss of 2.0 ps ends at lane 3's `scan_in[10]`, whose pin
-  sits at the lane's east end (x = 637.4 um), 277 um from the top's scan
-  port at the north centre; seven buffers take 234 ps of the budget. The
-  lane's pin placer may put its scan pins anywhere along the north edge.
-  Holding them to the middle of the edge would bring every lane's scan pins
-  within about 230 um of the centre; that was not built. A BUFx2 ahead of
-  the lanes' clock root in the finishing stage was tried on R30's databases
-  (run X2): it gained 0.5 ps and took the span of both levels' sinks to
-  115.6 ps, so it was taken out again and is not in the flow.
-- Flat timing of R30 reads the top's scan-input path 36.6 ps worse than the
-  view-based sign-off does, and the lanes' clock pins 26.6 ps apart at SS,
-  where the west branch of the top's lane clock tree doubled its wire;
-  neither was looked into further.
-- The top's static drop of 2.87% on one VSS rail of the north strip: the
-  power grid's shapes in that window and the cells' power there (0.49 mW
-  against 0.56 mW) match R24's, and the cause was not found.
-- The lane's setup margin fell from +34.8 ps to +13.5 ps. The worst paths are
-  the spine inputs, where three `HB4xp67` delay cells meet the FF hold need
-  with about 126 ps and take about 380 ps at SS.
-- The bank clock gates' outputs reach 41.8 to 43.9 ps of transition at SS
-  (limit 50 ps), since an `ICGx1` drives the 2.3 fF input of its BUFx16f.
-- The release record of R24 gives the top's tree stage 2,504 hold buffers,
-  the last of its three repair passes; the record of R24's hold buffers
-  counts 5,832.
-- The causes of hold padding that the record of R24's hold buffers lists
-  (scan order across clock leaves, the tree stage's margin and its SS clock
-  derate at FF, the SRAM views' flat 50 ps hold) were not acted on.
-- Power left after the gates: the specification's per-macro power, 6.0 mW a
-  lane and 11.5 mW at the top, which sign-off adds at full clock whatever the
-  activity, so no change to the design can remove it; the compute clock
-  gate, open on 99% of the workload's cycles; and the ungated registers of
-  the parser, distributor and factor processor, about 3.4 mW with their
-  clock branches in R24 (power account of release 1.1).
-- `duplicates` pairs the SRAM gate's placement with the top's tap centring
-  (both centre a group of pins), and the gate instances of the bank and
-  header wrappers. The wrappers are alike by design, since each wrapper
-  holds its own gate.
+  hand-off clock scripts, a few clock-buffer steps of the upsizing script
+  and the ECO rounds, the design loading of the views-against-flat and
+  lane-inputs checks and their two comparison scripts, the SRAM gate's
+  placement with the top's tap centring, and the gate instances of the bank
+  and header wrappers. They were left apart, since a shared script restarts
+  the stages of both levels, and the wrappers are alike by design.
 
 ## Building and testing
 
@@ -241,7 +223,8 @@ It runs the model's self-tests, the four-state reset run, the function checks
 of `signoff` (lock, design, bench, mutants and coverage) at both levels, the
 flow through placement of the lane and the top (the top on early lane views
 from the placed lane) with the flow and floorplan checks, and the early
-sign-off runs of both levels. It takes about 17 minutes (16 min 48 s on 71e2095). Other targets:
+sign-off runs of both levels. It takes about 16 minutes (15 min 26 s on 5812b51, beside the release run's
+hand-off). Other targets:
 
 | Target | What it does |
 |---|---|
