@@ -719,7 +719,9 @@ at SS, since it was written with ideal clock ports. With the top's clock ports
 driven at the ``BUFx4`` slew and the guards above (V5), every group reads no
 kinder than flat at SS and FF: the largest excess left is -0.5 ps (lane hold,
 SS), -0.8 ps (lane hold, FF), -0.5 ps (lane setup, FF) and -0.9 ps (top
-setup, SS), and ``make view-outputs`` passes. On the delivered views of R24
-it passes too. The largest excess there is 0.0 ps on the top's ``out_*``
-setup at SS, where view and flat timing both read 931.2 ps, then -0.4 ps on a
-lane's latest output at FF and -0.6 ps on a lane's earliest output at SS.
+setup, SS), and ``make view-outputs`` passes. On R24's views it passed too,
+the largest excess 0.0 ps on the top's ``out_*`` setup at SS. On the
+delivered views of R32 it passes at the edge of its 0.5 ps tolerance: the
+top's ``out_*`` setup at SS reads 893.0 ps on the view against 893.5 ps
+flat, an excess of 0.5 ps, then -0.1 ps on a lane's earliest output at SS;
+at FF every group reads no kinder than flat.
