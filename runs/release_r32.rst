@@ -14,8 +14,10 @@ How it ran
 - Two fresh clones of a1952ce, each with ``build`` a link to an empty
   folder, eight stage threads and ``-j 6`` for each sign-off, as the
   Makefile pins them. Nothing was stopped, restarted or touched during
-  either run. For its first 30 minutes R32 shared the machine with run X4
-  and its checks (SO49), and R33 started when X4 ended.
+  either run. R32 shared the machine with run X4's top build (to 06:22)
+  and its checks, SO49 and flat timing (to about 06:45); R33 started when
+  X4's build ended, and a CI run of 5812b51 shared the hand-off's last
+  15 minutes.
 - 05:55:02: ``make signoff`` (R32) started.
 - 06:23:45: ``make lane-final top-final`` (R33) started.
 - 06:58: R32's lane GDS (1 h 3 min). 07:10:33: lane sign-off SO50 done.
@@ -31,8 +33,8 @@ How it ran
   ``make pictures`` (09:02:16).
 
 The only changes to R32's clone are ``runs/signoff.csv``, which the two
-``--record`` runs wrote, and the two pictures; they are copied into the
-project.
+``--record`` runs wrote, and the top's route picture (the lane's came out
+byte-identical to R30's); both are copied into the project.
 
 ``make handoff`` wrote every hand-off item: the eight SDCs (two modes, SS
 and FF, both levels) read back with PASS; every register has a clock in
@@ -90,9 +92,9 @@ whose netlist and DEF R32's top equals byte for byte.
      - R32
    * - Setup into the lanes' scan inputs
      - -2.0 ps at lane 3's ``scan_in[10]`` (SO47); -38.6 ps flat
-     - sign-off's worst setup +17.5 ps at SS (SO52), no longer at a scan
-       input; flat timing +18.0 ps at SS, register to register, and the
-       top's paths into lane 3 +54.8 ps
+     - sign-off's worst setup +17.5 ps at SS (SO52), from ``out_ready``
+       into the output buffer; flat timing +18.0 ps at SS, register to
+       register, and the top's paths into lane 3 +54.8 ps
    * - Static drop at the top
      - 2.87% on VSS, on the north strip's rail at y = 129.6 um
      - 0.43% on VSS and 0.36% on VDD (SO52), at lane 2's and lane 0's
