@@ -85,13 +85,14 @@ Number formats
 Domain coordinates are unsigned Q1.16 numbers of 17 bits, so 1.0 is 65,536.
 A triangle's third coordinate is w = 65,536 - u - v.
 
-Multiply and add are IEEE binary32 operations, each rounded to nearest even,
-never fused. These rules hold for every floating-point operation of the block:
+Multiply and add are IEEE binary32 operations, never fused. These rules hold
+for every floating-point operation of the block, the rounding of each weight
+to FP32 included:
 
 * A denormal input is taken as a zero of the same sign.
-* The exact result is rounded to 24 significant bits with an unbounded
-  exponent. If the rounded magnitude is below 2^-126 the result is a zero
-  of the result's sign. If it is 2^128 or more the result is an infinity.
+* The exact result is rounded to nearest even at 24 significant bits with an
+  unbounded exponent. If the rounded magnitude is below 2^-126 the result is a
+  zero of the result's sign. If it is 2^128 or more the result is an infinity.
 * An exact zero sum is +0, except that (-0) + (-0) is -0. A zero product
   has the exclusive OR of the signs.
 * Every NaN result is the canonical quiet NaN, 0x7FC00000. Infinity minus
@@ -222,9 +223,13 @@ triangle at factor 1 has three points, its corners.
 Shared edges
 ------------
 
-A point on an outer edge must come out bit-identical from both patches that
-share the edge, whatever their orientations and domains. Three rules give
-that.
+Two patches share an edge when they use the same partitioning mode, the same
+factor on that edge and the same position control points (attribute 0) along
+it, in either direction. A point of a shared edge then has a bit-identical
+position from both patches, whatever their orientations, domains, attribute
+counts and later attributes. If the two patches also have the same attribute
+count and the same control points along the edge in every attribute, every
+attribute of the point is bit-identical. Three rules give that.
 
 * Positions are symmetric, so both patches generate the same points.
 * Weights are exact in fixed point and rounded once, and B_k(1 - t) equals
@@ -235,20 +240,43 @@ that.
 
 The order starts from the edge's canonical end. The parser compares the
 edge's control points as they pass, with each vec4 read as an unsigned
-128-bit number (bits 127:0 of its half of the beat, w most significant).
-For attribute 0, then 1, and so on up to A - 1, it compares the two corner
-values, and if they are equal the two inner values (the control point next
-to the start against the one next to the end). The first difference decides
-and the smaller side is the canonical end. If every pair is equal the edge
-reads the same both ways and is marked symmetric. A symmetric edge's point is
-evaluated from its nearer end, and from the start when it lies exactly in the
-middle (2 i = n), which gives the same sum in both patches because the
-values read the same both ways.
+128-bit number (bits 127:0 of its half of the beat, w most significant). It
+compares the two corner values, and if they are equal the two inner values
+(the control point next to the start against the one next to the end). The
+first difference decides and the smaller side is the canonical end. If every
+pair is equal the edge reads the same both ways and is marked symmetric. A
+symmetric edge's point is evaluated from its nearer end, and from the start
+when it lies exactly in the middle (2 i = n), which gives the same sum in
+both patches because the values read the same both ways.
 
-Each edge of the header entry therefore carries two bits: ``canon_end`` (the
-canonical end is the edge's end corner) and ``symmetric``. An edge point is
-accumulated from the end (``reverse``) when ``symmetric`` is 0 and
-``canon_end`` is 1, or when ``symmetric`` is 1 and 2 i > n.
+The position takes its decision from attribute 0 alone, so that no later
+attribute can reorder its sum. Attributes 1 to A - 1 take theirs from
+attribute 0, then 1, and so on up to A - 1, the first difference deciding.
+Each edge of the header entry therefore carries four bits, as the table
+shows. An edge point's attribute 0 is accumulated from the end
+(``position_reverse``) when ``position_symmetric`` is 0 and
+``position_canon_end`` is 1, or when ``position_symmetric`` is 1 and
+2 i > n. Its later attributes are accumulated from the end (``reverse``)
+under the same rule with ``symmetric`` and ``canon_end``.
+
+.. list-table:: Edge bits of the header entry, one for each edge
+   :header-rows: 1
+
+   * - Field
+     - Decided from
+     - Set when
+   * - ``position_canon_end``
+     - attribute 0
+     - the canonical end is the edge's end corner
+   * - ``position_symmetric``
+     - attribute 0
+     - attribute 0 reads the same both ways
+   * - ``canon_end``
+     - attributes 0 to A - 1
+     - the canonical end is the edge's end corner
+   * - ``symmetric``
+     - attributes 0 to A - 1
+     - every attribute reads the same both ways
 
 Weights
 -------
@@ -270,12 +298,12 @@ v as integers scaled by 2^48, with a = u and b = 65,536 - u:
    * - 3
      - a^3
 
-Each is rounded once to FP32. The weight of control point 4 j + i is the
-FP32 product of B_i(u) and B_j(v).
+Each is rounded once to FP32 by the rules in "Number formats". The weight of
+control point 4 j + i is the FP32 product of B_i(u) and B_j(v).
 
 For a triangle point, the weight of control point (i, j, k) is
 c u^i v^j w^k, with c = 6 / (i! j! k!), formed exactly as an integer scaled
-by 2^48 and rounded once to FP32.
+by 2^48 and rounded once to FP32 in the same way.
 
 A weight that is exactly zero never reaches an adder. A corner point is
 therefore exactly its corner control point (a -0 component comes out as +0),
@@ -318,14 +346,16 @@ then r = r + s2, each rounded.
    * - edge, any domain
      - any
      - unit 0 only: the edge's four control points, from the start, or from
-       the end when ``reverse``; the other units keep +0
+       the end when ``position_reverse`` (attribute 0) or ``reverse`` (later
+       attributes); the other units keep +0
      - 16
 
-With two units and four lanes, an inner quad point with one attribute
-leaves every 8 cycles. With all factors at 8, a quad has 32 edge points at
-16 cycles and 49 inner points at 32, so the sustained figure is below 8 if
-nothing stalls. The bench's sustained run prints ``FIGURE cycles_per_point``
-over its steady state, which must be at most 8.2.
+The package (``tes_pkg``) sets one multiply-add unit a lane, so with four
+lanes an inner quad point with one attribute leaves every 16 cycles. With all
+factors at 8, a quad has 32 edge points at 16 lane cycles and 49 inner points
+at 64, which averages about 11.3 cycles a point if nothing stalls. The
+bench's sustained run prints ``FIGURE cycles_per_point`` over its steady
+state, which must be at most 16.4.
 
 Lane storage
 ------------
@@ -347,6 +377,8 @@ free entry in every bank's buffer, counted by credits that each lane returns
 as its buffers drain. A point starts gathering only after every fill beat
 that reached its lane before the point's command has been written into all
 four banks, so gather never reads a word that is still in a write buffer.
+A fill beat that reaches the lane in the same cycle as a point's command
+counts as reaching it before the command.
 
 Storage is freed in patch order. The distributor records, for each patch
 whose last point it has sent, how many points it has sent to each lane by
@@ -409,12 +441,12 @@ empty. Neither has a ready signal.
    * - Field
      - Bits
      - Meaning
-   * - ``valid``
-     - 1
-     - a point for the lane named in ``lane``
    * - ``lane``
      - 2
      - destination lane
+   * - ``slot``
+     - 8
+     - output slot of the point's first beat
    * - ``u``, ``v``
      - 17 each
      - domain point, Q1.16
@@ -427,18 +459,18 @@ empty. Neither has a ready signal.
    * - ``quad``
      - 1
      - 1 for a quad
-   * - ``edge``
+   * - ``on_edge``
      - 1
      - the point lies on an outer edge
    * - ``edge_id``
      - 2
      - which edge
+   * - ``position_reverse``
+     - 1
+     - accumulate attribute 0 of the edge from its end
    * - ``reverse``
      - 1
-     - accumulate the edge from its end
-   * - ``slot``
-     - 8
-     - output slot of the point's first beat
+     - accumulate attributes 1 to A - 1 of the edge from their end
    * - ``patch_id``
      - 32
      - from the header
@@ -448,6 +480,10 @@ empty. Neither has a ready signal.
    * - ``last``
      - 1
      - last point of the patch
+
+The fields are packed in the table's order, ``lane`` in bits 109:108 down to
+``last`` in bit 0. ``valid`` is a separate wire, high for a point for the lane
+named in ``lane``.
 
 .. list-table:: Result chain half-beat
    :header-rows: 1

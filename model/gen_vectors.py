@@ -17,6 +17,7 @@ from model.stimulus import (
     POSITIVE_INFINITY,
     QUIET_NAN,
     StreamBuilder,
+    add_position_pair,
     add_shared_pair,
     factor_value,
     point_count,
@@ -168,7 +169,18 @@ def case_shared_edges(builder):
                 pairs.append(add_shared_pair(builder, rng, MODE_INTEGER, 2, quad_x, quad_y, 1,
                                              rng.randrange(4 if quad_y else 3), same_direction,
                                              factor=factor, points_x=points_x, low=1, high=4))
-    return pairs
+
+    # Share only the position along an edge that reads the same both ways in it, with later
+    # attributes that differ or are absent
+    position_pairs = [
+        add_position_pair(builder, rng, 2, 2,
+                          (0x3B54D83E, 0x444ECA4B, 0x41D6D4B8, 0x45359764),
+                          (0x3E5F08AD, 0x3F941767, 0x41CDE977, 0x3BE12894), 0x00000001, 0x7F000000),
+        add_position_pair(builder, rng, 1, 2,
+                          (0x3AE062EF, 0x42AD3AC9, 0x3CAFE485, 0x45E45932),
+                          (0x412149BF, 0x4166C1A3, 0x3D8DC7BA, 0x3E5E241A), 0x00000001, 0x7F000000),
+    ]
+    return pairs, position_pairs
 
 
 def case_culled(builder):
@@ -474,12 +486,16 @@ def write_stream(folder, name, beats, model):
     return points, first_beat
 
 
-def write_pairs(folder, pairs, points, first_beat):
-    """List output beats that must match, X beat in bits 63:32 and Y beat in bits 31:0."""
+def write_pairs(folder, pairs, position_pairs, points, first_beat):
+    """List output beats that must match, X beat in bits 63:32 and Y beat in bits 31:0.
+
+    A position pair lists only each point's first beat, whose attribute 0 must match."""
     attributes = {point.patch.patch_id: point.patch.attributes for point in points}
     words = []
-    for id_x, id_y, matches in pairs:
+    for id_x, id_y, matches in pairs + position_pairs:
         beats_per_point = 1 + attributes[id_x] // 2
+        if (id_x, id_y, matches) in position_pairs:
+            beats_per_point = 1
         for index_x, index_y in matches:
             beat_x = first_beat[(id_x, index_x)]
             beat_y = first_beat[(id_y, index_y)]
@@ -487,8 +503,10 @@ def write_pairs(folder, pairs, points, first_beat):
                 words.append(((beat_x + beat) << 32) | (beat_y + beat))
 
     write_hex(folder / "pairs.hex", words, digits=16, title=TITLE)
-    write_hex(folder / "pairs.count.hex", (len(words), len(pairs)), digits=8, title=TITLE)
-    print("  pairs: {} beat pairs over {} shared edges".format(len(words), len(pairs)))
+    write_hex(folder / "pairs.count.hex", (len(words), len(pairs) + len(position_pairs)), digits=8,
+              title=TITLE)
+    print("  pairs: {} beat pairs over {} shared edges".format(len(words),
+                                                              len(pairs) + len(position_pairs)))
 
 
 def main(argv=None):
@@ -536,9 +554,9 @@ def main(argv=None):
     folder = root / "shared_edges"
     folder.mkdir(parents=True, exist_ok=True)
     builder = StreamBuilder()
-    pairs = case_shared_edges(builder)
+    pairs, position_pairs = case_shared_edges(builder)
     points, first_beat = write_stream(folder, "a", builder.beats, model)
-    write_pairs(folder, pairs, points, first_beat)
+    write_pairs(folder, pairs, position_pairs, points, first_beat)
 
     # Write the reset cases, stream a before the reset and b after it
     for name, build in resets.items():

@@ -75,6 +75,8 @@ class Patch:
     culled: bool = False
     canon_end: list = field(default_factory=list)
     symmetric: list = field(default_factory=list)
+    position_canon_end: list = field(default_factory=list)
+    position_symmetric: list = field(default_factory=list)
 
 
 @dataclass
@@ -86,6 +88,7 @@ class Point:
     on_edge: bool
     edge_id: int
     step: int
+    position_reverse: bool
     reverse: bool
     last: bool = False
     attributes: list = field(default_factory=list)
@@ -167,11 +170,11 @@ def is_culled(header_quad, factors, config):
     return False
 
 
-def edge_direction(patch, edge):
-    """Return (canon_end, symmetric) for one edge from its control points."""
+def edge_direction(patch, edge, attributes=None):
+    """Return (canon_end, symmetric) for one edge from the control points of its first attributes."""
     indices = (QUAD_EDGES if patch.quad else TRIANGLE_EDGES)[edge]
     first, near_first, near_last, last = indices
-    for attribute in patch.control_points:
+    for attribute in patch.control_points[:attributes]:
         pairs = ((first, last), (near_first, near_last))
         for start_side, end_side in pairs:
             start_value = pack_vec4(attribute[start_side])
@@ -201,10 +204,10 @@ def triangle_edge_point(edge, t):
     return t, 0
 
 
-def edge_is_reversed(patch, edge, step, count):
-    if patch.symmetric[edge]:
+def edge_is_reversed(symmetric, canon_end, step, count):
+    if symmetric:
         return 2 * step > count
-    return patch.canon_end[edge]
+    return canon_end
 
 
 def generate_points(patch):
@@ -219,8 +222,11 @@ def generate_points(patch):
         count = len(table) - 1
         for step in range(count):
             u, v = edge_point(edge, table[step])
-            reverse = edge_is_reversed(patch, edge, step, count)
-            points.append(Point(patch, len(points), u, v, True, edge, step, reverse))
+            position_reverse = edge_is_reversed(patch.position_symmetric[edge],
+                                                patch.position_canon_end[edge], step, count)
+            reverse = edge_is_reversed(patch.symmetric[edge], patch.canon_end[edge], step, count)
+            points.append(Point(patch, len(points), u, v, True, edge, step, position_reverse,
+                                reverse))
 
     # Walk the inner grid row by row
     if patch.quad:
@@ -228,7 +234,8 @@ def generate_points(patch):
         table_v = factor_steps(patch.factors[5], patch.mode)
         for j in range(1, len(table_v) - 1):
             for i in range(1, len(table_u) - 1):
-                points.append(Point(patch, len(points), table_u[i], table_v[j], False, 0, 0, False))
+                points.append(Point(patch, len(points), table_u[i], table_v[j], False, 0, 0, False,
+                                    False))
     else:
         table = factor_steps(patch.factors[3], patch.mode)
         count = len(table) - 1
@@ -238,7 +245,7 @@ def generate_points(patch):
                 v = table[j]
                 if u + v > ONE:
                     raise AssertionError("inner triangle point outside the domain")
-                points.append(Point(patch, len(points), u, v, False, 0, 0, False))
+                points.append(Point(patch, len(points), u, v, False, 0, 0, False, False))
 
     points[-1].last = True
     return points
@@ -355,15 +362,18 @@ class KuraTesModel:
             flat[a * per_attribute:(a + 1) * per_attribute] for a in range(patch.attributes)
         ]
 
-        # Find each edge's canonical end
+        # Find each edge's canonical end, for the position from attribute 0 alone
         for edge in range(4 if patch.quad else 3):
             canon_end, symmetric = edge_direction(patch, edge)
             patch.canon_end.append(canon_end)
             patch.symmetric.append(symmetric)
+            canon_end, symmetric = edge_direction(patch, edge, 1)
+            patch.position_canon_end.append(canon_end)
+            patch.position_symmetric.append(symmetric)
         return patch
 
-    def edge_reverse(self, point):
-        return point.reverse
+    def edge_reverse(self, point, attribute):
+        return point.position_reverse if attribute == 0 else point.reverse
 
     def evaluate(self, point):
         patch = point.patch
@@ -372,19 +382,17 @@ class KuraTesModel:
         else:
             weights = triangle_weights(point.u, point.v)
 
-        # Pick the control points and their order
-        if point.on_edge:
-            edges = QUAD_EDGES if patch.quad else TRIANGLE_EDGES
-            order = list(edges[point.edge_id])
-            if self.edge_reverse(point):
-                order.reverse()
-            orders = [order] + [[] for _ in range(self.num_fma - 1)]
-        else:
-            orders = unit_orders(len(weights), self.num_fma)
-
-        # Sum each component of each attribute
+        # Sum each component of each attribute, an edge point's from its chosen end
         point.attributes = []
-        for attribute in patch.control_points:
+        for index, attribute in enumerate(patch.control_points):
+            if point.on_edge:
+                edges = QUAD_EDGES if patch.quad else TRIANGLE_EDGES
+                order = list(edges[point.edge_id])
+                if self.edge_reverse(point, index):
+                    order.reverse()
+                orders = [order] + [[] for _ in range(self.num_fma - 1)]
+            else:
+                orders = unit_orders(len(weights), self.num_fma)
             vec = []
             for component in range(4):
                 components = [cp[component] for cp in attribute]

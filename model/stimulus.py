@@ -2,7 +2,7 @@
 
 from model import fp32
 from model.kura_tes_model import QUAD_EDGES, TRIANGLE_EDGES, factor_steps
-from model.stream import config_beat, control_point_beats, header_beat
+from model.stream import MODE_INTEGER, config_beat, control_point_beats, header_beat
 
 FLOAT_ONE = 0x3F800000
 POSITIVE_ZERO = 0x00000000
@@ -149,4 +149,34 @@ def add_shared_pair(builder, rng, mode, attributes, quad_x, quad_y, edge_x, edge
     id_y = builder.patch(quad_y, factors_y, points_y)
 
     matches = edge_matches(quad_x, factors_x, edge_x, quad_y, factors_y, edge_y, mode, same_direction)
+    return id_x, id_y, matches
+
+
+def add_position_pair(builder, rng, attributes_x, attributes_y, start, inner, low_w, high_w):
+    """Append quads X and Y whose shared edge reads the same both ways in attribute 0 only.
+
+    X's edge 0 and Y's edge 2 carry start, inner, inner, start in attribute 0, Y's walked the
+    other way. In attribute 1 the edge's corners differ in w, smaller at X's start and at Y's
+    start, which are opposite corners. Only attribute 0 is shared."""
+    points_x = random_control_points(rng, True, attributes_x)
+    points_y = random_control_points(rng, True, attributes_y)
+    for index, value in zip(QUAD_EDGES[0], (start, inner, inner, start)):
+        points_x[0][index] = value
+    for index, value in zip(QUAD_EDGES[2][::-1], (start, inner, inner, start)):
+        points_y[0][index] = value
+
+    # Make attribute 1 pick opposite corners
+    for points, (first, last) in ((points_x, (0, 3)), (points_y, (15, 12))):
+        if len(points) > 1:
+            points[1][first] = points[1][first][:3] + (low_w,)
+            points[1][last] = points[1][last][:3] + (high_w,)
+
+    factors_x = [factor_value(7)] + [factor_value(2)] * 5
+    factors_y = [factor_value(2)] * 2 + [factor_value(7)] + [factor_value(2)] * 3
+    builder.config(MODE_INTEGER, True, attributes_x)
+    id_x = builder.patch(True, factors_x, points_x)
+    builder.config(MODE_INTEGER, True, attributes_y)
+    id_y = builder.patch(True, factors_y, points_y)
+
+    matches = edge_matches(True, factors_x, 0, True, factors_y, 2, MODE_INTEGER, False)
     return id_x, id_y, matches

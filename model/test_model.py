@@ -490,15 +490,58 @@ class SharedEdges(unittest.TestCase):
 
     def test_broken_model_is_caught(self):
         class FlippedModel(KuraTesModel):
-            def edge_reverse(self, point):
+            def edge_reverse(self, point, attribute):
+                reverse = super().edge_reverse(point, attribute)
                 if point.patch.serial == 1:
-                    return not point.reverse
-                return point.reverse
+                    return not reverse
+                return reverse
 
         beats, pairs = shared_edge_stream(61, modes=(MODE_INTEGER,), pairs_per_kind=1)
         mismatches, compared = compare_pairs(FlippedModel(), beats, pairs)
         print("flipped order in one patch: {} of {} points differ".format(mismatches, compared))
         self.assertGreater(mismatches, 0)
+
+
+    def position_stream(self):
+        """Build the two pairs whose edge reads the same both ways in attribute 0 only."""
+        builder = StreamBuilder()
+        _, position_pairs = gen_vectors.case_shared_edges(builder)
+        return builder.beats, position_pairs
+
+    def position_mismatches(self, model, beats, pairs):
+        points = {(p.patch.patch_id, p.index): p for p in model.points(beats)}
+        words = 0
+        for id_x, id_y, matches in pairs:
+            for index_x, index_y in matches:
+                position_x = points[(id_x, index_x)].attributes[0]
+                position_y = points[(id_y, index_y)].attributes[0]
+                words += sum(a != b for a, b in zip(position_x, position_y))
+        return words
+
+    def test_position_ignores_later_attributes(self):
+        beats, pairs = self.position_stream()
+        for num_fma in (1, 2, 3):
+            self.assertEqual(self.position_mismatches(KuraTesModel(num_fma), beats, pairs), 0)
+
+        # Check that the position still takes the canonical end from attribute 0 alone
+        patches = KuraTesModel().parse(beats)
+        by_id = {patch.patch_id: patch for patch in patches}
+        for id_x, id_y, _ in pairs:
+            self.assertTrue(by_id[id_x].position_symmetric[0])
+            self.assertTrue(by_id[id_y].position_symmetric[2])
+            self.assertFalse(by_id[id_y].symmetric[2])
+
+    def test_folded_position_order_is_caught(self):
+        class FoldedModel(KuraTesModel):
+            def edge_reverse(self, point, attribute):
+                return point.reverse
+
+        beats, pairs = self.position_stream()
+        first = self.position_mismatches(FoldedModel(), beats, pairs[:1])
+        second = self.position_mismatches(FoldedModel(), beats, pairs[1:])
+        print("position summed in the order of every attribute: {} and {} words differ".format(
+            first, second))
+        self.assertEqual((first, second), (8, 3))
 
 
 class Vectors(unittest.TestCase):

@@ -352,10 +352,13 @@ module lane_gather
   logic [NUM_FMA-1:0] unit_read;
   logic [NUM_FMA-1:0][1:0] unit_component;
   logic [NUM_FMA-1:0][7:0] unit_address;
+  logic edge_reverse;
   logic [1:0] edge_index;
   logic [4:0] point_count;
 
-  assign edge_index = head_point.reverse ? 2'd3 - slot[1:0] : slot[1:0];
+  // Sum the position in its own order, and the later attributes in the order of all of them
+  assign edge_reverse = (attribute == 3'd0) ? head_point.position_reverse : head_point.reverse;
+  assign edge_index = edge_reverse ? 2'd3 - slot[1:0] : slot[1:0];
   assign point_count = head_point.quad ? 5'd16 : 5'd10;
 
   for (genvar u = 0; u < NUM_FMA; u++) begin : g_unit

@@ -30,6 +30,7 @@ module tes_domain_gen
     logic [16:0] v;
     logic on_edge;
     logic [1:0] edge_id;
+    logic position_reverse;
     logic reverse;
     logic [15:0] point_index;
     logic last;
@@ -39,6 +40,8 @@ module tes_domain_gen
   phase_t phase;
   logic [5:0][6:0] counts;
   logic [5:0][16:0] steps;
+  logic [3:0] position_symmetric;
+  logic [3:0] position_canon_end;
   logic [3:0] symmetric;
   logic [3:0] canon_end;
   logic has_inner;
@@ -134,6 +137,8 @@ module tes_domain_gen
   // Unpack the parameters, which stay steady until the patch is released
   assign counts = in_params.count;
   assign steps = in_params.step;
+  assign position_symmetric = in_params.position_symmetric;
+  assign position_canon_end = in_params.position_canon_end;
   assign symmetric = in_params.symmetric;
   assign canon_end = in_params.canon_end;
   assign last_side = in_params.quad ? 2'd3 : 2'd2;
@@ -318,6 +323,11 @@ module tes_domain_gen
     if (phase == EDGE) begin
       incoming.on_edge = 1'b1;
       incoming.edge_id = side;
+      if (position_symmetric[side]) begin
+        incoming.position_reverse = u_index > {1'b0, u_count[6:1]};
+      end else begin
+        incoming.position_reverse = position_canon_end[side];
+      end
       if (symmetric[side]) begin
         incoming.reverse = u_index > {1'b0, u_count[6:1]};
       end else begin
@@ -356,6 +366,7 @@ module tes_domain_gen
     end else begin
       incoming.on_edge = 1'b0;
       incoming.edge_id = 2'd0;
+      incoming.position_reverse = 1'b0;
       incoming.reverse = 1'b0;
       incoming.u = u_position;
       incoming.v = v_position;
@@ -389,6 +400,7 @@ module tes_domain_gen
     out_point.quad = in_params.quad;
     out_point.on_edge = held.on_edge;
     out_point.edge_id = held.edge_id;
+    out_point.position_reverse = held.position_reverse;
     out_point.reverse = held.reverse;
     out_point.patch_id = in_params.patch_id;
     out_point.point_index = held.point_index;

@@ -242,6 +242,8 @@ module tes_factor_proc
   always_comb begin
     out_params.count = count;
     out_params.step = quotient;
+    out_params.position_symmetric = in_entry.position_symmetric;
+    out_params.position_canon_end = in_entry.position_canon_end;
     out_params.symmetric = in_entry.symmetric;
     out_params.canon_end = in_entry.canon_end;
     out_params.base = in_entry.base;

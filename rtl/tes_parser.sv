@@ -94,8 +94,13 @@ module tes_parser
   logic [3:0] canon;
   logic [3:0] decided_next;
   logic [3:0] canon_next;
+  logic [3:0] position_decided;
+  logic [3:0] position_canon;
+  logic [3:0] position_decided_next;
+  logic [3:0] position_canon_next;
   logic [3:0] edge_used;
   logic attribute_done;
+  logic position_done;
   logic finish;
 
   // Split the held beat
@@ -401,9 +406,11 @@ module tes_parser
   always_ff @(posedge gclk) begin
     if (!rst_n || flush) begin
       attribute_done <= 1'b0;
+      position_done <= 1'b0;
       finish <= 1'b0;
     end else begin
       attribute_done <= fill_take & (pair == last_pair);
+      position_done <= fill_take & (pair == last_pair) & (attribute == 3'd0);
       if (fill_take && last_beat) begin
         finish <= 1'b1;
       end else if (hdr_ready) begin
@@ -422,11 +429,24 @@ module tes_parser
     end
   end
 
+  // Keep attribute 0's decision for the position, so that later attributes never reorder its sum
+  assign position_decided_next = position_done ? decided_next : position_decided;
+  assign position_canon_next = position_done ? canon_next : position_canon;
+
+  always_ff @(posedge gclk) begin
+    if (position_done) begin
+      position_decided <= decided_next;
+      position_canon <= canon_next;
+    end
+  end
+
   // Write the entry after the last control-point beat
   assign hdr_valid = finish & ~flush;
 
   always_comb begin
     hdr_entry.spare = '0;
+    hdr_entry.position_symmetric = edge_used & ~position_decided_next;
+    hdr_entry.position_canon_end = position_decided_next & position_canon_next;
     hdr_entry.symmetric = edge_used & ~decided_next;
     hdr_entry.canon_end = decided_next & canon_next;
     hdr_entry.base = base;

@@ -27,7 +27,9 @@ package tes_pkg;
 
   // Header queue entry, one per complete patch
   typedef struct packed {
-    logic [9:0] spare;
+    logic [1:0] spare;
+    logic [3:0] position_symmetric;
+    logic [3:0] position_canon_end;
     logic [3:0] symmetric;
     logic [3:0] canon_end;
     logic [7:0] base;
@@ -42,6 +44,8 @@ package tes_pkg;
   typedef struct packed {
     logic [5:0][6:0] count;
     logic [5:0][16:0] step;
+    logic [3:0] position_symmetric;
+    logic [3:0] position_canon_end;
     logic [3:0] symmetric;
     logic [3:0] canon_end;
     logic [7:0] base;
@@ -59,6 +63,7 @@ package tes_pkg;
     logic quad;
     logic on_edge;
     logic [1:0] edge_id;
+    logic position_reverse;
     logic reverse;
     logic [31:0] patch_id;
     logic [15:0] point_index;
