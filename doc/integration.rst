@@ -69,8 +69,10 @@ Clocks
 ------
 
 ``gclk`` (1,111 ps) and ``sclk`` (909 ps) are asynchronous to each other.
+Either clock may run at its rated period or slower, in any ratio to the other.
 Both must run while either reset is asserted, because every register uses a
-synchronous reset.
+synchronous reset. Outside reset, either clock may pause between two cycles
+for any time.
 
 The table gives the insertion delay from each clock pin to every register and
 SRAM clock pin of both levels. It was measured on R22's final netlists and
@@ -265,10 +267,10 @@ The Kura-TES physical design ("Port budgets") derives these figures.
 Resets
 ------
 
-Each reset pin must be held low for at least 16 ``gclk`` periods (17.8 ns),
-with both clocks running. The pins may be asserted and released at any time,
-alone or together. In func mode they reach only the reset synchronizers, so
-they have no hold relation to either clock.
+Each reset pin must stay low for at least 16 periods of the slower clock
+(17.8 ns at the rated periods), with both clocks running. The pins may be
+asserted and released at any time, alone or together. In func mode they reach
+only the reset synchronizers, so they have no hold relation to either clock.
 
 After either reset you must restart the sender at a packet boundary, and its
 first packet must be a configuration packet. The block drops every beat until

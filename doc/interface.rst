@@ -4,8 +4,9 @@ Kura-TES interface
 Kura-TES has one input stream on ``sclk``, one output stream on ``gclk``, two
 asynchronous resets and the scan ports. Both streams are 256-bit valid/ready
 streams: a beat transfers in a cycle in which valid and ready are both high
-at the rising clock edge. This page gives everything that can be seen at the
-ports. The arithmetic behind the output values is in the Kura-TES
+at the rising clock edge. While ``in_ready`` is low, the sender may drop
+``in_valid`` or change ``in_data``. This page gives everything that can be
+seen at the ports. The arithmetic behind the output values is in the Kura-TES
 specification.
 
 Ports
@@ -209,9 +210,9 @@ patch after patch, in the order in which the patches arrived.
      - attribute 7
      - zero
 
-``out_data`` holds its value while ``out_valid`` is high and ``out_ready`` is
-low. Nothing else in the stream depends on ``out_ready``: the block takes
-any pattern of back-pressure.
+Once ``out_valid`` is high, it and ``out_data`` hold until the beat transfers,
+except that a ``gclk`` reset drops ``out_valid``. Nothing else in the stream
+depends on ``out_ready``: the block takes any pattern of back-pressure.
 
 Where requests meet
 -------------------
@@ -262,6 +263,10 @@ into both clock domains, and a reset controller sequences the two sides.
    ``sclk`` side raises ``in_ready`` last.
 
 No port accepts a transfer while the logic behind it is in reset.
+``in_ready`` is low from the third ``sclk`` rising edge after either pin
+falls, and ``out_valid`` from the third ``gclk`` rising edge after
+``gclk_rst_n`` falls, one edge later if the pin falls within a
+synchronizer's setup time. Both stay low until after release.
 
 .. list-table::
    :header-rows: 1
@@ -271,23 +276,24 @@ No port accepts a transfer while the logic behind it is in reset.
      - Keeps
    * - ``sclk_rst_n`` alone
      - the FIFO, a partly received packet, the configuration
-     - complete patches, which are evaluated and leave as usual
+     - every patch whose header entry is written
    * - ``gclk_rst_n``
      - everything: FIFO, parser, header queue, distributor, lanes, output
-       buffer; ``out_valid`` is low from the reset's first synchronized edge
-       until after release
+       buffer
      - nothing
    * - both
      - as ``gclk_rst_n``
      - nothing
 
-Each reset pin must stay low for at least 16 ``gclk`` periods (17.8 ns).
-That covers the synchronizers on both sides, the handshake between them
-and the clearing of every pipeline. With ``test_mode`` high the pins act
-directly, without the synchronizers.
+Either clock may run at its rated period or slower, in any ratio to the other.
+Each reset pin must stay low for at least 16 periods of the slower clock
+(17.8 ns at the rated periods). That covers the synchronizers on both sides,
+the handshake between them and the clearing of every pipeline. With
+``test_mode`` high the pins act directly, without the synchronizers.
 
-After an ``sclk`` reset alone, the points of every patch whose last beat had
-left the FIFO before the reset still leave. A patch cut by the reset emits
+After an ``sclk`` reset alone, every patch whose header entry the parser
+wrote before the ``gclk`` side's flush leaves as usual. The flush cuts the
+patch being received and every patch behind it, and a cut patch emits
 nothing.
 
 Test
