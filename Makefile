@@ -171,17 +171,25 @@ ci-early:
 	signoff run signoff/kura_tes.toml --early $(BUILD)/kura_tes/4_place.odb --out $(BUILD)/signoff/ci_early_kura_tes
 
 # Sign-off
-# Every step runs even when an earlier one fails, and signoff-summary fails if any did. The top's
-# sign-off waits for the lane's, whose verdict on the same GDS it checks (run R11).
+# Every step runs even when an earlier one fails. The target fails if a step or a sub-make did,
+# and signoff-summary fails on any expected status that is missing. The top's sign-off waits for
+# the lane's, whose verdict on the same GDS it checks (run R11).
 SIGNOFF_JOBS ?= 6
 STATUS := $(BUILD)/status
+SIGNOFF_RUNS := signoff_kura_lane signoff_kura_tes
+OWN_CHECKS := four_state scan_sim clock_layers_kura_lane clock_layers_kura_tes \
+  flow_check_kura_lane flow_check_kura_tes floorplan_check_kura_lane floorplan_check_kura_tes \
+  flat_timing hier_clock lane_inputs slvt_share utilization_check
 .PHONY: signoff signoff-lane signoff-top own-checks signoff-summary handoff
 
 signoff:
-	-$(MAKE) --no-print-directory -j2 signoff-lane top-final
-	-$(MAKE) --no-print-directory signoff-top
-	-$(MAKE) --no-print-directory -k own-checks
-	$(MAKE) --no-print-directory signoff-summary
+	rm -rf $(STATUS)
+	status=0; \
+	$(MAKE) --no-print-directory -j2 signoff-lane top-final || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-summary || status=1; \
+	exit $$status
 
 # Run one step and keep its exit status
 status = mkdir -p $(STATUS) && { $(2); echo $$? > $(STATUS)/$(1); }
@@ -291,11 +299,18 @@ view-outputs: $(FLAT_INPUTS) $(VIEWS_LANE)/kura_lane_SS.lib $(VIEWS_LANE)/kura_l
 
 hier-checks: flat-timing hier-clock slvt-share utilization-check lane-inputs view-outputs
 
+# Judge every expected status, and fail on a missing or unlisted one
 signoff-summary:
 	@failed=0; \
-	for file in $(STATUS)/*; do \
-	  name=$$(basename $$file); code=$$(cat $$file); \
+	for name in $(SIGNOFF_RUNS) $(OWN_CHECKS); do \
+	  file=$(STATUS)/$$name; \
+	  if [ ! -f $$file ]; then echo "signoff: $$name FAIL (no status)"; failed=1; continue; fi; \
+	  code=$$(cat $$file); \
 	  if [ "$$code" = 0 ]; then echo "signoff: $$name PASS"; else echo "signoff: $$name FAIL ($$code)"; failed=1; fi; \
+	done; \
+	for file in $(STATUS)/*; do \
+	  [ -f "$$file" ] || continue; name=$$(basename $$file); \
+	  case " $(SIGNOFF_RUNS) $(OWN_CHECKS) " in *" $$name "*) ;; *) echo "signoff: $$name FAIL (not expected)"; failed=1;; esac; \
 	done; \
 	exit $$failed
 
