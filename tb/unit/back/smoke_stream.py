@@ -39,7 +39,7 @@ def main():
         beats.extend(control_point_beats(random_patch(rng, arguments.attributes)))
 
     # Evaluate with the reference model
-    output = KuraTesModel(2).run(beats)
+    output = KuraTesModel().run(beats)
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "smoke.in.hex", beats)

@@ -47,6 +47,7 @@ module tb_parser;
   int entries = 0;
   int abandons = 0;
   int taken = 0;
+  int position_late = 0;
 
   // Reference configuration
   logic model_configured = 1'b0;
@@ -102,6 +103,8 @@ module tb_parser;
 
   // Play the distributor and the header queue
   always @(posedge gclk) begin
+    header_entry_t got_rest;
+    header_entry_t want_rest;
     if (alloc_valid && alloc_ready) begin
       allocs++;
       if (expected_groups.size() == 0) begin
@@ -143,14 +146,31 @@ module tb_parser;
       end else begin
         expected_entry[0].base = granted_base[0];
         if (hdr_entry.patch_id < 100) begin
-          $display("tb_parser: entry %0d, quad %0d, symmetric %b, canon_end %b", hdr_entry.patch_id,
-                   hdr_entry.quad, hdr_entry.symmetric, hdr_entry.canon_end);
+          $display("tb_parser: entry %0d, quad %0d, symmetric %b, canon_end %b, position symmetric %b, canon_end %b",
+                   hdr_entry.patch_id, hdr_entry.quad, hdr_entry.symmetric, hdr_entry.canon_end,
+                   hdr_entry.position_symmetric, hdr_entry.position_canon_end);
         end
+
+        // Count entries with an edge that attribute 0 leaves symmetric and a later attribute decides
+        if ((expected_entry[0].position_symmetric & ~expected_entry[0].symmetric) != 4'd0) begin
+          position_late++;
+        end
+
         if (hdr_entry !== expected_entry[0]) begin
-          $display("ERROR: entry %0d: symmetric %b canon %b base %0d, expected symmetric %b canon %b base %0d",
-                   hdr_entry.patch_id, hdr_entry.symmetric, hdr_entry.canon_end, hdr_entry.base,
-                   expected_entry[0].symmetric, expected_entry[0].canon_end, expected_entry[0].base);
-          if (hdr_entry[255:28] !== expected_entry[0][255:28] || hdr_entry[19:0] !== expected_entry[0][19:0]) begin
+          $display("ERROR: entry %0d: symmetric %b canon %b position symmetric %b canon %b base %0d, expected symmetric %b canon %b position symmetric %b canon %b base %0d",
+                   hdr_entry.patch_id, hdr_entry.symmetric, hdr_entry.canon_end, hdr_entry.position_symmetric,
+                   hdr_entry.position_canon_end, hdr_entry.base, expected_entry[0].symmetric,
+                   expected_entry[0].canon_end, expected_entry[0].position_symmetric,
+                   expected_entry[0].position_canon_end, expected_entry[0].base);
+
+          // Show the whole entry when a field other than the edge order and base differs
+          got_rest = hdr_entry;
+          want_rest = expected_entry[0];
+          {got_rest.position_symmetric, got_rest.position_canon_end, got_rest.symmetric, got_rest.canon_end} = '0;
+          {want_rest.position_symmetric, want_rest.position_canon_end, want_rest.symmetric, want_rest.canon_end} = '0;
+          got_rest.base = '0;
+          want_rest.base = '0;
+          if (got_rest !== want_rest) begin
             $display("ERROR: entry %0d fields differ: %h, expected %h", hdr_entry.patch_id, hdr_entry, expected_entry[0]);
           end
           errors++;
@@ -278,9 +298,15 @@ module tb_parser;
       entry = '0;
       for (int e = 0; e < (model_quad ? 4 : 3); e++) begin
         logic [1:0] bits;
+        logic [1:0] position_bits;
         bits = edge_bits(int'(model_quad), e, model_attributes);
         entry.symmetric[e] = bits[1];
         entry.canon_end[e] = bits[0];
+
+        // Decide the position order from attribute 0 alone
+        position_bits = edge_bits(int'(model_quad), e, 1);
+        entry.position_symmetric[e] = position_bits[1];
+        entry.position_canon_end[e] = position_bits[0];
       end
       entry.attr_last = 3'(model_attributes - 1);
       entry.quad = model_quad;
@@ -562,6 +588,13 @@ module tb_parser;
         $display("ERROR: the parser lost cycles with nothing stalling");
         errors++;
       end
+    end
+
+    // Expect a position order apart from the order of all attributes
+    $display("tb_parser: %0d entries with a symmetric position edge that a later attribute decides", position_late);
+    if (position_late == 0) begin
+      $display("ERROR: no entry has a symmetric position edge that a later attribute decides");
+      errors++;
     end
 
     $display("tb_parser: %0d requests, %0d fill beats, %0d entries, %0d abandons, %0d errors",

@@ -93,6 +93,12 @@ def edge_point(quad, side, t):
     return [(ONE - t, t), (0, ONE - t), (t, 0)][side]
 
 
+def edge_reverse(symmetric, canon_end, side, i, count):
+    if symmetric >> side & 1:
+        return 1 if 2 * i > count else 0
+    return canon_end >> side & 1
+
+
 def patch_points(header, params):
     counts = params["count"]
     steps = params["step"]
@@ -104,12 +110,12 @@ def patch_points(header, params):
         count = counts[side]
         table = positions(count, steps[side])
         for i in range(count):
-            if header["symmetric"] >> side & 1:
-                reverse = 1 if 2 * i > count else 0
-            else:
-                reverse = header["canon_end"] >> side & 1
+            position_reverse = edge_reverse(header["position_symmetric"], header["position_canon_end"],
+                                            side, i, count)
+            reverse = edge_reverse(header["symmetric"], header["canon_end"], side, i, count)
             u, v = edge_point(quad, side, table[i])
-            points.append(dict(u=u, v=v, on_edge=1, edge_id=side, reverse=reverse))
+            points.append(dict(u=u, v=v, on_edge=1, edge_id=side, position_reverse=position_reverse,
+                               reverse=reverse))
 
     # Inner points
     if quad:
@@ -117,13 +123,15 @@ def patch_points(header, params):
         table_v = positions(counts[5], steps[5])
         for j in range(1, counts[5]):
             for i in range(1, counts[4]):
-                points.append(dict(u=table_u[i], v=table_v[j], on_edge=0, edge_id=0, reverse=0))
+                points.append(dict(u=table_u[i], v=table_v[j], on_edge=0, edge_id=0, position_reverse=0,
+                                   reverse=0))
     else:
         count = counts[3]
         table = positions(count, steps[3])
         for j in range(1, count - 1):
             for i in range(1, count - j):
-                points.append(dict(u=table[i], v=table[j], on_edge=0, edge_id=0, reverse=0))
+                points.append(dict(u=table[i], v=table[j], on_edge=0, edge_id=0, position_reverse=0,
+                                   reverse=0))
 
     # Patch fields, index and last
     for index, point in enumerate(points):
@@ -143,6 +151,8 @@ def process_header(header):
     return dict(
         count=[count for count, _ in results],
         step=[step for _, step in results],
+        position_symmetric=header["position_symmetric"],
+        position_canon_end=header["position_canon_end"],
         symmetric=header["symmetric"],
         canon_end=header["canon_end"],
         base=header["base"],
@@ -161,7 +171,8 @@ def pack(fields):
 
 
 def pack_header(header):
-    fields = [(10, 0), (4, header["symmetric"]), (4, header["canon_end"]), (8, header["base"]),
+    fields = [(2, 0), (4, header["position_symmetric"]), (4, header["position_canon_end"]),
+              (4, header["symmetric"]), (4, header["canon_end"]), (8, header["base"]),
               (3, header["attr_last"]), (1, header["quad"]), (2, header["mode"]),
               (32, header["patch_id"])]
     fields += [(32, bits) for bits in reversed(header["factor"])]
@@ -173,7 +184,8 @@ def pack_params(params, quad):
     mask = 0x3F if quad else 0x0F
     fields = [(7, params["count"][k]) for k in reversed(range(6))]
     fields += [(17, params["step"][k]) for k in reversed(range(6))]
-    fields += [(4, params["symmetric"]), (4, params["canon_end"]), (8, params["base"]),
+    fields += [(4, params["position_symmetric"]), (4, params["position_canon_end"]),
+               (4, params["symmetric"]), (4, params["canon_end"]), (8, params["base"]),
                (3, params["attr_last"]), (1, params["quad"]), (32, params["patch_id"])]
     return pack(fields), mask
 
@@ -181,8 +193,8 @@ def pack_params(params, quad):
 def pack_point(point):
     fields = [(17, point["u"]), (17, point["v"]), (8, point["base"]), (3, point["attr_last"]),
               (1, point["quad"]), (1, point["on_edge"]), (2, point["edge_id"]),
-              (1, point["reverse"]), (32, point["patch_id"]), (16, point["point_index"]),
-              (1, point["last"])]
+              (1, point["position_reverse"]), (1, point["reverse"]), (32, point["patch_id"]),
+              (16, point["point_index"]), (1, point["last"])]
     return pack(fields)
 
 
@@ -200,9 +212,12 @@ def factor_pool(rng):
     return pool
 
 
-def make_header(rng, mode, quad, factors, patch_id):
+def make_header(rng, position_rng, mode, quad, factors, patch_id):
+    # Draw the position order from its own generator, so the other fields keep their values
     return dict(mode=mode, quad=quad, factor=factors, patch_id=patch_id,
                 symmetric=rng.getrandbits(4), canon_end=rng.getrandbits(4),
+                position_symmetric=position_rng.getrandbits(4),
+                position_canon_end=position_rng.getrandbits(4),
                 base=rng.getrandbits(8), attr_last=rng.getrandbits(3))
 
 
@@ -213,7 +228,7 @@ def small_factor(rng, pool):
     return rng.choice(pool)
 
 
-def build_cases(rng, random_patches):
+def build_cases(rng, position_rng, random_patches):
     pool = factor_pool(rng)
     headers = []
     patch_id = 0x1000
@@ -223,7 +238,7 @@ def build_cases(rng, random_patches):
         for quad in (0, 1):
             for k in list(range(1, 17)) + [31, 32, 63, 64]:
                 factors = [bits_of(float(k))] * 6
-                headers.append(make_header(rng, mode, quad, factors, patch_id))
+                headers.append(make_header(rng, position_rng, mode, quad, factors, patch_id))
                 patch_id += 1
 
     # Every pool value on every factor position, with small neighbours
@@ -232,16 +247,16 @@ def build_cases(rng, random_patches):
             for bits in pool:
                 factors = [small_factor(rng, pool) for _ in range(6)]
                 factors[rng.randrange(6)] = bits
-                headers.append(make_header(rng, mode, quad, factors, patch_id))
+                headers.append(make_header(rng, position_rng, mode, quad, factors, patch_id))
                 patch_id += 1
 
     # Patches with fewer than four points
     for mode in range(4):
         for quad in (0, 1):
-            headers.append(make_header(rng, mode, quad, [bits_of(1.0)] * 6, patch_id))
+            headers.append(make_header(rng, position_rng, mode, quad, [bits_of(1.0)] * 6, patch_id))
             patch_id += 1
-            headers.append(make_header(rng, mode, quad, [NAN, ZERO, ZERO_NEGATIVE, bits_of(-3.0), NAN, ZERO],
-                                       patch_id))
+            headers.append(make_header(rng, position_rng, mode, quad,
+                                       [NAN, ZERO, ZERO_NEGATIVE, bits_of(-3.0), NAN, ZERO], patch_id))
             patch_id += 1
 
     # Random patches
@@ -249,13 +264,13 @@ def build_cases(rng, random_patches):
         mode = rng.randrange(4)
         quad = rng.randrange(2)
         factors = [small_factor(rng, pool) for _ in range(6)]
-        headers.append(make_header(rng, mode, quad, factors, patch_id))
+        headers.append(make_header(rng, position_rng, mode, quad, factors, patch_id))
         patch_id += 1
 
     return headers
 
 
-def build_sweep(rng):
+def build_sweep(rng, position_rng):
     # Every F8 step of the widest range and the float just below it, on the inner u factor of a
     # quad whose other factors are 1, so each patch has only its four corners
     headers = []
@@ -265,16 +280,16 @@ def build_sweep(rng):
         for fixed in range(256, 16385):
             exact = bits_of(fixed / 256)
             for bits in (exact, exact - 1):
-                headers.append(make_header(rng, mode, 1, [one] * 4 + [bits, one], patch_id))
+                headers.append(make_header(rng, position_rng, mode, 1, [one] * 4 + [bits, one], patch_id))
                 patch_id += 1
     return headers
 
 
 def self_check():
     # Check counts at factor 8 and 1 and the step range
-    params = process_header(dict(mode=MODE_INTEGER, quad=1, factor=[bits_of(8.0)] * 6, symmetric=0,
-                                 canon_end=0, base=0, attr_last=0, patch_id=0))
-    header = dict(mode=MODE_INTEGER, quad=1, symmetric=0, canon_end=0, base=0, attr_last=0, patch_id=0)
+    header = dict(mode=MODE_INTEGER, quad=1, symmetric=0, canon_end=0, position_symmetric=0,
+                  position_canon_end=0, base=0, attr_last=0, patch_id=0)
+    params = process_header(dict(header, factor=[bits_of(8.0)] * 6))
     points = patch_points(header, params)
     assert sum(p["on_edge"] for p in points) == 32 and len(points) == 81
     header["quad"] = 0
@@ -285,6 +300,14 @@ def self_check():
         for bits in (ZERO, NAN, bits_of(1e30), INFINITY):
             _, step = process_factor(bits, mode)
             assert 1024 <= step <= 65536
+
+    # Check that an edge takes its position order from the position fields alone
+    header = dict(header, quad=1, symmetric=0b0001, canon_end=0b0000, position_symmetric=0b0000,
+                  position_canon_end=0b0001)
+    params = process_header(dict(header, factor=[bits_of(8.0)] * 6))
+    edge = [p for p in patch_points(header, params) if p["on_edge"] and p["edge_id"] == 0]
+    assert [p["reverse"] for p in edge] == [0, 0, 0, 0, 0, 1, 1, 1]
+    assert [p["position_reverse"] for p in edge] == [1] * 8
 
 
 def cross_check(headers):
@@ -297,11 +320,13 @@ def cross_check(headers):
         patch = model.Patch(serial=number, patch_id=header["patch_id"], factors=header["factor"],
                             mode=header["mode"], quad=bool(header["quad"]), attributes=header["attr_last"] + 1,
                             canon_end=[bool(header["canon_end"] >> k & 1) for k in range(4)],
-                            symmetric=[bool(header["symmetric"] >> k & 1) for k in range(4)])
-        theirs = [(p.u, p.v, int(p.on_edge), p.edge_id, int(p.reverse), p.index, int(p.last))
-                  for p in model.generate_points(patch)]
-        ours = [(p["u"], p["v"], p["on_edge"], p["edge_id"], p["reverse"], p["point_index"], p["last"])
-                for p in patch_points(header, process_header(header))]
+                            symmetric=[bool(header["symmetric"] >> k & 1) for k in range(4)],
+                            position_canon_end=[bool(header["position_canon_end"] >> k & 1) for k in range(4)],
+                            position_symmetric=[bool(header["position_symmetric"] >> k & 1) for k in range(4)])
+        theirs = [(p.u, p.v, int(p.on_edge), p.edge_id, int(p.position_reverse), int(p.reverse), p.index,
+                   int(p.last)) for p in model.generate_points(patch)]
+        ours = [(p["u"], p["v"], p["on_edge"], p["edge_id"], p["position_reverse"], p["reverse"],
+                 p["point_index"], p["last"]) for p in patch_points(header, process_header(header))]
         params = process_header(header)
         for k, bits in enumerate(header["factor"]):
             fixed = model.factor_fixed(bits, header["mode"])
@@ -331,7 +356,11 @@ def main():
 
     # Build the patches
     rng = random.Random(args.seed)
-    headers = build_sweep(rng) if args.sweep else build_cases(rng, args.random_patches)
+    position_rng = random.Random(f"{args.seed} position")
+    if args.sweep:
+        headers = build_sweep(rng, position_rng)
+    else:
+        headers = build_cases(rng, position_rng, args.random_patches)
     print(f"golden: {len(headers)} patches, seed {args.seed}")
     if args.model and cross_check(headers):
         return 1
@@ -348,7 +377,7 @@ def main():
             points = patch_points(header, params)
             header_file.write(f"{pack_header(header):064x}\n")
             packed, mask = pack_params(params, header["quad"])
-            params_file.write(f"{packed:049x} {mask:02x}\n")
+            params_file.write(f"{packed:051x} {mask:02x}\n")
             for point in points:
                 points_file.write(f"{pack_point(point):025x}\n")
             total += len(points)

@@ -156,7 +156,8 @@ module tb_gen;
     want_count = want.count;
     got_step = got.step;
     want_step = want.step;
-    match = got.symmetric == want.symmetric && got.canon_end == want.canon_end && got.base == want.base
+    match = got.position_symmetric == want.position_symmetric && got.position_canon_end == want.position_canon_end
+            && got.symmetric == want.symmetric && got.canon_end == want.canon_end && got.base == want.base
             && got.attr_last == want.attr_last && got.quad == want.quad && got.patch_id == want.patch_id;
     for (int k = 0; k < 6; k++) begin
       if (mask[k] && (got_count[k] != want_count[k] || got_step[k] != want_step[k])) begin
@@ -262,6 +263,7 @@ module tb_gen;
 
   // Check points and gaps inside a patch
   always @(posedge gclk) begin
+    point_t want;
     if (!rst_n) begin
       points_seen = first_point[restart];
       patches_done = restart;
@@ -279,14 +281,14 @@ module tb_gen;
           $display("tb_gen: extra point %h", point);
         end else if (point !== expected_points[points_seen]) begin
           errors++;
+          want = expected_points[points_seen];
           if (errors < 20) begin
-            $display("tb_gen: point %0d (patch %0d) mismatch\n  got  u %0d v %0d edge %0b id %0d rev %0b idx %0d last %0b id %h\n  want u %0d v %0d edge %0b id %0d rev %0b idx %0d last %0b id %h",
+            $display("tb_gen: point %0d (patch %0d) mismatch\n  got  u %0d v %0d edge %0b id %0d position rev %0b rev %0b idx %0d last %0b id %h\n  want u %0d v %0d edge %0b id %0d position rev %0b rev %0b idx %0d last %0b id %h",
                      points_seen, patches_done,
-                     point.u, point.v, point.on_edge, point.edge_id, point.reverse, point.point_index, point.last, point.patch_id,
-                     expected_points[points_seen][98:82], expected_points[points_seen][81:65],
-                     expected_points[points_seen][52], expected_points[points_seen][51:50],
-                     expected_points[points_seen][49], expected_points[points_seen][16:1],
-                     expected_points[points_seen][0], expected_points[points_seen][48:17]);
+                     point.u, point.v, point.on_edge, point.edge_id, point.position_reverse, point.reverse,
+                     point.point_index, point.last, point.patch_id,
+                     want.u, want.v, want.on_edge, want.edge_id, want.position_reverse, want.reverse,
+                     want.point_index, want.last, want.patch_id);
           end
         end
         points_seen++;

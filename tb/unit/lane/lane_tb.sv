@@ -83,6 +83,10 @@ module lane_tb;
   int expected_count;
 
   initial begin
+    // Stop if the command no longer fits the 112 bits that each command line gives it
+    if (POINT_CMD_BITS > 112) begin
+      $fatal(1, "lane tb: a point command of %0d bits does not fit command.hex", POINT_CMD_BITS);
+    end
     $readmemh({VECTORS, "/fill.hex"}, fill_memory);
     $readmemh({VECTORS, "/command.hex"}, command_memory);
     $readmemh({VECTORS, "/expected.hex"}, expected_memory);
@@ -129,7 +133,9 @@ module lane_tb;
   endfunction
 
   function automatic bit is_own(logic [135:0] entry);
-    return entry[108:107] == 2'(LANE_ID);
+    point_cmd_t command;
+    command = entry[POINT_CMD_BITS-1:0];
+    return command.lane == 2'(LANE_ID);
   endfunction
 
   // Reset, then run until every half-beat is checked

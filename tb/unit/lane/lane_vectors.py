@@ -71,17 +71,18 @@ def fill_beats(patch):
     return beats
 
 
-def evaluate(patch, u, v, on_edge, edge_id, reverse, num_fma):
+def evaluate(patch, u, v, on_edge, edge_id, position_reverse, reverse, num_fma):
     weights = quad_weights(u, v) if patch.quad else triangle_weights(u, v)
-    if on_edge:
-        order = list((QUAD_EDGES if patch.quad else TRIANGLE_EDGES)[edge_id])
-        if reverse:
-            order.reverse()
-        orders = [order] + [[] for _ in range(num_fma - 1)]
-    else:
-        orders = unit_orders(len(weights), num_fma)
     result = []
-    for attribute in patch.control_points:
+    for index, attribute in enumerate(patch.control_points):
+        # Sum an edge's position from its own end, later attributes from the end of all of them
+        if on_edge:
+            order = list((QUAD_EDGES if patch.quad else TRIANGLE_EDGES)[edge_id])
+            if (position_reverse if index == 0 else reverse):
+                order.reverse()
+            orders = [order] + [[] for _ in range(num_fma - 1)]
+        else:
+            orders = unit_orders(len(weights), num_fma)
         vec = []
         for component in range(4):
             vec.append(accumulate(weights, [cp[component] for cp in attribute], orders))
@@ -89,11 +90,12 @@ def evaluate(patch, u, v, on_edge, edge_id, reverse, num_fma):
     return result
 
 
-def command_bits(lane, slot, u, v, base, attr_last, quad, on_edge, edge_id, reverse,
+def command_bits(lane, slot, u, v, base, attr_last, quad, on_edge, edge_id, position_reverse, reverse,
                  patch_id, point_index, last):
     fields = (
         (lane, 2), (slot, 8), (u, 17), (v, 17), (base, 8), (attr_last, 3), (quad, 1),
-        (on_edge, 1), (edge_id, 2), (reverse, 1), (patch_id, 32), (point_index, 16), (last, 1),
+        (on_edge, 1), (edge_id, 2), (position_reverse, 1), (reverse, 1), (patch_id, 32),
+        (point_index, 16), (last, 1),
     )
     value = 0
     for field, width in fields:
@@ -109,6 +111,8 @@ class Stream:
         self.commands = []
         self.expected = []
         self.slot = 0
+        self.edge_points = 0
+        self.position_apart = 0
 
     def add_patch(self, patch, after_commands=0):
         beats = fill_beats(patch)
@@ -117,19 +121,22 @@ class Stream:
         patch.last_beat = len(self.fills)
 
     def add_point(self, patch, phase, u, v, point_index, on_edge=False, edge_id=0,
-                  reverse=False, last=False, dependency=None):
+                  position_reverse=False, reverse=False, last=False, dependency=None):
         if dependency is None:
             dependency = patch.last_beat
         bits = command_bits(LANE_ID, self.slot, u, v, patch.base, patch.attributes - 1,
-                            int(patch.quad), int(on_edge), edge_id, int(reverse),
+                            int(patch.quad), int(on_edge), edge_id, int(position_reverse), int(reverse),
                             patch.patch_id, point_index, int(last))
         self.commands.append((dependency, phase, bits))
+        if on_edge:
+            self.edge_points += 1
+            self.position_apart += int(position_reverse != reverse)
 
         # Expect the header half, then each attribute, then a zero half for even A
         header = patch.patch_id | (point_index << 32) | (u << 48) | (v << 65)
         header |= (int(on_edge) << 82) | (int(patch.quad) << 83) | (int(last) << 84)
         self.expected.append((self.slot, 1, header))
-        values = evaluate(patch, u, v, on_edge, edge_id, reverse, self.num_fma)
+        values = evaluate(patch, u, v, on_edge, edge_id, position_reverse, reverse, self.num_fma)
         for attribute, value in enumerate(values):
             beat = (attribute + 1) // 2
             high = int(attribute != 0 and attribute % 2 == 0)
@@ -142,7 +149,7 @@ class Stream:
         # A command for another lane, which this lane passes on and ignores
         lane = rng.choice([lane for lane in range(4) if lane != LANE_ID])
         bits = command_bits(lane, rng.randrange(256), rng.randrange(ONE + 1), 0, 0, 0, 1, 0, 0,
-                            0, rng.getrandbits(32), 0, 0)
+                            0, 0, rng.getrandbits(32), 0, 0)
         self.commands.append((0, phase, bits))
 
 
@@ -161,6 +168,9 @@ def inner_position(rng, patch):
 def build(num_fma, seed):
     rng = random.Random(seed)
     stream = Stream(num_fma)
+
+    # Draw the position order from its own generator, so the rest of the stream keeps its values
+    position_rng = random.Random(f"{seed} position")
 
     # Functional patches, the first starting near the end of storage so that groups wrap
     specs = [(True, 1, False), (False, 3, False), (True, 3, True), (False, 1, True), (True, 2, False)]
@@ -186,7 +196,9 @@ def build(num_fma, seed):
             for t in rng.sample(steps, 3) + [0]:
                 u, v = edge_position(patch, edge_id, t)
                 reverse = rng.random() < 0.5
-                stream.add_point(patch, PHASE_FUNCTION, u, v, index, True, edge_id, reverse)
+                position_reverse = position_rng.random() < 0.5
+                stream.add_point(patch, PHASE_FUNCTION, u, v, index, True, edge_id, position_reverse,
+                                 reverse)
                 index += 1
                 if rng.random() < 0.3:
                     stream.add_foreign(rng, PHASE_FUNCTION)
@@ -208,8 +220,8 @@ def build(num_fma, seed):
     for index in range(24):
         edge_id = index % 4
         u, v = edge_position(edge_patch, edge_id, rng.randint(0, ONE - 1))
-        stream.add_point(edge_patch, PHASE_EDGE, u, v, index, True, edge_id, index % 3 == 0,
-                         last=(index == 23))
+        stream.add_point(edge_patch, PHASE_EDGE, u, v, index, True, edge_id, index % 2 == 0,
+                         index % 3 == 0, last=(index == 23))
     return stream
 
 
@@ -240,6 +252,10 @@ def main():
                 [f"{len(stream.fills):08x}", f"{len(stream.commands):08x}", f"{len(stream.expected):08x}"])
     print(f"lane vectors: {len(stream.fills)} fill beats, {len(stream.commands)} commands, "
           f"{len(stream.expected)} half-beats")
+    print(f"lane vectors: {stream.edge_points} edge points, {stream.position_apart} with the position "
+          f"summed in the other order")
+    if stream.position_apart == 0:
+        sys.exit("lane vectors: no edge point orders its position apart from the later attributes")
 
 
 if __name__ == "__main__":
