@@ -74,12 +74,13 @@ $(STAGE_HOME)/%/5_6_vt.txt: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl 
 	$(call route_stage,$*,vt_eco,5_6_vt,$(VT_ECO_ARGS_$*))
 
 # Finish and stream to GDS
-# Only the top reads the hold ECO and clock balance, so only its final stage depends on them.
+# Only the top reads the clock balance.
 $(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt flow/scripts/finish.tcl flow/scripts/corners.tcl flow/%/stages.mk
 	$(call route_stage,$*,finish,6_final,$(FINISH_ARGS_$*))
 	$(call route_gds,$*)
 
-$(STAGE_HOME)/kura_tes/6_final.gds: flow/scripts/hold_eco.tcl flow/scripts/clock_balance_eco.tcl flow/scripts/clock_tree_procs.tcl $(STAGE_HOME)/kura_lane/6_final.gds
+$(STAGE_HOME)/kura_tes/6_final.gds: flow/scripts/hold_eco.tcl flow/scripts/clock_balance_eco.tcl flow/scripts/clock_tree_procs.tcl flow/scripts/clock_slew_eco.tcl $(STAGE_HOME)/kura_lane/6_final.gds
+$(STAGE_HOME)/kura_lane/6_final.gds: flow/scripts/hold_eco.tcl flow/scripts/clock_slew_eco.tcl
 
 # Clock wire by layer
 clock_layers = $(call orfs,$(1)) run \

@@ -12,10 +12,12 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
 # of the 100 ps skew target for extraction and derate differences.
 # Lane tree delayed by its views' clock window while setup keeps 8 ps
 # sclk taps over 30 ps late lose balance buffers, 15 ps inside sign-off's limit (run R16)
+# Clock drivers upsized for inputs over 80 ps after the balance, whose BUFx2 ahead of a tap also
+# drove the output SRAMs' clock gates at 110 ps (run R34)
 # Lanes' inputs repaired at 13 ps of pin hold uncertainty: the SDC's 8 ps, the views' largest hold
 # excess over flat with early output arcs (2.9 ps at SS, 2.5 ps at FF, run V3) and 2 ps for the
 # change of that excess from one build to the next (1.3 ps from R21 to R22)
 LANE_PIN_HOLD_UNCERTAINTY := 13
 FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
   LANE_CLOCK_WINDOW=$(BUILD)/kura_lane/views/kura_lane_SS_clock.txt LANE_PIN_HOLD_UNCERTAINTY=$(LANE_PIN_HOLD_UNCERTAINTY) \
-  CLOCK_BALANCE_SCLK_LATE=30
+  CLOCK_BALANCE_SCLK_LATE=30 CLOCK_UPSIZE_SLEW=80

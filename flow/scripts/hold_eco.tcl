@@ -32,10 +32,32 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW)]} {
   read_sdc $::env(SDC_FILE)
   report_corners 6_balance
 }
+
+# Split slow clock nets and upsize their drivers, if asked
+source $::env(REPO_DIR)/flow/scripts/clock_slew_eco.tcl
+if {[info exists ::env(CLOCK_SPLIT_SLEW)]} {
+  lappend ::clock_balance_nets {*}[split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW)]
+}
+if {[info exists ::env(CLOCK_UPSIZE_SLEW)]} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set upsized [upsize_slow_clock_drivers $::env(CLOCK_UPSIZE_SLEW)]
+    if {[llength $upsized] == 0} {
+      break
+    }
+    lappend ::clock_balance_nets {*}$upsized
+  }
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 # Repair slew, then hold (run R10)
 repair_design -slew_margin 5 -cap_margin 5
+# Repair setup too, if asked, and slew again after hold
+# A split clock net reaches some registers 20 to 30 ps earlier, and the hold cells ahead of them
+# then cost setup. A hold cell placed for FF can leave its net at 116 ps at SS (run E34).
+set repair_around_hold [info exists ::env(HOLD_ECO_SETUP_MARGIN)]
+if {$repair_around_hold} {
+  repair_timing -setup -setup_margin $::env(HOLD_ECO_SETUP_MARGIN)
+}
 # Widen the lanes' input hold margin, if asked
 # A hold uncertainty on the lane clock pins covers the views' optimism at the lanes' inputs
 # (run R16). It is removed again before the constraints are written.
@@ -50,6 +72,50 @@ if {[info exists ::env(LANE_PIN_HOLD_UNCERTAINTY)]} {
 repair_hold -hold_margin $hold_margin -verbose
 if {[llength $lane_clock_pins]} {
   unset_clock_uncertainty -hold $lane_clock_pins
+}
+
+# Drive the loads of wide new hold-cell nets through a buffer, if asked
+# A new net has no wire estimate here, and one hold cell drove three flops over a 14.6 um box at
+# 116 ps at SS after the route, where every other new hold net spanned under 8 um (run E34).
+if {$repair_around_hold} {
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set load_iterms {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend load_iterms $iterm
+      }
+    }
+    set xs [lmap iterm [concat $load_iterms [$inst findITerm Y]] {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm [concat $load_iterms [$inst findITerm Y]] {lindex [[$iterm getInst] getLocation] 1}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= 10.0} {
+      continue
+    }
+    set xs [lrange $xs 0 end-1]
+    set ys [lrange $ys 0 end-1]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_drive]
+    $buffer setLocation [expr {round([::tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([::tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    set drive_net [odb::dbNet_create $block ${name}_drive_net]
+    [$buffer findITerm A] connect [[$inst findITerm Y] getNet]
+    [$buffer findITerm Y] connect $drive_net
+    foreach iterm $load_iterms {
+      $iterm disconnect
+      $iterm connect $drive_net
+    }
+    incr buffered
+  }
+  puts "hold_eco: $buffered hold-cell nets over 10 um given a BUFx4 beside their loads"
+  repair_design -slew_margin 5 -cap_margin 5
 }
 set_case_analysis 0 [get_ports scan_en]
 
