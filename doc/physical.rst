@@ -629,6 +629,35 @@ in four iterations; the flow's extraction then read hold +12.5 ps at SS and
 this keeps every other wire and the router's patches on them, since nothing
 is written after an extraction in the same session.
 
+The lane's finishing stage takes the same hold ECO at 5 ps, with three
+further steps that the lane's ``stages.mk`` asks for. In the release attempt
+R34 both levels failed sign-off's slew limit of 90 ps after their ECO rounds.
+In the lane, one ``BUFx24`` drove 17 leaf buffers over 42 um (104 ps at FF),
+and the rounds upsize a clock driver no further than ``BUFx24``. At the top,
+the clock balance's ``BUFx2`` ahead of the east tap also drove the output
+SRAMs' clock gates 65 um away (110 ps at SS), where the slew repair, which
+leaves clock nets alone, could not help.
+
+- A clock net whose ``BUFx24`` leaves a buffer input over 80 ps is split:
+  a second ``BUFx24`` on the same feed drives the sinks past the median of
+  the longer side of their box, from their centre (``CLOCK_SPLIT_SLEW``,
+  lane only).
+- A smaller clock driver with an input over 80 ps moves up its ladder
+  (``CLOCK_UPSIZE_SLEW``, top only).
+- Setup is repaired before hold, and slew again after it
+  (``HOLD_ECO_SETUP_MARGIN``, lane only). The split leaf reached the spine
+  registers 23 ps earlier at SS, so their inputs, which keep three
+  ``HB4xp67`` cells for hold at FF, missed setup by 7.9 ps until the setup
+  repair moved 70 cells to faster flavours (trials E34a and E34b). A new
+  hold cell whose net spans over 10 um drives its loads through a ``BUFx4``
+  beside them, since a new net has no wire estimate in the stage: one drove
+  three flops over 14.6 um at 116.5 ps at SS after the route (E34c to
+  E34e).
+
+In run R36 the lane's stage split one net, added or resized 150 cells and
+routed 299 nets again, and the top's upsized its balance buffer to ``BUFx4``
+and added or resized 20 cells.
+
 The top times each lane by its Liberty views. ``write_timing_model``
 ignores ``set_timing_derate``: the lane's views written with and without the
 derates loaded came out byte-identical (probe Q12 on R20's lane), and a
