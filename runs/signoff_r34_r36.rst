@@ -129,3 +129,83 @@ On the top, T1 upsized the balance buffer and passed electrical and slack
 (SO61) with flow timing +20.6 ps at SS and +4.8 ps of hold at FF. T3
 repeated it on E34e's views with the same figures. E34e's views differ from
 E34c's only in the fifth digit of some values.
+
+R36
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+   * - SO63
+     - ``kura_lane``, ``--record``
+     - SIGNOFF PASS, 28 checks: power 19.68 mW against 22.0 mW, setup
+       +4.2 ps at SS, hold +5.5 ps at FF, skew 69.4 ps, latency 337.0 ps,
+       IR 0.54%, die 16,939.9 um2
+   * - SO65
+     - ``kura_lane``, ``--release``
+     - SIGNOFF PASS, 29 checks (record among them: 18 of 18 figures)
+   * - SO64
+     - ``kura_tes``, ``--record``
+     - SIGNOFF PASS, 29 checks: power 100.94 mW with its lanes against
+       125.0 mW, workload 11.42 cycles a point, setup +18.2 ps at SS, hold
+       +8.6 ps at FF, skew 68.5 ps, latency 447.1 ps, IR 0.49%
+   * - SO66
+     - ``kura_tes``, ``--release``
+     - not finished when this record was written
+
+The mutants that survive are the same seven as in release 1.2.
+
+Own checks. Every own check passes but flat timing:
+
+.. code-block:: text
+
+   worst setup slack     -0.8 ps  tns       -0.8 ps  failing endpoints 1
+   worst setup endpoint u_output_buffer.out_data[254]$_DFFE_PP_/D (-0.8 ps)
+   register to register: worst setup slack 22.3 ps at u_output_buffer.g_flag_group[6].high_flags[8]$_SDFF_PN0_/SI
+   lane clock pin spread 0.7 ps, limit 10.0 ps
+   SS FAIL
+
+The path runs from ``out_ready`` through the top's output control and two
+hold cells (``hold19236``, ``hold19237``, 140 ps at SS) into the output
+register. Flat timing counts the port budget from the mean register arrival
+of the whole block (451.1 ps at SS), where sign-off on the lane views reads
+the top's setup at +18.2 ps. At FF, flat timing reads hold +5.5 ps (inside
+lane 0's result unit) and the lanes' clock pins 0.6 ps apart. The miss was
+found as the session ended and is not mended. A threshold-voltage swap of
+the path's cells on the routed top, with FF hold checked on the
+``out_ready`` paths, is the likely mend, and was not tried.
+
+``make signoff-summary`` of R36: 14 of its 15 lines PASS and
+``signoff: flat_timing FAIL (2)``; ``make signoff`` exited with status 2.
+The other own checks:
+
+- ``make hier-clock``: gclk skew 80.9 ps at SS (418.3 to 499.2 ps) and
+  49.0 ps at FF; sclk 52.9 and 27.1 ps (limits 100 and 600 ps).
+- ``make lane-inputs``: the views read hold below flat timing at every lane
+  input, by 6.1 to 14.7 ps at SS and 3.5 to 6.7 ps at FF.
+- Clock layers 93.5% of 5,763 um (lane, M5 and M6) and 92.7% of 6,294 um
+  (top, M6 and M7); SLVT 10.2% and 9.8%; utilization 61.3% and 80.6%,
+  channels 10.8 um; scan-sim 14 and 67 chains shift through (top chains up
+  to 464 flops); four-state, flow and floorplan checks pass.
+
+The summary's status list
+-------------------------
+
+``make signoff`` clears ``build/status`` when it starts, runs every step
+even after a failure, and fails if a sub-make failed. ``signoff-summary``
+judges a list of the 15 expected statuses: both sign-off runs and the 13
+own checks. It was run on a scratch status folder with ``STATUS=`` on the
+command line (4617227):
+
+- every status 0: 15 lines PASS, exit status 0;
+- ``signoff_kura_tes`` removed, as when the top fails to build and its
+  sign-off never runs: ``signoff: signoff_kura_tes FAIL (no status)``, exit
+  status 2;
+- an extra file ``stale_check``: ``signoff: stale_check FAIL (not
+  expected)``, exit status 2.
+
+In R34 the summary was not reached: the run was stopped after both
+sign-offs had failed.
