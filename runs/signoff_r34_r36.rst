@@ -191,6 +191,12 @@ The other own checks:
   channels 10.8 um; scan-sim 14 and 67 chains shift through (top chains up
   to 464 flops); four-state, flow and floorplan checks pass.
 
+``make handoff``, beside the own checks: the eight hand-off SDCs read back
+with PASS, and ``make handoff-clocks`` found every register clocked in all
+eight sessions (5,008 registers at the top, 4,699 on gclk and 309 on sclk in
+shift mode). ``make view-outputs``, its last step, and the top's
+``--release`` run SO66 had not finished when this record was written.
+
 The summary's status list
 -------------------------
 

@@ -31,9 +31,10 @@ attempt R34 and sign-off run R36 under `runs/`).
 - Own checks on R36 (`make signoff-summary`): every line PASS but
   `flat_timing`, which fails by 0.8 ps at SS (below); `make signoff`
   exited with status 2.
-- `make handoff` ran beside the own checks and had not finished when this
-  was written; its SDC read-back, clock sinks and views against flat timing
-  are therefore not reported for R36.
+- `make handoff` on R36: the eight hand-off SDCs read back with PASS and
+  every register has a clock in both modes (`make handoff-clocks`); its
+  last step, the views against flat timing (`make view-outputs`), had not
+  finished when this was written.
 
 R36 is also not a clean build, so 4ae4f84 is not a release. The top's stages
 through its threshold-voltage ECO come from R34, where they were built on
@@ -140,7 +141,7 @@ is the slow corner with every derate and the uncertainty.
 | Flat timing, both netlists | no miss | **FAIL**: setup -0.8 ps at SS on the port path from `out_ready` into `u_output_buffer.out_data[254]` (register to register +22.3 ps); hold +16.2 ps at SS and +5.5 ps at FF; lane clock pins within 0.7 ps at SS (limit 10 ps) | `make flat-timing` on R36 |
 | Lanes' inputs, views against flat | views above flat by at most 5 ps | views below flat at every input: by 6.1 to 14.7 ps at SS and 3.5 to 6.7 ps at FF | `make lane-inputs` on R36 |
 | Views' outputs against flat | no view kinder than flat | not finished when this was written (R32: PASS at the 0.5 ps tolerance) | `make view-outputs` on R36 |
-| Shift mode | every register timed | not finished when this was written (R32: every register clocked in every hand-off SDC session) | `make handoff` on R36 |
+| Shift mode | every register timed | no register without a clock in any hand-off SDC session of either level (5,008 registers at the top in shift mode); all eight SDCs read back with PASS | `make handoff` on R36 |
 | Repeatable build | two clean builds equal | R34 and R35 (clean builds of 4617227): the lane's final netlist, DEF and threshold-voltage list byte-identical, the top's synthesis and placement too; R35 was stopped in the top's global route. R36's finishing stages were run once | R34, R35 |
 | Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 93.5% of 5,763 um (lane), 92.7% of 6,294 um (top) | `make lane-clock-layers top-clock-layers` on R36 |
 | Static IR drop | 1.5% (lane), 1.0% (top) | 0.54% (lane), 0.49% (top) | SO63, SO64 on R36 |
