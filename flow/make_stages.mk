@@ -44,8 +44,8 @@ $(STAGE_HOME)/%/4_place.odb: $(BUILD)/%/4_place.odb
 LANE_CLOCK_REPORT ?= $(STAGE_HOME)/kura_lane/reports/5_1_grt_clock.txt
 $(STAGE_HOME)/kura_tes/4_cts.odb: $(STAGE_HOME)/kura_lane/5_1_grt.odb flow/scripts/clock_tree_procs.tcl
 
-$(STAGE_HOME)/%/4_cts.odb: $(STAGE_HOME)/%/4_place.odb flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/cts.tcl flow/scripts/macro_gates.tcl flow/scripts/scan_stitch.tcl flow/%/cts.tcl $(mirror_scripts)
-	$(call route_stage,$*,cts,4_cts,LANE_CLOCK_REPORT=$(LANE_CLOCK_REPORT))
+$(STAGE_HOME)/%/4_cts.odb: $(STAGE_HOME)/%/4_place.odb flow/%/stages.mk flow/scripts/corners.tcl flow/scripts/clock_upsize.tcl flow/scripts/cts.tcl flow/scripts/macro_gates.tcl flow/scripts/scan_stitch.tcl flow/%/cts.tcl $(mirror_scripts)
+	$(call route_stage,$*,cts,4_cts,LANE_CLOCK_REPORT=$(LANE_CLOCK_REPORT) $(CLOCK_TREE_ARGS_$*))
 
 # Global route
 $(STAGE_HOME)/%/5_1_grt.odb: $(STAGE_HOME)/%/4_cts.odb flow/scripts/corners.tcl flow/scripts/routing_layers.tcl flow/scripts/route.tcl flow/scripts/clock_route.tcl

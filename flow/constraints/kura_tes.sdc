@@ -65,6 +65,17 @@ source /opt/signoff/sdc.tcl
 set gclk_outside [at_mean_arrival gclk]
 set sclk_outside [at_mean_arrival sclk]
 
+# Flow margin on the gclk inputs' late budgets
+# Flat timing takes the mean gclk arrival over the lanes' registers too, which the top's own
+# sessions don't see through the lane views: its reference was 19.0 ps later at SS than the top's
+# in run R36, and an out_ready path met sign-off by 18.2 ps and missed flat timing by 0.8 ps. The
+# top's layout stages set FLOW_GCLK_INPUT_MARGIN. Sign-off, the hand-off and the project's checks
+# set none and read the stated budgets.
+set gclk_input_max 455
+if {[info exists ::env(FLOW_GCLK_INPUT_MARGIN)]} {
+  set gclk_input_max [expr {455 + $::env(FLOW_GCLK_INPUT_MARGIN)}]
+}
+
 if {$mode eq "shift"} {
   # Tester strobes at 30% of the shift period on both sides
   set sclk_inputs [get_ports {in_valid in_data* scan_in[66]}]
@@ -88,11 +99,11 @@ if {$mode eq "shift"} {
   # Output stream to the adjacent setup unit on gclk
   set_output_delay {*}$gclk_outside -max 444 $output_stream
   set_output_delay {*}$gclk_outside -min 0 $output_stream
-  set_input_delay {*}$gclk_outside -max 455 [get_ports out_ready]
+  set_input_delay {*}$gclk_outside -max $gclk_input_max [get_ports out_ready]
   set_input_delay {*}$gclk_outside -min 0 [get_ports out_ready]
 
   # Test ports, each on its chain's clock
-  set_input_delay {*}$gclk_outside -max 455 [concat [get_ports {scan_en test_mode}] $gclk_scan_in]
+  set_input_delay {*}$gclk_outside -max $gclk_input_max [concat [get_ports {scan_en test_mode}] $gclk_scan_in]
   set_input_delay {*}$gclk_outside -min 0 [concat [get_ports {scan_en test_mode}] $gclk_scan_in]
   set_input_delay {*}$sclk_outside -max 455 $sclk_scan_in
   set_input_delay {*}$sclk_outside -min 0 $sclk_scan_in
@@ -135,7 +146,7 @@ set_false_path -hold -from [get_clocks gclk] -to $sclk_crossing_ends
 # it names the synchronizers as ends, since bypass gates held by case analysis have no clock.
 # In shift mode the pins bypass the synchronizers and are bounded by the shift period.
 if {$mode ne "shift"} {
-  set_input_delay {*}$gclk_outside -max 455 $reset_pins
+  set_input_delay {*}$gclk_outside -max $gclk_input_max $reset_pins
   set_input_delay {*}$gclk_outside -min 0 $reset_pins
   set_max_delay 909 -from $reset_pins -to [concat $gclk_crossing_ends $sclk_crossing_ends]
 } else {

@@ -1,11 +1,16 @@
 # Kura-TES top settings of the routing and later stages
 # They sit apart from config.mk, whose changes start a new synthesis.
 
+# gclk inputs' late budgets 25 ps tighter in the layout stages, for flat timing's later reference
+# (19.0 ps at SS in run R36; see the top's constraints)
+TOP_INPUT_MARGIN := FLOW_GCLK_INPUT_MARGIN=25
+CLOCK_TREE_ARGS_kura_tes = $(TOP_INPUT_MARGIN)
+
 # Clock trunks routed globally first (run R13)
-ROUTE_ARGS_kura_tes = CLOCK_TRUNKS_FIRST=1 CLOCK_PORTS='gclk sclk'
+ROUTE_ARGS_kura_tes = CLOCK_TRUNKS_FIRST=1 CLOCK_PORTS='gclk sclk' $(TOP_INPUT_MARGIN)
 
 # Threshold-voltage swaps within 10 ps of setup, keeping 5 ps of hold (run R7)
-VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
+VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5 $(TOP_INPUT_MARGIN)
 
 # Hold ECO on the routed top to 8 ps, after a slew repair (run R10)
 # Clock balance first, within 85 ps of the latest gclk sink (run R10H2). The window leaves 15 ps
@@ -20,4 +25,4 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5
 LANE_PIN_HOLD_UNCERTAINTY := 13
 FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
   LANE_CLOCK_WINDOW=$(BUILD)/kura_lane/views/kura_lane_SS_clock.txt LANE_PIN_HOLD_UNCERTAINTY=$(LANE_PIN_HOLD_UNCERTAINTY) \
-  CLOCK_BALANCE_SCLK_LATE=30 CLOCK_UPSIZE_SLEW=80
+  CLOCK_BALANCE_SCLK_LATE=30 CLOCK_UPSIZE_SLEW=80 $(TOP_INPUT_MARGIN)

@@ -45,6 +45,13 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# Drop the layout stages' flow margin on input budgets
+# The written SDC and the final timing carry the stated budgets, as sign-off reads them.
+if {[info exists ::env(FLOW_GCLK_INPUT_MARGIN)]} {
+  unset ::env(FLOW_GCLK_INPUT_MARGIN)
+  read_sdc $::env(SDC_FILE)
+}
+
 # Save the final views
 # Write them ahead of extraction, which drops the router's patches.
 write_db $::env(RESULTS_DIR)/6_final.odb
