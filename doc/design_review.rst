@@ -8,7 +8,7 @@ layout's scripts and records added three more (P1 to P3). Release 1.0's
 hand-off and a second clean build added three more (P4 to P6). Release 1.2's
 power recovery added R11 from a review of the memory clock-gating plan and
 three findings of its own account (P7 to P9), and its first release attempt,
-R30, three more at the top (P10 to P12). Every finding below
+R30, three more at the top (P10 to P12). Flat timing of run R36 added P13. Every finding below
 changed the plan or the flow, and each names the test or run that covers it. The bench runs are the
 ``+test=`` runs of ``tb/kura_tes_tb.sv``; the model tests are in
 ``model/test_model.py``.
@@ -313,3 +313,13 @@ changed the plan or the flow, and each names the test or run that covers it. The
        M7.
      - lane clock pin spread in ``make flat-timing`` and ``make hier-clock``
        on release run R32
+   * - P13
+     - The top's sessions take the port budgets' gclk reference from the
+       mean arrival over the top's own registers, while flat timing takes it
+       over every register of the block, the lanes' included: 19.0 ps later
+       at SS. An input path from ``out_ready``, with two hold cells, met
+       sign-off by 18.2 ps and missed flat timing by 0.8 ps (run R36).
+     - medium
+     - The top's layout stages read the gclk inputs' late budgets 25 ps
+       tighter; the finishing stage writes the SDC with the stated budgets.
+     - ``make flat-timing`` on run R37

@@ -281,6 +281,17 @@ window that sign-off allows port registers on ASAP7) and the top spreads the
 four lanes' clock pins by 10 ps. The lane's sign-off configuration holds the
 same entries.
 
+Flat timing measures the same budgets from the mean arrival over every
+register of the block, the lanes' included, which the top's own sessions
+don't see through the lane views. At SS its gclk reference lay 19.0 ps later
+than the top's in run R36, so an input path from ``out_ready`` that met
+sign-off by 18.2 ps missed flat timing by 0.8 ps. The top's layout stages
+therefore read the gclk inputs' late budgets 25 ps tighter
+(``FLOW_GCLK_INPUT_MARGIN`` in the top's stage settings, from the clock tree
+to the finishing stage). The finishing stage drops the margin before it writes
+the SDC and times the result, and sign-off, the hand-off and the project's
+checks read the stated budgets.
+
 Derates
 -------
 
