@@ -9,15 +9,17 @@ shader cluster's crossbar on ``sclk`` and enters on the west edge. Its output
 stream goes to the adjacent primitive setup unit on ``gclk`` and leaves on the
 east edge. Clocks, resets and scan enter at the north centre.
 
-The delivered views, netlists and SDCs are those of run R36 (commit
-4ae4f84, sign-off runs SO63 and SO64, and its ``make handoff``). R36 re-ran
-the finishing stages of the release attempt R34 with a slew ECO and is not a
-clean build: the top's earlier stages were built on the lane's views from
-before the lane's finishing stage. Each figure on this page names its run. Figures marked R24 come
+The delivered views, netlists and SDCs are those of run R39 (commit
+5efe63e, lane sign-off SO71, the top's sign-off SO67 on the same databases,
+and its ``make handoff``). The lane is
+that of a clean build of commit 1006e73 (R37). The top re-ran its
+threshold-voltage and finishing stages at 1006e73 on the databases of the
+release attempt R34 and is not a clean build: its earlier stages were built
+on the lane's views from before the lane's finishing stage. Each figure on this page names its run. Figures marked R24 come
 from the release run of release 1.1 (commit b2267dd) and figures marked R22
 from that of release 1.0 (commit 8359e61). Their floorplan, pins and clock
 trees are built by the same scripts, but without release 1.2's SRAM clock
-gates, so their clock insertion and hops differ from R36's. The shift-mode
+gates, so their clock insertion and hops differ from R39's. The shift-mode
 figures under "Clock gates in shift mode" come from runs H2 and H4 on R22's
 databases and from R24's hand-off.
 
@@ -294,7 +296,7 @@ Test
 The block has full scan in one mode, shift. Every chain holds the flops of
 one clock domain only.
 
-.. list-table:: Scan chains (R36, the flow's stitching reports)
+.. list-table:: Scan chains (R39, the flow's stitching reports)
    :header-rows: 1
 
    * - Chains
@@ -319,7 +321,7 @@ flop sits beside the scan ports at the north centre and passes the bit on in
 both modes, so at the top a lane chain returns its bits one cycle later than
 its flop count, and the stage does not invert them; the chains themselves
 invert on every flop, since each ``SDFH`` passes its ``QN`` on. The shift
-simulation passed through all 67 chains on R36's final netlists (``make
+simulation passed through all 67 chains on R39's final netlists (``make
 scan-sim``).
 
 Drive ``scan_en`` and ``test_mode`` as follows:
@@ -432,12 +434,12 @@ Your grid's drop ahead of the M9 pins is not in these figures.
      - 19.68 mW a lane
      - 0.54%
      - 1.5%
-     - SO63 (R36)
+     - SO71 (R39)
    * - ``kura_tes`` with its four lanes
      - 100.94 mW
      - 0.49%
      - 1.0%
-     - SO64 (R36)
+     - SO67 (T4, the databases of R39)
 
 Power and drop take the SRAMs' share from the specification's per-macro
 figures at full clock, not from a model, so both are estimates. Every SRAM
@@ -587,12 +589,12 @@ tree inside every arc, which a view, derated as data, does not follow.
 How the lanes were signed off
 -----------------------------
 
-The lane was signed off alone against its own budgets (SO63, SIGNOFF PASS).
-The top's sign-off (SO64) times the four lanes by their Liberty views, with
+The lane was signed off alone against its own budgets (SO71, SIGNOFF PASS).
+The top's sign-off (SO67) times the four lanes by their Liberty views, with
 the lane's derates in their check arcs and an early, guarded arc on every
 output. Views in this form were first measured against flat timing on R22's
 databases (runs V1 to V5), where R22's views, with one clock-to-output arc,
-had read hold up to 16.1 ps better than flat at SS and 8.2 ps at FF. In R36
+had read hold up to 16.1 ps better than flat at SS and 8.2 ps at FF. In R39
 the views read hold at every lane input below flat timing, by 6.1 to 14.7 ps
 at SS and 3.5 to 6.7 ps at FF. The top's hold ECO repairs the lanes' inputs
 against 13 ps of hold uncertainty on their clock pins, which is the SDC's
@@ -604,7 +606,7 @@ and the lanes: both levels' final netlists and parasitics, linked as one
 design, with the top's SDC and the derates of the corner
 (``make flat-timing``, ``flow/checks/flat_timing.tcl``).
 
-.. list-table:: Hops between the levels, flat timing (R36, worst slack in ps)
+.. list-table:: Hops between the levels, flat timing (R39, worst slack in ps)
    :header-rows: 1
 
    * - Hop
@@ -624,20 +626,22 @@ design, with the top's SDC and the derates of the corner
      - +25.6
      - +23.5
    * - whole block, ports included
-     - -0.8
+     - +2.6
      - +16.2
      - +5.5
 
 With the early arcs the top's hold repair sees the lanes' earliest outputs.
 The hold from the lanes into the top stands at +25.6 ps at SS and +23.5 ps
-at FF in R36, from lane 1 into the top. The top's paths into the lanes start
+at FF in R39, from lane 1 into the top. The top's paths into the lanes start
 at the top's registers, the lane chains' scan inputs at their stage flops.
 The lanes' clock pins lie within 0.7 ps of each other at SS and 0.6 ps at
-FF (R36, limit 10 ps). The whole block misses setup by 0.8 ps at SS in flat
+FF (R39, limit 10 ps). The whole block meets setup by 2.6 ps at SS in flat
 timing, on the port path from ``out_ready`` into the output register of
-``out_data[254]``, which sign-off on the lane views reads at +18.2 ps
-(SO64); this is open. Its hold at FF, +5.5 ps, is inside lane 0's result
-unit.
+``out_data[58]``. Flat timing counts the port budgets from the mean arrival
+over every register, the lanes' included, which lies later than the top's
+own reference (19.0 ps at SS in R36), so the top's layout stages keep a
+margin of 25 ps on the gclk inputs (Kura-TES physical design, "Port
+budgets"). Its hold at FF, +5.5 ps, is inside lane 0's result unit.
 
 ``make view-outputs`` compares every output group's earliest and latest
 clock-to-output on the views with flat timing, at SS and FF. On the views it
@@ -727,4 +731,4 @@ SS), -0.8 ps (lane hold, FF), -0.5 ps (lane setup, FF) and -0.9 ps (top
 setup, SS), and ``make view-outputs`` passes. On R24's views it passed too,
 the largest excess 0.0 ps on the top's ``out_*`` setup at SS, and on R32's
 it passed at the edge of its 0.5 ps tolerance. On the delivered views of
-R36 it had not finished when this page was written.
+R39 it had not finished when this page was written.
