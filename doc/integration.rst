@@ -731,4 +731,6 @@ SS), -0.8 ps (lane hold, FF), -0.5 ps (lane setup, FF) and -0.9 ps (top
 setup, SS), and ``make view-outputs`` passes. On R24's views it passed too,
 the largest excess 0.0 ps on the top's ``out_*`` setup at SS, and on R32's
 it passed at the edge of its 0.5 ps tolerance. On the delivered views of
-R39 it had not finished when this page was written.
+R39 it fails: the ``kura_tes`` view's latest ``out_*`` output at SS reads
+1.2 ps earlier than flat timing, so a chip-level setup check on ``out_*``
+against the view is up to 1.2 ps kind; allow that margin.

@@ -147,4 +147,7 @@ slew ECO.
 ``make handoff`` on R39 redid the top's part: the top's four SDCs by mode
 and corner read back with PASS, and every one of the top's 5,008 registers
 has a clock in all four of its sessions. Its last step, ``make
-view-outputs``, had not finished when this was written.
+view-outputs``, failed: the ``kura_tes`` view's latest ``out_*`` output at
+SS reads 1.2 ps earlier than flat timing, against the 0.5 ps tolerance;
+every other group, lanes' included, passed. ``make handoff`` therefore
+ended with an error.

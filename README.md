@@ -37,6 +37,11 @@ than the top's own (physical design notes, "Port budgets"; review row P13).
   - Own checks: all 13 pass, flat timing among them (setup +2.6 ps at SS,
     hold +5.5 ps at FF). `make signoff-summary` failed on R39 through SO72
     alone (the run after SO73 had not finished when this was written).
+- `make handoff` on R39 redid the top's part: its four SDCs by mode and
+  corner read back with PASS and all 5,008 registers have a clock in every
+  session, but **view-outputs fails**: the top's view reads its latest
+  `out_*` output at SS 1.2 ps earlier than flat timing, against a 0.5 ps
+  tolerance.
 - **R39 is not a clean build**, so it is not a release. The top's stages
   through its third ECO round come from R34, where they were built on the
   lane's views from before the lane's finishing-stage slew ECO. The steps of
@@ -143,7 +148,7 @@ is the slow corner with every derate and the uncertainty.
 | Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 80.9 ps at SS (418.3 to 499.2 ps) and 49.0 ps at FF; sclk skew 52.9 ps at SS and 27.1 ps at FF | `make hier-clock` on R39 |
 | Flat timing, both netlists | no miss | PASS: setup +2.6 ps at SS on the port path from `out_ready` into `u_output_buffer.out_data[58]` (register to register +22.3 ps); hold +16.2 ps at SS and +5.5 ps at FF; lane clock pins within 0.7 ps at SS and 0.6 ps at FF (limit 10 ps). R36 failed by 0.8 ps; the clean build R37 passed (+3.7 ps) | `make flat-timing` on R39, R37 |
 | Lanes' inputs, views against flat | views above flat by at most 5 ps | views below flat at every input: by 6.1 to 14.7 ps at SS and 3.5 to 6.7 ps at FF | `make lane-inputs` on R39 |
-| Views' outputs against flat | no view kinder than flat | not finished on R39 when this was written (R32: PASS at the 0.5 ps tolerance) | `make view-outputs` on R39 |
+| Views' outputs against flat | no view kinder than flat | **FAIL** on R39: the `kura_tes` view's latest `out_*` output at SS reads 1.2 ps earlier than flat timing, against the 0.5 ps tolerance; every other group passes (R32: PASS at the tolerance) | `make view-outputs` on R39 |
 | Shift mode | every register timed | no register without a clock in any hand-off SDC session of either level (5,008 registers at the top in shift mode); all eight SDCs read back with PASS | `make handoff` on R39 |
 | Repeatable build | two clean builds equal | R37 and R38 (clean builds of 1006e73): both levels' final netlists, DEFs, SDCs and threshold-voltage lists byte-identical, the top's SPEF apart from its date line; R37's lane equals R36's. T4 ran once | R37, R38 |
 | Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 93.5% of 5,763 um (lane), 92.7% of 6,294 um (top) | `make lane-clock-layers top-clock-layers` on R39 |
@@ -229,7 +234,9 @@ Open, each with its figure and cause:
   21 ps at SS); a slower clock at the chip level needs flat timing.
 - `make view-outputs` passed on R32 at the edge of its 0.5 ps tolerance
   (the top's `out_*` setup at SS, 893.0 ps on the view against 893.5 ps
-  flat); on R39's hand-off it had not finished when this was written.
+  flat), and fails on R39's hand-off: the top's `out_*` at SS read 1.2 ps
+  kinder on the view than flat. The top's late view guard (6 ps at SS) was
+  set on R22 and was not raised; `make handoff` therefore fails on R39.
 - The intermediate databases from the global-route stage on differ as files
   between two builds, while their logs and the final files are equal (R24
   and R25).
