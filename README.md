@@ -10,7 +10,7 @@ copies of one hardened lane partition (`kura_lane`).
 
 ![Routed top level, sign-off run R39](runs/kura_tes_route.png)
 
-## Status: commit 5efe63e, run R39: sign-off and own checks pass, not a clean build
+## Status: commit 5efe63e, run R39: both levels and every own check pass, not as one `make signoff`
 
 Commit 51e1f47 changes the RTL of both levels so that a shared edge's
 position takes its order from attribute 0 alone (specification, "Shared
@@ -54,7 +54,9 @@ than the top's own (physical design notes, "Port budgets"; review row P13).
   skew is 55.58 ps against 55.55 ps. Neither was mended. A second clean
   build, R38, equals R37 byte for byte at both levels.
 
-Release 1.2 (below) remains the last release.
+By the project's definition, one `make signoff` with SIGNOFF PASS at every
+level and every own check passing, the design is not signed off at this
+commit. Release 1.2 (below) remains the last release.
 
 ## Release 1.2, commit a1952ce, release run R32
 
