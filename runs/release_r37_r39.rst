@@ -123,8 +123,9 @@ timing read setup +21.2 ps at SS and hold +4.8 ps at FF.
      - SIGNOFF FAIL, 28 checks passed, ``levels`` failed
      - timing as SO67; power 22.22 mW, without the lanes
    * - SO73, ``kura_tes`` (R39)
-     - not finished when this was written
-     - started at 02:50, after SO71
+     - SIGNOFF PASS, 29 checks
+     - as SO67; ``make signoff-summary`` run again after it passed on all
+       15 statuses
 
 SO72 was started beside the lane's run SO71, against the Makefile's order,
 in which the top's sign-off waits for the lane's. SO71 empties its report

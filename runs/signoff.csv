@@ -28,7 +28,7 @@ kura_tes,hold_slack_ns,0.008585
 kura_tes,max_delays_ns,10.909
 kura_tes,period_ns,1.111
 kura_tes,power_mw,100.939
-kura_tes,setup_slack_ns,0.018243
+kura_tes,setup_slack_ns,0.021004
 kura_tes,synth_cells,25252
 kura_tes,timed_endpoints,26330
 kura_tes,wire_length_um,286302

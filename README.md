@@ -32,11 +32,11 @@ than the top's own (physical design notes, "Port budgets"; review row P13).
     report folder first, so it found no lane verdict on the lane's GDS and
     counted the top's power without the lanes (22.22 mW). The Makefile's
     order, lane first, prevents this; the side-by-side start did not follow
-    it. A third top run, SO73, started after SO71, had not finished when this
-    was written.
+    it. A third top run, SO73, started after SO71, passes: **SIGNOFF PASS**,
+    29 checks, the same figures as SO67.
   - Own checks: all 13 pass, flat timing among them (setup +2.6 ps at SS,
     hold +5.5 ps at FF). `make signoff-summary` failed on R39 through SO72
-    alone (the run after SO73 had not finished when this was written).
+    alone, and passed on all 15 statuses when run again after SO73.
 - `make handoff` on R39 redid the top's part: its four SDCs by mode and
   corner read back with PASS and all 5,008 registers have a clock in every
   session, but **view-outputs fails**: the top's view reads its latest
@@ -202,7 +202,8 @@ Open, each with its figure and cause:
   finishing stages ran at 1006e73 (T4). `make signoff` did not run as one
   command on R39, and no `--release` run of the top was made on it.
 - R39's `make signoff-summary` failed through the top's run SO72, started
-  beside the lane's run against the Makefile's order (above).
+  beside the lane's run against the Makefile's order, and passed after SO73
+  (above); the steps were not run as one `make signoff`.
 - Flat timing's margin is small: setup +2.6 ps at SS on R39 (an `out_ready`
   input path) and +3.7 ps on R37 (a scan input path behind 46 repeaters,
   func mode). The top's flow margin of 25 ps covers the 19.0 ps between
