@@ -139,7 +139,7 @@ is the slow corner with every derate and the uncertainty.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | PASS, 28 checks (29 with the release bars in SO69 on R37's equal lane) | SO71 on R39 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks (no run with the release bars); SO72 FAIL on `levels` from its start beside the lane's run | SO67 on T4, SO67 on T4 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks (no run with the release bars); SO72 FAIL on `levels` from its start beside the lane's run, SO73 after it PASS | SO67 on T4, SO72 and SO73 on R39 |
 | Power on the workload | at most 22.0 mW a lane, 125.0 mW for the block | 19.68 mW a lane, 100.94 mW for the top with its lanes | SO71 on R39, SO67 on T4 |
 | gclk period, lane | 1,111 ps, no setup or hold miss | setup +4.2 ps, hold +5.5 ps (all corners, both modes) | SO71 on R39 |
 | gclk and sclk periods, top | 1,111 ps and 909 ps, no miss | setup +21.0 ps, hold +8.6 ps (all corners, both modes, on the lane views) | SO67 on T4 |
