@@ -332,9 +332,10 @@ $(HANDOFF)/kura_lane/kura_lane.gds: $(BUILD)/kura_lane/views/kura_lane.lef
 	cp $(STAGE_HOME)/kura_lane/6_final.gds $@
 
 # Top clock port slew from the SDC's BUFx4 driver, and late guard on the top's output arcs
-# (R22, run V5)
+# (R22, run V5). The SS guard rose from 6 to 8 ps, since run R39's view read the latest out_*
+# output 1.2 ps earlier than flat timing.
 TOP_CLOCK_PORT_TRANSITION := SS {gclk 29 sclk 21} TT {gclk 19 sclk 14} FF {gclk 14 sclk 11}
-TOP_VIEWS_LATE_GUARD := SS 6 TT 6 FF 15
+TOP_VIEWS_LATE_GUARD := SS 8 TT 6 FF 15
 
 $(HANDOFF)/kura_tes/kura_tes.gds: $(STAGE_HOME)/kura_tes/6_final.gds flow/scripts/views.tcl
 	mkdir -p $(dir $@)

@@ -75,7 +75,9 @@ $(STAGE_HOME)/%/5_6_vt.txt: $(STAGE_HOME)/%/5_5_eco.odb flow/scripts/vt_eco.tcl 
 
 # Finish and stream to GDS
 # Only the top reads the clock balance.
-$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt flow/scripts/finish.tcl flow/scripts/corners.tcl flow/%/stages.mk
+finish_scripts = flow/scripts/finish.tcl flow/scripts/corners.tcl flow/scripts/hold_eco.tcl flow/scripts/clock_balance_eco.tcl \
+  flow/scripts/clock_slew_eco.tcl flow/scripts/signal_slew_eco.tcl flow/scripts/clock_tree_procs.tcl flow/scripts/routing_layers.tcl
+$(STAGE_HOME)/%/6_final.gds: $(STAGE_HOME)/%/5_5_eco.odb $(STAGE_HOME)/%/5_6_vt.txt $(finish_scripts) flow/%/stages.mk
 	$(call route_stage,$*,finish,6_final,$(FINISH_ARGS_$*))
 	$(call route_gds,$*)
 

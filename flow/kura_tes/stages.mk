@@ -23,6 +23,13 @@ VT_ECO_ARGS_kura_tes = VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=5 $(TOP_INPUT_M
 # excess over flat with early output arcs (2.9 ps at SS, 2.5 ps at FF, run V3) and 2 ps for the
 # change of that excess from one build to the next (1.3 ps from R21 to R22)
 LANE_PIN_HOLD_UNCERTAINTY := 13
+# gclk taps over 45 ps after the gclk mean lose balance buffers, 10.55 ps inside sign-off's port
+# window, which the strip 3 tap's scan stages missed by 0.03 ps (run R37)
+# Clock nets with buffer inputs over 80 ps split, as in the lane, since a BUFx24 leaf net reached
+# 90.5 ps at FF (run R37)
+# Signal drivers upsized for inputs over 80 ps, since the repair here sees no wires and left a
+# BUFx2 net at 104.7 ps at SS (run R37)
 FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
   LANE_CLOCK_WINDOW=$(BUILD)/kura_lane/views/kura_lane_SS_clock.txt LANE_PIN_HOLD_UNCERTAINTY=$(LANE_PIN_HOLD_UNCERTAINTY) \
-  CLOCK_BALANCE_SCLK_LATE=30 CLOCK_UPSIZE_SLEW=80 $(TOP_INPUT_MARGIN)
+  CLOCK_BALANCE_SCLK_LATE=30 CLOCK_BALANCE_GCLK_LATE=45 CLOCK_SPLIT_SLEW=80 CLOCK_UPSIZE_SLEW=80 \
+  SIGNAL_UPSIZE_SLEW=80 $(TOP_INPUT_MARGIN)

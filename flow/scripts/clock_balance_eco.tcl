@@ -295,3 +295,69 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts [format "clock_balance: %d delay buffers, registers now %.1f to %.1f ps, latest sink %.1f ps" \
   $balance_cells [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]] $latest]
+
+# Take balance buffers off late gclk taps
+# Registers on port paths must sit within 5% of the period of the mean arrival at every corner.
+# The tree stage's chain of 18 BUFx2 ahead of gclk_strip_3_tap left its scan stages 55.6 ps after
+# the gclk mean at SS, over sign-off's 55.55 ps (run R37). Remove a chain's last buffer (about
+# 20 ps) while the tap's latest register is over CLOCK_BALANCE_GCLK_LATE after the mean, and put
+# it back where setup at SS falls under CLOCK_BALANCE_SETUP_FLOOR.
+if {[info exists ::env(CLOCK_BALANCE_GCLK_LATE)]} {
+  set setup_floor $::env(CLOCK_BALANCE_SETUP_FLOOR)
+  foreach tap [$block getInsts] {
+    if {![string match "gclk_*_tap" [$tap getName]]} {
+      continue
+    }
+    set tap_input [$tap findITerm A]
+    set registers [lmap name [tree_registers [[$tap getFirstOutput] getNet]] {string map {\\ ""} $name}]
+    for {set step 0} {$step < 4} {incr step} {
+      set feed [$tap_input getNet]
+      set driver ""
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![string match "[$tap getName]_balance_*" [[$driver getInst] getName]]} {
+        break
+      }
+      lassign [balance_arrivals] times pins latest
+      set mean [mean_clock_arrival gclk SS]
+      set tap_latest -1e9
+      foreach register $registers {
+        if {[dict exists $times $register]} {
+          set tap_latest [expr {max($tap_latest, [dict get $times $register])}]
+        }
+      }
+      if {$tap_latest - $mean <= $::env(CLOCK_BALANCE_GCLK_LATE)} {
+        break
+      }
+      set setup_before [worst_setup_ps]
+      set buffer [$driver getInst]
+      set buffer_name [$buffer getName]
+      set input_net [[$buffer findITerm A] getNet]
+      $tap_input disconnect
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $feed
+      $tap_input connect $input_net
+      if {[$input_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$input_net getWire]
+      }
+      lappend ::clock_balance_nets $input_net
+      set setup_after [worst_setup_ps]
+      if {$setup_after < $setup_floor && $setup_after < $setup_before} {
+        delay_pin $block $tap_input $balance_master $buffer_name
+        puts [format "clock_balance: %s kept %s, worst setup %.1f ps without it against %.1f ps" \
+          [$tap getName] $buffer_name $setup_after $setup_before]
+        break
+      }
+      puts [format "clock_balance: %s registers up to %.1f ps at SS, %.1f ps after the gclk mean, balance buffer %s taken out, worst setup %.1f ps" \
+        [$tap getName] $tap_latest [expr {$tap_latest - $mean}] $buffer_name $setup_after]
+    }
+  }
+  lassign [balance_arrivals] times pins latest
+  puts [format "clock_balance: gclk mean %.1f ps at SS, registers %.1f to %.1f ps" [mean_clock_arrival gclk SS] \
+    [tcl::mathfunc::min {*}[dict values $times]] [tcl::mathfunc::max {*}[dict values $times]]]
+}

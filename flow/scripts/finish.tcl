@@ -115,6 +115,11 @@ foreach corner {SS FF} {
   puts $report $line
   puts "finish: $line"
 }
+# Count rule misses on the extracted wires, which sign-off counts alike (run R37)
+set line [format "slew violations %d  capacitance violations %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+puts $report $line
+puts "finish: $line"
 close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   -scenes SS > $::env(REPORTS_DIR)/6_final_setup.txt

@@ -51,6 +51,11 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 # Repair slew, then hold (run R10)
 repair_design -slew_margin 5 -cap_margin 5
+# Upsize the drivers of slow signal nets, if asked, since repair_design sees no wires here
+source $::env(REPO_DIR)/flow/scripts/signal_slew_eco.tcl
+if {[info exists ::env(SIGNAL_UPSIZE_SLEW)]} {
+  repair_signal_slew $::env(SIGNAL_UPSIZE_SLEW)
+}
 # Repair setup too, if asked, and slew again after hold
 # A split clock net reaches some registers 20 to 30 ps earlier, and the hold cells ahead of them
 # then cost setup. A hold cell placed for FF can leave its net at 116 ps at SS (run E34).
@@ -116,6 +121,10 @@ if {$repair_around_hold} {
   }
   puts "hold_eco: $buffered hold-cell nets over 10 um given a BUFx4 beside their loads"
   repair_design -slew_margin 5 -cap_margin 5
+}
+# Hold cells add loads to the nets that they split: upsize again, if asked
+if {[info exists ::env(SIGNAL_UPSIZE_SLEW)]} {
+  repair_signal_slew $::env(SIGNAL_UPSIZE_SLEW)
 }
 set_case_analysis 0 [get_ports scan_en]
 
