@@ -29,7 +29,8 @@ LANE_PIN_HOLD_UNCERTAINTY := 13
 # 90.5 ps at FF (run R37)
 # Signal drivers upsized for inputs over 80 ps, since the repair here sees no wires and left a
 # BUFx2 net at 104.7 ps at SS (run R37)
+# A second hold round on the extracted wires of the first, with its clock edits routed (run T5)
 FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
   LANE_CLOCK_WINDOW=$(BUILD)/kura_lane/views/kura_lane_SS_clock.txt LANE_PIN_HOLD_UNCERTAINTY=$(LANE_PIN_HOLD_UNCERTAINTY) \
   CLOCK_BALANCE_SCLK_LATE=30 CLOCK_BALANCE_GCLK_LATE=45 CLOCK_SPLIT_SLEW=80 CLOCK_UPSIZE_SLEW=80 \
-  SIGNAL_UPSIZE_SLEW=80 $(TOP_INPUT_MARGIN)
+  SIGNAL_UPSIZE_SLEW=80 HOLD_ECO_ROUNDS=2 $(TOP_INPUT_MARGIN)

@@ -29,7 +29,24 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 # Hold ECO, if asked
+set ::hold_eco_spef $::env(RESULTS_DIR)/5_6_vt_before.spef
+set ::hold_eco_round ""
 if {[info exists ::env(HOLD_ECO_MARGIN)]} {
+  source $::env(REPO_DIR)/flow/scripts/hold_eco.tcl
+}
+
+# Second hold round on the first round's extracted wires, if asked
+# The first round repairs hold before its clock edits are routed. A clock net split there sped
+# one half of a leaf net, and a scan path between the halves missed hold by 3.7 ps at FF once
+# routed (run T5). The second round makes no clock edit.
+if {[info exists ::env(HOLD_ECO_MARGIN)] && [info exists ::env(HOLD_ECO_ROUNDS)] && $::env(HOLD_ECO_ROUNDS) > 1} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set ::hold_eco_spef $::env(RESULTS_DIR)/6_hold_round_1.spef
+  write_spef $::hold_eco_spef
+  set ::hold_eco_round _round_2
+  foreach name {CLOCK_BALANCE_WINDOW CLOCK_SPLIT_SLEW CLOCK_UPSIZE_SLEW} {
+    unset -nocomplain ::env($name)
+  }
   source $::env(REPO_DIR)/flow/scripts/hold_eco.tcl
 }
 

@@ -7,12 +7,13 @@ set hold_margin $::env(HOLD_ECO_MARGIN)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef -corner SS $::env(RESULTS_DIR)/5_6_vt_before.spef
-read_spef -corner FF $::env(RESULTS_DIR)/5_6_vt_before.spef
+# The caller names the wires and the round (::hold_eco_spef, ::hold_eco_round)
+read_spef -corner SS $::hold_eco_spef
+read_spef -corner FF $::hold_eco_spef
 # Read the SDC after the wires, as sign-off does, since the port budgets follow the registers'
 # mean clock arrival (SO12).
 read_sdc $::env(SDC_FILE)
-report_corners 6_hold_before
+report_corners 6_hold_before$::hold_eco_round
 
 # Record the routed cells
 set before [dict create]
@@ -30,7 +31,7 @@ set ::clock_balance_nets {}
 if {[info exists ::env(CLOCK_BALANCE_WINDOW)]} {
   source $::env(REPO_DIR)/flow/scripts/clock_balance_eco.tcl
   read_sdc $::env(SDC_FILE)
-  report_corners 6_balance
+  report_corners 6_balance$::hold_eco_round
 }
 
 # Split slow clock nets and upsize their drivers, if asked
@@ -172,7 +173,7 @@ puts "hold_eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 if {[dict size $touched] > 0} {
   detailed_route \
-    -output_drc $::env(REPORTS_DIR)/6_hold_drc.rpt \
+    -output_drc $::env(REPORTS_DIR)/6_hold_drc$::hold_eco_round.rpt \
     -droute_end_iter 64 \
     -verbose 1
 }
