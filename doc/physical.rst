@@ -652,9 +652,23 @@ leaves clock nets alone, could not help.
 - A clock net whose ``BUFx24`` leaves a buffer input over 80 ps is split:
   a second ``BUFx24`` on the same feed drives the sinks past the median of
   the longer side of their box, from their centre (``CLOCK_SPLIT_SLEW``,
-  lane only).
+  both levels). At the top, the east tap's leaf net behind a ``BUFx24``
+  left one leaf buffer's input at 90.5 ps at FF in the clean build R37.
 - A smaller clock driver with an input over 80 ps moves up its ladder
   (``CLOCK_UPSIZE_SLEW``, top only).
+- The driver of a signal net with an input over 80 ps moves one step up its
+  family's drive ladder, the same function and flavour, up to three times
+  (``SIGNAL_UPSIZE_SLEW``, top only; ``flow/scripts/signal_slew_eco.tcl``).
+  The stage's ``repair_design`` has no wire estimate (EST-0027): in R37 it
+  counted 4 of the 14 slew misses that the extracted wires showed, and left
+  a ``BUFx2`` that drove ten ``AND3`` over 39.5 um at 104.7 ps at SS, which
+  sign-off read alike. The step runs before and after the hold repair.
+- A second hold round runs on the extracted wires of the first
+  (``HOLD_ECO_ROUNDS``, top only), with no clock edit. The first round
+  repairs hold before its clock edits are routed: on R37's databases (trial
+  T5) the split sped one half of the east tap's leaf net, and a scan path
+  from that half to the other missed hold by 3.7 ps at FF once routed. The
+  second round added three cells (trial T6).
 - Setup is repaired before hold, and slew again after it
   (``HOLD_ECO_SETUP_MARGIN``, lane only). The split leaf reached the spine
   registers 23 ps earlier at SS, so their inputs, which keep three
@@ -749,6 +763,19 @@ buffers on the east tap and the three queue gates (queue gate 0 took two);
 the top's flops then spanned 437.0 to 498.0 ps and the hierarchy's skew at
 SS was 95.7 ps, bounded now by the lanes' own earliest register. Setup at SS
 did not move (+10.9 ps in the flow's extraction).
+
+Sign-off also holds every register on a port path within 5% of the period
+(55.55 ps for gclk) of the mean clock arrival at every corner. The tree
+stage's chain of 18 ``BUFx2`` ahead of the strip 3 tap, which lines that tap
+up with the lanes, left its scan stages 55.6 ps after the gclk mean at SS in
+R37, 0.03 ps over. After the balance, the stage therefore takes the last
+buffer of a gclk tap's chain out (about 20 ps) while the tap's latest
+register lies more than 45 ps after the gclk mean at SS
+(``CLOCK_BALANCE_GCLK_LATE``), and puts it back where setup at SS would fall
+under the same 8 ps floor. On R37's databases (trial T5) it took one buffer
+off the strip 3 tap, and the top's registers then spanned 418.0 to 479.7 ps
+at SS around a mean of 442.0 ps. The sclk taps get the same treatment at
+30 ps after the sclk mean (``CLOCK_BALANCE_SCLK_LATE``).
 
 The same stage then moves the lanes themselves. The lane's views stage
 reports the lane's clock window at each corner, from its clock pin to its

@@ -103,22 +103,58 @@ proc sclk_times {} {
   return $times
 }
 set ::clock_balance_nets {}
+
+# The last balance buffer ahead of a tap, or "" where its chain is used up
+proc tap_chain_buffer {tap} {
+  set driver ""
+  foreach iterm [[[$tap findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match "[$tap getName]_balance_*" [[$driver getInst] getName]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# The latest of a tap's registers in a dict of arrivals
+proc tap_latest {registers times} {
+  set latest -1e9
+  foreach register $registers {
+    if {[dict exists $times $register]} {
+      set latest [expr {max($latest, [dict get $times $register])}]
+    }
+  }
+  return $latest
+}
+
+# Take a tap's last balance buffer out and join the tap to the buffer's input net
+proc remove_tap_buffer {tap buffer} {
+  set tap_input [$tap findITerm A]
+  set feed [$tap_input getNet]
+  set input_net [[$buffer findITerm A] getNet]
+  $tap_input disconnect
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $feed
+  $tap_input connect $input_net
+  if {[$input_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input_net getWire]
+  }
+  lappend ::clock_balance_nets $input_net
+}
+
 if {[info exists ::env(CLOCK_BALANCE_SCLK_LATE)]} {
   foreach tap [$block getInsts] {
     if {![string match "sclk_*_tap" [$tap getName]]} {
       continue
     }
-    set tap_input [$tap findITerm A]
     set registers [lmap name [tree_registers [[$tap getFirstOutput] getNet]] {string map {\\ ""} $name}]
     for {set step 0} {$step < 8} {incr step} {
-      set feed [$tap_input getNet]
-      set driver ""
-      foreach iterm [$feed getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq "" || ![string match "[$tap getName]_balance_*" [[$driver getInst] getName]]} {
+      set buffer [tap_chain_buffer $tap]
+      if {$buffer eq ""} {
         break
       }
       set times [sclk_times]
@@ -127,30 +163,14 @@ if {[info exists ::env(CLOCK_BALANCE_SCLK_LATE)]} {
         set total [expr {$total + $time}]
       }
       set mean [expr {$total / [dict size $times]}]
-      set tap_latest -1e9
-      foreach register $registers {
-        if {[dict exists $times $register]} {
-          set tap_latest [expr {max($tap_latest, [dict get $times $register])}]
-        }
-      }
-      if {$tap_latest - $mean <= $::env(CLOCK_BALANCE_SCLK_LATE)} {
+      set latest_register [tap_latest $registers $times]
+      if {$latest_register - $mean <= $::env(CLOCK_BALANCE_SCLK_LATE)} {
         break
       }
-      set buffer [$driver getInst]
       set buffer_name [$buffer getName]
-      set input_net [[$buffer findITerm A] getNet]
-      $tap_input disconnect
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm Y] disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $feed
-      $tap_input connect $input_net
-      if {[$input_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$input_net getWire]
-      }
-      lappend ::clock_balance_nets $input_net
+      remove_tap_buffer $tap $buffer
       puts [format "clock_balance: %s registers up to %.1f ps at SS, %.1f ps after the sclk mean, balance buffer %s taken out" \
-        [$tap getName] $tap_latest [expr {$tap_latest - $mean}] $buffer_name]
+        [$tap getName] $latest_register [expr {$latest_register - $mean}] $buffer_name]
     }
   }
 }
@@ -308,53 +328,30 @@ if {[info exists ::env(CLOCK_BALANCE_GCLK_LATE)]} {
     if {![string match "gclk_*_tap" [$tap getName]]} {
       continue
     }
-    set tap_input [$tap findITerm A]
     set registers [lmap name [tree_registers [[$tap getFirstOutput] getNet]] {string map {\\ ""} $name}]
     for {set step 0} {$step < 4} {incr step} {
-      set feed [$tap_input getNet]
-      set driver ""
-      foreach iterm [$feed getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq "" || ![string match "[$tap getName]_balance_*" [[$driver getInst] getName]]} {
+      set buffer [tap_chain_buffer $tap]
+      if {$buffer eq ""} {
         break
       }
       lassign [balance_arrivals] times pins latest
       set mean [mean_clock_arrival gclk SS]
-      set tap_latest -1e9
-      foreach register $registers {
-        if {[dict exists $times $register]} {
-          set tap_latest [expr {max($tap_latest, [dict get $times $register])}]
-        }
-      }
-      if {$tap_latest - $mean <= $::env(CLOCK_BALANCE_GCLK_LATE)} {
+      set latest_register [tap_latest $registers $times]
+      if {$latest_register - $mean <= $::env(CLOCK_BALANCE_GCLK_LATE)} {
         break
       }
       set setup_before [worst_setup_ps]
-      set buffer [$driver getInst]
       set buffer_name [$buffer getName]
-      set input_net [[$buffer findITerm A] getNet]
-      $tap_input disconnect
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm Y] disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $feed
-      $tap_input connect $input_net
-      if {[$input_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$input_net getWire]
-      }
-      lappend ::clock_balance_nets $input_net
+      remove_tap_buffer $tap $buffer
       set setup_after [worst_setup_ps]
       if {$setup_after < $setup_floor && $setup_after < $setup_before} {
-        delay_pin $block $tap_input $balance_master $buffer_name
+        delay_pin $block [$tap findITerm A] $balance_master $buffer_name
         puts [format "clock_balance: %s kept %s, worst setup %.1f ps without it against %.1f ps" \
           [$tap getName] $buffer_name $setup_after $setup_before]
         break
       }
       puts [format "clock_balance: %s registers up to %.1f ps at SS, %.1f ps after the gclk mean, balance buffer %s taken out, worst setup %.1f ps" \
-        [$tap getName] $tap_latest [expr {$tap_latest - $mean}] $buffer_name $setup_after]
+        [$tap getName] $latest_register [expr {$latest_register - $mean}] $buffer_name $setup_after]
     }
   }
   lassign [balance_arrivals] times pins latest

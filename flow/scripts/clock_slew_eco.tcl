@@ -78,12 +78,9 @@ proc split_slow_clock_nets {limit_ps} {
   return $touched
 }
 
-# Upsize clock drivers below BUFx24 that leave a slow input
-# A BUFx2 that the clock balance puts ahead of a tap also drives the output SRAMs' clock gates
-# 65 um away, at 110 ps at SS (run R34). Each call moves such a driver one step up its ladder.
-proc upsize_slow_clock_drivers {limit_ps} {
-  set ladder {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Drivers of the nets of one type with an input over a slew limit
+# Each instance name maps to its net's name and the net's worst input slew.
+proc slow_net_drivers {limit_ps sig_type} {
   set drivers [dict create]
   foreach pin [get_pins -quiet -hierarchical * -filter "direction == input"] {
     set slew [get_property $pin slew_max]
@@ -91,17 +88,31 @@ proc upsize_slow_clock_drivers {limit_ps} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne $sig_type} {
       continue
     }
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
-        dict set drivers [[$other getInst] getName] [$net getName]
+        set name [[$other getInst] getName]
+        if {[dict exists $drivers $name]} {
+          set slew [expr {max($slew, [lindex [dict get $drivers $name] 1])}]
+        }
+        dict set drivers $name [list [$net getName] $slew]
       }
     }
   }
+  return $drivers
+}
+
+# Upsize clock drivers below BUFx24 that leave a slow input
+# A BUFx2 that the clock balance puts ahead of a tap also drives the output SRAMs' clock gates
+# 65 um away, at 110 ps at SS (run R34). Each call moves such a driver one step up its ladder.
+proc upsize_slow_clock_drivers {limit_ps} {
+  set ladder {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
   set touched {}
-  dict for {name net_name} $drivers {
+  dict for {name found} [slow_net_drivers $limit_ps CLOCK] {
+    set net_name [lindex $found 0]
     set inst [[ord::get_db_block] findInst $name]
     set step [lsearch $ladder [[$inst getMaster] getName]]
     if {$step < 0 || $step == [llength $ladder] - 1} {

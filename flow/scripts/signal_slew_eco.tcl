@@ -32,27 +32,15 @@ proc signal_drive_ladder {master_name} {
   return [lmap step [lsort -real -index 0 -unique $steps] {lindex $step 1}]
 }
 
+# slow_net_drivers comes from clock_slew_eco.tcl.
 proc upsize_slow_signal_drivers {limit_ps} {
-  set drivers [dict create]
-  foreach pin [get_pins -quiet -hierarchical * -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $limit_ps} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
-        dict set drivers [[$other getInst] getName] [list [$net getName] $slew]
-      }
-    }
-  }
   set upsized {}
-  dict for {name found} $drivers {
+  dict for {name found} [slow_net_drivers $limit_ps SIGNAL] {
     lassign $found net_name slew
     set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     set master_name [[$inst getMaster] getName]
     set ladder [signal_drive_ladder $master_name]
     set step [lsearch $ladder $master_name]
