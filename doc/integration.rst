@@ -9,17 +9,14 @@ shader cluster's crossbar on ``sclk`` and enters on the west edge. Its output
 stream goes to the adjacent primitive setup unit on ``gclk`` and leaves on the
 east edge. Clocks, resets and scan enter at the north centre.
 
-The delivered views, netlists and SDCs are those of run R39 (commit
-5efe63e, lane sign-off SO71, the top's sign-off SO67 on the same databases,
-and its ``make handoff``). The lane is
-that of a clean build of commit 1006e73 (R37). The top re-ran its
-threshold-voltage and finishing stages at 1006e73 on the databases of the
-release attempt R34 and is not a clean build: its earlier stages were built
-on the lane's views from before the lane's finishing stage. Each figure on this page names its run. Figures marked R24 come
+The delivered views, netlists and SDCs are those of run R41 (commit
+3ed9386): ``make signoff`` on the workspace of the clean build R40, with the
+top's finishing stage run again (lane sign-off SO77, the top's SO78), and its
+``make handoff``. Each figure on this page names its run. Figures marked R24 come
 from the release run of release 1.1 (commit b2267dd) and figures marked R22
 from that of release 1.0 (commit 8359e61). Their floorplan, pins and clock
 trees are built by the same scripts, but without release 1.2's SRAM clock
-gates, so their clock insertion and hops differ from R39's. The shift-mode
+gates, so their clock insertion and hops differ from R41's. The shift-mode
 figures under "Clock gates in shift mode" come from runs H2 and H4 on R22's
 databases and from R24's hand-off.
 
@@ -296,7 +293,7 @@ Test
 The block has full scan in one mode, shift. Every chain holds the flops of
 one clock domain only.
 
-.. list-table:: Scan chains (R39, the flow's stitching reports)
+.. list-table:: Scan chains (R41, the flow's stitching reports)
    :header-rows: 1
 
    * - Chains
@@ -321,7 +318,7 @@ flop sits beside the scan ports at the north centre and passes the bit on in
 both modes, so at the top a lane chain returns its bits one cycle later than
 its flop count, and the stage does not invert them; the chains themselves
 invert on every flop, since each ``SDFH`` passes its ``QN`` on. The shift
-simulation passed through all 67 chains on R39's final netlists (``make
+simulation passed through all 67 chains on R41's final netlists (``make
 scan-sim``).
 
 Drive ``scan_en`` and ``test_mode`` as follows:
@@ -434,12 +431,12 @@ Your grid's drop ahead of the M9 pins is not in these figures.
      - 19.68 mW a lane
      - 0.54%
      - 1.5%
-     - SO71 (R39)
+     - SO77 (R41)
    * - ``kura_tes`` with its four lanes
-     - 100.94 mW
-     - 0.49%
+     - 100.82 mW
+     - 0.74%
      - 1.0%
-     - SO67 (T4, the databases of R39)
+     - SO78 (R41)
 
 Power and drop take the SRAMs' share from the specification's per-macro
 figures at full clock, not from a model, so both are estimates. Every SRAM
@@ -582,21 +579,21 @@ it or faster, or time the outputs flat.
 
 Each view's clock-to-output arcs carry a guard a corner, so that no view reads
 kinder than flat timing: the lanes' early arcs lie 3 ps earlier and their late
-arcs 6 ps later at FF, and the top's late arcs lie 6 ps later at SS and TT and
+arcs 6 ps later at FF, and the top's late arcs lie 8 ps later at SS, 6 ps at TT and
 15 ps at FF. At FF the clock cells' capture-aging derate (1.04) lengthens the
 tree inside every arc, which a view, derated as data, does not follow.
 
 How the lanes were signed off
 -----------------------------
 
-The lane was signed off alone against its own budgets (SO71, SIGNOFF PASS).
-The top's sign-off (SO67) times the four lanes by their Liberty views, with
+The lane was signed off alone against its own budgets (SO77, SIGNOFF PASS).
+The top's sign-off (SO78) times the four lanes by their Liberty views, with
 the lane's derates in their check arcs and an early, guarded arc on every
 output. Views in this form were first measured against flat timing on R22's
 databases (runs V1 to V5), where R22's views, with one clock-to-output arc,
-had read hold up to 16.1 ps better than flat at SS and 8.2 ps at FF. In R39
-the views read hold at every lane input below flat timing, by 6.1 to 14.7 ps
-at SS and 3.5 to 6.7 ps at FF. The top's hold ECO repairs the lanes' inputs
+had read hold up to 16.1 ps better than flat at SS and 8.2 ps at FF. In R41
+the views read hold at every lane input below flat timing, by 6.2 to 14.9 ps
+at SS and 3.6 to 6.2 ps at FF. The top's hold ECO repairs the lanes' inputs
 against 13 ps of hold uncertainty on their clock pins, which is the SDC's
 8 ps, the largest excess measured on R22 (2.9 ps at SS, on a scan input
 driven from the top) rounded up to 3 ps, and 2 ps for its change from one
@@ -606,7 +603,7 @@ and the lanes: both levels' final netlists and parasitics, linked as one
 design, with the top's SDC and the derates of the corner
 (``make flat-timing``, ``flow/checks/flat_timing.tcl``).
 
-.. list-table:: Hops between the levels, flat timing (R39, worst slack in ps)
+.. list-table:: Hops between the levels, flat timing (R41, worst slack in ps)
    :header-rows: 1
 
    * - Hop
@@ -614,34 +611,35 @@ design, with the top's SDC and the derates of the corner
      - Hold, SS
      - Hold, FF
    * - top into the lanes
-     - +88.0
-     - +117.2
-     - +45.7
+     - +115.7
+     - +105.3
+     - +40.2
    * - lane into the next lane
-     - +159.2
-     - +160.5
-     - +77.6
+     - +160.7
+     - +159.1
+     - +76.7
    * - lanes into the top
-     - +199.0
-     - +25.6
-     - +23.5
+     - +191.1
+     - +34.7
+     - +26.9
    * - whole block, ports included
-     - +2.6
+     - +12.1
      - +16.2
      - +5.5
 
 With the early arcs the top's hold repair sees the lanes' earliest outputs.
-The hold from the lanes into the top stands at +25.6 ps at SS and +23.5 ps
-at FF in R39, from lane 1 into the top. The top's paths into the lanes start
+The hold from the lanes into the top stands at +34.7 ps at SS and +26.9 ps
+at FF in R41, from lane 0 into the top. The top's paths into the lanes start
 at the top's registers, the lane chains' scan inputs at their stage flops.
-The lanes' clock pins lie within 0.7 ps of each other at SS and 0.6 ps at
-FF (R39, limit 10 ps). The whole block meets setup by 2.6 ps at SS in flat
-timing, on the port path from ``out_ready`` into the output register of
-``out_data[58]``. Flat timing counts the port budgets from the mean arrival
-over every register, the lanes' included, which lies later than the top's
-own reference (19.0 ps at SS in R36), so the top's layout stages keep a
-margin of 25 ps on the gclk inputs (Kura-TES physical design, "Port
-budgets"). Its hold at FF, +5.5 ps, is inside lane 0's result unit.
+The lanes' clock pins lie within 1.4 ps of each other at SS and 1.0 ps at
+FF (R41, limit 10 ps). The whole block meets setup by 12.1 ps at SS in flat
+timing, on the scan input of ``u_output_buffer.g_flag_group[6].high_flags[8]``
+behind its repeater chain (func mode). Flat timing counts the port budgets
+from the mean arrival over every register, the lanes' included, which lies
+later than the top's own reference (19.0 ps at SS in R36), so the top's
+layout stages keep a margin of 25 ps on the gclk inputs (Kura-TES physical
+design, "Port budgets"). Its hold at FF, +5.5 ps, is inside lane 0's result
+unit.
 
 ``make view-outputs`` compares every output group's earliest and latest
 clock-to-output on the views with flat timing, at SS and FF. On the views it
@@ -730,7 +728,8 @@ kinder than flat at SS and FF: the largest excess left is -0.5 ps (lane hold,
 SS), -0.8 ps (lane hold, FF), -0.5 ps (lane setup, FF) and -0.9 ps (top
 setup, SS), and ``make view-outputs`` passes. On R24's views it passed too,
 the largest excess 0.0 ps on the top's ``out_*`` setup at SS, and on R32's
-it passed at the edge of its 0.5 ps tolerance. On the delivered views of
-R39 it fails: the ``kura_tes`` view's latest ``out_*`` output at SS reads
-1.2 ps earlier than flat timing, so a chip-level setup check on ``out_*``
-against the view is up to 1.2 ps kind; allow that margin.
+it passed at the edge of its 0.5 ps tolerance. On R39's views it failed: the
+``kura_tes`` view's latest ``out_*`` output at SS read 1.2 ps earlier than
+flat timing. The top's late guard at SS is 8 ps since then, 2 ps more. Its
+result on the delivered views of R41 is not recorded here; until it is, allow
+1.2 ps of margin on a chip-level setup check of ``out_*`` against the view.

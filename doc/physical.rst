@@ -680,8 +680,10 @@ leaves clock nets alone, could not help.
   E34e).
 
 In run R36 the lane's stage split one net, added or resized 150 cells and
-routed 299 nets again, and the top's upsized its balance buffer to ``BUFx4``
-and added or resized 20 cells.
+routed 299 nets again. In run R41 the top's stage took one buffer off the
+strip 3 tap's chain, split the east tap's leaf net, moved four signal drivers
+from ``BUFx2`` to ``BUFx3``, and its two hold rounds added or resized 75 and
+3 cells; its final extraction read no slew or capacitance miss.
 
 The top times each lane by its Liberty views. ``write_timing_model``
 ignores ``set_timing_derate``: the lane's views written with and without the

@@ -1,13 +1,14 @@
-Trials T5 to T7 and sign-off run R40
-====================================
+Trials T5 to T7 and sign-off runs R40 and R41
+=============================================
 
 The clean build R37 of 1006e73 failed the top's sign-off (SO70) on three
 items: one data net at 104.7 ps at SS against the 90 ps slew limit, one clock
 leaf input at 90.5 ps at FF, and the gclk port skew at 55.58 ps against
 55.55 ps. Trials T5 to T7 ran the top's finishing stage alone on R37's
-databases with the mends, SO74 signed T6 off, and run R40 built both levels
-from a clean clone in one ``make signoff``. This record gives what each run
-measured.
+databases with the mends, and SO74 signed T6 off. Run R40 built both levels
+from a clean clone in one ``make signoff``, and R41 ran ``make signoff``
+again in its workspace once the top's finishing stage had been built with
+the wrong settings (below). This record gives what each run measured.
 
 Causes
 ------
@@ -56,11 +57,25 @@ How it ran
   driver search).
 - R40: fresh clone of 48d57d8, ``build`` a link to an empty folder, eight
   stage threads, ``make signoff`` from 04:08:17, beside the trials. The
-  clone checked out 66b663f at 04:56:44 and 3ed9386 at 06:00:57. At both
-  times the lane was in its ECO rounds and neither level's finishing stage,
-  the only stage that reads the files these commits changed, had started;
-  the top had not started at all. Every stage of R40 therefore read the
-  files of 3ed9386.
+  clone checked out 66b663f at 04:56:44 and 3ed9386 at 06:00:57, while the
+  lane was in its ECO rounds; neither level's finishing stage, the only
+  stage that reads the scripts these commits change, had started, and the
+  top had not started at all. The scripts were therefore read at 3ed9386.
+  But make reads ``flow/kura_tes/stages.mk``, which holds the top's
+  finishing settings, when it starts: the running make kept 48d57d8's
+  settings, without ``HOLD_ECO_ROUNDS``. The lane's GDS followed at 06:37
+  and its sign-off SO75 at 06:55; SO76 is its ``--release`` run. The top's
+  finishing stage ran one hold round (07:29 to 07:42) and read hold -3.7 ps
+  at FF, T5's miss. R40 was stopped at 07:54, 12 minutes into the top's
+  sign-off, which was discarded.
+- R41: in R40's workspace at 3ed9386, the top's GDS removed, ``make
+  signoff SIGNOFF_JOBS=10`` from 07:55:04. Make ran the top's finishing
+  stage and GDS again with 3ed9386's settings, the lane's sign-off (SO77)
+  beside it, then the top's sign-off (SO78), every own check and
+  ``make signoff-summary``; ``make handoff`` started when the top's status
+  landed, and ``make pictures`` after ``make signoff``. Every result of R41
+  comes from the files of 3ed9386. The sign-off job count changes how many
+  checks run at once, not what they read.
 
 T5 to T7
 --------
@@ -145,3 +160,56 @@ clock pins within 1.4 ps at SS and 1.0 ps at FF. PASS at both corners.
    * - Mutants (all, control)
      - 28 of 30, 18 of 20
      - 28 of 30, 18 of 20
+
+R40 and R41
+-----------
+
+R40's lane equals R37's and R38's byte for byte: final netlist, DEF, SDC and
+threshold-voltage list, and SPEF apart from its date line. SO75 passed it
+(28 checks) and SO76 with the release bars (29 checks): 19.68 mW, setup
++4.2 ps, hold +5.5 ps, IR 0.54%, skew 69.4 ps, latency 337.0 ps, port skew
+33.0 ps, as SO68.
+
+R40's top reached its finishing stage with a tree-stage database equal to
+R37's. That stage, with 48d57d8's settings, ended at setup +12.1 ps at SS
+and hold +10.6 ps at SS and -3.7 ps at FF, as T5 did. R41's run of it, with
+3ed9386's settings, ended as T6 and T7: setup +12.1 ps, hold +10.6 ps at SS
+and +8.3 ps at FF, no slew or capacitance miss. Its final netlist, DEF,
+threshold-voltage list and SPEF (apart from the date line) equal T7's; its
+SDC holds the same lines, but the two derate lines of the input FIFO's SRAM
+stand in another place (T7 read R37's lane views, R41 its own).
+
+.. list-table:: R41's sign-off (``--record``)
+   :header-rows: 1
+
+   * - Level
+     - Result
+     - Figures
+   * - ``kura_lane`` (SO77)
+     - SIGNOFF PASS, 28 checks
+     - as SO68 and SO75
+   * - ``kura_tes`` (SO78)
+     - SIGNOFF PASS, 29 checks
+     - as SO74: 100.82 mW with the lanes, setup +11.6 ps, hold +8.8 ps, IR
+       0.74%, skew 51.9 ps, latency 445.2 ps, gclk port skew 35.03 ps, clock
+       slew 22.7 ps at TT, mutants 28 of 30 and 18 of 20; 34,793 cells placed
+
+SO74 counted 30 checks: without ``--record``, its ``record`` check compared
+its figures with the committed sign-off table and passed; with ``--record``
+that check writes the table and is not applicable.
+
+``make signoff`` in R41 ran from 07:55:04 to 09:23:31 and exited 0;
+``make signoff-summary`` listed all 15 statuses as PASS. The own checks on
+R41 read as on T6: flat timing setup +12.1 ps at SS (the scan input of
+``high_flags[8]``), hold +16.2 ps at SS and +5.5 ps at FF, lane clock pins
+within 1.4 ps and 1.0 ps; hier-clock gclk skew 76.5 ps at SS (412.0 to
+488.5 ps) and 54.7 ps at FF, sclk 48.0 ps and 34.5 ps; lane inputs below
+flat by 6.2 to 14.9 ps at SS and 3.6 to 6.2 ps at FF; clock wire above the
+leaves 93.5% (lane) and 92.3% (top); SLVT 10.2% (lane) and 9.9% (top);
+utilization 61.3% and 80.6%; 14 and 67 scan chains shift through. The only
+setting that differs between 48d57d8 and 3ed9386 is ``HOLD_ECO_ROUNDS`` in
+the top's finishing settings, so every stage of R40 that R41 kept ran as
+3ed9386 would run it.
+
+``make handoff`` started at 08:53:45, when the top's status landed, and was
+still running when this record was written.
