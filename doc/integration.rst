@@ -730,6 +730,7 @@ setup, SS), and ``make view-outputs`` passes. On R24's views it passed too,
 the largest excess 0.0 ps on the top's ``out_*`` setup at SS, and on R32's
 it passed at the edge of its 0.5 ps tolerance. On R39's views it failed: the
 ``kura_tes`` view's latest ``out_*`` output at SS read 1.2 ps earlier than
-flat timing. The top's late guard at SS is 8 ps since then, 2 ps more. Its
-result on the delivered views of R41 is not recorded here; until it is, allow
-1.2 ps of margin on a chip-level setup check of ``out_*`` against the view.
+flat timing. The top's late guard at SS is 8 ps since then, 2 ps more, and on
+the delivered views of R41 the check passes: that group reads 2.2 ps later on
+the view than flat, and the largest excess left is 0.1 ps (lane spine hold at
+SS).

@@ -211,5 +211,10 @@ setting that differs between 48d57d8 and 3ed9386 is ``HOLD_ECO_ROUNDS`` in
 the top's finishing settings, so every stage of R40 that R41 kept ran as
 3ed9386 would run it.
 
-``make handoff`` started at 08:53:45, when the top's status landed, and was
-still running when this record was written.
+``make handoff`` ran from 08:53:45, when the top's status landed, to
+09:39:02 and exited 0: the eight SDCs read back with PASS, every register of
+both levels has a clock in every session (5,008 at the top), and ``make
+view-outputs`` passes. The top's ``out_*`` at SS reads 780.6 ps on the view
+against 778.4 ps flat, 2.2 ps pessimistic with the late guard at 8 ps (R39:
+1.2 ps kind at 6 ps). The largest excess left is 0.1 ps, the lanes' spine
+hold at SS, inside the 0.5 ps tolerance.

@@ -48,9 +48,10 @@ runs on the extracted wires of the first.
   - Own checks: all 13 pass, flat timing among them (setup +12.1 ps at SS,
     hold +16.2 ps at SS and +5.5 ps at FF). `make signoff-summary`: 15 of
     15 PASS.
-- `make handoff` on R41 started when the top's status landed (08:53) and
-  was still running when this status was written; its result is not
-  recorded here.
+- `make handoff` on R41 (08:53 to 09:39) exited 0: every SDC by mode and
+  corner reads back with PASS, every register of both levels has a clock in
+  every session, and `make view-outputs` passes (the largest excess 0.1 ps,
+  lane spine hold at SS; the top's `out_*` setup at SS -2.2 ps).
 
 By the project's definition, one `make signoff` with SIGNOFF PASS at every
 level and every own check passing, the design is signed off at this commit.
@@ -149,8 +150,8 @@ uncertainty.
 | Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 76.5 ps at SS (412.0 to 488.5 ps) and 54.7 ps at FF; sclk skew 48.0 ps at SS and 34.5 ps at FF | `make hier-clock` on R41 |
 | Flat timing, both netlists | no miss | PASS: setup +12.1 ps at SS on the scan input of `u_output_buffer.g_flag_group[6].high_flags[8]` (func mode); hold +16.2 ps at SS and +5.5 ps at FF; lane clock pins within 1.4 ps at SS and 1.0 ps at FF (limit 10 ps) | `make flat-timing` on R41 |
 | Lanes' inputs, views against flat | views above flat by at most 5 ps | views below flat at every input: by 6.2 to 14.9 ps at SS and 3.6 to 6.2 ps at FF | `make lane-inputs` on R41 |
-| Views' outputs against flat | no view kinder than flat | not measured on R41 yet; R39 failed by 1.2 ps (the top's `out_*` at SS), and the top's late guard at SS is now 8 ps | `make view-outputs` on R39 |
-| Shift mode | every register timed | the own sessions time every register (sign-off's shift mode passes at both levels); the hand-off SDC sessions were not measured on R41 yet (R39: no register without a clock, 5,008 at the top) | SO77, SO78; `make handoff` on R39 |
+| Views' outputs against flat | no view kinder than flat | PASS: largest excess 0.1 ps (lane spine hold at SS), the top's `out_*` setup at SS -2.2 ps with its late guard at 8 ps; R39 had failed by 1.2 ps with 6 ps | `make view-outputs` on R41 |
+| Shift mode | every register timed | no register without a clock in any hand-off SDC session of either level (5,008 registers at the top in shift mode); all eight SDCs read back with PASS | `make handoff` on R41 |
 | Repeatable build | two clean builds equal | R40's lane equals R37's and R38's byte for byte (final netlist, DEF, SDC, threshold-voltage list; SPEF apart from its date line); R41's top equals trial T7's in its netlist, DEF, threshold-voltage list and SPEF, and its SDC holds the same lines with the FIFO SRAM's two derate lines in another place (T7 read R37's lane views). R37 and R38 (1006e73) were equal at both levels | R40, R41, R37, R38, T6, T7 |
 | Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 93.5% of 5,763 um (lane), 92.3% of 6,145 um (top) | `make lane-clock-layers top-clock-layers` on R41 |
 | Static IR drop | 1.5% (lane), 1.0% (top) | 0.54% (lane), 0.74% (top) | SO77, SO78 |
@@ -233,7 +234,7 @@ Open, each with its figure and cause:
   (the top's `out_*` setup at SS, 893.0 ps on the view against 893.5 ps
   flat), and failed on R39's hand-off: the top's `out_*` at SS read 1.2 ps
   kinder on the view than flat. The top's late view guard at SS rose from
-  6 to 8 ps for it; its result on R41 is not recorded here.
+  6 to 8 ps for it, and on R41 that group reads 2.2 ps pessimistic.
 - The intermediate databases from the global-route stage on differ as files
   between two builds, while their logs and the final files are equal (R24
   and R25).
