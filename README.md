@@ -199,17 +199,17 @@ Open, each with its figure and cause:
   and on R37's databases that left a 3.7 ps hold miss at FF that the second
   round mended (T5, T6). The second round's own new cells are repaired on
   unrouted nets too; no third round checks them, and sign-off is the judge.
-- Flat timing's setup margin is +12.1 ps at SS (R40, a scan input path
+- Flat timing's setup margin is +12.1 ps at SS (R41, a scan input path
   behind 46 repeaters in func mode). The top's flow margin of 25 ps on the
   gclk inputs covers the 19.0 ps between the two port-budget references
   measured on R36.
 - The lane's margins are thin: setup +4.2 ps and hold +5.5 ps at sign-off
-  (SO63), against +13.5 ps and +10.2 ps in R32. The finishing stage's split
+  (SO77, as since SO63), against +13.5 ps and +10.2 ps in R32. The finishing stage's split
   of one leaf net brought the spine registers' clock 23 ps earlier at SS,
   their inputs keep three `HB4xp67` delay cells for FF hold (about 380 ps
   at SS), and setup was recovered only by moving 70 cells to faster
   flavours.
-- Hold at the top is +8.8 ps at FF (SO77), against the 8 ps uncertainty
+- Hold at the top is +8.8 ps at FF (SO78), against the 8 ps uncertainty
   already in the figure; flat timing reads +5.5 ps at FF, inside lane 0's
   result unit.
 - The lane still places its scan pins at the east end of its north edge and
