@@ -9,10 +9,12 @@ shader cluster's crossbar on ``sclk`` and enters on the west edge. Its output
 stream goes to the adjacent primitive setup unit on ``gclk`` and leaves on the
 east edge. Clocks, resets and scan enter at the north centre.
 
-The delivered views, netlists and SDCs are those of run R41 (commit
-3ed9386): ``make signoff`` on the workspace of the clean build R40, with the
-top's finishing stage run again (lane sign-off SO77, the top's SO78), and its
-``make handoff``. Each figure on this page names its run. Figures marked R24 come
+The delivered views, netlists and SDCs are those of run R42, one
+uninterrupted ``make signoff`` from a clean checkout of commit 64e5014
+(lane sign-off SO79, the top's SO80), and its ``make handoff``. Figures
+marked R41 come from run R41, ``make signoff`` on commit 3ed9386, whose
+build files equal 64e5014's; R42's sign-off figures equal R41's (record of
+the clean run R42). Each figure on this page names its run. Figures marked R24 come
 from the release run of release 1.1 (commit b2267dd) and figures marked R22
 from that of release 1.0 (commit 8359e61). Their floorplan, pins and clock
 trees are built by the same scripts, but without release 1.2's SRAM clock
@@ -431,12 +433,12 @@ Your grid's drop ahead of the M9 pins is not in these figures.
      - 19.68 mW a lane
      - 0.54%
      - 1.5%
-     - SO77 (R41)
+     - SO79 (R42)
    * - ``kura_tes`` with its four lanes
      - 100.82 mW
      - 0.74%
      - 1.0%
-     - SO78 (R41)
+     - SO80 (R42)
 
 Power and drop take the SRAMs' share from the specification's per-macro
 figures at full clock, not from a model, so both are estimates. Every SRAM
@@ -586,8 +588,8 @@ tree inside every arc, which a view, derated as data, does not follow.
 How the lanes were signed off
 -----------------------------
 
-The lane was signed off alone against its own budgets (SO77, SIGNOFF PASS).
-The top's sign-off (SO78) times the four lanes by their Liberty views, with
+The lane was signed off alone against its own budgets (SO79, SIGNOFF PASS).
+The top's sign-off (SO80) times the four lanes by their Liberty views, with
 the lane's derates in their check arcs and an early, guarded arc on every
 output. Views in this form were first measured against flat timing on R22's
 databases (runs V1 to V5), where R22's views, with one clock-to-output arc,
@@ -731,6 +733,6 @@ the largest excess 0.0 ps on the top's ``out_*`` setup at SS, and on R32's
 it passed at the edge of its 0.5 ps tolerance. On R39's views it failed: the
 ``kura_tes`` view's latest ``out_*`` output at SS read 1.2 ps earlier than
 flat timing. The top's late guard at SS is 8 ps since then, 2 ps more, and on
-the delivered views of R41 the check passes: that group reads 2.2 ps later on
+the delivered views of R42 the check passes, as on R41's: that group reads 2.2 ps later on
 the view than flat, and the largest excess left is 0.1 ps (lane spine hold at
 SS).
