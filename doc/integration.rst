@@ -9,16 +9,14 @@ shader cluster's crossbar on ``sclk`` and enters on the west edge. Its output
 stream goes to the adjacent primitive setup unit on ``gclk`` and leaves on the
 east edge. Clocks, resets and scan enter at the north centre.
 
-The delivered views, netlists and SDCs are those of run R42, one
+The delivered views, netlists and SDCs are those of run R43, one
 uninterrupted ``make signoff`` from a clean checkout of commit 64e5014
-(lane sign-off SO79, the top's SO80), and its ``make handoff``. Figures
-marked R41 come from run R41, ``make signoff`` on commit 3ed9386, whose
-build files equal 64e5014's; R42's sign-off figures equal R41's (record of
-the clean run R42). Each figure on this page names its run. Figures marked R24 come
+(lane sign-off SO81, the top's SO83), and its ``make handoff`` (record of
+the clean runs R42 and R43). Each figure on this page names its run. Figures marked R24 come
 from the release run of release 1.1 (commit b2267dd) and figures marked R22
 from that of release 1.0 (commit 8359e61). Their floorplan, pins and clock
 trees are built by the same scripts, but without release 1.2's SRAM clock
-gates, so their clock insertion and hops differ from R41's. The shift-mode
+gates, so their clock insertion and hops differ from R43's. The shift-mode
 figures under "Clock gates in shift mode" come from runs H2 and H4 on R22's
 databases and from R24's hand-off.
 
@@ -295,7 +293,7 @@ Test
 The block has full scan in one mode, shift. Every chain holds the flops of
 one clock domain only.
 
-.. list-table:: Scan chains (R41, the flow's stitching reports)
+.. list-table:: Scan chains (R43, the flow's stitching reports)
    :header-rows: 1
 
    * - Chains
@@ -320,7 +318,7 @@ flop sits beside the scan ports at the north centre and passes the bit on in
 both modes, so at the top a lane chain returns its bits one cycle later than
 its flop count, and the stage does not invert them; the chains themselves
 invert on every flop, since each ``SDFH`` passes its ``QN`` on. The shift
-simulation passed through all 67 chains on R41's final netlists (``make
+simulation passed through all 67 chains on R43's final netlists (``make
 scan-sim``).
 
 Drive ``scan_en`` and ``test_mode`` as follows:
@@ -433,12 +431,12 @@ Your grid's drop ahead of the M9 pins is not in these figures.
      - 19.68 mW a lane
      - 0.54%
      - 1.5%
-     - SO79 (R42)
+     - SO81 (R43)
    * - ``kura_tes`` with its four lanes
      - 100.82 mW
      - 0.74%
      - 1.0%
-     - SO80 (R42)
+     - SO83 (R43)
 
 Power and drop take the SRAMs' share from the specification's per-macro
 figures at full clock, not from a model, so both are estimates. Every SRAM
@@ -588,12 +586,12 @@ tree inside every arc, which a view, derated as data, does not follow.
 How the lanes were signed off
 -----------------------------
 
-The lane was signed off alone against its own budgets (SO79, SIGNOFF PASS).
-The top's sign-off (SO80) times the four lanes by their Liberty views, with
+The lane was signed off alone against its own budgets (SO81, SIGNOFF PASS).
+The top's sign-off (SO83) times the four lanes by their Liberty views, with
 the lane's derates in their check arcs and an early, guarded arc on every
 output. Views in this form were first measured against flat timing on R22's
 databases (runs V1 to V5), where R22's views, with one clock-to-output arc,
-had read hold up to 16.1 ps better than flat at SS and 8.2 ps at FF. In R41
+had read hold up to 16.1 ps better than flat at SS and 8.2 ps at FF. In R43
 the views read hold at every lane input below flat timing, by 6.2 to 14.9 ps
 at SS and 3.6 to 6.2 ps at FF. The top's hold ECO repairs the lanes' inputs
 against 13 ps of hold uncertainty on their clock pins, which is the SDC's
@@ -605,7 +603,7 @@ and the lanes: both levels' final netlists and parasitics, linked as one
 design, with the top's SDC and the derates of the corner
 (``make flat-timing``, ``flow/checks/flat_timing.tcl``).
 
-.. list-table:: Hops between the levels, flat timing (R41, worst slack in ps)
+.. list-table:: Hops between the levels, flat timing (R43, worst slack in ps)
    :header-rows: 1
 
    * - Hop
@@ -631,10 +629,10 @@ design, with the top's SDC and the derates of the corner
 
 With the early arcs the top's hold repair sees the lanes' earliest outputs.
 The hold from the lanes into the top stands at +34.7 ps at SS and +26.9 ps
-at FF in R41, from lane 0 into the top. The top's paths into the lanes start
+at FF in R43, from lane 0 into the top. The top's paths into the lanes start
 at the top's registers, the lane chains' scan inputs at their stage flops.
 The lanes' clock pins lie within 1.4 ps of each other at SS and 1.0 ps at
-FF (R41, limit 10 ps). The whole block meets setup by 12.1 ps at SS in flat
+FF (R43, limit 10 ps). The whole block meets setup by 12.1 ps at SS in flat
 timing, on the scan input of ``u_output_buffer.g_flag_group[6].high_flags[8]``
 behind its repeater chain (func mode). Flat timing counts the port budgets
 from the mean arrival over every register, the lanes' included, which lies
@@ -733,6 +731,6 @@ the largest excess 0.0 ps on the top's ``out_*`` setup at SS, and on R32's
 it passed at the edge of its 0.5 ps tolerance. On R39's views it failed: the
 ``kura_tes`` view's latest ``out_*`` output at SS read 1.2 ps earlier than
 flat timing. The top's late guard at SS is 8 ps since then, 2 ps more, and on
-the delivered views of R42 the check passes, as on R41's: that group reads 2.2 ps later on
+the delivered views of R43 the check passes: that group reads 2.2 ps later on
 the view than flat, and the largest excess left is 0.1 ps (lane spine hold at
 SS).

@@ -8,30 +8,32 @@ order to primitive setup on a second 256-bit stream (`gclk`, 0.9 GHz). It is
 built for ASAP7 under long-life derates as a top level (`kura_tes`) with four
 copies of one hardened lane partition (`kura_lane`).
 
-![Routed top level, run R41](runs/kura_tes_route.png)
+![Routed top level, run R43](runs/kura_tes_route.png)
 
-## Status: commit 64e5014, clean run R42: SIGNOFF PASS at both levels and every own check passes
+## Status: commit 64e5014, clean run R43: SIGNOFF PASS at both levels and every own check passes
 
 One uninterrupted `make signoff` from a fresh clone of commit 64e5014, at
-the Makefile's defaults, rebuilt both levels in 4 h 40 min and exited 0
-(run R42, record of the clean run R42 under `runs/`). Commit 64e5014 equals
-3ed9386 in every file that the build reads.
+the Makefile's defaults, rebuilt both levels in 2 h 58 min and exited 0
+(run R43, record of the clean runs R42 and R43 under `runs/`). Commit
+64e5014 equals 3ed9386 in every file that the build reads.
 
-- `kura_lane`: **SIGNOFF PASS** (SO79, 28 checks), 19.68 mW against 22.0 mW.
-- `kura_tes`: **SIGNOFF PASS** (SO80, 29 checks), 100.82 mW with its lanes
-  against 125.0 mW, workload 11.42 against 16.4 cycles a point.
+- `kura_lane`: **SIGNOFF PASS** (SO81, 28 checks; SO82 with the release
+  bars, 29 checks), 19.68 mW against 22.0 mW.
+- `kura_tes`: **SIGNOFF PASS** (SO83, 29 checks; SO84 with the release
+  bars, 30 checks), 100.82 mW with its lanes against 125.0 mW, workload
+  11.42 against 16.4 cycles a point.
 - Own checks: all 13 pass, flat timing among them (setup +12.1 ps at SS,
   hold +16.2 ps at SS and +5.5 ps at FF); `make signoff-summary`: 15 of 15
   PASS.
-- `make handoff` on R42 exited 0: every SDC by mode and corner reads back
+- `make handoff` on R43 exited 0: every SDC by mode and corner reads back
   with PASS, every register of both levels has a clock in every session,
   and `make view-outputs` passes (the largest excess 0.1 ps, lane spine hold
   at SS; the top's `out_*` setup at SS -2.2 ps).
 
 By the project's definition, one `make signoff` from a clean checkout with
 SIGNOFF PASS at every level and every own check passing, the design is
-signed off at this commit. It is not a numbered release: no run with the
-release bars was made on the top. Release 1.2 (below) remains the last.
+signed off at this commit. It is not declared a numbered release; release
+1.2 (below) remains the last.
 
 Since release 1.2, commit 51e1f47 changes the RTL of both levels so that a
 shared edge's position takes its order from attribute 0 alone
@@ -118,40 +120,36 @@ from a report, a review or a failing test.
 
 ## Targets and measured figures
 
-Sign-off figures come from the clean run R42 (SO79 for the lane, SO80 for
-the top): their `--record` runs left `runs/signoff.csv` as run R41 had
-written it (SO77, SO78). R41 is `make signoff` on commit 3ed9386 in the
-workspace of an earlier build, with the top's finishing stage built again;
-the own checks' figures that R42's record does not give come from R41's
-databases, where R42 passed the same checks. SO76 is a lane run with the
-release bars on a lane equal to R41's. SS is the slow corner with every
-derate and the uncertainty.
+Every figure comes from the clean run R43 (commit 64e5014): SO81 is its
+lane sign-off and SO83 the top's, SO82 and SO84 the same levels with the
+release bars, and the own checks (`make` targets) ran on its databases. SS
+is the slow corner with every derate and the uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks (29 with the release bars in SO76, on an equal lane) | SO79, SO76 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks (no run with the release bars) | SO80 |
-| Power on the workload | at most 22.0 mW a lane, 125.0 mW for the block | 19.68 mW a lane, 100.82 mW for the top with its lanes | SO79, SO80 |
-| gclk period, lane | 1,111 ps, no setup or hold miss | setup +4.2 ps, hold +5.5 ps (all corners, both modes) | SO79 |
-| gclk and sclk periods, top | 1,111 ps and 909 ps, no miss | setup +11.6 ps, hold +8.8 ps (all corners, both modes, on the lane views) | SO80 |
-| Sustained workload | at most 16.4 cycles a point | 11.42 cycles a point at one unit a lane | SO79, SO80 |
-| Die area | 16,994 um2 (lane), 98,561 um2 (top) | 16,939.9 um2, 98,560.8 um2 | SO79, SO80 |
-| Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 69.4 ps, latency 337.0 ps, clock slew 23.8 ps | SO79 |
-| Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps; port registers within 5% of the period of the mean | skew 51.9 ps, latency 445.2 ps, clock slew 22.7 ps at the clock pins (TT); gclk port skew 35.0 ps at SS against 55.55 ps | SO80 |
-| Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 76.5 ps at SS (412.0 to 488.5 ps) and 54.7 ps at FF; sclk skew 48.0 ps at SS and 34.5 ps at FF | `make hier-clock` on R41 |
-| Flat timing, both netlists | no miss | PASS: setup +12.1 ps at SS on the scan input of `u_output_buffer.g_flag_group[6].high_flags[8]` (func mode); hold +16.2 ps at SS and +5.5 ps at FF; lane clock pins within 1.4 ps at SS and 1.0 ps at FF (limit 10 ps) | `make flat-timing` on R42 (slacks) and R41 (endpoint, clock pins) |
-| Lanes' inputs, views against flat | views above flat by at most 5 ps | views below flat at every input: by 6.2 to 14.9 ps at SS and 3.6 to 6.2 ps at FF | `make lane-inputs` on R41 |
-| Views' outputs against flat | no view kinder than flat | PASS: largest excess 0.1 ps (lane spine hold at SS), the top's `out_*` setup at SS -2.2 ps with its late guard at 8 ps; R39 had failed by 1.2 ps with 6 ps | `make view-outputs` on R42 and R41 |
-| Shift mode | every register timed | no register without a clock in any hand-off SDC session of either level (5,008 registers at the top in shift mode); all eight SDCs read back with PASS | `make handoff` on R42 (PASS) and R41 (the count) |
-| Repeatable build | two clean builds equal | R37 and R38 (1006e73) equal at both levels: final netlist, DEF, SDC and threshold-voltage list, and SPEF apart from its date line. On 3ed9386's files the lane again equals theirs (R40), and the top's final netlist, DEF, threshold-voltage list and SPEF equal trial T7's (R41); its SDC holds the same lines, with the FIFO SRAM's two derate lines in another place | R37, R38, R40, R41, T7 |
-| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 93.5% of 5,763 um (lane), 92.3% of 6,145 um (top) | `make lane-clock-layers top-clock-layers` on R41 |
-| Static IR drop | 1.5% (lane), 1.0% (top) | 0.54% (lane), 0.74% (top) | SO79, SO80 |
-| SLVT share | at most 25% of cells | 10.2% (lane), 9.9% (top) | `make slvt-share` on R41 |
-| Cells | planned 27,000 (lane), 15,000 (top) | 40,758 and 25,252 after synthesis; 51,528 and 34,793 placed and routed | SO79, SO80 |
-| Utilization | 54% at the lane's floorplan | lane 61.3% routed; top 80.6% with the lanes | P3; `make utilization-check` on R41 |
-| Die aspect and channels | 5:1, channels at most 12 um | 702.00 x 140.40 um, channels 10.8 um | P4; `make utilization-check` on R41 |
-| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% of lines and branches | every item passes; 28 of 30 and 18 of 20 (top), 29 of 30 and 18 of 20 (lane); lines 99.1% and 99.5% | SO79, SO80 |
-| Scan | chains of at most 500 flops, shifted through | 14 chains a lane (456 to 457 flops), 67 at the top (up to 464) with a stage flop ahead of each lane chain, all shift through | `make scan-sim` on R41 |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks (29 with the release bars) | SO81, SO82 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks (30 with the release bars) | SO83, SO84 |
+| Power on the workload | at most 22.0 mW a lane, 125.0 mW for the block | 19.68 mW a lane, 100.82 mW for the top with its lanes | SO81, SO83 |
+| gclk period, lane | 1,111 ps, no setup or hold miss | setup +4.2 ps, hold +5.5 ps (all corners, both modes) | SO81 |
+| gclk and sclk periods, top | 1,111 ps and 909 ps, no miss | setup +11.6 ps, hold +8.8 ps (all corners, both modes, on the lane views) | SO83 |
+| Sustained workload | at most 16.4 cycles a point | 11.42 cycles a point at one unit a lane | SO81, SO83 |
+| Die area | 16,994 um2 (lane), 98,561 um2 (top) | 16,939.9 um2, 98,560.8 um2 | SO81, SO83 |
+| Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 69.4 ps, latency 337.0 ps, clock slew 23.8 ps | SO81 |
+| Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps; port registers within 5% of the period of the mean | skew 51.9 ps, latency 445.2 ps, clock slew 22.7 ps at the clock pins (TT); gclk port skew 35.0 ps at SS against 55.55 ps | SO83 |
+| Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 76.5 ps at SS (412.0 to 488.5 ps) and 54.7 ps at FF; sclk skew 48.0 ps at SS and 34.5 ps at FF | `make hier-clock` on R43 |
+| Flat timing, both netlists | no miss | PASS: setup +12.1 ps at SS on the scan input of `u_output_buffer.g_flag_group[6].high_flags[8]` (func mode); hold +16.2 ps at SS and +5.5 ps at FF; lane clock pins within 1.4 ps at SS and 1.0 ps at FF (limit 10 ps) | `make flat-timing` on R43 |
+| Lanes' inputs, views against flat | views above flat by at most 5 ps | views below flat at every input: by 6.2 to 14.9 ps at SS and 3.6 to 6.2 ps at FF | `make lane-inputs` on R43 |
+| Views' outputs against flat | no view kinder than flat | PASS: largest excess 0.1 ps (lane spine hold at SS), the top's `out_*` setup at SS -2.2 ps with its late guard at 8 ps; R39 had failed by 1.2 ps with 6 ps | `make view-outputs` on R43 |
+| Shift mode | every register timed | no register without a clock in any hand-off SDC session of either level (5,008 registers at the top in shift mode); all eight SDCs read back with PASS | `make handoff` on R43 |
+| Repeatable build | two clean builds equal | R37 and R38 (1006e73) equal at both levels: final netlist, DEF, SDC and threshold-voltage list, and SPEF apart from its date line. R43 against R41 (build files of 3ed9386): the lane equal in the same files, the top equal in its netlist, DEF, threshold-voltage list and SPEF, its SDC the same lines with the FIFO SRAM's two derate lines in another place; R43's top SDC equals trial T7's | R37, R38, R43, R41, T7 |
+| Clock wire above the leaves | 90% on M5-M6 (lane), M6-M7 (top) | 93.5% of 5,763 um (lane), 92.3% of 6,145 um (top) | `make lane-clock-layers top-clock-layers` on R43 |
+| Static IR drop | 1.5% (lane), 1.0% (top) | 0.54% (lane), 0.74% (top) | SO81, SO83 |
+| SLVT share | at most 25% of cells | 10.2% (lane), 9.9% (top) | `make slvt-share` on R43 |
+| Cells | planned 27,000 (lane), 15,000 (top) | 40,758 and 25,252 after synthesis; 51,528 and 34,793 placed and routed | SO81, SO83 |
+| Utilization | 54% at the lane's floorplan | lane 61.3% routed; top 80.6% with the lanes | P3; `make utilization-check` on R43 |
+| Die aspect and channels | 5:1, channels at most 12 um | 702.00 x 140.40 um, channels 10.8 um | P4; `make utilization-check` on R43 |
+| Bench, mutants, coverage | every run passes; 85% and 70% of mutants; 90% of lines and branches | every item passes; 28 of 30 and 18 of 20 (top), 29 of 30 and 18 of 20 (lane); lines 99.1% and 99.5% | SO81, SO83 |
+| Scan | chains of at most 500 flops, shifted through | 14 chains a lane (456 to 457 flops), 67 at the top (up to 464) with a stage flop ahead of each lane chain, all shift through | `make scan-sim` on R43 |
 
 ## What is closed and what is open
 
@@ -161,7 +159,7 @@ gated by its access and a shared edge's position summed in an order that only
 its position control points decide; the bench with its runs, mutants and coverage;
 constraints by mode and corner with the derate and limit scripts; both levels
 to GDS and SIGNOFF PASS with the power goals under the RTL-freeze limits in
-one clean `make signoff` (run R42) and flat timing across both (with the gaps
+one clean `make signoff` (run R43) and flat timing across both (with the gaps
 listed below); a clean build that repeats byte for byte at both levels (R37
 and R38); the lane views with the lane's
 own derates in their check arcs, the top's pin slew on their clock port
@@ -169,7 +167,7 @@ own derates in their check arcs, the top's pin slew on their clock port
 kinder than flat timing beyond 0.5 ps (runs V1 to V5, R32); the top's views at its clock
 ports' driven slew; the lane clock window read from the views; shift-mode
 timing of every register in the own sessions and the hand-off (runs H1 to
-H5, R36, R41, R42); and the hand-off items of `make handoff`: views, SDC by mode and
+H5, R36, R43); and the hand-off items of `make handoff`: views, SDC by mode and
 corner read back, clock sinks by SDC, views against flat timing, derate and
 limit scripts, SEQ Liberty copies, aging timing reports and clock-layer
 reports. Each own check was seen to fail on a bad input (record of the own
@@ -183,17 +181,17 @@ Open, each with its figure and cause:
   and on R37's databases that left a 3.7 ps hold miss at FF that the second
   round mended (T5, T6). The second round's own new cells are repaired on
   unrouted nets too; no third round checks them, and sign-off is the judge.
-- Flat timing's setup margin is +12.1 ps at SS (R42; R41 gives its endpoint, a
-  scan input path behind 46 repeaters in func mode). The top's flow margin of 25 ps on the
+- Flat timing's setup margin is +12.1 ps at SS (R43, a scan input path behind
+  46 repeaters in func mode). The top's flow margin of 25 ps on the
   gclk inputs covers the 19.0 ps between the two port-budget references
   measured on R36.
 - The lane's margins are thin: setup +4.2 ps and hold +5.5 ps at sign-off
-  (SO79, as since SO63), against +13.5 ps and +10.2 ps in R32. The finishing stage's split
+  (SO81, as since SO63), against +13.5 ps and +10.2 ps in R32. The finishing stage's split
   of one leaf net brought the spine registers' clock 23 ps earlier at SS,
   their inputs keep three `HB4xp67` delay cells for FF hold (about 380 ps
   at SS), and setup was recovered only by moving 70 cells to faster
   flavours.
-- Hold at the top is +8.8 ps at FF (SO80), against the 8 ps uncertainty
+- Hold at the top is +8.8 ps at FF (SO83), against the 8 ps uncertainty
   already in the figure; flat timing reads +5.5 ps at FF, inside lane 0's
   result unit.
 - The lane still places its scan pins at the east end of its north edge and
@@ -201,7 +199,7 @@ Open, each with its figure and cause:
   top's stage flops.
 - Clock nets inside the trees: sign-off judges the specification's 50 ps on
   clock nets at the registers' and SRAMs' clock pins at TT (22.7 ps at the
-  top in SO80, 23.8 ps in the lane in SO79), and its electrical check holds the other
+  top in SO83, 23.8 ps in the lane in SO81), and its electrical check holds the other
   clock pins to the 90 ps of data nets, which R34 broke at both levels. A
   probe session on R32 with sign-off's libraries and parasitics (probe Q26)
   found 27 of the top's 5,686 clock-net input pins over 50 ps at TT, the
@@ -218,7 +216,7 @@ Open, each with its figure and cause:
   (the top's `out_*` setup at SS, 893.0 ps on the view against 893.5 ps
   flat), and failed on R39's hand-off: the top's `out_*` at SS read 1.2 ps
   kinder on the view than flat. The top's late view guard at SS rose from
-  6 to 8 ps for it, and on R41 and R42 that group reads 2.2 ps
+  6 to 8 ps for it, and on R43 that group reads 2.2 ps
   pessimistic.
 - The intermediate databases from the global-route stage on differ as files
   between two builds, while their logs and the final files are equal (R24
