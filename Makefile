@@ -146,9 +146,9 @@ clean-flow:
 	rm -rf $(BUILD)/kura_lane $(BUILD)/kura_tes
 
 # Continuous integration
-.PHONY: ci ci-function ci-layout ci-early
+.PHONY: ci ci-function ci-layout ci-early ci-unit
 
-ci: ci-model
+ci: ci-model ci-unit
 	$(MAKE) --no-print-directory -j2 ci-function ci-layout
 	$(MAKE) --no-print-directory ci-early
 
@@ -156,6 +156,12 @@ ci: ci-model
 ci-model:
 	python3 model/test_model.py
 	tb/four_state/run.sh
+
+# Lane testbench at one, two and three multiply-add units
+# Sign-off's bench builds the package's single unit, so only this run reaches the phase offsets
+# of the second and third units.
+ci-unit:
+	BUILD=$(BUILD)/lane tb/unit/lane/run.sh
 
 ci-function:
 	signoff run signoff/kura_tes.toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci_kura_tes

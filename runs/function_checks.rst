@@ -93,3 +93,73 @@ draw on the top passed its bars (27 of 30, 17 of 20) before and after the
 ``weight_shifts`` stream was added, with survivors in the header queue's read
 handshake, the reset sequencer's release count, a constant of the fill unit
 and the weight unit.
+
+Lane testbench in CI (run F2)
+-----------------------------
+
+A mutant of ``lane_gather.sv`` line 436 turns the component that each unit's
+term reads from ``phase - OFFSET`` into ``phase + OFFSET``. The offset is the
+unit number at three multiply-add units and 0 otherwise, and 2 equals -2
+modulo 4, so only unit 1 at ``NUM_FMA`` 3 changes. ``signoff`` builds the
+package's ``NUM_FMA`` of 1, so neither its bench nor its mutant draws can
+reach the line. The lane testbench (``tb/unit/lane/run.sh``), which builds
+``kura_lane`` at one, two and three units against the bit-exact model, was not
+part of CI.
+
+Unit 1 still reads a bank that no other unit reads in the same cycle, but its
+x and y sums take the z and w components of its control points. Its
+z and w sums take x and y, times the weight of the unit's next control point,
+because the weight register loads with the read of component 0, which now comes
+two cycles late. Every inner point is therefore wrong in all four components.
+Edge points stay right, since units 1 and 2 add only skipped terms there. A
+scratch evaluation of the model with this order and these weights gives the
+mutant's first wrong half-beat bit for bit.
+
+``make ci`` now runs the lane testbench as ``make ci-unit``, after the model's
+self-tests and before the function checks. On a copy of the RTL with the
+mutant, the three-unit run fails at the first inner point of the first patch,
+and at all 94 inner-point values (seven inner points in each of five patches
+with 1, 3, 3, 1 and 2 attributes, and 24 back-to-back inner points), while all
+96 edge points pass::
+
+   lane test: NUM_FMA 3, reset at cycle 0 (0 for none)
+   lane tb: ERROR half-beat 33: got slot 16 high 0 data c2e436374454c3c4c2222992bfef0868, expected slot 16 high 0 data c2ec6d6bc0b8f559c1f47868439017dd
+   lane tb: FAIL with 94 errors
+   make: *** [Makefile:164: ci-unit] Error 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane testbench run
+     - Unmodified RTL
+     - Mutant
+   * - ``NUM_FMA`` 1
+     - PASS, 440 half-beats
+     - PASS
+   * - ``NUM_FMA`` 2
+     - PASS, 440 half-beats
+     - PASS
+   * - ``NUM_FMA`` 3
+     - PASS, 440 half-beats
+     - FAIL with 94 errors
+   * - ``NUM_FMA`` 2, reset at cycle 1,500
+     - PASS
+     - not run, the script stops at the first failure
+   * - ``NUM_FMA`` 2, four-state (Icarus)
+     - PASS
+     - not run
+   * - ``make ci-unit``
+     - exit 0 in 52 s
+     - exit 2 in 33 s
+
+The 52 s were measured from an empty build folder and an empty home folder,
+with Verilator on two threads. They add to CI in series, since the step runs
+before the function checks and the layout. The full ``make ci`` was not run
+again with the new step.
+
+The lane testbench at two and three units does not reach the ``space_ok``
+survivor of ``lane_result.sv`` listed above either. All five runs pass with
+it stuck at 1. The other unit tests under ``tb/unit/`` stay outside CI (about
+5 min in series). Except for ``lane_combine`` at two and three units, which the
+lane testbench also builds, they test modules at the settings that the
+sign-off bench runs at the top.

@@ -255,12 +255,13 @@ Verilator, Icarus Verilog, KLayout and Python 3. CI calls:
 
     make ci
 
-It runs the model's self-tests, the four-state reset run, the function checks
-of `signoff` (lock, design, bench, mutants and coverage) at both levels, the
-flow through placement of the lane and the top (the top on early lane views
+It runs the model's self-tests, the four-state reset run, the lane testbench
+at one, two and three multiply-add units (`make ci-unit`, 52 s), the function
+checks of `signoff` (lock, design, bench, mutants and coverage) at both levels,
+the flow through placement of the lane and the top (the top on early lane views
 from the placed lane) with the flow and floorplan checks, and the early
-sign-off runs of both levels. It takes about 16 minutes (15 min 26 s on 5812b51, beside the release run's
-hand-off). Other targets:
+sign-off runs of both levels. It takes about 17 minutes (15 min 26 s on 5812b51, beside the release run's
+hand-off, before the lane testbench was added). Other targets:
 
 | Target | What it does |
 |---|---|
