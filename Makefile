@@ -185,7 +185,7 @@ STATUS := $(BUILD)/status
 SIGNOFF_RUNS := signoff_kura_lane signoff_kura_tes
 OWN_CHECKS := four_state scan_sim clock_layers_kura_lane clock_layers_kura_tes \
   flow_check_kura_lane flow_check_kura_tes floorplan_check_kura_lane floorplan_check_kura_tes \
-  flat_timing hier_clock lane_inputs slvt_share utilization_check
+  flat_timing hier_clock lane_inputs slvt_share utilization_check electrical_kura_lane electrical_kura_tes
 .PHONY: signoff signoff-lane signoff-top own-checks signoff-summary handoff
 
 signoff:
@@ -220,6 +220,8 @@ own-checks: $(STAGE_HOME)/kura_lane/6_final.gds $(STAGE_HOME)/kura_tes/6_final.g
 	$(call status,lane_inputs,$(MAKE) --no-print-directory lane-inputs)
 	$(call status,slvt_share,$(MAKE) --no-print-directory slvt-share)
 	$(call status,utilization_check,$(MAKE) --no-print-directory utilization-check)
+	$(call status,electrical_kura_lane,$(MAKE) --no-print-directory electrical-lane)
+	$(call status,electrical_kura_tes,$(MAKE) --no-print-directory electrical-top)
 
 # SEQ Liberty for shift-mode timing
 # A copy of each Vt of the level settings (ASAP7_USE_VT) at every corner, without the condition
@@ -304,6 +306,45 @@ view-outputs: $(FLAT_INPUTS) $(VIEWS_LANE)/kura_lane_SS.lib $(VIEWS_LANE)/kura_l
 	  --tolerance $(VIEW_OUTPUTS_TOLERANCE)
 
 hier-checks: flat-timing hier-clock slvt-share utilization-check lane-inputs view-outputs
+
+# Slew, capacitance and fanout of each level by mode and corner, one session each
+# Each session reads the final netlist and SPEF with the level's SDC, as sign-off does, and the
+# second level runs even when the first fails.
+ELECTRICAL_HOME ?= $(BUILD)/electrical
+electrical_session = $(call orfs,$(1)) run \
+  WORK_HOME=$(ELECTRICAL_HOME) \
+  RESULTS_DIR=$(ELECTRICAL_HOME)/$(1) \
+  LOG_DIR=$(ELECTRICAL_HOME)/$(1)/logs \
+  REPORTS_DIR=$(ELECTRICAL_HOME)/$(1)/reports \
+  OBJECTS_DIR=$(ELECTRICAL_HOME)/$(1)/objects \
+  OPENROAD_EXE=$$(command -v sta) \
+  SEQ_LIBERTY_DIR=$(SEQ_LIBERTY_DIR) \
+  SIGNOFF_MODE=$(2) \
+  SIGNOFF_CORNER=$(3) \
+  CHECK_NETLIST=$(STAGE_HOME)/$(1)/6_final.v \
+  CHECK_SPEF=$(STAGE_HOME)/$(1)/6_final.spef \
+  CHECK_SDC=$(CURDIR)/flow/constraints/$(1).sdc \
+  RUN_SCRIPT=$(CURDIR)/flow/checks/electrical.tcl \
+  RUN_LOG_NAME_STEM=electrical_$(2)_$(3)
+
+electrical_level = status=0; for mode in func shift; do for corner in SS TT FF; do \
+  $(call electrical_session,$(1),$$mode,$$corner) || status=1; \
+  done; done; exit $$status
+
+.PHONY: electrical electrical-lane electrical-top
+electrical:
+	status=0; \
+	$(MAKE) --no-print-directory electrical-lane || status=1; \
+	$(MAKE) --no-print-directory electrical-top || status=1; \
+	exit $$status
+
+electrical-lane: $(STAGE_HOME)/kura_lane/6_final.v $(STAGE_HOME)/kura_lane/6_final.spef flow/checks/electrical.tcl \
+  $(call seq_liberty_files,$(SEQ_LIBERTY_DIR))
+	$(call electrical_level,kura_lane)
+
+electrical-top: $(STAGE_HOME)/kura_tes/6_final.v $(STAGE_HOME)/kura_tes/6_final.spef flow/checks/electrical.tcl \
+  $(call seq_liberty_files,$(SEQ_LIBERTY_DIR)) $(BUILD)/kura_lane/views/kura_lane_TT.lib
+	$(call electrical_level,kura_tes)
 
 # Judge every expected status, and fail on a missing or unlisted one
 signoff-summary:

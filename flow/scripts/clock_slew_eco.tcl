@@ -10,6 +10,8 @@ proc split_slow_clock_nets {limit_ps} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
   # Find drivers at the top of the ladder with a slow buffer input
+  # A net is split once a round, since its parasitics stay those of the whole net until the
+  # round's route.
   set slow [dict create]
   foreach pin [get_pins -quiet */A] {
     set slew [get_property $pin slew_max]
@@ -18,6 +20,9 @@ proc split_slow_clock_nets {limit_ps} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[dict exists $::clock_split_nets [$net getName]]} {
       continue
     }
     foreach other [$net getITerms] {
@@ -58,6 +63,9 @@ proc split_slow_clock_nets {limit_ps} {
     set centre_x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]]] / [llength $far])}]
     set centre_y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]]] / [llength $far])}]
     set name "[$driver getName]_split"
+    for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+      set name "[$driver getName]_split_$index"
+    }
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
@@ -70,6 +78,8 @@ proc split_slow_clock_nets {limit_ps} {
       $iterm disconnect
       $iterm connect $split_net
     }
+    dict set ::clock_split_nets $net_name 1
+    dict set ::clock_split_nets [$split_net getName] 1
     puts [format "clock_split: %s split, %d of %d sinks to %s at (%.1f, %.1f) um" $net_name \
       [llength $far] [llength $sinks] $name [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
     lappend touched $net $split_net $feed
@@ -79,7 +89,9 @@ proc split_slow_clock_nets {limit_ps} {
 }
 
 # Drivers of the nets of one type with an input over a slew limit
-# Each instance name maps to its net's name and the net's worst input slew.
+# Each instance name maps to its net's name and the net's worst input slew. A net counts as a
+# clock net when the timer's clock reaches it, since the nets behind the clock gates can carry
+# the signal type of their enables.
 proc slow_net_drivers {limit_ps sig_type} {
   set drivers [dict create]
   foreach pin [get_pins -quiet -hierarchical * -filter "direction == input"] {
@@ -88,7 +100,11 @@ proc slow_net_drivers {limit_ps sig_type} {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [$net getSigType] ne $sig_type} {
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    set on_clock [expr {[$net getSigType] eq "CLOCK" || [llength [get_property $pin clocks]] > 0}]
+    if {$on_clock != ($sig_type eq "CLOCK")} {
       continue
     }
     foreach other [$net getITerms] {
@@ -107,22 +123,82 @@ proc slow_net_drivers {limit_ps sig_type} {
 # Upsize clock drivers below BUFx24 that leave a slow input
 # A BUFx2 that the clock balance puts ahead of a tap also drives the output SRAMs' clock gates
 # 65 um away, at 110 ps at SS (run R34). Each call moves such a driver one step up its ladder.
+# Clock gates move up their own ladder, since a gate's output drives the first buffers of its
+# branch, and an ICGx1 left them at 73.8 ps at SS against the clock-path limit of 50 ps (run R43).
 proc upsize_slow_clock_drivers {limit_ps} {
-  set ladder {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set ladders {
+    {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+  }
   set touched {}
   dict for {name found} [slow_net_drivers $limit_ps CLOCK] {
     set net_name [lindex $found 0]
     set inst [[ord::get_db_block] findInst $name]
-    set step [lsearch $ladder [[$inst getMaster] getName]]
+    set master_name [[$inst getMaster] getName]
+    set ladder {}
+    foreach candidate $ladders {
+      if {[lsearch $candidate $master_name] >= 0} {
+        set ladder $candidate
+      }
+    }
+    set step [lsearch $ladder $master_name]
     if {$step < 0 || $step == [llength $ladder] - 1} {
+      puts "clock_slew: $name ($master_name) on $net_name is at the top of its ladder"
       continue
     }
     set master [lindex $ladder [expr {$step + 1}]]
+    # Free a fixed gate, so that the legalizer can make room for its larger cell
+    if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "FIXED"} {
+      $inst setPlacementStatus PLACED
+    }
     replace_cell $name [lindex [get_lib_cells */$master] 0]
     puts "clock_slew: $name upsized to $master for $net_name"
     lappend touched [[ord::get_db_block] findNet $net_name]
   }
   puts "clock_slew: [llength $touched] clock drivers upsized for inputs over $limit_ps ps"
+  return $touched
+}
+
+# Give each slow clock port one buffer beside its pin
+# The SDC drives every input through a BUFx4, and the lane's gclk pin fed two BUFx16f, one of them
+# halfway to a far load, at 52.6 ps at SS (run R43). The new buffer takes all the port's loads, so
+# the port net is a few microns long and every register moves later by the same buffer delay.
+proc buffer_clock_ports {master_name limit_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [$block getDbUnitsPerMicron]
+  set touched {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      set slew [get_property $source slew_max]
+      if {$bterm eq "NULL" || [set net [$bterm getNet]] eq "NULL" || $slew eq "" || $slew <= $limit_ps} {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set pin_box [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+      set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+      set name "[$net getName]_input_buffer"
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set buffer_net [odb::dbNet_create $block ${name}_net]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      puts [format "clock_port: %s at %.1f ps drives its %d loads through %s at (%.1f, %.1f) um" [$net getName] \
+        $slew [llength $loads] $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      lappend touched $net $buffer_net
+    }
+  }
   return $touched
 }

@@ -35,18 +35,25 @@ if {[info exists ::env(CLOCK_BALANCE_WINDOW)]} {
 }
 
 # Split slow clock nets and upsize their drivers, if asked
+# Split again after each upsizing pass, since a driver that reaches BUFx24 can still leave its
+# far loads slow, as three lane nets did at 45 ps (trial C1).
 source $::env(REPO_DIR)/flow/scripts/clock_slew_eco.tcl
-if {[info exists ::env(CLOCK_SPLIT_SLEW)]} {
-  lappend ::clock_balance_nets {*}[split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW)]
+set ::clock_split_nets [dict create]
+if {[info exists ::env(CLOCK_PORT_BUFFER)] && [info exists ::env(CLOCK_UPSIZE_SLEW)]} {
+  lappend ::clock_balance_nets {*}[buffer_clock_ports $::env(CLOCK_PORT_BUFFER) $::env(CLOCK_UPSIZE_SLEW)]
 }
-if {[info exists ::env(CLOCK_UPSIZE_SLEW)]} {
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set upsized [upsize_slow_clock_drivers $::env(CLOCK_UPSIZE_SLEW)]
-    if {[llength $upsized] == 0} {
-      break
-    }
-    lappend ::clock_balance_nets {*}$upsized
+for {set pass 0} {$pass < 4} {incr pass} {
+  set edited {}
+  if {[info exists ::env(CLOCK_SPLIT_SLEW)]} {
+    lappend edited {*}[split_slow_clock_nets $::env(CLOCK_SPLIT_SLEW)]
   }
+  if {[info exists ::env(CLOCK_UPSIZE_SLEW)]} {
+    lappend edited {*}[upsize_slow_clock_drivers $::env(CLOCK_UPSIZE_SLEW)]
+  }
+  if {[llength $edited] == 0} {
+    break
+  }
+  lappend ::clock_balance_nets {*}$edited
 }
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
