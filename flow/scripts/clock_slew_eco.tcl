@@ -83,6 +83,14 @@ proc split_slow_clock_nets {limit_ps} {
     puts [format "clock_split: %s split, %d of %d sinks to %s at (%.1f, %.1f) um" $net_name \
       [llength $far] [llength $sinks] $name [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
     lappend touched $net $split_net $feed
+
+    # Upsize the feed's driver for the second BUFx24
+    # The timer reads the feed on its old wires, without the new input, so an ICGx2 that fed a
+    # split pair was left at 70.5 ps at SS (trial C2).
+    set feed_driver [$feed getFirstOutput]
+    if {$feed_driver ne "NULL"} {
+      step_up_clock_driver [$feed_driver getInst]
+    }
   }
   puts "clock_split: [dict size $slow] clock nets split for buffer inputs over $limit_ps ps"
   return $touched
@@ -120,40 +128,48 @@ proc slow_net_drivers {limit_ps sig_type} {
   return $drivers
 }
 
-# Upsize clock drivers below BUFx24 that leave a slow input
-# A BUFx2 that the clock balance puts ahead of a tap also drives the output SRAMs' clock gates
-# 65 um away, at 110 ps at SS (run R34). Each call moves such a driver one step up its ladder.
-# Clock gates move up their own ladder, since a gate's output drives the first buffers of its
-# branch, and an ICGx1 left them at 73.8 ps at SS against the clock-path limit of 50 ps (run R43).
-proc upsize_slow_clock_drivers {limit_ps} {
+# Move one clock driver a step up its ladder
+# Clock gates have their own ladder, since a gate's output drives the first buffers of its branch,
+# and an ICGx1 left them at 73.8 ps at SS against the clock-path limit of 50 ps (run R43).
+# Returns 1 when the driver was upsized.
+proc step_up_clock_driver {inst} {
   set ladders {
     {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
   }
+  set master_name [[$inst getMaster] getName]
+  set ladder {}
+  foreach candidate $ladders {
+    if {[lsearch $candidate $master_name] >= 0} {
+      set ladder $candidate
+    }
+  }
+  set step [lsearch $ladder $master_name]
+  if {$step < 0 || $step == [llength $ladder] - 1} {
+    puts "clock_slew: [$inst getName] ($master_name) is at the top of its ladder"
+    return 0
+  }
+  set master [lindex $ladder [expr {$step + 1}]]
+
+  # Free a fixed gate, so that the legalizer can make room for its larger cell
+  if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "FIXED"} {
+    $inst setPlacementStatus PLACED
+  }
+  replace_cell [$inst getName] [lindex [get_lib_cells */$master] 0]
+  puts "clock_slew: [$inst getName] upsized to $master"
+  return 1
+}
+
+# Upsize the drivers of clock nets with a slow input
+# A BUFx2 that the clock balance puts ahead of a tap also drives the output SRAMs' clock gates
+# 65 um away, at 110 ps at SS (run R34). Each call moves such a driver one step up its ladder.
+proc upsize_slow_clock_drivers {limit_ps} {
   set touched {}
   dict for {name found} [slow_net_drivers $limit_ps CLOCK] {
     set net_name [lindex $found 0]
-    set inst [[ord::get_db_block] findInst $name]
-    set master_name [[$inst getMaster] getName]
-    set ladder {}
-    foreach candidate $ladders {
-      if {[lsearch $candidate $master_name] >= 0} {
-        set ladder $candidate
-      }
+    if {[step_up_clock_driver [[ord::get_db_block] findInst $name]]} {
+      lappend touched [[ord::get_db_block] findNet $net_name]
     }
-    set step [lsearch $ladder $master_name]
-    if {$step < 0 || $step == [llength $ladder] - 1} {
-      puts "clock_slew: $name ($master_name) on $net_name is at the top of its ladder"
-      continue
-    }
-    set master [lindex $ladder [expr {$step + 1}]]
-    # Free a fixed gate, so that the legalizer can make room for its larger cell
-    if {[$inst getPlacementStatus] eq "FIRM" || [$inst getPlacementStatus] eq "FIXED"} {
-      $inst setPlacementStatus PLACED
-    }
-    replace_cell $name [lindex [get_lib_cells */$master] 0]
-    puts "clock_slew: $name upsized to $master for $net_name"
-    lappend touched [[ord::get_db_block] findNet $net_name]
   }
   puts "clock_slew: [llength $touched] clock drivers upsized for inputs over $limit_ps ps"
   return $touched

@@ -35,21 +35,28 @@ if {[info exists ::env(HOLD_ECO_MARGIN)]} {
   source $::env(REPO_DIR)/flow/scripts/hold_eco.tcl
 }
 
-# Second hold round on the first round's extracted wires, if asked
-# The first round repairs hold before its clock edits are routed. A clock net split there sped
-# one half of a leaf net, and a scan path between the halves missed hold by 3.7 ps at FF once
-# routed (run T5). The second round makes no balance edit. It splits and upsizes slow clock nets
-# again, since the first round judges them on the wires from before its own edits, and its split
-# nets left leaf inputs at 54.5 ps at SS once routed (trial C1).
-if {[info exists ::env(HOLD_ECO_MARGIN)] && [info exists ::env(HOLD_ECO_ROUNDS)] && $::env(HOLD_ECO_ROUNDS) > 1} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set ::hold_eco_spef $::env(RESULTS_DIR)/6_hold_round_1.spef
-  write_spef $::hold_eco_spef
-  set ::hold_eco_round _round_2
-  foreach name {CLOCK_BALANCE_WINDOW CLOCK_PORT_BUFFER} {
-    unset -nocomplain ::env($name)
+# Later hold rounds on the extracted wires of the round before, if asked
+# A round repairs hold before its clock edits are routed. A clock net split there sped one half
+# of a leaf net, and a scan path between the halves missed hold by 3.7 ps at FF once routed
+# (run T5). Later rounds make no balance edit. The middle ones split and upsize slow clock nets
+# again, since a round judges them on the wires from before its own edits, and the first round's
+# split nets left leaf inputs at 54.5 ps at SS once routed (trial C1). The last round makes no
+# clock edit, since the second round's edits left a hold miss of 3.5 ps at FF (trial C2).
+if {[info exists ::env(HOLD_ECO_MARGIN)] && [info exists ::env(HOLD_ECO_ROUNDS)]} {
+  for {set round 2} {$round <= $::env(HOLD_ECO_ROUNDS)} {incr round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set ::hold_eco_spef $::env(RESULTS_DIR)/6_hold_round_[expr {$round - 1}].spef
+    write_spef $::hold_eco_spef
+    set ::hold_eco_round _round_$round
+    set dropped {CLOCK_BALANCE_WINDOW CLOCK_PORT_BUFFER}
+    if {$round == $::env(HOLD_ECO_ROUNDS)} {
+      lappend dropped CLOCK_SPLIT_SLEW CLOCK_UPSIZE_SLEW
+    }
+    foreach name $dropped {
+      unset -nocomplain ::env($name)
+    }
+    source $::env(REPO_DIR)/flow/scripts/hold_eco.tcl
   }
-  source $::env(REPO_DIR)/flow/scripts/hold_eco.tcl
 }
 
 # Fill row gaps
