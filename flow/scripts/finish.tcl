@@ -38,34 +38,17 @@ if {[info exists ::env(HOLD_ECO_MARGIN)]} {
 # Later hold rounds on the extracted wires of the round before, if asked
 # A round repairs hold before its clock edits are routed. A clock net split there sped one half
 # of a leaf net, and a scan path between the halves missed hold by 3.7 ps at FF once routed
-# (run T5). Later rounds make no balance edit. The middle ones split and upsize slow clock nets
-# again, since a round judges them on the wires from before its own edits, and the first round's
-# split nets left leaf inputs at 54.5 ps at SS once routed (trial C1). The last round makes no
-# clock edit, since the second round's edits left a hold miss of 3.5 ps at FF (trial C2). It runs
-# only when the round before left a setup or hold miss, since its setup repair stopped on
-# RSZ-0074 in the incremental route with nothing to mend (run R46).
+# (run T5). Later rounds make no balance edit. They split and upsize slow clock nets again, since
+# a round judges them on the wires from before its own edits, and the first round's split nets
+# left leaf inputs at 54.5 ps at SS once routed (trial C1). Every round ends with a detailed
+# route, which puts back the router's patches that the extraction drops (run R47).
 if {[info exists ::env(HOLD_ECO_MARGIN)] && [info exists ::env(HOLD_ECO_ROUNDS)]} {
   for {set round 2} {$round <= $::env(HOLD_ECO_ROUNDS)} {incr round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set ::hold_eco_spef $::env(RESULTS_DIR)/6_hold_round_[expr {$round - 1}].spef
     write_spef $::hold_eco_spef
     set ::hold_eco_round _round_$round
-    set dropped {CLOCK_BALANCE_WINDOW CLOCK_PORT_BUFFER}
-    if {$round == $::env(HOLD_ECO_ROUNDS) && $round > 2} {
-      read_spef -corner SS $::hold_eco_spef
-      read_spef -corner FF $::hold_eco_spef
-      read_sdc $::env(SDC_FILE)
-      set worst [tcl::mathfunc::min {*}[lmap {corner side} {SS max SS min FF max FF min} {
-        sta::worst_slack_scene [sta::find_scene $corner] $side
-      }]]
-      if {$worst >= 0} {
-        puts [format "finish: round %d skipped, the round before left no miss (worst slack %.1f ps)" \
-          $round [expr {$worst * 1e12}]]
-        break
-      }
-      lappend dropped CLOCK_SPLIT_SLEW CLOCK_UPSIZE_SLEW
-    }
-    foreach name $dropped {
+    foreach name {CLOCK_BALANCE_WINDOW CLOCK_PORT_BUFFER} {
       unset -nocomplain ::env($name)
     }
     source $::env(REPO_DIR)/flow/scripts/hold_eco.tcl

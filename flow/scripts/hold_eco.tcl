@@ -178,7 +178,8 @@ dict for {name net} $touched {
 }
 puts "hold_eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-if {[dict size $touched] > 0} {
+# Route in every later round, since its extraction dropped the router's patches
+if {[dict size $touched] > 0 || $::hold_eco_round ne ""} {
   detailed_route \
     -output_drc $::env(REPORTS_DIR)/6_hold_drc$::hold_eco_round.rpt \
     -droute_end_iter 64 \
