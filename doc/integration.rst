@@ -12,7 +12,12 @@ east edge. Clocks, resets and scan enter at the north centre.
 The delivered views, netlists and SDCs are those of run R43, one
 uninterrupted ``make signoff`` from a clean checkout of commit 64e5014
 (lane sign-off SO81, the top's SO83), and its ``make handoff`` (record of
-the clean runs R42 and R43). Each figure on this page names its run. Figures marked R24 come
+the clean runs R42 and R43). The current flow's finishing stage makes clock
+edits that R43 lacks, to hold every clock-path pin to 50 ps (physical design
+notes, "Routing and ECO"). The lane's ``gclk`` pin now drives one
+``BUFx16f`` beside it, and many tree drivers are larger, so a build of the
+current commit differs from R43 in clock insertion delay. No hand-off of it
+has been made. Each figure on this page names its run. Figures marked R24 come
 from the release run of release 1.1 (commit b2267dd) and figures marked R22
 from that of release 1.0 (commit 8359e61). Their floorplan, pins and clock
 trees are built by the same scripts, but without release 1.2's SRAM clock

@@ -640,8 +640,8 @@ in four iterations; the flow's extraction then read hold +12.5 ps at SS and
 this keeps every other wire and the router's patches on them, since nothing
 is written after an extraction in the same session.
 
-The lane's finishing stage takes the same hold ECO at 5 ps, with three
-further steps that the lane's ``stages.mk`` asks for. In the release attempt
+The lane's finishing stage takes the same hold ECO at 5 ps. Both levels'
+``stages.mk`` ask for the further steps below. In the release attempt
 R34 both levels failed sign-off's slew limit of 90 ps after their ECO rounds.
 In the lane, one ``BUFx24`` drove 17 leaf buffers over 42 um (104 ps at FF),
 and the rounds upsize a clock driver no further than ``BUFx24``. At the top,
@@ -649,13 +649,33 @@ the clock balance's ``BUFx2`` ahead of the east tap also drove the output
 SRAMs' clock gates 65 um away (110 ps at SS), where the slew repair, which
 leaves clock nets alone, could not help.
 
-- A clock net whose ``BUFx24`` leaves a buffer input over 80 ps is split:
+The SDC also holds every pin that a clock reaches to 50 ps, the
+specification's limit on clock nets. Neither the flow nor sign-off judged
+that limit. On a propagated tree the timer's own rule report holds the
+tree's pins to the 90 ps of data nets (in a probe session on R44's tree, the
+lane's root buffer input was listed against 90 ps), and sign-off's clock
+slew figure reads only the registers' and SRAMs' clock pins at TT. ``make
+electrical`` judges the limit in every mode and corner. On run R44, which
+repeats R43, 103 pins of the lane and 63 of the top were over it at SS, up to
+73.8 ps at a branch buffer behind a gather queue's clock gate (record of the
+clock-path slew runs R44 to R47). The clock steps below therefore aim at
+40 ps, which leaves 10 ps for the nets that are routed only after the repair.
+
+- A clock net whose ``BUFx24`` leaves a buffer input over 40 ps is split:
   a second ``BUFx24`` on the same feed drives the sinks past the median of
-  the longer side of their box, from their centre (``CLOCK_SPLIT_SLEW``,
-  both levels). At the top, the east tap's leaf net behind a ``BUFx24``
-  left one leaf buffer's input at 90.5 ps at FF in the clean build R37.
-- A smaller clock driver with an input over 80 ps moves up its ladder
-  (``CLOCK_UPSIZE_SLEW``, top only).
+  the longer side of their box, from their centre, and the feed's driver
+  moves a step up (``CLOCK_SPLIT_SLEW``). At the top, the east tap's leaf
+  net behind a ``BUFx24`` left one leaf buffer's input at 90.5 ps at FF in
+  the clean build R37.
+- A smaller clock driver with an input over 40 ps moves a step up its ladder
+  (``CLOCK_UPSIZE_SLEW``). Clock gates have a ladder of their own
+  (``ICGx1`` to ``ICGx5``), and a fixed gate is freed so that the legalizer
+  can make room for the larger cell. Splits and upsizing alternate, up to
+  four passes. A net is split once a round, since the timer reads it on its
+  old wires until the round's route.
+- A clock port whose net is over 40 ps drives its loads through a
+  ``BUFx16f`` beside its pin (``CLOCK_PORT_BUFFER``), so the port net is a
+  few microns long.
 - The driver of a signal net with an input over 80 ps moves one step up its
   family's drive ladder, the same function and flavour, up to three times
   (``SIGNAL_UPSIZE_SLEW``, top only; ``flow/scripts/signal_slew_eco.tcl``).
@@ -663,12 +683,16 @@ leaves clock nets alone, could not help.
   counted 4 of the 14 slew misses that the extracted wires showed, and left
   a ``BUFx2`` that drove ten ``AND3`` over 39.5 um at 104.7 ps at SS, which
   sign-off read alike. The step runs before and after the hold repair.
-- A second hold round runs on the extracted wires of the first
-  (``HOLD_ECO_ROUNDS``, top only), with no clock edit. The first round
-  repairs hold before its clock edits are routed: on R37's databases (trial
-  T5) the split sped one half of the east tap's leaf net, and a scan path
-  from that half to the other missed hold by 3.7 ps at FF once routed. The
-  second round added three cells (trial T6).
+- Two hold rounds run, the second on the extracted wires of the first
+  (``HOLD_ECO_ROUNDS``). A round repairs hold before its clock edits are
+  routed: on R37's databases (trial T5) a split sped one half of the east
+  tap's leaf net, and a scan path from that half to the other missed hold
+  by 3.7 ps at FF once routed. The second round makes no balance edit and
+  buffers no port, but splits and upsizes again, since the first judges
+  its edits on the wires from before them. It ends with a detailed route
+  even with nothing to route, since its extraction dropped the router's
+  patches. A third round with no clock edit was taken out again (runs R46
+  and R47).
 - Setup is repaired before hold, and slew again after it
   (``HOLD_ECO_SETUP_MARGIN``, lane only). The split leaf reached the spine
   registers 23 ps earlier at SS, so their inputs, which keep three
@@ -684,6 +708,14 @@ routed 299 nets again. In run R41 the top's stage took one buffer off the
 strip 3 tap's chain, split the east tap's leaf net, moved four signal drivers
 from ``BUFx2`` to ``BUFx3``, and its two hold rounds added or resized 75 and
 3 cells; its final extraction read no slew or capacitance miss.
+
+In trial C3 (commit 5ccb04a on R44's lane databases) the lane's first round
+buffered the ``gclk`` port (52.6 ps), split 14 nets and upsized 37 clock
+drivers besides the splits' feeds, and added or resized 122 cells; the
+second split 4 nets, upsized 8 drivers and added or resized 17 cells. The
+final extraction read setup +12.3 ps at SS and hold +24.8 ps at SS and
++5.8 ps at FF, against +3.9, +11.7 and +4.4 ps on R44, and ``make
+electrical`` found 3 clock-path pins over 50 ps at SS where R44 had 103.
 
 The top times each lane by its Liberty views. ``write_timing_model``
 ignores ``set_timing_derate``: the lane's views written with and without the

@@ -101,6 +101,14 @@ and are not kept.
      - R22's lane shift SDC read with the stock SEQ files
      - ``failed: 5319 of 6390 registers have no clock``, ``FAIL``; exit 2
        (run H3)
+   * - ``make electrical`` (``flow/checks/electrical.tcl``)
+     - the final databases of run R44, a clean build of commit 8b37900
+       whose clock trees leave pins over the SDC's 50 ps clock-path limit
+     - ``slew/func/SS: 103 pins over; worst
+       clkbuf_4_9_0_u_gather.g_queue[2].u_queue_gate.gated_clk/A 73.7721``
+       at the lane and ``slew/func/SS: 63 pins over`` at the top, one FAIL
+       line for each mode and corner; exit 2 (record of the clock-path slew
+       runs R44 to R47)
 
 The top-level bench is judged by ``signoff``'s mutant check, which plants
 faults in the RTL itself (``runs/function_checks.rst``).

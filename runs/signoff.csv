@@ -3,18 +3,18 @@ kura_lane,bench_cycles,37456
 kura_lane,bench_cycles_per_point,11.422
 kura_lane,bench_steady_end_ns,36139
 kura_lane,bench_steady_start_ns,4286.6
-kura_lane,cell_area_um2,7182.44
+kura_lane,cell_area_um2,7191.1
 kura_lane,core_area_um2,16435
 kura_lane,die_area_um2,16939.9
 kura_lane,excepted_endpoints,0
 kura_lane,exceptions,4
-kura_lane,hold_slack_ns,0.005456
+kura_lane,hold_slack_ns,0.007851
 kura_lane,period_ns,1.111
-kura_lane,power_mw,19.6791
-kura_lane,setup_slack_ns,0.004221
+kura_lane,power_mw,19.8169
+kura_lane,setup_slack_ns,0.010637
 kura_lane,synth_cells,40758
 kura_lane,timed_endpoints,27268
-kura_lane,wire_length_um,310099
+kura_lane,wire_length_um,309864
 kura_tes,bench_cycles,37456
 kura_tes,bench_cycles_per_point,11.422
 kura_tes,bench_steady_end_ns,36139

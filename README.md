@@ -10,30 +10,37 @@ copies of one hardened lane partition (`kura_lane`).
 
 ![Routed top level, run R43](runs/kura_tes_route.png)
 
-## Status: commit 64e5014, clean run R43: SIGNOFF PASS at both levels and every own check passes
+## Status: commit 5ccb04a, not signed off: clock-path slew repaired in the lane, the top under way
 
-One uninterrupted `make signoff` from a fresh clone of commit 64e5014, at
-the Makefile's defaults, rebuilt both levels in 2 h 58 min and exited 0
-(run R43, record of the clean runs R42 and R43 under `runs/`). Commit
-64e5014 equals 3ed9386 in every file that the build reads.
+The specification limits clock nets to 50 ps, and the SDC holds every pin
+that a clock reaches to that limit. The flow and sign-off judged it only at
+the registers' and SRAMs' clock pins, so the last sign-off, the clean run
+R43 of commit 64e5014 (SIGNOFF PASS at both levels, SO81 to SO84), left
+clock-path pins over it. The own check `make electrical` finds them on run
+R44, a clean build of the same design: 103 pins of the lane and 63 of the
+top at SS, up to 73.77 ps (record of the clock-path slew runs R44 to R47
+under `runs/`).
 
-- `kura_lane`: **SIGNOFF PASS** (SO81, 28 checks; SO82 with the release
-  bars, 29 checks), 19.68 mW against 22.0 mW.
-- `kura_tes`: **SIGNOFF PASS** (SO83, 29 checks; SO84 with the release
-  bars, 30 checks), 100.82 mW with its lanes against 125.0 mW, workload
-  11.42 against 16.4 cycles a point.
-- Own checks: all 13 pass, flat timing among them (setup +12.1 ps at SS,
-  hold +16.2 ps at SS and +5.5 ps at FF); `make signoff-summary`: 15 of 15
-  PASS.
-- `make handoff` on R43 exited 0: every SDC by mode and corner reads back
-  with PASS, every register of both levels has a clock in every session,
-  and `make view-outputs` passes (the largest excess 0.1 ps, lane spine hold
-  at SS; the top's `out_*` setup at SS -2.2 ps).
+The finishing stage of both levels now repairs clock-path slew (physical
+design notes, "Routing and ECO").
 
-By the project's definition, one `make signoff` from a clean checkout with
-SIGNOFF PASS at every level and every own check passing, the design is
-signed off at this commit. It is not declared a numbered release; release
-1.2 (below) remains the last.
+- `kura_lane` on the current flow (trial C3, commit 5ccb04a on R44's
+  databases up to the finishing stage, which no changed file feeds):
+  **SIGNOFF PASS** (SO86, 28 checks), 19.82 mW against 22.0 mW, setup
+  +10.6 ps and hold +7.9 ps, clock skew 55.5 ps and latency 344.0 ps
+  (R43: +4.2 ps, +5.5 ps, 69.4 ps, 337.0 ps). `make electrical` leaves 3
+  pins over 50 ps at SS in each mode, up to 50.83 ps, and none at TT or
+  FF. The finishing stage reads setup +12.3 ps at SS and hold +24.8 ps at
+  SS and +5.8 ps at FF.
+- `kura_tes` on the current flow: no result yet. Run R47 rebuilds it from
+  synthesis on the views of a lane with C3's netlist and SPEF, with the
+  finishing stage of commit d25ab5e, whose first two rounds are the
+  current stage's; it had not ended when this status was written.
+- No clean `make signoff` of the current commit has run, so by the
+  project's definition the design is not signed off at this commit.
+  R43's results below stand for commit 64e5014, apart from the clock-path
+  limit, which R43's design misses. It is not declared a numbered release;
+  release 1.2 (below) remains the last.
 
 Since release 1.2, commit 51e1f47 changes the RTL of both levels so that a
 shared edge's position takes its order from attribute 0 alone
@@ -122,8 +129,10 @@ from a report, a review or a failing test.
 
 Every figure comes from the clean run R43 (commit 64e5014): SO81 is its
 lane sign-off and SO83 the top's, SO82 and SO84 the same levels with the
-release bars, and the own checks (`make` targets) ran on its databases. SS
-is the slow corner with every derate and the uncertainty.
+release bars, and the own checks (`make` targets) ran on its databases. The
+clock-path slew row comes from R44, a clean build of R43's design, and from
+the current flow's lane in trial C3. SS is the slow corner with every derate
+and the uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -136,6 +145,7 @@ is the slow corner with every derate and the uncertainty.
 | Die area | 16,994 um2 (lane), 98,561 um2 (top) | 16,939.9 um2, 98,560.8 um2 | SO81, SO83 |
 | Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 69.4 ps, latency 337.0 ps, clock slew 23.8 ps | SO81 |
 | Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps; port registers within 5% of the period of the mean | skew 51.9 ps, latency 445.2 ps, clock slew 22.7 ps at the clock pins (TT); gclk port skew 35.0 ps at SS against 55.55 ps | SO83 |
+| Clock-path slew | 50 ps at every pin that a clock reaches, in each mode and corner | R44: 103 lane pins over at SS (up to 73.77 ps), 39 at TT, 23 at FF; 63 top pins at SS (up to 66.93 ps), 16 at TT, 12 at FF. Current flow: lane 3 pins at SS (up to 50.83 ps), none at TT or FF; top not measured yet | `make electrical` on R44 and C3 |
 | Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 76.5 ps at SS (412.0 to 488.5 ps) and 54.7 ps at FF; sclk skew 48.0 ps at SS and 34.5 ps at FF | `make hier-clock` on R43 |
 | Flat timing, both netlists | no miss | PASS: setup +12.1 ps at SS on the scan input of `u_output_buffer.g_flag_group[6].high_flags[8]` (func mode); hold +16.2 ps at SS and +5.5 ps at FF; lane clock pins within 1.4 ps at SS and 1.0 ps at FF (limit 10 ps) | `make flat-timing` on R43 |
 | Lanes' inputs, views against flat | views above flat by at most 5 ps | views below flat at every input: by 6.2 to 14.9 ps at SS and 3.6 to 6.2 ps at FF | `make lane-inputs` on R43 |
@@ -175,18 +185,20 @@ checks under `runs/`).
 
 Open, each with its figure and cause:
 
-- The top's finishing stage now makes four kinds of edit after the route
-  (clock balance and tap trims, clock net splits, driver upsizing, two hold
-  rounds). Its first hold round repairs before its clock edits are routed,
-  and on R37's databases that left a 3.7 ps hold miss at FF that the second
-  round mended (T5, T6). The second round's own new cells are repaired on
-  unrouted nets too; no third round checks them, and sign-off is the judge.
+- The top's finishing stage makes five kinds of edit after the route
+  (clock balance and tap trims, clock net splits, clock port buffers,
+  driver upsizing, two hold rounds). Its first hold round repairs before
+  its clock edits are routed, and on R37's databases that left a 3.7 ps
+  hold miss at FF that the second round mended (T5, T6). The second round's
+  own new cells are repaired on unrouted nets too, and sign-off is the
+  judge.
 - Flat timing's setup margin is +12.1 ps at SS (R43, a scan input path behind
   46 repeaters in func mode). The top's flow margin of 25 ps on the
   gclk inputs covers the 19.0 ps between the two port-budget references
   measured on R36.
-- The lane's margins are thin: setup +4.2 ps and hold +5.5 ps at sign-off
-  (SO81, as since SO63), against +13.5 ps and +10.2 ps in R32. The finishing stage's split
+- The lane's margins were thin on R43: setup +4.2 ps and hold +5.5 ps at
+  sign-off (SO81, as since SO63), against +13.5 ps and +10.2 ps in R32. On
+  the current flow they read +10.6 ps and +7.9 ps (SO86). The finishing stage's split
   of one leaf net brought the spine registers' clock 23 ps earlier at SS,
   their inputs keep three `HB4xp67` delay cells for FF hold (about 380 ps
   at SS), and setup was recovered only by moving 70 cells to faster
@@ -197,14 +209,30 @@ Open, each with its figure and cause:
 - The lane still places its scan pins at the east end of its north edge and
   holds each scan input with two `HB4xp67` cells (235 ps at SS), behind the
   top's stage flops.
-- Clock nets inside the trees: sign-off judges the specification's 50 ps on
-  clock nets at the registers' and SRAMs' clock pins at TT (22.7 ps at the
-  top in SO83, 23.8 ps in the lane in SO81), and its electrical check holds the other
-  clock pins to the 90 ps of data nets, which R34 broke at both levels. A
-  probe session on R32 with sign-off's libraries and parasitics (probe Q26)
-  found 27 of the top's 5,686 clock-net input pins over 50 ps at TT, the
-  worst 78.8 ps, and 10 of the lane's 7,482. Later runs were not probed so. No own
-  check covers clock nets inside the trees.
+- Clock-path slew, known issues under the names that `make electrical`
+  gives them (record of the clock-path slew runs R44 to R47):
+  - `kura_lane:electrical:slew/func/SS` and
+    `kura_lane:electrical:slew/shift/SS`: on the current flow (C3) 3 pins
+    over 50 ps, worst `clkbuf_0_u_result.g_entry[1].entry_clk_split/A` at
+    50.83 ps. The second hold round split the net behind the result entry
+    gate 1 and moved the gate from `ICGx2` to `ICGx3`, which drives the two
+    `BUFx24` too slowly, since the round reads the gate's net on its old
+    wires, without the new input.
+  - `kura_tes:electrical:slew/...` on the current flow: not measured yet
+    (R47 under way).
+  - R43's design, the last one signed off, misses the limit at both levels
+    in every mode and corner: `kura_lane:electrical:slew/func/SS`,
+    `slew/func/TT`, `slew/func/FF` and the same in shift mode with 103, 39
+    and 23 pins (worst 73.77 ps), and `kura_tes:electrical:slew/...` with
+    63, 16 and 12 pins (worst 66.93 ps), measured on R44.
+- The finishing stage's clock slew edits change the trees after the route
+  and before the hold repair of the same round: at both levels the first
+  round buffers a slow clock port, splits and upsizes, and the second
+  splits and upsizes again on the first's extracted wires. A round's own
+  edits are routed only after its hold repair, and nothing checks the
+  second round's edits but sign-off. A third round that made no clock edit
+  was tried (R46, R47) and taken out: its setup repair stopped on RSZ-0074
+  in the incremental route, and skipping it dropped the router's patches.
 - The view guards (3 ps early on the lanes' outputs, up to 6 ps late on the
   lanes' and 15 ps on the top's) are set from the excess measured on R22's
   databases (V2, V5). Their causes are known only in part: at FF the clock
@@ -260,8 +288,9 @@ at one, two and three multiply-add units (`make ci-unit`, 52 s), the function
 checks of `signoff` (lock, design, bench, mutants and coverage) at both levels,
 the flow through placement of the lane and the top (the top on early lane views
 from the placed lane) with the flow and floorplan checks, and the early
-sign-off runs of both levels. It takes about 17 minutes (15 min 26 s on 5812b51, beside the release run's
-hand-off, before the lane testbench was added). Other targets:
+sign-off runs of both levels. It takes about 17 minutes on an idle machine:
+15 min 26 s on 5812b51, before the lane testbench (52 s) was added, and
+26 min 10 s on b01089d beside two layout runs. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -270,6 +299,7 @@ hand-off, before the lane testbench was added). Other targets:
 | `make lane-views` | the lane's abstract and Liberty views at SS, TT and FF, from the routed lane, one corner a session |
 | `make handoff` | under `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist and SPEF of both levels; SDC by mode (func, shift) and corner (SS, FF), each read back on the netlist and SPEF (`make handoff-sdc`), with the clocks that reach each register counted (`make handoff-clocks`); the derate and limit scripts; the SEQ Liberty copies for shift mode; aging timing reports and clock-layer reports (`make handoff-reports`) |
 | `make flat-timing hier-clock lane-inputs slvt-share utilization-check` | the hierarchy checks on the final databases |
+| `make electrical` | slew, capacitance and fanout of both levels' final netlists and SPEF in each mode (func, shift) and corner (SS, TT, FF), one session each, with every pin that a clock reaches held to the SDC's clock-path limit of 50 ps as well as the timer's own rules |
 | `make view-outputs` | clock to output of both levels' views against flat timing, at SS and FF (run by `make handoff`) |
 | `make scan-sim`, `make lane-clock-layers top-clock-layers` | scan shift through every chain; clock wire by layer |
 | `make lane`, `make top` | a level through placement (`lane-synth` and so on for one stage) |
