@@ -10,7 +10,7 @@ copies of one hardened lane partition (`kura_lane`).
 
 ![Routed top level, run R43](runs/kura_tes_route.png)
 
-## Status: commit 5ccb04a, not signed off: clock-path slew repaired in the lane, the top under way
+## Status: flow of commit 5ccb04a, not signed off: clock-path slew repaired in the lane, the top under way
 
 The specification limits clock nets to 50 ps, and the SDC holds every pin
 that a clock reaches to that limit. The flow and sign-off judged it only at
@@ -36,6 +36,7 @@ design notes, "Routing and ECO").
   synthesis on the views of a lane with C3's netlist and SPEF, with the
   finishing stage of commit d25ab5e, whose first two rounds are the
   current stage's; it had not ended when this status was written.
+- Commits after 5ccb04a change documents and records only.
 - No clean `make signoff` of the current commit has run, so by the
   project's definition the design is not signed off at this commit.
   R43's results below stand for commit 64e5014, apart from the clock-path
