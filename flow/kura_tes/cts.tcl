@@ -230,7 +230,11 @@ foreach net [$block getNets] {
   set xs {}
   set ys {}
   set far {}
+  set loads 0
   foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
     if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
@@ -241,7 +245,8 @@ foreach net [$block getNets] {
       lappend far $iterm
     }
   }
-  if {[llength $xs] < 2 || ![llength $far]} {
+  # Both drivers keep a load: a leaf whose loads are all far is left whole
+  if {[llength $xs] < 2 || ![llength $far] || [llength $far] == $loads} {
     continue
   }
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]

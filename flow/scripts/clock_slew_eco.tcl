@@ -33,6 +33,7 @@ proc split_slow_clock_nets {limit_ps} {
   }
 
   set touched {}
+  set split_count 0
   dict for {net_name driver_iterm} $slow {
     set net [$block findNet $net_name]
     set driver [$driver_iterm getInst]
@@ -46,6 +47,14 @@ proc split_slow_clock_nets {limit_ps} {
         lassign [[$iterm getInst] getLocation] x y
         lappend sinks [list $iterm $x $y]
       }
+    }
+
+    # A net with one sink can't be split: each half must keep a sink, so that the far group is
+    # never empty and neither driver is left without a load
+    if {[llength $sinks] < 2} {
+      dict set ::clock_split_nets $net_name 1
+      puts "clock_split: $net_name has fewer than two sinks and is not split"
+      continue
     }
     set xs [lmap sink $sinks {lindex $sink 1}]
     set ys [lmap sink $sinks {lindex $sink 2}]
@@ -80,6 +89,7 @@ proc split_slow_clock_nets {limit_ps} {
     }
     dict set ::clock_split_nets $net_name 1
     dict set ::clock_split_nets [$split_net getName] 1
+    incr split_count
     puts [format "clock_split: %s split, %d of %d sinks to %s at (%.1f, %.1f) um" $net_name \
       [llength $far] [llength $sinks] $name [expr {double($centre_x) / $dbu}] [expr {double($centre_y) / $dbu}]]
     lappend touched $net $split_net $feed
@@ -92,7 +102,7 @@ proc split_slow_clock_nets {limit_ps} {
       step_up_clock_driver [$feed_driver getInst]
     }
   }
-  puts "clock_split: [dict size $slow] clock nets split for buffer inputs over $limit_ps ps"
+  puts "clock_split: $split_count of [dict size $slow] slow clock nets split for buffer inputs over $limit_ps ps"
   return $touched
 }
 
