@@ -150,7 +150,17 @@ foreach inst [$block getInsts] {
     lappend new_insts $inst
   }
 }
+# Keep each new or resized cell a site off its neighbours while it is legalized
+# In run R49 the top's first round left the scan input of an output-buffer queue flop with no
+# access point, a pin it had reached in every earlier route, and the route stopped on DRT-1231.
+# Only new and resized cells had moved, so one placed against the flop is the likely cause.
+foreach inst $new_insts {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $new_insts {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
