@@ -150,16 +150,21 @@ foreach inst [$block getInsts] {
     lappend new_insts $inst
   }
 }
-# Keep each new or resized cell a site off its neighbours while it is legalized
+# Keep each new or resized cell some sites off its neighbours while it is legalized, if asked
 # In run R49 the top's first round left the scan input of an output-buffer queue flop with no
 # access point, a pin it had reached in every earlier route, and the route stopped on DRT-1231.
 # Only new and resized cells had moved, so one placed against the flop is the likely cause.
-foreach inst $new_insts {
-  dpl::set_padding_inst $inst 1 1
+set padding [expr {[info exists ::env(HOLD_ECO_PADDING)] ? $::env(HOLD_ECO_PADDING) : 0}]
+if {$padding > 0} {
+  foreach inst $new_insts {
+    dpl::set_padding_inst $inst $padding $padding
+  }
 }
 detailed_placement
-foreach inst $new_insts {
-  dpl::set_padding_inst $inst 0 0
+if {$padding > 0} {
+  foreach inst $new_insts {
+    dpl::set_padding_inst $inst 0 0
+  }
 }
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
