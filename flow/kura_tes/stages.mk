@@ -37,9 +37,11 @@ LANE_PIN_HOLD_UNCERTAINTY := 13
 # Setup repaired to 10 ps before each round's hold repair, since the second round began at +1.7 ps
 # of setup at SS and ended at -4.3 ps, on the scan input of an input FIFO port register 27
 # buffers from the reset controller (trial C4)
+# The trunk roots, repeaters and taps are kept as built by the clock slew edits, since an upsized
+# and split sclk trunk left one sclk port register 56.2 ps after their mean at SS (trial C4)
 FINISH_ARGS_kura_tes = HOLD_ECO_MARGIN=8 CLOCK_BALANCE_WINDOW=85 CLOCK_BALANCE_SETUP_FLOOR=8 \
   LANE_CLOCK_WINDOW=$(BUILD)/kura_lane/views/kura_lane_SS_clock.txt LANE_PIN_HOLD_UNCERTAINTY=$(LANE_PIN_HOLD_UNCERTAINTY) \
   CLOCK_BALANCE_SCLK_LATE=30 CLOCK_BALANCE_GCLK_LATE=45 CLOCK_SPLIT_SLEW=40 CLOCK_UPSIZE_SLEW=40 \
   CLOCK_PORT_BUFFER=BUFx16f_ASAP7_75t_L \
   SIGNAL_UPSIZE_SLEW=80 HOLD_ECO_ROUNDS=2 HOLD_ECO_PADDING=1 HOLD_ECO_SETUP_MARGIN=10 \
-  $(TOP_INPUT_MARGIN)
+  CLOCK_SLEW_KEEP='*_trunk_root *_repeater_* *_tap' $(TOP_INPUT_MARGIN)

@@ -25,6 +25,9 @@ proc split_slow_clock_nets {limit_ps} {
     if {[dict exists $::clock_split_nets [$net getName]]} {
       continue
     }
+    if {[set first [$net getFirstOutput]] ne "NULL" && [clock_slew_kept [[$first getInst] getName]]} {
+      continue
+    }
     foreach other [$net getITerms] {
       if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "BUFx24_ASAP7_75t_L"} {
         dict set slow [$net getName] $other
@@ -138,11 +141,32 @@ proc slow_net_drivers {limit_ps sig_type} {
   return $drivers
 }
 
+# Whether a clock cell is kept as built (CLOCK_SLEW_KEEP, a list of name patterns)
+# The top's trunk roots, repeaters and taps set its port registers' clock arrival, and the clock
+# balance trims the taps before these edits. In trial C4 an upsized and split sclk trunk brought
+# most sclk port registers about 37 ps earlier at SS and left one 56.2 ps after their mean, over
+# sign-off's window of 45.45 ps.
+proc clock_slew_kept {name} {
+  if {![info exists ::env(CLOCK_SLEW_KEEP)]} {
+    return 0
+  }
+  foreach pattern $::env(CLOCK_SLEW_KEEP) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Move one clock driver a step up its ladder
 # Clock gates have their own ladder, since a gate's output drives the first buffers of its branch,
 # and an ICGx1 left them at 73.8 ps at SS against the clock-path limit of 50 ps (run R43).
 # Returns 1 when the driver was upsized.
 proc step_up_clock_driver {inst} {
+  if {[clock_slew_kept [$inst getName]]} {
+    puts "clock_slew: [$inst getName] is kept as built"
+    return 0
+  }
   set ladders {
     {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
