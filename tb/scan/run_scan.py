@@ -44,11 +44,14 @@ def cell_models(build):
 
 
 def clock_gate_models(build):
-    # Give every flavour of the clock gate the behavioural model's body
+    # Give every size and flavour of the clock gate the behavioural model's body
+    # The finishing stage moves slow clock gates up from ICGx1 to ICGx5.
     source = (REPO / "tb/models/icg_model.sv").read_text()
     text = source
-    for flavour in ["L", "SL"]:
-        text += "\n" + source.split("\n", 1)[1].replace("ICGx1_ASAP7_75t_R", f"ICGx1_ASAP7_75t_{flavour}")
+    for size in range(1, 6):
+        for flavour in ["R", "L", "SL"]:
+            if (size, flavour) != (1, "R"):
+                text += "\n" + source.split("\n", 1)[1].replace("ICGx1_ASAP7_75t_R", f"ICGx{size}_ASAP7_75t_{flavour}")
     path = build / "icg_models.sv"
     path.write_text(text)
     return path
