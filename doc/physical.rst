@@ -472,7 +472,8 @@ does not. The tree builder now and then passes its cluster diameter of
 the west edge on M3, and its far registers saw 47.7 ps at TT at sign-off
 (SO24). A leaf whose registers span more than 60 um therefore gets a copy of
 its driver among the registers more than 30 um away, fed from the driver's
-own input net so that they keep their depth. In R18 the split took one leaf
+own input net so that they keep their depth; a leaf whose loads all lie that
+far is left whole, so that the driver keeps a load. In R18 the split took one leaf
 of 80.7 um, and sign-off's clock slew fell from 47.7 ps (SO24) to 35.0 ps
 (SO26).
 
@@ -666,7 +667,9 @@ clock-path slew runs R44 to R47). The clock steps below therefore aim at
   the longer side of their box, from their centre, and the feed's driver
   moves a step up (``CLOCK_SPLIT_SLEW``). At the top, the east tap's leaf
   net behind a ``BUFx24`` left one leaf buffer's input at 90.5 ps at FF in
-  the clean build R37.
+  the clean build R37. A net with fewer than two sinks is not split, since
+  each half must keep a sink: the top's strip trunk nets run from one
+  repeater to the next, and such a net is left as it is.
 - A smaller clock driver with an input over 40 ps moves a step up its ladder
   (``CLOCK_UPSIZE_SLEW``). Clock gates have a ladder of their own
   (``ICGx1`` to ``ICGx5``), and a fixed gate is freed so that the legalizer
@@ -693,8 +696,24 @@ clock-path slew runs R44 to R47). The clock steps below therefore aim at
   even with nothing to route, since its extraction dropped the router's
   patches. A third round with no clock edit was taken out again (runs R46
   and R47).
+- At the top, the round's new and resized cells are legalized a site off
+  their neighbours (``HOLD_ECO_PADDING``). In the clean run R49 the top's
+  first round left the scan input of an output-buffer queue flop with no
+  access point, and the route stopped on DRT-1231. Only new and resized
+  cells had moved, so a new cell placed against the flop is the likely
+  cause; the placement at the failure was not kept, so this is not shown.
+  The lane, which never met the fault, legalizes without padding.
+- At the top, the clock slew edits keep the trunk roots, repeaters and
+  taps as built (``CLOCK_SLEW_KEEP``), since they set the port registers'
+  clock arrival after the clock balance has trimmed the taps. In trial C4
+  the trunk edits upsized the sclk trunk root and split its net, and one
+  sclk port register ended 56.2 ps after their mean at SS, over
+  sign-off's window of 45.45 ps (record of the clean runs R48 and R49).
+  The trunk's own pins are then left to the tree stage.
 - Setup is repaired before hold, and slew again after it
-  (``HOLD_ECO_SETUP_MARGIN``, lane only). The split leaf reached the spine
+  (``HOLD_ECO_SETUP_MARGIN``: 5 ps in the lane, 10 ps at the top). At the
+  top, trial C4's second round began at +1.7 ps of setup at SS and ended at
+  -4.3 ps on an sclk scan hop of 27 buffers. In the lane, the split leaf reached the spine
   registers 23 ps earlier at SS, so their inputs, which keep three
   ``HB4xp67`` cells for hold at FF, missed setup by 7.9 ps until the setup
   repair moved 70 cells to faster flavours (trials E34a and E34b). A new

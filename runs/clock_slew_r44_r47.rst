@@ -161,8 +161,7 @@ sign-off SO86 passed:
 Sign-off's own electrical check passed on both, since it does not apply the
 SDC's clock-path limit to the tree.
 
-Not done in this record: the top on the current flow. R47 rebuilt the top
+Not done in this record: the top on this flow. R47 was rebuilding the top
 from synthesis on views of the repaired lane (the same netlist and SPEF as
-C3's), with commit d25ab5e's finishing stage, but had not ended when this
-record was written. No clean ``make signoff`` of commit 5ccb04a has run, and
-no ``make handoff``.
+C3's), with commit d25ab5e's finishing stage, when it was stopped, so it
+gave no top result. The clean runs R48 and R49 follow in their own record.

@@ -143,9 +143,8 @@ proc slow_net_drivers {limit_ps sig_type} {
 
 # Whether a clock cell is kept as built (CLOCK_SLEW_KEEP, a list of name patterns)
 # The top's trunk roots, repeaters and taps set its port registers' clock arrival, and the clock
-# balance trims the taps before these edits. In trial C4 an upsized and split sclk trunk brought
-# most sclk port registers about 37 ps earlier at SS and left one 56.2 ps after their mean, over
-# sign-off's window of 45.45 ps.
+# balance trims the taps before these edits. In trial C4 the sclk trunk, upsized and split here,
+# left one sclk port register 56.2 ps after their mean at SS, over sign-off's window of 45.45 ps.
 proc clock_slew_kept {name} {
   if {![info exists ::env(CLOCK_SLEW_KEEP)]} {
     return 0

@@ -10,7 +10,7 @@ copies of one hardened lane partition (`kura_lane`).
 
 ![Routed top level, run R43](runs/kura_tes_route.png)
 
-## Status: flow of commit 5ccb04a, not signed off: clock-path slew repaired in the lane, the top under way
+## Status: not signed off at the current commit: the lane signs off in the clean run R49, the top only in trial C6
 
 The specification limits clock nets to 50 ps, and the SDC holds every pin
 that a clock reaches to that limit. The flow and sign-off judged it only at
@@ -19,29 +19,57 @@ R43 of commit 64e5014 (SIGNOFF PASS at both levels, SO81 to SO84), left
 clock-path pins over it. The own check `make electrical` finds them on run
 R44, a clean build of the same design: 103 pins of the lane and 63 of the
 top at SS, up to 73.77 ps (record of the clock-path slew runs R44 to R47
-under `runs/`).
+under `runs/`). The finishing stage of both levels now repairs clock-path
+slew (physical design notes, "Routing and ECO").
 
-The finishing stage of both levels now repairs clock-path slew (physical
-design notes, "Routing and ECO").
+Two clean `make signoff` runs of that flow have been made, and neither
+built the top (record of the clean runs R48 and R49):
 
-- `kura_lane` on the current flow (trial C3, commit 5ccb04a on R44's
-  databases up to the finishing stage, which no changed file feeds):
-  **SIGNOFF PASS** (SO86, 28 checks), 19.82 mW against 22.0 mW, setup
-  +10.6 ps and hold +7.9 ps, clock skew 55.5 ps and latency 344.0 ps
-  (R43: +4.2 ps, +5.5 ps, 69.4 ps, 337.0 ps). `make electrical` leaves 3
-  pins over 50 ps at SS in each mode, up to 50.83 ps, and none at TT or
-  FF. The finishing stage reads setup +12.3 ps at SS and hold +24.8 ps at
-  SS and +5.8 ps at FF.
-- `kura_tes` on the current flow: no result yet. Run R47 rebuilds it from
-  synthesis on the views of a lane with C3's netlist and SPEF, with the
-  finishing stage of commit d25ab5e, whose first two rounds are the
-  current stage's; it had not ended when this status was written.
-- Commits after 5ccb04a change documents and records only.
-- No clean `make signoff` of the current commit has run, so by the
-  project's definition the design is not signed off at this commit.
-  R43's results below stand for commit 64e5014, apart from the clock-path
-  limit, which R43's design misses. It is not declared a numbered release;
-  release 1.2 (below) remains the last.
+- R48 (commit 77a49e6) stopped in the top's finishing stage on a clock net
+  with one sink, which the split could not halve. Commit 234d5ca leaves
+  such nets whole.
+- R49 (commit 234d5ca) signed the lane off and stopped in the top's
+  finishing stage on a router fault (DRT-1231, a flop's scan input with no
+  access point), so neither the top's sign-off nor any own check ran.
+
+`kura_lane` at the current commit is R49's lane: **SIGNOFF PASS** (SO87,
+and SO88 with the release bars), 19.82 mW against 22.0 mW, setup +10.6 ps
+and hold +7.9 ps, clock skew 55.5 ps, latency 344.0 ps, IR drop 0.46%.
+Commits after 234d5ca change the lane's finishing-stage scripts only
+behind settings that the lane does not set. `make electrical` leaves 3
+clock-path pins over 50 ps at SS in each mode, up to 50.83 ps, and none at
+TT or FF.
+
+`kura_tes` was measured only in trials that ran the top's finishing stage
+again on R49's databases (C4 to C6 in the same record):
+
+- C4 (commit f5c8416, new cells legalized with a site of padding) routed
+  past the fault, and sign-off failed on setup (-4.25 ps at SS on an sclk
+  scan hop) and on the sclk port window (one register 56.2 ps after the
+  mean, against 45.45 ps), after the clock slew edits had upsized and
+  split the sclk trunk.
+- C5 (commit 7a50ff8, setup repaired to 10 ps in each hold round) met setup
+  (+13.9 ps) and failed on the sclk port window again and on two
+  scan-enable nets at 96.2 ps against 90 ps.
+- C6 (commit 1c3ee0f, the trunk roots, repeaters and taps kept as built):
+  **SIGNOFF PASS** (SO91, 28 checks): 101.52 mW for the top with its lanes
+  against 125.0 mW, setup +16.1 ps and hold +6.8 ps, clock skew 66.5 ps,
+  latency 446.8 ps, sclk port skew 43.6 ps against 45.45 ps. All own
+  checks on C6 with R49's lane pass except `make electrical`: the lane's 3
+  pins, and at the top 9 trunk repeater inputs
+  over 50 ps at SS (up to 69.69 ps), 7 at TT and 7 at FF. Flat timing
+  reads setup +17.3 ps and hold +16.5 ps at SS and +6.8 ps at FF; the gclk
+  skew across the hierarchy is 94.8 ps at SS against 100 ps.
+- Commit 2ff42dd gives the scan shift simulation models of `ICGx2` to
+  `ICGx5`, which the finishing stage's clock gate ladder places; without
+  them the check failed on C6's netlists. The commits after it change
+  documents, records and a comment only.
+
+No clean `make signoff` of the current commit has run, so by the project's
+definition the design is not signed off at this commit. R43's results below
+stand for commit 64e5014, apart from the clock-path limit, which R43's
+design misses. It is not declared a numbered release; release 1.2 (below)
+remains the last.
 
 Since release 1.2, commit 51e1f47 changes the RTL of both levels so that a
 shared edge's position takes its order from attribute 0 alone
@@ -132,7 +160,7 @@ Every figure comes from the clean run R43 (commit 64e5014): SO81 is its
 lane sign-off and SO83 the top's, SO82 and SO84 the same levels with the
 release bars, and the own checks (`make` targets) ran on its databases. The
 clock-path slew row comes from R44, a clean build of R43's design, and from
-the current flow's lane in trial C3. SS is the slow corner with every derate
+the current flow's lane in the clean run R49 and its top in trial C6. SS is the slow corner with every derate
 and the uncertainty.
 
 | Target | Limit | Measured | Run |
@@ -146,7 +174,7 @@ and the uncertainty.
 | Die area | 16,994 um2 (lane), 98,561 um2 (top) | 16,939.9 um2, 98,560.8 um2 | SO81, SO83 |
 | Lane clock tree | skew 100 ps, insertion 600 ps, clock slew 50 ps | skew 69.4 ps, latency 337.0 ps, clock slew 23.8 ps | SO81 |
 | Top clock trees | skew 100 ps, insertion 600 ps, clock slew 50 ps; port registers within 5% of the period of the mean | skew 51.9 ps, latency 445.2 ps, clock slew 22.7 ps at the clock pins (TT); gclk port skew 35.0 ps at SS against 55.55 ps | SO83 |
-| Clock-path slew | 50 ps at every pin that a clock reaches, in each mode and corner | R44: 103 lane pins over at SS (up to 73.77 ps), 39 at TT, 23 at FF; 63 top pins at SS (up to 66.93 ps), 16 at TT, 12 at FF. Current flow: lane 3 pins at SS (up to 50.83 ps), none at TT or FF; top not measured yet | `make electrical` on R44 and C3 |
+| Clock-path slew | 50 ps at every pin that a clock reaches, in each mode and corner | R44 (R43's design): 103 lane pins over at SS (up to 73.77 ps), 39 at TT, 23 at FF; 63 top pins at SS (up to 66.93 ps), 16 at TT, 12 at FF. Current flow: lane 3 pins at SS (up to 50.83 ps), none at TT or FF (R49); top 9 pins at SS (up to 69.69 ps), 7 at TT, 7 at FF on trial C6 | `make electrical` on R44, R49 and C6 |
 | Clock across the hierarchy | skew 100 ps a domain, insertion 600 ps | gclk skew 76.5 ps at SS (412.0 to 488.5 ps) and 54.7 ps at FF; sclk skew 48.0 ps at SS and 34.5 ps at FF | `make hier-clock` on R43 |
 | Flat timing, both netlists | no miss | PASS: setup +12.1 ps at SS on the scan input of `u_output_buffer.g_flag_group[6].high_flags[8]` (func mode); hold +16.2 ps at SS and +5.5 ps at FF; lane clock pins within 1.4 ps at SS and 1.0 ps at FF (limit 10 ps) | `make flat-timing` on R43 |
 | Lanes' inputs, views against flat | views above flat by at most 5 ps | views below flat at every input: by 6.2 to 14.9 ps at SS and 3.6 to 6.2 ps at FF | `make lane-inputs` on R43 |
@@ -207,20 +235,34 @@ Open, each with its figure and cause:
 - Hold at the top is +8.8 ps at FF (SO83), against the 8 ps uncertainty
   already in the figure; flat timing reads +5.5 ps at FF, inside lane 0's
   result unit.
+- On trial C6 the gclk skew across the hierarchy reads 94.8 ps at SS
+  (407.8 to 502.6 ps) against 100 ps, where R43 read 76.5 ps, and the sclk
+  port registers sit 43.6 ps from their mean against 45.45 ps at sign-off.
+  The top's trunk keeps the tree stage's drive, and its repeaters' inputs
+  are the top's clock-path slew misses.
 - The lane still places its scan pins at the east end of its north edge and
   holds each scan input with two `HB4xp67` cells (235 ps at SS), behind the
   top's stage flops.
 - Clock-path slew, known issues under the names that `make electrical`
-  gives them (record of the clock-path slew runs R44 to R47):
+  gives them (records of the clock-path slew runs R44 to R47 and of the
+  clean runs R48 and R49):
   - `kura_lane:electrical:slew/func/SS` and
-    `kura_lane:electrical:slew/shift/SS`: on the current flow (C3) 3 pins
-    over 50 ps, worst `clkbuf_0_u_result.g_entry[1].entry_clk_split/A` at
+    `kura_lane:electrical:slew/shift/SS`: 3 pins over 50 ps in the clean
+    run R49, worst `clkbuf_0_u_result.g_entry[1].entry_clk_split/A` at
     50.83 ps. The second hold round split the net behind the result entry
     gate 1 and moved the gate from `ICGx2` to `ICGx3`, which drives the two
     `BUFx24` too slowly, since the round reads the gate's net on its old
     wires, without the new input.
-  - `kura_tes:electrical:slew/...` on the current flow: not measured yet
-    (R47 under way).
+  - `kura_tes:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF` and
+    the same three in shift mode: 9, 7 and 7 pins over 50 ps on trial C6
+    (no clean run of the top has ended), worst `gclk_strip_2_repeater_1/A`
+    at 69.69 ps at SS and 64.37 ps at FF. All are inputs of the top's trunk
+    repeaters: the four fed by the gclk trunk root (69.57 to 69.69 ps at
+    SS), three sclk ones (up to 53.74 ps) and two on the east gclk trunk
+    (up to 52.13 ps). The finishing stage keeps the trunk as built, since
+    upsizing and splitting the sclk trunk root there (C4, 3 pins, worst
+    67.95 ps) put an sclk port register outside sign-off's port window; the
+    trunk's drive has to come from the tree stage instead.
   - R43's design, the last one signed off, misses the limit at both levels
     in every mode and corner: `kura_lane:electrical:slew/func/SS`,
     `slew/func/TT`, `slew/func/FF` and the same in shift mode with 103, 39
@@ -291,7 +333,8 @@ the flow through placement of the lane and the top (the top on early lane views
 from the placed lane) with the flow and floorplan checks, and the early
 sign-off runs of both levels. It takes about 17 minutes on an idle machine:
 15 min 26 s on 5812b51, before the lane testbench (52 s) was added, and
-26 min 10 s on b01089d beside two layout runs. Other targets:
+26 min 10 s on b01089d beside two layout runs, and 24 min 5 s on 1c3ee0f
+beside two sign-off runs and the own checks. Other targets:
 
 | Target | What it does |
 |---|---|
